@@ -1,0 +1,179 @@
+rxdsp interface
+===============
+
+This is what an integrator and a testbench see of ``rxdsp``: its ports, the
+register port and its registers, the result stream, the resets, and the
+outcome wherever two requests meet on one address or resource. The numeric
+formats are in the implementation plan, section "Numbers and formats".
+
+Ports
+-----
+
+=================  =========  =====  ========  ==================================================
+Port               Direction  Bits   Clock     Function
+=================  =========  =====  ========  ==================================================
+clk_sa             in         1      -         sample clock A, 90 MHz
+clk_sb             in         1      -         sample clock B, 64 MHz, asynchronous to clk_sa
+clk_host           in         1      -         host clock, 50 MHz, asynchronous
+clk_scan           in         1      -         scan clock, 20 MHz, from a test pin
+rst_core_n         in         1      async     core reset, active low
+rst_host_n         in         1      async     host reset, active low
+sample_a1          in         14     selected  wave a1, signed
+sample_b1          in         14     selected  wave b1, signed
+sample_a2          in         14     selected  wave a2, signed
+sample_b2          in         14     selected  wave b2, signed
+sample_comb        in         14     selected  phase reference comb, signed
+sample_valid       in         1      selected  the five samples are valid in this cycle
+result_valid       out        1      clk_host  result_data holds a result
+result_ready       in         1      clk_host  the host takes the result in this cycle
+result_data        out        40     clk_host  {tag[7:0], Q[15:0], I[15:0]}
+reg_req            in         1      clk_host  request, four-phase
+reg_ack            out        1      clk_host  acknowledge, four-phase
+reg_write          in         1      clk_host  1 for a write
+reg_addr           in         12     clk_host  word address
+reg_wdata          in         32     clk_host  write data
+reg_rdata          out        32     clk_host  read data, valid while reg_ack is high
+test_mode          in         1      static    1 in scan test
+scan_en            in         1      clk_scan  1 in scan shift
+scan_in            in         6      clk_scan  scan chain inputs
+scan_out           out        6      clk_scan  scan chain outputs, 0 unless test_mode is 1
+=================  =========  =====  ========  ==================================================
+
+"Selected" is the sample clock that the clock mux runs on, clk_sa or clk_sb.
+The ADC interface must drive the samples from the same clock that CLK_SEL
+selects. test_mode and scan_en are 0 in functional operation.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake on clk_host. The host raises reg_req
+with reg_addr, reg_write and reg_wdata, and holds all of them until reg_ack
+rises. For a read, reg_rdata is valid while reg_ack is high. The host then
+drops reg_req, and the block drops reg_ack one or more cycles later. A new
+request may start once reg_ack is low. The block samples the port in
+registers at the pins, so a host register access takes about four clk_host
+cycles. A core register or table access crosses to clk_core and back and
+takes about 15 clk_host cycles at 90 MHz.
+
+Writes to read-only addresses, reads of write-only addresses and accesses to
+unmapped addresses are acknowledged. Such a read returns 0 and such a write
+changes nothing. Addresses below 0x100 are host registers, and all others are
+served by the core.
+
+Registers
+~~~~~~~~~
+
+=============  ========  ======  ===========  ==============================================================
+Address        Name      Access  Domain       Contents
+=============  ========  ======  ===========  ==============================================================
+0x000          ID        R       host         0x52584453
+0x001          CONFIG    R       host         [3:0] number of lanes L
+0x002          CLK_SEL   RW      host         [0] sample clock, 0 for clk_sa, 1 for clk_sb
+0x003          HOST_STATUS R     host         [0] core in reset, [1] side A running, [2] side B running
+0x004          POINT_COUNT R     host         [15:0] points completed since the host reset
+0x100          CONTROL   RW      core         [0] run
+0x101          FREQ      RW      core         frequency word, shadow
+0x102          SETUP     RW      core         [2:0] harmonics minus 1, [11:8] frequency point, [20:16] grid setting, shadow
+0x103          COMMIT    W       core         any write commits the shadow settings
+0x104          CORE_STATUS R     core         see below
+0x105          POINT_INFO R      core         [15:0] last point started, [31:16] first point of the sequence in CORE_STATUS[11:8]
+0x108-0x10F    PSI       R       core         unwrapped psi(k) of harmonic k = 1 to 8, sign-extended from 20 bits
+0x400-0x5FF    ERROR0    RW      core         error table of port 1
+0x600-0x7FF    ERROR1    RW      core         error table of port 2
+0x800-0x8FF    PHASE     RW      core         phase table
+=============  ========  ======  ===========  ==============================================================
+
+CORE_STATUS holds [0] run, [1] busy (a point is being processed or its
+results are still in post-processing), [2] capturing, [3] the running side as
+the core sees it (0 for A, 1 for B), [7:4] the commit sequence number of the
+committed set, and [11:8] the sequence number of the last point started.
+
+The shadow and committed settings, CONTROL, the commit sequence number and
+PSI are cleared by the core reset. The tables are not cleared by any reset.
+PSI(k) is written as each harmonic of a point is processed, so once a point
+is done it holds that point's values for its harmonics.
+
+Changing settings
+~~~~~~~~~~~~~~~~~
+
+Write FREQ and SETUP in any order, then COMMIT. Each commit increments the
+commit sequence number (modulo 16). The committed set is latched with each
+record when its capture starts, so a point uses the settings of its record.
+To find the first point of a new set, wait until CORE_STATUS[11:8] equals the
+new sequence number and read POINT_INFO[31:16]. A commit that lands while a
+record's capture starts is taken either by that record or by the next one,
+never in part.
+
+Changing the sample clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Write CONTROL.run = 0, switch the ADC interface and write CLK_SEL, wait until
+HOST_STATUS shows the new side running and the old one stopped, and write
+CONTROL.run = 1. Stopping halts the capture at once and discards every record
+whose processing has not begun. A point already being processed completes on
+whichever clock runs. Starting again captures a new record with the settings
+committed by then. If the running side changes while the sequencer runs, the
+capture discards its record and starts a new one. A switch completes within
+8 cycles of the slower clock, and clk_core never has a pulse narrower than
+the narrower pulse of either source. If the old clock has stopped, the switch
+never completes.
+
+Results
+-------
+
+result_valid and result_data come from registers. result_ready takes the
+result in the cycle in which both are high, and the next result, if any, is
+shown in the following cycle. result_ready may be held high. Each result
+leaves exactly once and in order.
+
+A result is {tag[7:0], Q[15:0], I[15:0]} with tag
+{point[2:0], wave[1:0], harmonic - 1 [2:0]}. Each harmonic gives four
+results, a1, b1, a2 and b2 (wave 0 to 3), and the harmonics of a point come
+in order k = 1 to H. A point is done when its last result enters the FIFO,
+and POINT_COUNT then increments.
+
+The FIFO holds 32 results. When the host stops taking results, passes wait
+before they start, so no result is lost and none is repeated. With eight
+harmonics and five lanes a point takes 4,096 core cycles when the host keeps
+up.
+
+Resets
+------
+
+Both resets are asserted asynchronously and are low for at least 100 ns,
+which covers three cycles of the slowest clock (clk_host) that any of their
+synchronizers uses.
+
+rst_core_n clears the core, the clock mux, CLK_SEL and both sides of every
+crossing. While it is low clk_core stops, HOST_STATUS[0] reads 1, and an
+access to a core register, a table or CLK_SEL is held without reg_ack. It
+completes after the reset ends, and a write then takes effect in the fresh
+core. Host registers answer at once. Results in the FIFO are discarded. After
+release the selected side of the clock mux opens, and the core leaves reset
+two cycles later on that clock.
+
+rst_host_n clears the host domain and both sides of every crossing. While it
+is low reg_ack and result_valid are low. The core keeps running: clk_core,
+CLK_SEL and the capture are untouched, results in the FIFO and results
+written while the reset is asserted are discarded, and results written after
+the core side has left reset are delivered. POINT_COUNT restarts at 0. An
+access in flight when either reset asserts completes with its own address and
+data, or does not happen.
+
+Where requests meet
+-------------------
+
+============================================  ==================================================================
+Case                                          Outcome
+============================================  ==================================================================
+host write to a table during a point          applied in order with the prefetch reads; the running point may use either value
+host read of a table during a point           served on port 1; returns the stored word
+CLK_SEL access during the core reset          held without reg_ack until the reset ends, then applied
+CLK_SEL write in the first cycle after reset  applied normally
+settings commit as a capture starts           the record takes the whole old set or the whole new set
+stop while a record is full                   the record is discarded; a new one is captured after start
+clock switch while running                    the record being captured is discarded
+FIFO full                                     passes wait; results are never dropped
+result_ready high while the FIFO is empty     no effect
+any access during a reset of its domain       held or dropped as above, never half done
+============================================  ==================================================================

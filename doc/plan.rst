@@ -1,0 +1,388 @@
+Slaney-RXDSP implementation plan
+================================
+
+Slaney-RXDSP is the harmonic receiver back end of a two-port large-signal
+network analyzer. It takes five 14-bit sample streams (waves a1, b1, a2, b2
+and the phase reference comb), measures each wave at up to eight harmonics of
+the stimulus, corrects the results with each port's error terms and a
+calibrated phase reference, and hands them to the host through a FIFO. The
+block is ``rxdsp``, one flat sky130hd layout of about 38,000 cells and eight
+SRAM macros, clocked at 90 MHz from sample clock A or at 64 MHz from sample
+clock B.
+
+This document is the specification that the RTL, the reference model and the
+testbench are written from. Ports, registers and the outcome of colliding
+requests are in the interface specification (``interface.rst``).
+
+Data flow
+---------
+
+Samples are registered at the pins and written into five capture buffers,
+one 512x32 SRAM per channel. Word n holds sample n of record 0 in bits 15:0
+and sample n of record 1 in bits 31:16, each sign-extended from 14 bits. One
+record fills while the other is processed.
+
+A point is the processing of one record. It runs as P = ceil(5H/L) passes
+of 512 cycles for H harmonics and L lanes. Pairs are numbered harmonic first,
+i = 5(k-1) + c with channels c = 0 to 4 for a1, b1, a2, b2 and comb, and pass
+p gives pair pL + l to lane l. A lane whose pair index is 5H or more is gated
+off for that pass. In every pass the read address runs 0 to 511 without a gap,
+all five buffers are read, and each lane picks its channel from the 70-bit
+read bus.
+
+Each lane correlates its channel with harmonic k of the frequency word and
+dumps the rounded I and Q sums into the dump buffer at the end of the pass.
+When the last of a harmonic's five channels has been dumped (cycle D), the
+error-term stage corrects the four waves with the port error matrices, and
+the phase stage measures the comb, unwraps its phase across harmonics and
+rotates the four corrected waves. The four results of the harmonic then enter
+the 32-entry result FIFO, which the host drains through ``result_*``.
+
+Numbers and formats
+-------------------
+
+All arithmetic below is exact integer arithmetic on two's complement values.
+``>>>`` is an arithmetic shift right, ``sat_n(v)`` clamps v to the n-bit
+signed range, and an angle is an unsigned 16-bit fraction of a turn
+(65536 = 360 degrees) that wraps modulo 2^16 unless stated otherwise. The
+reference model in ``model/`` implements exactly these steps, and the RTL must
+agree with it bit for bit.
+
+Samples
+~~~~~~~
+
+A sample x is a 14-bit signed value (-8192 to 8191).
+
+NCO and correlation
+~~~~~~~~~~~~~~~~~~~
+
+The frequency word F is 32 bits, in cycles per sample times 2^32. For
+harmonic k (1 to 8) the step is s = k F mod 2^32, and the phase of sample n
+(n = 0 to 511 within the record) is p(n) = n s mod 2^32, so sample 0 always
+has phase 0. The table index is j = p(n)[31:22], ten bits.
+
+The sine table is built by quarter-wave symmetry from
+QS[m] = floor(32767 sin(2 pi m / 1024) + 0.5) for m = 0 to 256, so QS[0] = 0
+and QS[256] = 32767. With quadrant q = j[9:8] and offset m = j[7:0]:
+
+=========  ==============  ==============
+q          COS[j]          SIN[j]
+=========  ==============  ==============
+0          QS[256 - m]     QS[m]
+1          -QS[m]          QS[256 - m]
+2          -QS[256 - m]    -QS[m]
+3          QS[m]           -QS[256 - m]
+=========  ==============  ==============
+
+Each lane forms, over the 512 samples of a record,
+
+  I = sum of x(n) COS[j(n)],   Q = -(sum of x(n) SIN[j(n)])
+
+which is the sum of x(n) times (-SIN[j(n)]) term by term. A product is at
+most 8192 x 32767 in magnitude (29 bits signed), and the sum of 512 of them
+fits a 38-bit signed accumulator with no overflow. The dump values are
+
+  DI = (I + 2^14) >>> 15,   DQ = (Q + 2^14) >>> 15
+
+as 24-bit signed numbers. They never exceed 23 bits, so no saturation is
+needed. A full-scale tone at an exact bin gives about 2^21.
+
+Error terms
+~~~~~~~~~~~
+
+Each port has a 2x2 complex error matrix per (frequency point, harmonic),
+stored as four words in its error table. A term is a complex number with
+signed 16-bit I and Q, value = word / 2^13 (range -4 to just under 4). The
+error-term stage computes, for port 1 with (am, bm) = (a1, b1) and for port 2
+with (am, bm) = (a2, b2),
+
+  a = e00 am + e01 bm,   b = e10 am + e11 bm
+
+with complex products. Each output component is the exact sum of four 24 x 16
+bit products, then rounded and saturated:
+
+  a_I = sat_24((e00_I am_I - e00_Q am_Q + e01_I bm_I - e01_Q bm_Q + 2^12) >>> 13)
+
+and likewise a_Q = e00_I am_Q + e00_Q am_I + e01_I bm_Q + e01_Q bm_I, and b
+with e10 and e11. These are the corrected waves a1c, b1c, a2c and b2c. The
+requirement that "each harmonic's corrected waves are due within 16 cycles of
+its accumulator dump" is read as applying to these error-corrected waves, the
+usual meaning of the term. They are planned for D+8, and an assertion in the
+stage checks D+16 for every harmonic.
+
+CORDIC, vectoring
+~~~~~~~~~~~~~~~~~
+
+arg(x, y) of a 24-bit complex value is computed with 16 iterations and these
+exact steps:
+
+1. If x < 0: x, y = -x, -y and z = 2^19, else z = 0. Values are widened first,
+   so -(-2^23) is exact.
+2. X = 4x and Y = 4y as 28-bit signed values, z a 20-bit angle
+   (2^20 = one turn).
+3. For i = 0 to 15, with the old X and Y on the right-hand side:
+   if Y >= 0: X = X + (Y >>> i), Y = Y - (X >>> i), z = z + A[i];
+   else: X = X - (Y >>> i), Y = Y + (X >>> i), z = z - A[i].
+4. arg = ((z + 8) >> 4) mod 2^16.
+
+A[i] = floor(atan(2^-i) / (2 pi) x 2^20 + 0.5), so A[0] = 131072. z wraps
+modulo 2^20. Zero input gives a defined but meaningless angle.
+
+CORDIC, rotor
+~~~~~~~~~~~~~
+
+The rotor for an angle t and a calibrated gain G (unsigned 16 bits, value
+G / 2^14) is computed as:
+
+1. x0 = (G x 39797) >> 16, where 39797 = round(2^16 / K) removes the CORDIC
+   gain K = 1.64676 of 16 iterations.
+2. If t[15:14] is 01 or 10: X = -4 x0 and t = t - 2^15, else X = 4 x0. Y = 0,
+   z = sign-extended t times 16, as a 20-bit signed value. X and Y are 20-bit
+   signed.
+3. For i = 0 to 15: if z >= 0: X = X - (Y >>> i), Y = Y + (X >>> i),
+   z = z - A[i]; else X = X + (Y >>> i), Y = Y - (X >>> i), z = z + A[i].
+4. R_I = (X + 2) >>> 2 and R_Q = (Y + 2) >>> 2, 18-bit signed, about
+   G cos(t) and G sin(t) times 2^14.
+
+Phase reference and rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase table holds, for each grid setting and harmonic, the calibrated
+phase cal(k) (an angle) and gain g(k). For each harmonic k of a point:
+
+- psi_w(k) = arg(comb_k) - cal(k), an angle, where comb_k is the comb's dump.
+- The unwrapped phase is a 20-bit signed value in units of 2^-16 turn:
+  psi_u(1) = psi_w(1) read as signed; for k >= 2,
+  d = psi_w(k) - psi_u(k-1)[15:0] read as signed 16 bits, and
+  psi_u(k) = psi_u(k-1) + d. This is a one-cycle loop, one harmonic per cycle.
+- At k = 1, phi1 = arg(a1c) + psi_w(1), an angle.
+- The rotation angle is t(k) = psi_w(k) - k phi1, an angle.
+- Each corrected wave w is multiplied by the rotor R of (t(k), g(k)):
+  out_I = sat_16((w_I R_I - w_Q R_Q + 2^20) >>> 21) and
+  out_Q = sat_16((w_I R_Q + w_Q R_I + 2^20) >>> 21).
+
+This is w g(k) exp(j(psi(k) - k phi1)) scaled by 2^-7, as the requirements
+state it: rotated by the comb phase and by minus k times the a1 fundamental's
+phase. At k = 1 the angle is -arg(a1c), so a1 leaves real and positive. Note
+that the angle is not -(psi(k) + k phi1): the two differ by
+2(psi(k) - k psi(1)), which a k = 1 test cannot see, so the tests include
+harmonics with psi(k) far from k psi(1).
+
+Results
+~~~~~~~
+
+Each harmonic gives four results in the order a1, b1, a2, b2. A result is
+40 bits, {tag[7:0], Q[15:0], I[15:0]}, with tag
+{point[2:0], wave[1:0], harmonic - 1 [2:0]} and wave 0 to 3 for a1, b1, a2
+and b2. Points are numbered from 0 after the core reset, in the order in which
+their processing starts, and the tag holds the number modulo 8.
+
+Sequencing and flow control
+---------------------------
+
+The capture fills the free record with valid samples while the other record
+is processed. A point starts when the sequencer runs, a record is full and
+the previous point's last pass has ended. The records then swap and the new
+point's passes follow back to back, so eight harmonics on five lanes take
+8 x 512 cycles per point. The bench measures this as
+``FIGURE point_cycles N``.
+
+Settings (frequency word, H, frequency point, grid setting) are written into
+shadow registers and take effect together when the host writes COMMIT. The
+committed set, with a 4-bit commit sequence number, is latched with each
+record when its capture starts, so a point always uses the settings of its
+own record.
+
+Stopping the sequencer (CONTROL.run = 0) halts the capture at once and
+discards every record whose processing has not begun. A point already being
+processed completes. Starting again captures a new record with the settings
+committed by then. The capture also discards its record and starts again
+whenever the running side of the clock mux changes.
+
+Result FIFO entries are reserved by credits. A pass starts only if the FIFO
+entries in use (as the core sees the read pointer) plus the entries already
+reserved plus four for each harmonic that the pass completes fit in 32. The
+reservation is taken when the pass starts and released as each result is
+written into the FIFO. A stalled host therefore pauses the passes and never
+loses a result, including results of a pass whose samples are still in the
+lane pipeline when the next pass is due.
+
+Capture buffers
+~~~~~~~~~~~~~~~
+
+Port 0 writes the filling record with a two-byte mask, and port 1 reads the
+processed record. The macro does not allow both ports on one word in the same
+cycle, even for different bytes. When a fill write would hit the read
+address, it is held for one cycle in a one-word holding register, and while
+the register is full each new sample waits there in turn. The read address
+moves every cycle of a pass, so the held write can always go the next cycle,
+and in lockstep the fill simply runs one word behind the read. An assertion
+in the SRAM wrapper checks that the two addresses never meet.
+
+Memories
+--------
+
+===================================  ==================================  =========================================  ===========================  ==================
+Instance                             Macro                               Address                                    Port 0                       Port 1
+===================================  ==================================  =========================================  ===========================  ==================
+u_capture[0..4].u_buffer             sky130_sram_2kbyte_1rw1r_32x512_8   sample n                                   fill write                   lane read
+u_error_table[0..1].u_buffer         sky130_sram_2kbyte_1rw1r_32x512_8   {freq point[3:0], k-1[2:0], term[1:0]}     prefetch read, host write    host read-back
+u_phase_table                        sky130_sram_1kbyte_1rw1r_32x256_8   {grid[4:0], k-1[2:0]}                      prefetch read, host write    host read-back
+===================================  ==================================  =========================================  ===========================  ==================
+
+Each wrapper holds its macro as ``u_macro``. An error table word is
+{Q[15:0], I[15:0]} with terms 0 to 3 for e00, e01, e10 and e11, and a phase
+table word is {gain[15:0], phase[15:0]}. On port 0 a prefetch read goes first
+and a host write waits for a free cycle, so a host write during a point is
+applied in order with the prefetch reads and the running point may use either
+value.
+
+The macros give read data after the falling edge, so each used dout pin
+feeds a register placed within about 100 um of it. Their Liberty view is
+typical only, so paths through them carry signoff's 10% derate and their
+figures are estimates.
+
+Units
+-----
+
+=========================  ===========================================================  ========
+Module                     Function                                                     Clock
+=========================  ===========================================================  ========
+rxdsp                      top level, wiring only                                       all
+rxdsp_clock_mux            test muxes, glitch-free mux of clk_sa and clk_sb             sa, sb
+rxdsp_reset_sync           reset synchronizer with test bypass                          each
+rxdsp_sync                 two-stage bit synchronizer                                   each
+rxdsp_clock_gate           integrated clock gate with test enable                       core
+rxdsp_sram_512             wrapper of the 512x32 macro                                  core
+rxdsp_sram_256             wrapper of the 256x32 macro                                  core
+rxdsp_capture              sample pin registers, fill, holding register, read bus       core
+rxdsp_sequencer            points, passes, lane assignment, credits, jobs               core
+rxdsp_lane                 NCO, sine tables, two multipliers, I and Q accumulators      core
+rxdsp_dump_buffer          dump banks, harmonic completion                              core
+rxdsp_table_port           table arbitration, prefetch of terms and calibration         core
+rxdsp_error_stage          error correction, two complex multipliers                    core
+rxdsp_phase_stage          CORDICs, unwrap, rotation, result tags                       core
+rxdsp_core_regs            core side of the register handshake, core registers          core
+rxdsp_host_port            register port, host registers, CLK_SEL, point counter        host
+rxdsp_result_fifo          32 x 40 flop FIFO with Gray pointers                         both
+=========================  ===========================================================  ========
+
+Pipeline
+~~~~~~~~
+
+The sequencer's read address reaches the buffers' port 1 from a register. The
+read data is registered beside each macro, crosses to the elbow in the next
+cycle in a second register, and enters the lanes three cycles after the
+address left the sequencer. A first and a last marker travel with the data.
+Each lane takes its configuration (channel, harmonic, job) at the first
+marker, multiplies in two stages, accumulates in one, and dumps after the
+last marker. Jobs (one per harmonic that a pass completes) are announced by
+the sequencer at read address 256 of the pass. The table port then prefetches
+the four error terms of each port and the phase table word into a bank
+chosen by the job's one-bit identifier, which also selects the dump buffer's
+bank.
+
+At cycle D the error-term stage starts. Each port has one pipelined complex
+multiplier doing e00 am, e01 bm, e10 am and e11 bm in four cycles, and the
+corrected waves are ready at about D+8. The phase stage runs the comb through
+the vectoring CORDIC from D, at k = 1 then a1c, computes the rotation angle,
+runs the rotor CORDIC, and multiplies the four waves in one complex
+multiplier, one wave a cycle. The four results reach the FIFO within 64
+cycles of D. The CORDICs take one iteration per cycle, since two chained
+iterations leave almost nothing at the slow corner.
+
+With L = 6 two harmonics can complete in one pass. Each post-processing unit
+then takes the second job right behind the first.
+
+Clocks
+------
+
+=========  ==========  ==========  ===========================================================
+Clock      Port        Period      Reaches
+=========  ==========  ==========  ===========================================================
+clk_sa     clk_sa      11.111 ns   side A of the clock mux, and clk_core in func_a
+clk_sb     clk_sb      15.625 ns   side B, and clk_core in func_b
+clk_host   clk_host    20 ns       register port, host registers, FIFO read side
+clk_scan   clk_scan    50 ns       every register in scan_shift
+=========  ==========  ==========  ===========================================================
+
+clk_core is the output of the clock mux at the notch's inner corner. Each
+source first passes a test mux that selects clk_scan when test_mode is high.
+Each side then has an integrated clock gate, and the two gated clocks are
+ORed. Side A's gate is held open in test mode and side B's closed, so
+clk_core is clk_scan. A side opens only after its own two-stage synchronizer
+has seen the select and the other side's gate closed, which takes at most
+three cycles of the old clock and three of the new one. If the old clock has
+stopped, a switch never completes. clk_host has its own test mux.
+
+Integrated clock gates (sky130_fd_sc_hd__sdlclkp, test enable on scan_en) sit
+on each lane, the error-term stage and the phase stage. The capture buffers
+and the control logic run every cycle.
+
+clk_core is one tree from the mux, with at most 0.6 ns of skew and 3.5 ns of
+insertion delay from either source pin in both functional modes. At the slow
+corner the port, test mux, side gate and OR take about 1.5 ns, which leaves
+about 2.0 ns for the tree.
+
+Modes
+~~~~~
+
+==========  ===============================================  ==============
+Mode        Case analysis                                    clk_core is
+==========  ===============================================  ==============
+func_a      test_mode 0, scan_en 0, side B's gate disabled   clk_sa
+func_b      test_mode 0, scan_en 0, side A's gate disabled   clk_sb
+scan_shift  test_mode 1, scan_en 1, reset pins inactive      clk_scan
+==========  ===============================================  ==============
+
+Resets
+------
+
+==========  ===================================================================================
+Pin         Clears
+==========  ===================================================================================
+rst_core_n  clk_core domain, both sides of the clock mux, CLK_SEL, and both sides of every crossing
+rst_host_n  clk_host domain and both sides of every crossing
+==========  ===================================================================================
+
+Each reset is asserted asynchronously and released through a synchronizer in
+each domain that it clears. The clock mux is cleared by rst_core_n alone,
+through its own synchronizers, so a host-only reset never stops clk_core. In
+test mode each reset synchronizer passes its pin straight through.
+
+A reset of one domain must never corrupt the other, running domain.
+Registers that hold data across a crossing (address, write data, read data,
+FIFO words) and the register-port pin registers have no reset, and only the
+enables and handshake states are cleared. An access that is in flight when a
+reset asserts therefore either completes with its own address and data or
+does not happen at all. The same holds for CLK_SEL, whose write data comes
+from a register without reset.
+
+Test
+----
+
+Full scan with six chains of balanced length covers every register. Flops are
+swapped for scan flops after the floorplan, and the chains are stitched by
+location after the first global placement. A lockup latch separates the core
+and host trees where a chain passes between them, and no chain ends on a
+synchronizer's first stage. scan_out is gated by test_mode.
+
+Sizes
+-----
+
+==================================================  =======
+Unit                                                Cells
+==================================================  =======
+capture, five channels                              1,500
+sequencer                                           600
+lanes, 5 x 4,100                                    20,500
+error-term stage                                    6,500
+phase stage                                         4,000
+result FIFO                                         3,000
+host port, core registers, crossings, clock mux     1,900
+total                                               38,000
+==================================================  =======
+
+These are planned figures. The lane count L is set from the first synthesis
+to come nearest 38,000 cells (5 or 6, since four lanes need ten passes and
+5,120 cycles for eight harmonics).
