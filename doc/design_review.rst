@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and worked only from the requirements and the plan. Each fault below was
+shown with a concrete failing case. The plan was fixed for every one, and the
+last column names the test or run that covers it. A second reading of the
+plan and the requirements found cases S1 to S4, which were added in the same
+way. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - FIFO admission counted only stored results. With L = 5, H = 8 and
+       result_ready low, pass 8 starts with 28 entries stored and 4 in
+       flight, and the next point's first results are lost.
+     - serious
+     - Credits: a pass starts only if stored, reserved and its own results
+       fit in 32.
+     - bench run backpressure
+   * - R2
+     - The capture macros could not be placed as planned. Two 2 KB macros in
+       a row need 1,426 um in a 1,385 um arm, faces on the notch lost their
+       pins, and a quarter turn laid the met4 supply pins along the met5
+       straps.
+     - serious
+     - Columns in both arms, 60 um halo on every face, orientation R0, MX,
+       MY or R180 only.
+     - floorplan check in CI; global route without overflow (routing not
+       run yet)
+   * - R3
+     - A host-only reset cleared the clock mux's synchronizers and stopped
+       clk_core for about ten sample periods while the core ran on, which
+       corrupted the record in flight.
+     - serious
+     - The mux, its synchronizers and CLK_SEL are cleared by the core reset
+       alone.
+     - bench run reset_host
+   * - R4
+     - After a swap the fill and the read both start at word 0, so all 512
+       cycles of a pass collide on one word, which the macro forbids even
+       for different bytes.
+     - serious
+     - One-word holding register delays a colliding write by a cycle, and an
+       assertion in the SRAM wrapper checks that the addresses never meet.
+     - bench runs workload (valid every cycle across swaps) and gaps
+   * - R5
+     - The 16-cycle limit after the dump held only for the error-corrected
+       waves. The phase-normalized results come at D+25 to D+31 or later.
+     - moderate
+     - "Corrected waves" means the error-corrected waves, due by D+16 for
+       every harmonic. Final results enter the FIFO within 64 cycles of D.
+       The plan states this reading.
+     - assertions in the error-term and phase stages, live in every bench run
+   * - R6
+     - The plan rotated by -(psi(k) + k phi1), where the requirements say
+       psi(k) and minus k phi1. The two differ by 2(psi(k) - k psi(1)), so a
+       k = 1 test cannot tell them apart.
+     - moderate
+     - Rotation by w g(k) exp(j(psi(k) - k phi1)), with a1 at k = 1 real and
+       positive.
+     - reference model check; bench run rotation (H = 4, psi(k) far from
+       k psi(1))
+   * - R7
+     - A registered result_ready pops the FIFO a cycle late, so a host that
+       holds ready high takes one result twice.
+     - moderate
+     - result_ready drives the read enable directly. result_valid and
+       result_data stay registered.
+     - bench run ready
+   * - R8
+     - Two chained CORDIC iterations a cycle need 10.2 ns of 10.78 at ss even
+       with a fast adder.
+     - moderate
+     - One iteration a cycle.
+     - placed timing at ss after the first synthesis
+   * - R9
+     - clk_core insertion at ss came to about 4.0 to 4.2 ns on the far
+       branches against 3.5 ns, and no corner was named.
+     - moderate
+     - Measured at all three corners with ss binding. About 1.5 ns to the mux
+       output and 2.0 ns for the tree, no gate on the capture buffers, mux
+       cells beside the clock pins.
+     - own skew and insertion script on the routed database (not run yet)
+   * - R10
+     - A CLK_SEL write during the core reset, or in the first host cycle
+       after it, was acknowledged and then lost.
+     - moderate
+     - CLK_SEL accesses are held without reg_ack while the host's view of
+       the core reset is asserted.
+     - bench run reset_core
+   * - R11
+     - Scanned reset synchronizers clear their whole domain when a 0 shifts
+       through them.
+     - moderate
+     - Reset synchronizers pass the pin straight through in test mode, and
+       the reset pins are held inactive in shift.
+     - own scan shift simulation on the routed netlist (not run yet)
+   * - R12
+     - The ADC interface cannot follow the selection, and the capture's
+       discard keyed on CLK_SEL rather than the real switch, so one corrupt
+       point could be delivered.
+     - moderate
+     - Switch procedure with the sequencer stopped and a running-side
+       status. The capture restarts when the running side changes.
+     - bench run switch; own switchover script, 100 switches each way (not
+       run yet)
+   * - R13
+     - Settings written one register at a time could be latched half old and
+       half new at a capture start.
+     - moderate
+     - Shadow settings and a commit register. The committed set is latched at
+       capture start, and a status field gives the first point that uses it.
+     - bench run commit
+   * - S1
+     - A reset of one domain clears held address and data asynchronously
+       while the other domain uses them. If the data clears just before a
+       clk_core edge and the enable just after, an error table word is
+       overwritten with 0. CLK_SEL could load 0 the same way.
+     - serious
+     - Registers that hold data across a crossing, and the pin registers of
+       the register port, have no reset. Only enables and handshake states
+       are cleared, so an access either completes with its own data or does
+       not happen.
+     - bench run reset_both (resets swept over every cycle of a transfer,
+       table content and CLK_SEL read back)
+   * - S2
+     - In a scan capture cycle one clk_scan edge clocks both trees. A host
+       register can feed a core register before the later core clock edge,
+       and no mode checks that hold path, because the functional modes cut
+       it and scan_shift fixed scan_en at 1.
+     - moderate
+     - The scan_shift constraints leave scan_en free and carry no crossing
+       exceptions, so shift and capture paths are both timed on clk_scan.
+     - sign-off timing, mode scan_shift (not run yet)
+   * - S3
+     - A record captured on clk_sa before a clock switch, with settings for
+       clk_sb committed before it, was kept and reported as the first point
+       of the new set.
+     - moderate
+     - Stop halts the capture and discards every record whose processing has
+       not begun. Start captures afresh with the settings committed by then.
+     - bench runs switch and commit
+   * - S4
+     - The credit rule missed the previous pass's results while they were
+       still in the lane pipeline. A host that reads four results and stalls
+       loses four results of the next point.
+     - serious
+     - FIFO entries are reserved when a pass starts and released as each
+       result is written.
+     - bench run backpressure (stall after the first four results)
