@@ -1,0 +1,70 @@
+# Synthesis with gatesyn and layout with laypnr in OpenROAD-flow-scripts
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_CELL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+PLATFORM_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+
+# synthesis
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+SYNTH_EFFORT ?= medium
+
+# The list of sources and constraints, rewritten only when it changes, so that
+# another choice of them on make's command line also builds a new netlist.
+SYNTH_INPUTS := $(BUILD)/synth/inputs.txt
+$(SYNTH_INPUTS): FORCE
+	mkdir -p $(dir $@)
+	echo '$(RTL_FILES) $(SDC) $(SYNTH_EFFORT)' | cmp -s - $@ || echo '$(RTL_FILES) $(SDC) $(SYNTH_EFFORT)' > $@
+
+.PHONY: FORCE
+FORCE:
+
+$(NETLIST): $(RTL_FILES) $(SDC) $(SRAM_VIEWS) $(REPO)/tools/synth.tcl $(SYNTH_INPUTS)
+	mkdir -p $(BUILD)/synth
+	cd $(BUILD)/synth && \
+	NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC) \
+	STD_LIB=$(SLOW_CELL_LIB) MACRO_LIBS="$(SRAM_LIBS)" \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
+	DONT_USE_CELLS="$(PLATFORM_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_REPORTS=$(BUILD)/synth SYNTH_NETLIST=$(NETLIST) \
+	$(GATESYN) $(REPO)/tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 \
+	|| (tail -40 $(BUILD)/synth/synth.log; exit 1)
+
+# The flow starts from the netlist above. Its own synthesis step would copy
+# the netlist again on every call and redo all later stages, so the copies are
+# made here and make is told that they are up to date. make then no longer
+# sees them change, so a new netlist clears the stages after it by hand.
+ORFS_WORK := $(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/$(DESIGN)/base
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_WORK) \
+	FLOW_DIR=$(FLOW_DIR) FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) FLOW_SDC=$(SDC) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+$(ORFS_RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
+	mkdir -p $(ORFS_RESULTS)
+	rm -f $(ORFS_RESULTS)/1_synth.* $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
+	cp $(SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(NETLIST) $@
+
+# DEF copies for the open tools, which cannot read laypnr's databases
+$(BUILD)/def/%.def: $(ORFS_RESULTS)/%.odb $(FLOW_DIR)/export_def.tcl
+	mkdir -p $(BUILD)/def
+	DATABASE=$< DEF_FILE=$@ $(LAYPNR) -exit -no_init -threads $(NUM_CORES) \
+	$(FLOW_DIR)/export_def.tcl > $(BUILD)/def/$*.log 2>&1
+
+# placed timing at the slow corner, one session for each set of constraints
+$(BUILD)/timing/%.rpt: $(ORFS_RESULTS)/3_place.odb $(FLOW_DIR)/report_timing.tcl
+	mkdir -p $(BUILD)/timing
+	DATABASE=$< MODE=$* MODE_SDC=$(call mode_sdc,$*) LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@ \
+	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/report_timing.tcl \
+	> $(BUILD)/timing/$*.log 2>&1 || (tail -20 $(BUILD)/timing/$*.log; exit 1)
+
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version
