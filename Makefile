@@ -1,0 +1,88 @@
+# rxdsp: synthesis, floorplan and placement
+
+REPO := $(abspath .)
+BUILD := $(REPO)/build/flow
+FLOW_DIR := $(REPO)/flow
+DESIGN := rxdsp
+NUM_CORES ?= 4
+
+RTL_FILES ?= $(REPO)/rtl/rxdsp_pkg.sv \
+	$(filter-out $(REPO)/rtl/rxdsp_pkg.sv,$(sort $(wildcard $(REPO)/rtl/*.sv)))
+SDC ?= $(REPO)/constraints/rxdsp.sdc
+MODES ?= $(patsubst $(REPO)/constraints/%.sdc,%,$(wildcard \
+	$(REPO)/constraints/func_a.sdc $(REPO)/constraints/func_b.sdc \
+	$(REPO)/constraints/scan_shift.sdc))
+mode_sdc = $(if $(filter rxdsp,$(1)),$(SDC),$(REPO)/constraints/$(1).sdc)
+
+# run-time copies of the SRAM views
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(BUILD)/views/$(macro).lef)
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(BUILD)/views/$(macro).lib)
+SRAM_VIEWS := $(SRAM_LEFS) $(SRAM_LIBS)
+
+include tools/flow.mk
+include tools/equivalence.mk
+
+.PHONY: synth floorplan place picture readme-picture check-floorplan check-floorplan-bad clean versions
+.DELETE_ON_ERROR:
+
+$(SRAM_VIEWS) &: $(FLOW_DIR)/macro_views.py
+	python3 $(FLOW_DIR)/macro_views.py $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(BUILD)/views
+
+synth: $(NETLIST)
+
+# outline from the synthesized area
+$(BUILD)/outline.mk: $(NETLIST) $(REPO)/scripts/outline.tcl $(FLOW_DIR)/scan_map.tcl
+	REPO=$(REPO) OUTLINE_DIR=$(BUILD) DESIGN_NAME=$(DESIGN) NETLIST=$(NETLIST) \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
+	openroad -exit -no_init $(REPO)/scripts/outline.tcl > $(BUILD)/outline.log 2>&1
+	cat $(BUILD)/outline.txt
+
+FLOORPLAN_SCRIPTS := $(wildcard $(FLOW_DIR)/*.tcl) $(FLOW_DIR)/config.mk
+
+# Each stage starts afresh when its inputs or the team's hooks change.
+$(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/outline.mk $(FLOORPLAN_SCRIPTS)
+	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
+	$(ORFS_MAKE) floorplan
+
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb
+	rm -f $(ORFS_RESULTS)/3_*
+	$(ORFS_MAKE) place
+
+floorplan: $(BUILD)/def/2_floorplan.def
+
+place: $(BUILD)/def/3_place.def $(foreach mode,rxdsp $(MODES),$(BUILD)/timing/$(mode).rpt)
+
+# picture of the placed design
+$(BUILD)/picture/rxdsp_placed.png: $(BUILD)/def/3_place.def $(FLOW_DIR)/picture.tcl
+	mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
+	DEF_FILE=$< IMAGE=$@ openroad -exit -no_init $(FLOW_DIR)/picture.tcl \
+	> $(BUILD)/picture/picture.log 2>&1
+
+picture: $(BUILD)/picture/rxdsp_placed.png
+
+# the small copy that the README shows
+doc/figures/rxdsp_placed.png: $(BUILD)/picture/rxdsp_placed.png
+	convert $< -resize 800x800 -colors 64 $@
+
+readme-picture: doc/figures/rxdsp_placed.png
+
+# floorplan checks on the placed design, and once on a broken copy
+CHECK_FLOORPLAN = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
+	DEF_FILE=$(BUILD)/def/3_place.def openroad -exit -no_init $(REPO)/scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/def/3_place.def
+	$(CHECK_FLOORPLAN)
+
+# It must fail by its checks, not by an error of its own.
+check-floorplan-bad: $(BUILD)/def/3_place.def
+	BREAK=halo,orient,pin,chain $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_bad.log 2>&1; \
+	status=$$?; grep -E '^(break|MISS|check_floorplan)' $(BUILD)/check_floorplan_bad.log; \
+	test $$status -ne 0 && grep -q '^check_floorplan: [0-9]* misses' $(BUILD)/check_floorplan_bad.log
+
+versions:
+	$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,90 @@
+# Clock mux cells beside the clock pins at the notch's inner corner
+
+source $::env(FLOW_DIR)/geometry.tcl
+
+set block [ord::get_db_block]
+lassign [notch_box] notch_x notch_y
+set gap [dbu 4]
+
+proc find_cell { pattern } {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if { [regexp $pattern [string map {\\ ""} [$inst getName]]] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    error "[llength $found] cells match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_center { port } {
+  set block [ord::get_db_block]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc overlaps { x1 y1 x2 y2 } {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if { ![$inst isPlaced] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Puts a cell with its lower left corner near x y, on the row there, and
+# steps away from the notch (by step sites) until the spot is free.
+proc fix_cell { inst x y step } {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { $y < [$box yMin] || $y >= [$box yMax] } {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set x [expr { [$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width }]
+    set x [expr { min($x, [$box xMax] - [$master getWidth]) }]
+    set y [$box yMin]
+    while { [overlaps $x $y [expr { $x + [$master getWidth] }] [expr { $y + [$master getHeight] }]] } {
+      set x [expr { $x + $step * $site_width }]
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    return
+  }
+  error "no row at [um $y] for [$inst getName]"
+}
+
+set mux_a [find_cell {u_clock_mux.u_test_mux_a.u_cell$}]
+set mux_b [find_cell {u_clock_mux.u_test_mux_b.u_cell$}]
+set gate_a [find_cell {u_clock_mux.u_gate_a.u_cell$}]
+set gate_b [find_cell {u_clock_mux.u_gate_b.u_cell$}]
+set or_cell [find_cell {u_clock_mux.u_or$}]
+
+# side A west of clk_sa, side B south of clk_sb, the OR in the corner
+lassign [pin_center clk_sa] sa_x sa_y
+lassign [pin_center clk_sb] sb_x sb_y
+set width_a [[$mux_a getMaster] getWidth]
+fix_cell $mux_a [expr { $notch_x - $gap - $width_a }] $sa_y -1
+fix_cell $gate_a [expr { [[$mux_a getBBox] xMin] - $gap - [[$gate_a getMaster] getWidth] }] $sa_y -1
+set height_b [[$mux_b getMaster] getHeight]
+fix_cell $mux_b $sb_x [expr { $notch_y - $gap - $height_b }] 1
+fix_cell $gate_b $sb_x [expr { [[$mux_b getBBox] yMin] - $gap - $height_b }] 1
+fix_cell $or_cell [expr { $notch_x - $gap - [[$or_cell getMaster] getWidth] }] \
+  [expr { $notch_y - $gap - [[$or_cell getMaster] getHeight] }] -1
+
+foreach inst [list $mux_a $gate_a $mux_b $gate_b $or_cell] {
+  $inst setDoNotTouch 1
+  lassign [$inst getLocation] x y
+  puts [format "clock cell %-36s %9.2f %9.2f" [$inst getName] [um $x] [um $y]]
+}

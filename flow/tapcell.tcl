@@ -1,0 +1,8 @@
+# Taps, and the clock mux at the notch's inner corner
+
+# Rows are cut a full halo away from each macro, so halos stay free of cells
+# and no short row beside a macro is left without a tap.
+tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
+  -halo_width_x 60 -halo_width_y 60 -row_min_width 14
+
+source $::env(FLOW_DIR)/clock_cells.tcl
