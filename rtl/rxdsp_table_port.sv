@@ -213,25 +213,31 @@ module rxdsp_table_port
   end
 
   // capture registers beside the macros
-  logic [31:0] captured [3];
+  // Port 0 and port 1 data leave opposite faces of a macro, so each gets its
+  // own register with no logic in front of it.
+  logic [31:0] captured0 [3];
+  logic [31:0] captured1 [3];
 
   always_ff @(posedge clk) begin
-    captured[0] <= fetched_host ? error_dout1[0] : error_dout0[0];
-    captured[1] <= fetched_host ? error_dout1[1] : error_dout0[1];
-    captured[2] <= fetched_host ? phase_dout1 : phase_dout0;
+    captured0[0] <= error_dout0[0];
+    captured0[1] <= error_dout0[1];
+    captured0[2] <= phase_dout0;
+    captured1[0] <= error_dout1[0];
+    captured1[1] <= error_dout1[1];
+    captured1[2] <= phase_dout1;
   end
 
   // banks and host read data
   always_ff @(posedge clk) begin
     if (stored_read) begin
-      terms[stored_bank][0][stored_term] <= captured[0];
-      terms[stored_bank][1][stored_term] <= captured[1];
+      terms[stored_bank][0][stored_term] <= captured0[0];
+      terms[stored_bank][1][stored_term] <= captured0[1];
       if (stored_term == 2'd0) begin
-        cal[stored_bank] <= captured[2];
+        cal[stored_bank] <= captured0[2];
       end
     end
     if (stored_host) begin
-      host_rdata <= host_target[2] ? captured[2] : host_target[1] ? captured[1] : captured[0];
+      host_rdata <= host_target[2] ? captured1[2] : host_target[1] ? captured1[1] : captured1[0];
     end
   end
 
