@@ -80,9 +80,11 @@ module rxdsp_error_stage
   // clock gate
   logic gated_clock;
 
+  // Open during the core reset too, so the registers behind the gate see the
+  // reset's clock edges even where a simulation starts them at random.
   rxdsp_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(active | (|stage_valid)),
+    .enable(active | (|stage_valid) | !rst_n),
     .test_enable(scan_en),
     .gated_clock(gated_clock)
   );

@@ -103,7 +103,9 @@ module rxdsp_lane (
     end
   end
 
-  assign gate_en = start | in_pass_q | (drain_q != 3'd0);
+  // The gate also opens during the core reset, so the registers behind it see
+  // the reset's clock edges even where a simulation starts them at random.
+  assign gate_en = start | in_pass_q | (drain_q != 3'd0) | !rst_n;
 
   rxdsp_clock_gate u_clock_gate (
     .clk        (clk),

@@ -203,9 +203,11 @@ module rxdsp_phase_stage
                  | multiply_run | (|stage_valid);
   assign busy = working | result_valid;
 
+  // Open during the core reset too, so the registers behind the gate see the
+  // reset's clock edges even where a simulation starts them at random.
   rxdsp_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(working | ready | corrected_valid),
+    .enable(working | ready | corrected_valid | !rst_n),
     .test_enable(scan_en),
     .gated_clock(gated_clock)
   );

@@ -78,6 +78,9 @@ module rxdsp_lane_tb;
 
   // is the gate due to pass the edge that closes cycle t
   function automatic bit gate_due(int t);
+    // open while the reset is held, cycles 0 to 2
+    if (t < 3)
+      return 1'b1;
     for (int p = 0; p < npass; p++)
       if (pw(p, 1) != 0 && t >= first_cycle[p] && t <= first_cycle[p] + GATE_SPAN)
         return 1'b1;
