@@ -288,7 +288,9 @@ corrected waves are ready at about D+8. The phase stage runs the comb through
 the vectoring CORDIC from D, at k = 1 then a1c, computes the rotation angle,
 runs the rotor CORDIC, and multiplies the four waves in one complex
 multiplier, one wave a cycle. The four results reach the FIFO within 64
-cycles of D. The CORDICs take one iteration per cycle, since two chained
+cycles of D. In the RTL the corrected waves are ready at D+8, and the last
+result comes at D+59 for the first harmonic, which also vectors a1c, and at
+D+43 for the others. The CORDICs take one iteration per cycle, since two chained
 iterations leave almost nothing at the slow corner.
 
 With L = 6 two harmonics can complete in one pass. Each post-processing unit
@@ -367,6 +369,47 @@ location after the first global placement. A lockup latch separates the core
 and host trees where a chain passes between them, and no chain ends on a
 synchronizer's first stage. scan_out is gated by test_mode.
 
+Floorplan
+---------
+
+The outline is an L. The ADC interface fills a notch of a quarter of the
+bounding square at the northeast corner, and the die is the square with the
+notch blocked for placement and routing on every layer. If S is the side of
+the square, the L's core is 3/4 S^2 and holds the cells and macros at 45%
+utilization at the start:
+
+  S = sqrt((macro area + cell area) / (0.75 x 0.45))
+
+The first synthesis gave 441,144 um2 of cells, 488,936 um2 once the flops
+are scan flops, and the eight macros take 2,182,482 um2. That gives
+S = 2,813.3 um, which the outline script rounds up to whole rows:
+S = 2,815.2 um and a notch of 1,407.6 um. This outline is the one that
+joins the locked limits.
+
+The clock mux sits at the notch's inner corner, with clk_sa entering on the
+notch's west edge and clk_sb on its south edge right beside it. The
+sequencer and the lanes fill a band around the corner, where the five read
+buses meet. a1 and b1 stand in a column in the north arm beside the notch,
+b1 at the far end, and a2 and b2 in a column in the east arm below the
+notch. The comb buffer sits south of the elbow, and the two error tables
+and the phase table along the west edge, beside the error-term and phase
+stages. Results and the register port use the west edge and test pins the
+south edge. Every macro keeps a 60 um halo on every face, since every face of
+the 2 KB macro carries signal pins, and is placed in R0, MX, MY or R180 so
+that its met4 supply pins stay vertical under the met5 straps.
+
+Standard-cell rows end 1.75 mm (Manhattan) from the mux. At the slow corner
+the port, test mux, side gate and OR take about 1.5 ns of the 3.5 ns
+insertion budget, which leaves about 2.0 ns for the tree, and a sink further
+out than that cannot be reached in time. The farthest sink of the placed
+design, an SRAM clock pin, is 1,777 um from the mux.
+
+Signals route on met1 to met4. The grid has met1 rails, vertical met4
+straps and horizontal met5 straps, and each SRAM's met4 supply pins join it
+from met5. VPWR and VGND enter on met5 at the block's outer edges (west,
+south, the north end of the north arm and the east end of the east arm),
+never on the notch edges.
+
 Sizes
 -----
 
@@ -385,4 +428,26 @@ total                                               38,000
 
 These are planned figures. The lane count L is set from the first synthesis
 to come nearest 38,000 cells (5 or 6, since four lanes need ten passes and
-5,120 cycles for eight harmonics).
+5,120 cycles for eight harmonics). The first synthesis of the whole block
+with five lanes gave 45,830 cells and 7,636 flops, and six lanes would add
+about 3,300 more, so L is 5. Quick syntheses of the units gave the figures
+below.
+
+==========================  ======  =========
+Unit                        Cells   Plan
+==========================  ======  =========
+lane (one of five)          3,250   4,100
+error-term stage            9,915   6,500
+phase stage                 7,894   4,000
+table port                  1,821   -
+result FIFO                 3,587   3,000
+capture                     989     1,500
+sequencer                   572     600
+dump buffer                 1,043   -
+core registers              878     -
+host port                   319     -
+==========================  ======  =========
+
+The error-term and phase stages exceed their plan because each 24 x 16 bit
+real product costs about 870 cells in this library, even with three real
+products for each complex one.
