@@ -5,8 +5,8 @@ The plan was reviewed before design work by engineers who had no part in it
 and worked only from the requirements and the plan. Each fault below was
 shown with a concrete failing case. The plan was fixed for every one, and the
 last column names the test or run that covers it. A second reading of the
-plan and the requirements found cases S1 to S4, which were added in the same
-way. Bench runs are named by their ``+test`` argument.
+plan and the requirements found cases S1 to S4, and the RTL's own review
+found S5. They were added in the same way. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +156,12 @@ way. Bench runs are named by their ``+test`` argument.
      - FIFO entries are reserved when a pass starts and released as each
        result is written.
      - bench run backpressure (stall after the first four results)
+   * - S5
+     - CLK_SEL written back while the new side is still opening, for example
+       in the first host cycles after a core reset, lets each side see the
+       other closed and both gates open, which puts a glitch on clk_core.
+     - serious
+     - A CLK_SEL write is held without reg_ack until the mux has settled on
+       the side that CLK_SEL names.
+     - bench runs reset_core and switch take the held path; no test turns
+       the select back within a switch yet (listed in ``signoff/pending``)

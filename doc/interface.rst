@@ -53,7 +53,7 @@ drops reg_req, and the block drops reg_ack one or more cycles later. A new
 request may start once reg_ack is low. The block samples the port in
 registers at the pins, so a host register access takes about four clk_host
 cycles. A core register or table access crosses to clk_core and back and
-takes about 15 clk_host cycles at 90 MHz.
+takes about ten clk_host cycles at 90 MHz, the release phase included.
 
 Writes to read-only addresses, reads of write-only addresses and accesses to
 unmapped addresses are acknowledged. Such a read returns 0 and such a write
@@ -116,7 +116,13 @@ committed by then. If the running side changes while the sequencer runs, the
 capture discards its record and starts a new one. A switch completes within
 8 cycles of the slower clock, and clk_core never has a pulse narrower than
 the narrower pulse of either source. If the old clock has stopped, the switch
-never completes.
+never completes. A write of CLK_SEL is held without reg_ack until the clock
+mux has settled on the side that CLK_SEL names, because a select that turns
+back while a side is still opening could open both sides. After a core
+reset the mux first opens side A, so a CLK_SEL write in the first cycle
+after the reset waits for that. If the new side's clock never runs, later
+CLK_SEL writes wait until a core reset, which selects side A again. Reads of
+CLK_SEL are answered at once.
 
 Results
 -------
@@ -132,8 +138,9 @@ results, a1, b1, a2 and b2 (wave 0 to 3), and the harmonics of a point come
 in order k = 1 to H. A point is done when its last result enters the FIFO,
 and POINT_COUNT then increments.
 
-The FIFO holds 32 results. When the host stops taking results, passes wait
-before they start, so no result is lost and none is repeated. With eight
+The FIFO holds 32 results, and the output register holds one more. When
+the host stops taking results, passes wait before they start, so no result
+is lost and none is repeated. With eight
 harmonics and five lanes a point takes 4,096 core cycles when the host keeps
 up.
 
@@ -169,7 +176,8 @@ Case                                          Outcome
 host write to a table during a point          applied in order with the prefetch reads; the running point may use either value
 host read of a table during a point           served on port 1; returns the stored word
 CLK_SEL access during the core reset          held without reg_ack until the reset ends, then applied
-CLK_SEL write in the first cycle after reset  applied normally
+CLK_SEL write in the first cycle after reset  held until side A has opened, then applied
+CLK_SEL write while a switch is under way     held until the switch is complete, then applied
 settings commit as a capture starts           the record takes the whole old set or the whole new set
 stop while a record is full                   the record is discarded; a new one is captured after start
 clock switch while running                    the record being captured is discarded

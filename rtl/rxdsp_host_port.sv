@@ -57,6 +57,8 @@ module rxdsp_host_port
   logic [11:0] held_addr_q;
   logic [31:0] held_wdata_q;
   logic        core_in_reset;
+  logic        switch_done;
+  logic        clk_sel_held;
   logic        core_space;
   logic        clk_sel_space;
   logic        waiting;
@@ -126,7 +128,13 @@ module rxdsp_host_port
   assign clk_sel_space = addr_q == ADDR_CLK_SEL;
   assign waiting = request_q || core_ack_synced;
   assign idle = req_q && !ack_q && !waiting;
-  assign answer_local = idle && !core_space && !(clk_sel_space && core_in_reset);
+  // A CLK_SEL write waits until the clock mux has settled on the side that
+  // CLK_SEL names, because a select that turns back while a side is still
+  // opening can open both sides. If the new side's clock never runs, only a
+  // core reset ends the wait.
+  assign switch_done = clk_sel_q ? (gate_b_synced && !gate_a_synced) : (gate_a_synced && !gate_b_synced);
+  assign clk_sel_held = clk_sel_space && (core_in_reset || (write_q && !switch_done));
+  assign answer_local = idle && !core_space && !clk_sel_held;
   assign start_core = idle && core_space && !core_in_reset;
   assign finish_core = request_q && core_ack_synced;
 
