@@ -45,7 +45,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 50,
       "target_ns": 50
     }
   ],
@@ -81,8 +81,8 @@
       "+test=switch +seed=8 +random_phase",
       "+test=commit +seed=9",
       "+test=gaps +seed=10 +random_phase",
-      "+test=rotation +seed=11",
-      "+test=extremes +seed=12 +random_phase"
+      "+test=cases +seed=11 +random_phase +no_clk_sb +verilator+rand+reset+1",
+      "+test=scan +seed=12 +test_mode"
     ]
   },
   "spec": "doc/plan.rst",

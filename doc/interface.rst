@@ -185,3 +185,22 @@ FIFO full                                     passes wait; results are never dro
 result_ready high while the FIFO is empty     no effect
 any access during a reset of its domain       held or dropped as above, never half done
 ============================================  ==================================================================
+
+Test mode
+---------
+
+With test_mode high and scan_en low the block is in scan capture, and every
+register runs on clk_scan. The test muxes put clk_scan in place of clk_sa,
+clk_sb and clk_host, so those three pins may stop. The register port, the
+result stream and the sample inputs are then timed by clk_scan, with the same
+protocols as in functional operation. Each reset synchronizer passes its pin
+straight through. Side A of the clock mux is held open and side B closed, so
+clk_core is clk_scan whatever CLK_SEL holds, and points give the same results
+as on a sample clock.
+
+CLK_SEL is written and read as usual and still drives the select logic of the
+clock mux. HOST_STATUS[2:1] and CORE_STATUS[3] report that logic, not the
+clock that runs. After a write of CLK_SEL = 1, HOST_STATUS reads side B
+running and side A stopped, and CORE_STATUS[3] reads 1, while clk_core goes
+on as clk_scan through side A. A write of CLK_SEL = 0 brings both back to side
+A. The procedure for changing the sample clock applies unchanged.

@@ -6,6 +6,7 @@ module rxdsp_tb;
 
   localparam real SB_PERIOD = 15.625;
   localparam real HOST_PERIOD = 20.0;
+  localparam real SCAN_PERIOD = 50.0;
   localparam real DRIVE_DELAY = 1.0;
   localparam real ADC_DELAY = 1.3;
   localparam real RESET_NS = 100.0;
@@ -14,11 +15,12 @@ module rxdsp_tb;
   localparam int TRANSFER_LIMIT = 3000;
   localparam logic [39:0] POINT_BITS_MASK = 40'h1F_FFFF_FFFF;
 
-  // ports
+  // ports, and host_clock, on which the host side of the bench runs
   logic        clk_sa = 1'b0;
   logic        clk_sb = 1'b0;
   logic        clk_host = 1'b0;
   logic        clk_scan = 1'b0;
+  logic        host_clock = 1'b0;
   logic        rst_core_n = 1'b1;
   logic        rst_host_n = 1'b1;
   logic [13:0] sample_a1 = '0;
@@ -76,9 +78,12 @@ module rxdsp_tb;
   int unsigned seed = 1;
   int unsigned random_state = 32'h1234_5678;
   real         sa_period = 11.111;
+  real         host_period = HOST_PERIOD;
+  real         slow_period = SB_PERIOD;
   real         watchdog_ns = 4_000_000.0;
   int          errors = 0;
   bit          random_phase = 1'b0;
+  bit          clk_sb_absent = 1'b0;
   bit          finished = 1'b0;
   bit          startup_done = 1'b0;
 
@@ -220,9 +225,11 @@ module rxdsp_tb;
     return $floor(period * 500.0 + 0.5) / 1000.0;
   endfunction
 
+  // In test mode only clk_scan runs, so that a block still working on a
+  // functional clock stops.
   initial begin : clock_a
     real high;
-    wait (clocks_go);
+    wait (clocks_go && !test_mode);
     high = high_time(sa_period);
     #(sa_offset);
     forever begin
@@ -235,7 +242,7 @@ module rxdsp_tb;
 
   initial begin : clock_b
     real high;
-    wait (clocks_go);
+    wait (clocks_go && !test_mode && !clk_sb_absent);
     high = high_time(SB_PERIOD);
     #(sb_offset);
     forever begin
@@ -250,10 +257,16 @@ module rxdsp_tb;
     wait (clocks_go);
     #(host_offset);
     forever begin
-      clk_host = 1'b1;
-      #(HOST_PERIOD / 2.0);
+      host_clock = 1'b1;
+      if (test_mode)
+        clk_scan = 1'b1;
+      else
+        clk_host = 1'b1;
+      #(host_period / 2.0);
+      host_clock = 1'b0;
+      clk_scan = 1'b0;
       clk_host = 1'b0;
-      #(HOST_PERIOD / 2.0);
+      #(host_period / 2.0);
     end
   end
 
@@ -298,7 +311,11 @@ module rxdsp_tb;
     if (adc_on_b)
       adc_cycle();
 
-  // register port master, four-phase on clk_host
+  always @(posedge clk_scan)
+    if (test_mode)
+      adc_cycle();
+
+  // register port master, four-phase on the host clock
 
   int  transfer_cycles;
   real ack_time;
@@ -343,9 +360,9 @@ module rxdsp_tb;
       response_data = 'x;
       ack_time = -1.0;
       cycles = 0;
-      @(posedge clk_host);
+      @(posedge host_clock);
       while (!rst_host_n || reg_ack !== 1'b0) begin
-        @(posedge clk_host);
+        @(posedge host_clock);
         if (++cycles > TRANSFER_LIMIT) begin
           fail("register port never became idle");
           break;
@@ -361,7 +378,7 @@ module rxdsp_tb;
 
       // request phase, abandoned on a host reset
       forever begin
-        @(posedge clk_host or negedge rst_host_n);
+        @(posedge host_clock or negedge rst_host_n);
         if (!rst_host_n)
           break;
         cycles++;
@@ -389,7 +406,7 @@ module rxdsp_tb;
       reg_addr = 12'(random_word());
       reg_wdata = random_word();
       while (rst_host_n && response_completed) begin
-        @(posedge clk_host or negedge rst_host_n);
+        @(posedge host_clock or negedge rst_host_n);
         if (!rst_host_n)
           break;
         cycles++;
@@ -452,7 +469,7 @@ module rxdsp_tb;
   logic        req_before = 1'b0;
   bit          scan_out_reported = 1'b0;
 
-  always @(posedge clk_host) begin
+  always @(posedge host_clock) begin
     if (rst_host_n && rst_core_n && result_held) begin
       if (result_valid !== 1'b1)
         fail("result_valid fell before the result was taken");
@@ -467,7 +484,7 @@ module rxdsp_tb;
       fail("reg_ack rose without a request");
     ack_before = reg_ack;
     req_before = reg_req;
-    if (startup_done && scan_out !== 6'b0 && !scan_out_reported && rst_core_n && rst_host_n) begin
+    if (startup_done && !test_mode && scan_out !== 6'b0 && !scan_out_reported && rst_core_n && rst_host_n) begin
       fail($sformatf("scan_out is %b with test_mode low", scan_out));
       scan_out_reported = 1'b1;
     end
@@ -688,12 +705,12 @@ module rxdsp_tb;
     return (5 * harmonics + lanes - 1) / lanes * RECORD_WORDS;
   endfunction
 
-  // time allowed for one point at the slower sample clock, with room for stalls
+  // time allowed for one point at the slowest core clock, with room for stalls
   function automatic real point_allowance();
     int harmonics = set_harmonics[0];
     if (set_count > 1 && set_harmonics[1] > harmonics)
       harmonics = set_harmonics[1];
-    return 3.0 * (point_cycles(harmonics) + 2 * RECORD_WORDS) * SB_PERIOD;
+    return 3.0 * (point_cycles(harmonics) + 2 * RECORD_WORDS) * slow_period;
   endfunction
 
   task automatic reset_pulse(bit core, bit host, real length);
@@ -716,7 +733,7 @@ module rxdsp_tb;
 
   // assert a reset at a sub-cycle offset after a host edge
   task automatic reset_after_edge(bit core, bit host, real length);
-    @(posedge clk_host);
+    @(posedge host_clock);
     #(DRIVE_DELAY + 0.37 + random_below(1700) / 100.0);
     reset_pulse(core, host, length);
   endtask
@@ -785,9 +802,9 @@ module rxdsp_tb;
     int  target;
     real deadline;
     target = points_completed + count;
-    deadline = $realtime + (count + 1) * point_allowance() + gap_percent * count * 200.0 * SB_PERIOD;
+    deadline = $realtime + (count + 1) * point_allowance() + gap_percent * count * 200.0 * slow_period;
     while (points_completed < target) begin
-      @(posedge clk_host);
+      @(posedge host_clock);
       if ($realtime > deadline) begin
         fail($sformatf("%0d of %0d points arrived in time", count - (target - points_completed), count));
         return;
@@ -799,7 +816,7 @@ module rxdsp_tb;
     real deadline;
     deadline = $realtime + 2 * point_allowance();
     while (current_results.size() < count) begin
-      @(posedge clk_host);
+      @(posedge host_clock);
       if ($realtime > deadline) begin
         fail($sformatf("no point reached %0d results", count));
         return;
@@ -813,7 +830,7 @@ module rxdsp_tb;
     started = points_started;
     deadline = $realtime + 2 * point_allowance();
     while (points_started == started) begin
-      @(posedge clk_host);
+      @(posedge host_clock);
       if ($realtime > deadline) begin
         fail("no point started in time");
         break;
@@ -824,7 +841,7 @@ module rxdsp_tb;
   endtask
 
   task automatic wait_host_cycles(int count);
-    repeat (count) @(posedge clk_host);
+    repeat (count) @(posedge host_clock);
   endtask
 
   // stop, let the point in progress finish, and take every result
@@ -835,7 +852,7 @@ module rxdsp_tb;
     poll_register(ADDR_CORE_STATUS, 32'h7, 32'h0, 2000, "sequencer idle after stop");
     quiet = 0;
     while (quiet < 40) begin
-      @(posedge clk_host);
+      @(posedge host_clock);
       quiet = result_valid === 1'b1 ? 0 : quiet + 1;
     end
     if (current_results.size() != 0) begin
@@ -1173,7 +1190,7 @@ module rxdsp_tb;
         wait (!rst_core_n);
         adc_on_b = 1'b1;
         write_register(ADDR_CLK_SEL, 32'h1);
-        if (ack_time - HOST_PERIOD < core_reset_end)
+        if (ack_time - host_period < core_reset_end)
           fail("the CLK_SEL write was acknowledged before the core reset ended");
       end
     join
@@ -1200,7 +1217,7 @@ module rxdsp_tb;
 
     // a longer reset back to side A, with status during it and a core write in the first cycle after it
     fork
-      reset_after_edge(1'b1, 1'b0, 12 * HOST_PERIOD + 3.3);
+      reset_after_edge(1'b1, 1'b0, 12 * host_period + 3.3);
       begin
         wait (!rst_core_n);
         expect_register(ADDR_ID, '1, ID_VALUE, "ID during the core reset");
@@ -1219,7 +1236,7 @@ module rxdsp_tb;
     for (int step = 0; step < 16; step++) begin
       seen = first_waves_seen;
       while (first_waves_seen == seen || first_wave_harmonic >= set_harmonics[0] - 1)
-        @(posedge clk_host);
+        @(posedge host_clock);
       arrival = first_wave_time + RECORD_WORDS * sa_period;
       #(arrival - $realtime - 250.0 + 18.0 * step);
       reset_pulse(1'b1, 1'b0, RESET_NS);
@@ -1282,7 +1299,7 @@ module rxdsp_tb;
       transfer(1'b0, ADDR_FREQ, 32'h0, seen, completed);
       begin
         wait (reg_req);
-        repeat (3) @(posedge clk_host);
+        repeat (3) @(posedge host_clock);
         #(4.1);
         in_progress = expected_point;
         reset_time = $realtime;
@@ -1342,17 +1359,17 @@ module rxdsp_tb;
       end
     endcase
 
-    @(posedge clk_host);
+    @(posedge host_clock);
     fork
       transfer(write, address, write ? new_value : 32'(random_word()), seen, completed);
       begin
-        repeat (offset + 1) @(posedge clk_host);
+        repeat (offset + 1) @(posedge host_clock);
         #(DRIVE_DELAY + 0.5 + random_below(1800) / 100.0);
         reset_time = $realtime;
         reset_pulse(core, host, RESET_NS);
       end
     join
-    acknowledged = ack_time - HOST_PERIOD;
+    acknowledged = ack_time - host_period;
     wait_host_cycles(4);
     if (core && !host && !completed)
       fail({what, ": the transfer was not completed"});
@@ -1502,8 +1519,8 @@ module rxdsp_tb;
       end
     end
     poll_after = $realtime;
-    lower = poll_before - first_time - 2 * transfer_cycles * HOST_PERIOD;
-    upper = poll_after - first_time + transfer_cycles * HOST_PERIOD;
+    lower = poll_before - first_time - 2 * transfer_cycles * host_period;
+    upper = poll_after - first_time + transfer_cycles * host_period;
     if (lower < 0.0)
       lower = 0.0;
     note($sformatf("capture start between %0.1f and %0.1f ns after a point's first result", lower, upper));
@@ -1541,6 +1558,83 @@ module rxdsp_tb;
     check_set_sequence(first_transition, transition_set);
   endtask
 
+  // Unmapped host addresses one bit away from a host register read 0 and
+  // ignore writes. The registers hold values with bits set, so that an alias
+  // shows, and the writes invert CLK_SEL. A POINT_COUNT past 15 shows an
+  // alias that decodes only its upper bits.
+  task automatic check_host_aliases(bit clk_sel, logic [2:0] status, int least_count);
+    logic [11:0] aliases [$];
+    logic [11:0] address;
+    logic [31:0] count;
+    read_register(ADDR_POINT_COUNT, count);
+    if (int'(count[15:0]) != points_completed || points_completed < least_count)
+      fail($sformatf("POINT_COUNT reads %0d after %0d points, and the alias check needs %0d or more", count[15:0],
+                     points_completed, least_count));
+    expect_register(ADDR_CLK_SEL, 32'h1, {31'b0, clk_sel}, "CLK_SEL before the alias check");
+    expect_register(ADDR_HOST_STATUS, 32'h7, {29'b0, status}, "HOST_STATUS before the alias check");
+    for (int register = 0; register <= int'(ADDR_POINT_COUNT); register++)
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        address = 12'(register) ^ (12'd1 << bit_index);
+        if (!mapped(address) && !(address inside {aliases}))
+          aliases.push_back(address);
+      end
+    foreach (aliases[index]) begin
+      expect_register(aliases[index], '1, 32'h0, "host register alias");
+      write_register(aliases[index], {31'h7FFF_FFFF, !clk_sel});
+      expect_register(aliases[index], '1, 32'h0, "host register alias after a write");
+    end
+    note($sformatf("%0d host register aliases read 0 with POINT_COUNT at %0d", aliases.size(), count[15:0]));
+    expect_register(ADDR_CLK_SEL, 32'h1, {31'b0, clk_sel}, "CLK_SEL after writes to its aliases");
+    expect_register(ADDR_HOST_STATUS, 32'h7, {29'b0, status}, "HOST_STATUS after writes to the aliases");
+    expect_register(ADDR_POINT_COUNT, 32'hFFFF, count, "POINT_COUNT after writes to its aliases");
+  endtask
+
+  // With +no_clk_sb, clk_sb never runs, and the core must still come up on
+  // clk_sa after the power-on reset. We give this run a start of all ones.
+  // From a random start side B's reset synchronizer may begin low, and its
+  // flops then see no reset edge in simulation, since no clk_sb edge follows.
+  task automatic test_cases();
+    run_case_points("rotation", 4);
+    run_case_points("short", 12);
+    run_case_points("extremes", 4);
+    check_host_aliases(1'b0, 3'b010, 16);
+  endtask
+
+  // In scan capture, with test_mode high and scan_en low, only clk_scan runs.
+  // The block runs every register on it, and CLK_SEL moves only the select
+  // logic of the clock mux, whose side A stays open.
+  task automatic test_scan();
+    logic [11:0] address;
+    if (!test_mode) begin
+      fail("test scan needs +test_mode");
+      return;
+    end
+    expect_register(ADDR_ID, '1, ID_VALUE, "ID in test mode");
+    expect_register(ADDR_HOST_STATUS, 32'h7, 32'h2, "HOST_STATUS in test mode");
+    expect_register(ADDR_CLK_SEL, 32'h1, 32'h0, "CLK_SEL in test mode");
+    write_register(ADDR_FREQ, 32'h2468_ACE1);
+    expect_register(ADDR_FREQ, '1, 32'h2468_ACE1, "FREQ in test mode");
+    start_case("short", 0);
+    wait_points(2);
+
+    // CLK_SEL = 1 opens side B's select logic, and clk_core goes on as clk_scan
+    switch_clock(1'b1, 1'b1);
+    expect_register(ADDR_CLK_SEL, 32'h1, 32'h1, "CLK_SEL in test mode");
+    wait_points(3);
+    for (int harmonic_m1 = 0; harmonic_m1 < 8; harmonic_m1++) begin
+      address = ADDR_PHASE_TABLE + 12'({set_setup[0][20:16], 3'(harmonic_m1)});
+      expect_register(address, '1, table_shadow[address], "phase word in test mode");
+    end
+    stop_and_drain();
+    check_host_aliases(1'b1, 3'b100, 5);
+
+    // and back to side A
+    switch_clock(1'b0, 1'b1);
+    wait_points(2);
+    stop_and_drain();
+    expect_register(ADDR_POINT_COUNT, 32'hFFFF, 32'(points_completed), "POINT_COUNT in test mode");
+  endtask
+
   // main
 
   initial begin : watchdog
@@ -1562,6 +1656,12 @@ module rxdsp_tb;
     void'($value$plusargs("period_ns=%f", sa_period));
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     random_phase = $test$plusargs("random_phase");
+    clk_sb_absent = $test$plusargs("no_clk_sb");
+    test_mode = $test$plusargs("test_mode");
+    if (test_mode) begin
+      host_period = SCAN_PERIOD;
+      slow_period = SCAN_PERIOD;
+    end
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0DCD);
     if (random_state == 0)
       random_state = 1;
@@ -1573,6 +1673,10 @@ module rxdsp_tb;
     end
     $display("NOTE test %s, seed %0d, clk_sa %0.3f ns, phases %0.3f %0.3f %0.3f ns", test_name, seed, sa_period,
              sa_offset, sb_offset, host_offset);
+    if (clk_sb_absent)
+      note("clk_sb does not run");
+    if (test_mode)
+      note("test mode, with clk_scan alone running");
     clocks_go = 1'b1;
 
     // Power-on reset, given twice. From a random start a reset synchronizer
@@ -1605,11 +1709,8 @@ module rxdsp_tb;
       "switch": test_switch();
       "commit": test_commit();
       "gaps": test_gaps();
-      "rotation": begin
-        run_case_points("rotation", 4);
-        run_case_points("short", 8);
-      end
-      "extremes": run_case_points("extremes", 4);
+      "cases": test_cases();
+      "scan": test_scan();
       default: fail({"unknown test ", test_name});
     endcase
     note($sformatf("%0d points and %0d tails checked, %0d results skipped", points_completed, tails_checked, skipped_results));
