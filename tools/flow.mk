@@ -6,6 +6,9 @@ LAYPNR ?= /usr/local/bin/laypnr
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_CELL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+CORNER_LIB_ss := $(SLOW_CELL_LIB)
+CORNER_LIB_tt := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+CORNER_LIB_ff := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 PLATFORM_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
@@ -38,14 +41,29 @@ $(NETLIST): $(RTL_FILES) $(SDC) $(SRAM_VIEWS) $(REPO)/tools/synth.tcl $(SYNTH_IN
 # The flow starts from the netlist above. Its own synthesis step would copy
 # the netlist again on every call and redo all later stages, so the copies are
 # made here and make is told that they are up to date. make then no longer
-# sees them change, so a new netlist clears the stages after it by hand.
+# sees them change, so a new netlist clears the stages after it by hand. The
+# flow's make runs with -j1 whatever the jobs of this one, since it cannot
+# build a stage's side results in parallel.
 ORFS_WORK := $(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/$(DESIGN)/base
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_LOGS := $(ORFS_WORK)/logs/sky130hd/$(DESIGN)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/sky130hd/$(DESIGN)/base
+ORFS_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(ORFS_WORK) \
 	FLOW_DIR=$(FLOW_DIR) FLOW_BUILD=$(BUILD) NETLIST=$(NETLIST) FLOW_SDC=$(SDC) \
-	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) CTS_ARGS="$(CTS_ARGS)" \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# laypnr's tree builder trades skew for slack on data paths unless -max_skew
+# bounds it. The bound covers the tree's own skew and its reserve for routing,
+# and leaves room under clk_core's 0.6 ns for the derates. The options are
+# kept in a file that changes only with them, so that the tree is built again
+# when they change.
+CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 0.3
+CTS_OPTIONS := $(BUILD)/cts_options.txt
+$(CTS_OPTIONS): FORCE
+	mkdir -p $(dir $@)
+	echo '$(CTS_ARGS)' | cmp -s - $@ || echo '$(CTS_ARGS)' > $@
 
 $(ORFS_RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
 	mkdir -p $(ORFS_RESULTS)
@@ -66,5 +84,31 @@ $(BUILD)/timing/%.rpt: $(ORFS_RESULTS)/3_place.odb $(FLOW_DIR)/report_timing.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@ \
 	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/report_timing.tcl \
 	> $(BUILD)/timing/$*.log 2>&1 || (tail -20 $(BUILD)/timing/$*.log; exit 1)
+
+# Timing of the stages behind the clock tree, with propagated clocks: one
+# session for each set of constraints and corner, named MODE.CORNER. The slow
+# corner binds setup and the fast one hold; the typical one gives the tree's
+# third figures.
+TIMING_VIEWS := $(foreach mode,rxdsp $(MODES),$(mode).ss $(mode).ff) \
+	$(foreach mode,$(filter func_%,$(MODES)),$(mode).tt)
+PARASITICS_4_cts := placement
+PARASITICS_5_1_grt := global_routing
+PARASITICS_6_final := extracted
+
+define stage_timing
+$(BUILD)/timing/$(1)/%.rpt: $(ORFS_RESULTS)/$(1).odb $(FLOW_DIR)/report_timing.tcl $(FLOW_DIR)/clock_trees.tcl
+	mkdir -p $$(@D)
+	DATABASE=$$< STAGE=$(1) PARASITICS=$(PARASITICS_$(1)) FLOW_DIR=$(FLOW_DIR) \
+	MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)) MODE_SDC=$$(call mode_sdc,$$(basename $$*)) \
+	LIBS="$$(CORNER_LIB_$$(subst .,,$$(suffix $$*))) $(SRAM_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	SPEF=$$(@:.rpt=.spef) REPORT=$$@ \
+	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/report_timing.tcl \
+	> $$(@:.rpt=.log) 2>&1 || (tail -20 $$(@:.rpt=.log); exit 1)
+
+$(BUILD)/timing/$(1)/summary.txt: $(foreach view,$(TIMING_VIEWS),$(BUILD)/timing/$(1)/$(view).rpt)
+	head -q -n 8 $$^ > $$@
+	cat $$@
+endef
+$(foreach stage,4_cts 5_1_grt 6_final,$(eval $(call stage_timing,$(stage))))
 
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version
