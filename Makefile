@@ -1,10 +1,10 @@
-# rxdsp: synthesis, floorplan and placement
+# rxdsp: synthesis, layout and finishing
 
 REPO := $(abspath .)
 BUILD := $(REPO)/build/flow
 FLOW_DIR := $(REPO)/flow
 DESIGN := rxdsp
-NUM_CORES ?= 4
+NUM_CORES := 4
 
 RTL_FILES ?= $(REPO)/rtl/rxdsp_pkg.sv \
 	$(filter-out $(REPO)/rtl/rxdsp_pkg.sv,$(sort $(wildcard $(REPO)/rtl/*.sv)))
@@ -23,7 +23,8 @@ SRAM_VIEWS := $(SRAM_LEFS) $(SRAM_LIBS)
 include tools/flow.mk
 include tools/equivalence.mk
 
-.PHONY: synth floorplan place picture readme-picture check-floorplan check-floorplan-bad clean versions
+.PHONY: synth floorplan place cts grt route finish gds picture routed-picture readme-picture \
+	check-floorplan check-floorplan-bad clean versions
 .DELETE_ON_ERROR:
 
 $(SRAM_VIEWS) &: $(FLOW_DIR)/macro_views.py
@@ -38,20 +39,63 @@ $(BUILD)/outline.mk: $(NETLIST) $(REPO)/scripts/outline.tcl $(FLOW_DIR)/scan_map
 	openroad -exit -no_init $(REPO)/scripts/outline.tcl > $(BUILD)/outline.log 2>&1
 	cat $(BUILD)/outline.txt
 
-FLOORPLAN_SCRIPTS := $(wildcard $(FLOW_DIR)/*.tcl) $(FLOW_DIR)/config.mk
+# the team's hooks and settings of each stage
+FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,config.mk floorplan.tcl geometry.tcl scan_swap.tcl \
+	scan_map.tcl macros.tcl pins.tcl tapcell.tcl buffer_bands.tcl clock_cells.tcl pdn.tcl power_pins.tcl \
+	fastroute.tcl)
+PLACE_SCRIPTS := $(addprefix $(FLOW_DIR)/,first_placement.tcl read_registers.tcl read_buffers.tcl \
+	macro_inputs.tcl scan_stitch.tcl clock_trees.tcl padding.tcl)
+CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,cts.mk padding.tcl post_cts.tcl clock_trees.tcl)
+GRT_SCRIPTS := $(addprefix $(FLOW_DIR)/,route.mk global_route.tcl antennas.tcl clock_trees.tcl)
+ROUTE_SCRIPTS := $(FLOW_DIR)/route.mk
+FINISH_SCRIPTS := $(FLOW_DIR)/finish.mk
 
-# Each stage starts afresh when its inputs or the team's hooks change.
+# Each stage starts afresh, and clears the stages after it, when its inputs
+# or the team's hooks change.
 $(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/outline.mk $(FLOORPLAN_SCRIPTS)
-	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
+	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_* $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	$(ORFS_MAKE) floorplan
 
-$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb
-	rm -f $(ORFS_RESULTS)/3_*
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	rm -f $(ORFS_RESULTS)/3_* $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	$(ORFS_MAKE) place
+
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(CTS_OPTIONS)
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) cts
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb $(GRT_SCRIPTS)
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) grt
+
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS)
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) route
+
+$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_route.odb $(FINISH_SCRIPTS)
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) $(ORFS_LOGS)/6_report.log $(ORFS_RESULTS)/6_final.sdc
+
+# the flow's own merge of the cells' and SRAMs' layouts into the routed DEF
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.odb $(FINISH_SCRIPTS)
+	$(ORFS_MAKE) gds
 
 floorplan: $(BUILD)/def/2_floorplan.def
 
 place: $(BUILD)/def/3_place.def $(foreach mode,rxdsp $(MODES),$(BUILD)/timing/$(mode).rpt)
+
+cts: $(BUILD)/timing/4_cts/summary.txt
+
+grt: $(BUILD)/timing/5_1_grt/summary.txt
+
+route: $(ORFS_RESULTS)/5_route.odb
+
+# DEF and netlist of the routed design for sign-off
+finish: $(BUILD)/def/6_final.def $(ORFS_RESULTS)/6_final.v $(BUILD)/timing/6_final/summary.txt
+
+$(ORFS_RESULTS)/6_final.v: $(ORFS_RESULTS)/6_final.odb
+
+gds: $(ORFS_RESULTS)/6_final.gds
 
 # picture of the placed design
 $(BUILD)/picture/rxdsp_placed.png: $(BUILD)/def/3_place.def $(FLOW_DIR)/picture.tcl
@@ -61,6 +105,15 @@ $(BUILD)/picture/rxdsp_placed.png: $(BUILD)/def/3_place.def $(FLOW_DIR)/picture.
 	> $(BUILD)/picture/picture.log 2>&1
 
 picture: $(BUILD)/picture/rxdsp_placed.png
+
+# picture of the routed design
+$(BUILD)/picture/rxdsp_routed.png: $(BUILD)/def/6_final.def $(FLOW_DIR)/picture.tcl
+	mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
+	DEF_FILE=$< IMAGE=$@ openroad -exit -no_init $(FLOW_DIR)/picture.tcl \
+	> $(BUILD)/picture/routed_picture.log 2>&1
+
+routed-picture: $(BUILD)/picture/rxdsp_routed.png
 
 # the small copy that the README shows
 doc/figures/rxdsp_placed.png: $(BUILD)/picture/rxdsp_placed.png

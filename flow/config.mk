@@ -45,6 +45,8 @@ export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
-# repair
-export HOLD_SLACK_MARGIN = 0.15
-export TNS_END_PERCENT = 100
+# Clock tree, routing and finishing have files of their own, so that a change
+# there restarts the flow from that stage.
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/finish.mk

@@ -20,16 +20,19 @@ set notch_y [expr { $core_y + round(double($half_y - $core_y) / $row_height) * $
 set die_top [$die yMax]
 set die_right [$die xMax]
 
-# Rows in the notch end at its west edge. So does the row just below the
-# notch, whose upper rail would lie half in the notch, where the grid drops
-# it and cuts that row's cells off from the ground net.
+# Rows in the notch end two sites short of its west edge, so that the met1
+# of a cell there keeps the wide-metal spacing from the notch's routing block.
+# So does the row just below the notch, whose upper rail would lie half in the
+# notch, where the grid drops it and cuts that row's cells off from the ground
+# net.
+set clearance [expr { 2 * $site_width }]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if { [$box yMax] < $notch_y } {
     continue
   }
   lassign [$row getOrigin] row_x row_y
-  set sites [expr { ($notch_x - $row_x) / $site_width }]
+  set sites [expr { ($notch_x - $clearance - $row_x) / $site_width }]
   set name [$row getName]
   set orient [$row getOrient]
   odb::dbRow_destroy $row

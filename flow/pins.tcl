@@ -9,6 +9,7 @@ lassign [notch_box] notch_x notch_y
 
 set ::pin_pitch [dbu 4.0]
 set ::pin_length [dbu 2.0]
+set ::gcell [dbu 6.9]
 set ::macro_halo [dbu 60.0]
 
 proc port_names { args } {
@@ -118,10 +119,27 @@ proc place_edge_pins { names layer_name axis fixed side low high start } {
     error "edge at $fixed has [llength $slots] places for [llength $names] pins"
   }
   # Pins on a notch edge keep the layer's spacing from the notch's routing
-  # block, which the router treats as metal.
+  # block, which the router treats as metal. The block is wide, so the
+  # spacing is that of wide metal (0.4 um on met3, not 0.3).
   set layer [$tech findLayer $layer_name]
-  set offset [expr { $side < 0 ? [$layer getSpacing] : 0 }]
-  set depth [expr { $side * ($::pin_length / 2 + $offset) }]
+  set wide [dbu 10]
+  set offset [expr { $side < 0 ? [$layer getSpacing $wide $wide] : 0 }]
+  set length $::pin_length
+  set depth [expr { $side * ($length / 2 + $offset) }]
+
+  # The global router's cells are 6.9 um square from the die's corner. A pin
+  # whose middle lies past the last grid line before a notch edge lands in a
+  # cell that the notch fills but for a sliver, and its wire overflows there.
+  # Such a pin reaches further back, so that its middle lies behind the line
+  # while its end stays at the notch.
+  if { $side < 0 } {
+    set line [expr { ($fixed / $::gcell) * $::gcell }]
+    set behind [expr { $line - [dbu 0.5] }]
+    if { $fixed + $depth > $behind } {
+      set length [expr { 2 * ($fixed - $offset - $behind) }]
+      set depth [expr { $behind - $fixed }]
+    }
+  }
   foreach name $names slot [lrange $slots 0 [expr { [llength $names] - 1 }]] {
     set track [lindex $tracks 0]
     foreach candidate $tracks {
@@ -131,10 +149,10 @@ proc place_edge_pins { names layer_name axis fixed side low high start } {
     }
     if { $axis eq "y" } {
       set location [list [um [expr { $fixed + $depth }]] [um $track]]
-      set size [list [um $::pin_length] [um $width]]
+      set size [list [um $length] [um $width]]
     } else {
       set location [list [um $track] [um [expr { $fixed + $depth }]]]
-      set size [list [um $width] [um $::pin_length]]
+      set size [list [um $width] [um $length]]
     }
     place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
   }

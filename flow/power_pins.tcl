@@ -34,6 +34,7 @@ proc add_pin { bterm x1 y1 x2 y2 } {
 
 # A met5 stub over a met4 strap of its own net, from the die edge to just
 # short of the nearest met5 strap, with vias where it lies over the met4.
+# Each pin stays on its stub: one that reached the strap shorted the nets.
 proc add_stub { net strap y1 y2 } {
   set swire [lindex [$net getSWires] 0]
   set x1 [$strap xMin]
@@ -95,16 +96,18 @@ foreach net_name {VPWR VGND} {
   foreach item [lsort -integer -index 0 $south] {
     if { [incr count] % $stub_every == $stub_every / 2 } {
       set strap [lindex $item 1]
-      add_stub $net $strap [$die yMin] [expr { $lowest - $::met5_spacing }]
-      add_pin $bterm [$strap xMin] [$die yMin] [$strap xMax] [expr { [$die yMin] + $pin_depth }]
+      set stub_end [expr { $lowest - $::met5_spacing }]
+      add_stub $net $strap [$die yMin] $stub_end
+      add_pin $bterm [$strap xMin] [$die yMin] [$strap xMax] [expr { min([$die yMin] + $pin_depth, $stub_end) }]
     }
   }
   set count 0
   foreach item [lsort -integer -index 0 $north] {
     if { [incr count] % $stub_every == $stub_every / 2 } {
       set strap [lindex $item 1]
-      add_stub $net $strap [expr { $highest + $::met5_spacing }] [$die yMax]
-      add_pin $bterm [$strap xMin] [expr { [$die yMax] - $pin_depth }] [$strap xMax] [$die yMax]
+      set stub_start [expr { $highest + $::met5_spacing }]
+      add_stub $net $strap $stub_start [$die yMax]
+      add_pin $bterm [$strap xMin] [expr { max([$die yMax] - $pin_depth, $stub_start) }] [$strap xMax] [$die yMax]
     }
   }
   puts "$net_name: [llength [$bterm getBPins]] pins on met5"

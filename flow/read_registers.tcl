@@ -31,9 +31,13 @@ proc first_registers { net } {
   return $found
 }
 
-# rows by their lower edge, and what is already fixed in each
+# rows by their lower edge, and what is already fixed in each, without the
+# buffer bands, which hold the read buffers alone
 set ::rows {}
 foreach row [$block getRows] {
+  if { [string match buffer_band_* [$row getName]] } {
+    continue
+  }
   set box [$row getBBox]
   dict lappend ::rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
 }

@@ -1,4 +1,6 @@
-# Taps, and the clock mux at the notch's inner corner
+# Buffer bands, taps, and the clock mux at the notch's inner corner
+
+source $::env(FLOW_DIR)/buffer_bands.tcl
 
 # Rows are cut a full halo away from each macro, so halos stay free of cells
 # and no short row beside a macro is left without a tap.

@@ -1,12 +1,20 @@
 Layout runs of rxdsp
 ====================
 
-Each run took the design from synthesis through detailed placement with
-``make place``, at four threads. Timing is at the slow corner with
-placement parasitics and ideal clocks, in sign-off mode func_a unless the
-column says otherwise. No run has been routed, so there is no DRC count yet.
-Overflow is the global placer's final overflow. Cell area is the movable
-area at detailed placement, with scan flops, fixed cells and taps excluded.
+Runs p1 to p10 took the design from synthesis through detailed placement
+with ``make place``, and runs r1 to r11 on to the clock tree, the global
+route or the final layout, all at four threads. Timing is at the slow corner
+in sign-off mode func_a unless the column says otherwise: with placement
+parasitics and ideal clocks for the placed runs, and for the later ones from
+the last stage that was timed, with propagated clocks. Hold is the worst over
+all three modes, at the slow corner for the placed runs and at the fast
+corner for the later ones. Overflow is the global placer's final overflow
+for the placed runs, and the global router's at the end of its stage, in
+tracks over the adjusted capacity, for the later ones. DRC is the detailed
+router's count of violations at the end. Cell area is the movable area at
+detailed placement, with scan flops, fixed cells and taps excluded, for the
+placed runs, and the final layout's standard cells without taps and fill for
+the routed ones.
 
 Before the RTL elaborated, the scripts were built and tried on a stand-in
 netlist with the top's ports, the eight SRAMs under their instance names,
@@ -16,24 +24,35 @@ runs are not listed.
 Runs on the RTL
 ---------------
 
-===  ============================================  ===========  =========  =========  =========  ==========  ========  ==============
-Run  Change                                        Stage        WNS (ns)   TNS (ns)   Hold (ns)  func_b WNS  Overflow  Cell area
-===  ============================================  ===========  =========  =========  =========  ==========  ========  ==============
-p1   first layout, soft blockages beyond reach     placed       -7.472     -228.196   0.216      -3.093      n/r       n/r
-p2   macros moved off the elbow                    placed       -4.015     -181.021   0.206      0.364       n/r       n/r
-p3   hard blockages beyond reach                   DPL failed   -          -          -          -           n/r       -
-p4   region for all cells, bands for read regs     DPL failed   -          -          -          -           n/r       614,534 um2
-p5   region for all cells                          placed       -10.492    -521.485   0.318      -6.114      n/r       n/r
-p6   as p5, placement density 0.75                 placed       -10.589    -322.840   0.199      -6.211      0.0996    585,210 um2
-p7   rows cut to the reach diamond                 placed       -0.030     -0.057     0.222      3.258       n/r       573,708 um2
-p8   p7 rebuilt from an empty build folder         placed       -0.030     -0.057     0.222      3.258       n/r       n/r
-p9   read registers fixed in front of the SRAMs    placed       -0.345     -0.620     0.258      3.087       0.0987    569,280 um2
-p10  scan chains ordered along stripes of rows     placed       -0.244     -0.410     0.214      3.604       0.0995    534,963 um2
-===  ============================================  ===========  =========  =========  =========  ==========  ========  ==============
+===  ============================================  ===========  =========  =========  =========  ==========  ========  =====  ==============
+Run  Change                                        Stage        WNS (ns)   TNS (ns)   Hold (ns)  func_b WNS  Overflow  DRC    Cell area
+===  ============================================  ===========  =========  =========  =========  ==========  ========  =====  ==============
+p1   first layout, soft blockages beyond reach     placed       -7.472     -228.196   0.216      -3.093      n/r       -      n/r
+p2   macros moved off the elbow                    placed       -4.015     -181.021   0.206      0.364       n/r       -      n/r
+p3   hard blockages beyond reach                   DPL failed   -          -          -          -           n/r       -      -
+p4   region for all cells, bands for read regs     DPL failed   -          -          -          -           n/r       -      614,534 um2
+p5   region for all cells                          placed       -10.492    -521.485   0.318      -6.114      n/r       -      n/r
+p6   as p5, placement density 0.75                 placed       -10.589    -322.840   0.199      -6.211      0.0996    -      585,210 um2
+p7   rows cut to the reach diamond                 placed       -0.030     -0.057     0.222      3.258       n/r       -      573,708 um2
+p8   p7 rebuilt from an empty build folder         placed       -0.030     -0.057     0.222      3.258       n/r       -      n/r
+p9   read registers fixed in front of the SRAMs    placed       -0.345     -0.620     0.258      3.087       0.0987    -      569,280 um2
+p10  scan chains ordered along stripes of rows     placed       -0.244     -0.410     0.214      3.604       0.0995    -      534,963 um2
+r1   clock tree, skew bound 0.3 ns                 tree         0.922      0.000      0.151      3.789       n/r       -      n/r
+r2   tree built without timing                     global rt    0.987      0.000      0.149      3.557       7         -      n/r
+r3   new netlist, notch-south pins off the sliver  global rt    1.048      0.000      0.150      4.444       30        -      n/r
+r4   layer adjustments 0.35/0.25/0.05/0.05         routed       1.052      0.000      0.151      n/r         1         45     n/r
+r5   wide notch-pin spacing, supply pins on stubs  final        0.535      0.000      0.119      4.554       n/r       1      n/r
+r6   buffer bands, SRAM inputs, rows off notch     final        0.660      0.000      0.137      3.717       5         0      n/r
+r7   a site of padding in global placement         global rt    0.651      0.000      0.148      3.560       3         -      n/r
+r8   r6 with adjustments 0.2/0.15/0.05/0.05        final        0.659      0.000      0.130      3.727       0         0      n/r
+r9   notch-south pins reach the notch again        final        0.872      0.000      0.123      3.432       2         0      n/r
+r10  clk_scan without NDR, tree built with timing  final        0.871      0.000      0.115      3.592       1         0      n/r
+r11  met2 adjustment 0.1                           final        0.592      0.000      0.125      3.593       0         0      565,989 um2
+===  ============================================  ===========  =========  =========  =========  ==========  ========  =====  ==============
 
 n/r: not recorded before the build folder was cleared.
 
-p10 is the current flow, and a second build of it from an empty build
+p10 was the last placed run, and a second build of it from an empty build
 folder gave the same figures. In p1 to p9 the stitching sorted the flops by
 their place along a stripe of rows before the stripe itself, so the chains
 zigzagged across the block. Sorted the right way round, the placer's wire
@@ -46,5 +65,32 @@ outline is a square of 2,815.20 um (notch 1,407.60 um), from 441,144 um2 of
 synthesized cells, 488,936 um2 once the flops are scan flops. The broken
 copy (``make check-floorplan-bad``) fails with nine misses.
 
-Records of the runs that decided something: ``runs/elbow_room.rst`` (p1, p2)
-and ``runs/clock_reach.rst`` (p1 to p9).
+From r3 on the layout starts from a new netlist, after a change to the RTL,
+with 290 read registers fixed in front of their pins and 42 without room,
+so the figures of r1 and r2 compare with those of the later runs only
+roughly.
+
+r11 is the current flow, from synthesis to GDS in about six minutes. At the
+slow corner with extracted parasitics func_a meets setup by 0.592 ns, func_b
+by 3.593 ns and scan_shift by 20.786 ns, hold is met by 0.125 ns at the fast
+corner, and the global route ends without overflow at every step. clk_core's
+skew is 0.460 ns, but its insertion delay is 3.691 ns from clk_sa and 3.665
+ns from clk_sb at the slow corner, over the 3.5 ns that the specification
+allows, and the clock tree record gives the figures and what was tried.
+The sign-off checks slack, electrical, clocks, routing and antenna pass on
+r11, with 0.687 ns of setup and 0.099 ns of hold slack by sign-off's own
+extraction.
+
+========================  ===============  ===============  ===============
+clk_core from the source  ss (ns)          tt (ns)          ff (ns)
+========================  ===============  ===============  ===============
+insertion, func_a         3.692            2.032            1.377
+insertion, func_b         3.665            2.016            1.366
+skew                      0.460            0.234            0.158
+========================  ===============  ===============  ===============
+
+Records of the runs that decided something: ``runs/elbow_room.rst`` (p1, p2),
+``runs/clock_reach.rst`` (p1 to p9), ``runs/clock_tree.rst`` (r1, r2, r10),
+``runs/global_route.rst`` (r2 to r4, r7 to r11) and ``runs/routed_checks.rst``
+(r4 to r6).
+

@@ -1,0 +1,8 @@
+# rxdsp settings for fill, the final reports and the GDS
+
+SRAM_GDS_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_GDS_DIR)/$(macro).gds)
+
+# Supply drop is judged at sign-off from the real feed points.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -1,0 +1,32 @@
+# Routing capacity and rules for the global route
+
+source $::env(FLOW_DIR)/clock_trees.tcl
+
+# The placer reads the floorplan's flat 0.2. The router keeps that room on
+# met1 for the ways into pins, half of it on met2 and little on met3 and
+# met4, which no cell pin blocks. With 0.45, 0.35 and 0.1, as on other flat
+# blocks with SRAMs, 31 edges over the elbow's multipliers overflowed by a
+# track each with 86% of all tracks free, and with met2 between 0.35 and
+# 0.15 single edges over the lanes still did, wherever the placement moved.
+# The detailed router closes this block in five passes of a few seconds, so
+# it needs no larger reserve.
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+
+# clk_scan's tree runs 1.4 mm from the south edge to the test muxes at the
+# notch's corner, where three of its nets at double spacing overflowed the
+# corner's cell by two tracks. At 20 MHz it needs no non-default rule.
+proc drop_rules { net } {
+  $net setNonDefaultRule NULL
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm getIoType] eq "INPUT" && [buffer_output $inst] ne "" } {
+      drop_rules [[$inst findITerm [buffer_output $inst]] getNet]
+    }
+  }
+}
+drop_rules [[[ord::get_db_block] findBTerm clk_scan] getNet]
+
+source $::env(FLOW_DIR)/padding.tcl
