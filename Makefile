@@ -24,7 +24,8 @@ include tools/flow.mk
 include tools/equivalence.mk
 
 .PHONY: synth floorplan place cts grt route finish gds picture routed-picture readme-picture \
-	check-floorplan check-floorplan-bad clean versions
+	check-floorplan check-floorplan-bad clean versions signoff signoff-run scan-shift \
+	reset-check switchover clock-skew
 .DELETE_ON_ERROR:
 
 $(SRAM_VIEWS) &: $(FLOW_DIR)/macro_views.py
@@ -133,6 +134,44 @@ check-floorplan-bad: $(BUILD)/def/3_place.def
 	BREAK=halo,orient,pin,chain $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_bad.log 2>&1; \
 	status=$$?; grep -E '^(break|MISS|check_floorplan)' $(BUILD)/check_floorplan_bad.log; \
 	test $$status -ne 0 && grep -q '^check_floorplan: [0-9]* misses' $(BUILD)/check_floorplan_bad.log
+
+# sign-off and the project's own checks on the routed design
+REPORTS := $(REPO)/build/reports
+SIGNOFF_PARASITICS := $(REPO)/build/signoff/rxdsp/parasitics
+FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
+
+$(REPORTS)/rxdsp_ss.sdf: $(FINAL_NETLIST) $(REPO)/scripts/switchover/write_sdf.tcl
+	mkdir -p $(REPORTS)
+	CORNER=ss_100C_1v60 NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef \
+	SDF=$@ REPO=$(REPO) sta -exit $(REPO)/scripts/switchover/write_sdf.tcl > $(REPORTS)/sdf_ss.log 2>&1
+
+signoff-run: gds finish
+	signoff run signoff/rxdsp.toml $(SIGNOFF_ARGS)
+
+scan-shift: finish
+	scripts/scan_shift/run.sh --netlist $(FINAL_NETLIST) \
+	--flow-chains $(ORFS_WORK)/reports/sky130hd/$(DESIGN)/base/scan_chains.txt
+
+reset-check: finish
+	scripts/reset_check/run.sh --netlist $(FINAL_NETLIST)
+
+switchover: finish $(REPORTS)/rxdsp_ss.sdf
+	scripts/switchover/run.sh --report $(REPORTS)/switchover_rtl.rpt
+	scripts/switchover/run.sh --netlist $(FINAL_NETLIST) --sdf $(REPORTS)/rxdsp_ss.sdf \
+	--corner ss_100C_1v60 --report $(REPORTS)/switchover.rpt
+
+clock-skew: finish
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) scripts/clock_skew.sh --def $(BUILD)/def/6_final.def \
+	--spef-dir $(SIGNOFF_PARASITICS) --jobs 3
+
+# Every check runs, and the target fails if any of them failed.
+signoff: gds finish
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	for check in check-floorplan scan-shift reset-check switchover clock-skew; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 versions:
 	$(TOOL_VERSIONS)

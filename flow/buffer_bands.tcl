@@ -91,11 +91,12 @@ foreach macro [$block getInsts] {
       set y [expr { $core_y1 + (($y - $core_y1) / $row_height) * $row_height }]
     }
 
-    # stop short of any row that already stands at that height
+    # End exactly where a row already stands at that height. A gap of one
+    # site between the two left the wells 0.46 um apart (nwell.2a).
     foreach span $spans {
       lassign $span sx1 sy1 sx2 sy2
       if { $sy1 < $y + $row_height && $sy2 > $y && $sx1 >= $x1 && $sx1 < $x2 } {
-        set x2 [expr { $sx1 - $site_width }]
+        set x2 $sx1
       }
     }
     if { $y < $core_y1 || $y + $row_height > $core_y2 } {
