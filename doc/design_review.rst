@@ -33,8 +33,8 @@ found S5. They were added in the same way. Bench runs are named by their ``+test
      - serious
      - Columns in both arms, 60 um halo on every face, orientation R0, MX,
        MY or R180 only.
-     - floorplan check in CI; global route without overflow (routing not
-       run yet)
+     - floorplan check in CI; global route without overflow and routing
+       without opens (run r12, sign-off run s2)
    * - R3
      - A host-only reset cleared the clock mux's synchronizers and stopped
        clk_core for about ten sample periods while the core ran on, which
@@ -88,7 +88,8 @@ found S5. They were added in the same way. Bench runs are named by their ``+test
      - Measured at all three corners with ss binding. About 1.5 ns to the mux
        output and 2.0 ns for the tree, no gate on the capture buffers, mux
        cells beside the clock pins.
-     - own skew and insertion script on the routed database (not run yet)
+     - own skew and insertion script on the routed database (run r12: skew
+       met, insertion missed at ss and listed as open)
    * - R10
      - A CLK_SEL write during the core reset, or in the first host cycle
        after it, was acknowledged and then lost.
@@ -102,7 +103,7 @@ found S5. They were added in the same way. Bench runs are named by their ``+test
      - moderate
      - Reset synchronizers pass the pin straight through in test mode, and
        the reset pins are held inactive in shift.
-     - own scan shift simulation on the routed netlist (not run yet)
+     - own scan shift simulation on the routed netlist (run r12)
    * - R12
      - The ADC interface cannot follow the selection, and the capture's
        discard keyed on CLK_SEL rather than the real switch, so one corrupt
@@ -110,8 +111,8 @@ found S5. They were added in the same way. Bench runs are named by their ``+test
      - moderate
      - Switch procedure with the sequencer stopped and a running-side
        status. The capture restarts when the running side changes.
-     - bench run switch; own switchover script, 100 switches each way (not
-       run yet)
+     - bench run switch; own switchover script, 100 switches each way, on
+       the RTL and the routed netlist of r12
    * - R13
      - Settings written one register at a time could be latched half old and
        half new at a capture start.
@@ -139,7 +140,7 @@ found S5. They were added in the same way. Bench runs are named by their ``+test
      - moderate
      - The scan_shift constraints leave scan_en free and carry no crossing
        exceptions, so shift and capture paths are both timed on clk_scan.
-     - sign-off timing, mode scan_shift (not run yet)
+     - sign-off timing, mode scan_shift (run s2)
    * - S3
      - A record captured on clk_sa before a clock switch, with settings for
        clk_sb committed before it, was kept and reported as the first point

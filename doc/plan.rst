@@ -11,7 +11,9 @@ SRAM macros, clocked at 90 MHz from sample clock A or at 64 MHz from sample
 clock B.
 
 This document is the specification that the RTL, the reference model and the
-testbench are written from. Ports, registers and the outcome of colliding
+testbench are written from. The RTL is frozen at commit ``20cecb4``, after the
+first pass to GDS and the whole sign-off run. From there on an RTL change
+needs a reason from a report, a review or a failing test. Ports, registers and the outcome of colliding
 requests are in the interface specification (``interface.rst``).
 
 Data flow

@@ -48,6 +48,7 @@ r8   r6 with adjustments 0.2/0.15/0.05/0.05        final        0.659      0.000
 r9   notch-south pins reach the notch again        final        0.872      0.000      0.123      3.432       2         0      n/r
 r10  clk_scan without NDR, tree built with timing  final        0.871      0.000      0.115      3.592       1         0      n/r
 r11  met2 adjustment 0.1                           final        0.592      0.000      0.125      3.593       0         0      565,989 um2
+r12  buffer band abuts its row, clean rebuild     final        0.893      0.000      0.129      3.583       0         0      570,264 um2
 ===  ============================================  ===========  =========  =========  =========  ==========  ========  =====  ==============
 
 n/r: not recorded before the build folder was cleared.
@@ -93,4 +94,10 @@ Records of the runs that decided something: ``runs/elbow_room.rst`` (p1, p2),
 ``runs/clock_reach.rst`` (p1 to p9), ``runs/clock_tree.rst`` (r1, r2, r10),
 ``runs/global_route.rst`` (r2 to r4, r7 to r11) and ``runs/routed_checks.rst``
 (r4 to r6).
+
+r12 is the build that sign-off run s2 judged (``runs/signoff.rst``): a clean
+rebuild with ``make signoff`` from commit ``0c4b9f1``, after the fix of the
+one DRC marker that s1 found. The flow's own report gives 3.477 ns of
+clk_core insertion from clk_sa at ss, and the project's clock check, with
+sign-off's parasitics, 3.602 ns.
 

@@ -1,0 +1,89 @@
+Sign-off runs s1 and s2
+=======================
+
+s1 was the first whole run of ``signoff run signoff/rxdsp.toml``, on the
+layout of run r11. Every check passed except drc, and the pending list still
+held rows for checks that now passed, which the command reports as failures
+of their own. The one real fault was a single marker of the kit's deck:
+
+::
+
+  OPEN  drc          3 of 4 items passed, 885 s
+          fail rule/nwell.2a: 1 of 'nwell.2a : min. nwell spacing (merged if less) : 1.27um' at (484.61, 584.19) in rxdsp
+
+At that point the buffer band below the second error table (row
+``buffer_band_0``, ending at x = 484.38 um) and the ordinary row beside it
+(``ROW_212_1``, starting at 484.84 um) left one empty site between them, so
+the two rows' n-wells stood 0.46 um apart with no fill cell to join them.
+``flow/buffer_bands.tcl`` stopped a band one site short of any row at its
+height. It now ends the band exactly where that row begins, and filler
+closes the wells.
+
+s2 rebuilt everything from a clean checkout of commit ``0c4b9f1`` with
+``make signoff SIGNOFF_ARGS=--record`` (layout run r12), which wrote
+``runs/signoff.csv``. Its verdict lines:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 9 s
+  PASS  structure    7 of 7 items passed, 31 s
+  PASS  grid         7 of 7 items passed, 40 s
+  PASS  bench        18 of 18 items passed, 44 s
+  PASS  antenna      1 of 1 items passed, 70 s
+  PASS  placement    4 of 4 items passed, 73 s
+  PASS  coverage     3 of 3 items passed, 105 s
+  PASS  macros       11 of 11 items passed, 105 s
+  PASS  crossings    15 of 15 items passed, 106 s
+  PASS  equiv        6 of 6 items passed, 112 s
+  PASS  parasitics   3 of 3 items passed, 117 s
+  PASS  electrical   28 of 28 items passed, 119 s
+  PASS  corners      15 of 15 items passed, 121 s
+  PASS  slack        66 of 66 items passed, 122 s
+  PASS  constrained  26 of 26 items passed, 233 s
+  PASS  clocks       21 of 21 items passed, 233 s
+  PASS  exceptions   3 of 3 items passed, 234 s
+  PASS  sdc          32 of 32 items passed, 234 s
+  PASS  gatesim      24 of 24 items passed, 278 s
+  PASS  routing      6 of 6 items passed, 324 s
+  PASS  power        5 of 5 items passed, 344 s
+  PASS  mutants      2 of 2 items passed, 374 s
+  PASS  ir           2 of 2 items passed, 414 s
+  PASS  rtl          7 of 7 items passed, 464 s
+  PASS  lvs          11 of 11 items passed, 596 s
+  PASS  drc          3 of 3 items passed, 920 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS rxdsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+========================================  ===========  ===========
+Figure                                    s1 (r11)     s2 (r12)
+========================================  ===========  ===========
+setup slack, func_a at ss (ns)            0.687        0.916
+setup slack, func_b at ss (ns)            3.551        3.556
+setup slack, scan_shift at ss (ns)        20.690       20.785
+hold slack, worst (ns)                    0.099        0.123
+DRC markers                               1            0
+router violations                         0            0
+static IR drop (% of 1.8 V)               0.42         0.42
+power at the workload (mW)                154.6        155.1
+clock skew at registers (ns)              0.428        0.470
+========================================  ===========  ===========
+
+Every path through an SRAM is timed on its typical-only view with signoff's
+10% derate, so those figures are estimates. The equivalence of RTL and
+netlist rests in part on random simulation: the rtl check of s2 notes that
+1,231 of 23,730 compare points, in the error-term stage's multipliers, were
+settled by 20,000 random cycles rather than by proof.
+
+The project's own checks then ran on the same build: the floorplan check,
+scan shift through all six chains (1,288 and 1,289 flops), the four-state
+reset check and switchover passed, and the clk_core check missed, with
+3.602 ns of insertion from clk_sa and 3.645 ns from clk_sb at ss against
+3.5 ns (skew 0.285 ns). The clock tree record gives the causes.
