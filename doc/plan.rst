@@ -14,7 +14,7 @@ This document is the specification that the RTL, the reference model and the
 testbench are written from. The RTL is frozen at commit ``20cecb4``, after the
 first pass to GDS and the whole sign-off run. From there on an RTL change
 needs a reason from a report, a review or a failing test. Ports, registers and the outcome of colliding
-requests are in the interface specification (``interface.rst``).
+requests are in the interface specification.
 
 Data flow
 ---------

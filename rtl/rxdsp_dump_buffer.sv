@@ -1,5 +1,4 @@
-// rxdsp_dump_buffer: dump banks and harmonic completion (doc/units.rst
-// "rxdsp_dump_buffer").
+// rxdsp_dump_buffer: dump banks and harmonic completion
 //
 // Two banks, selected by the one-bit job identifier, each with DI and DQ of
 // the five channels. A lane's dump is written into bank[dump_job][dump_channel]
@@ -19,8 +18,7 @@
 // Two banks hold two jobs in flight, so a pass may touch at most two jobs:
 // LANES up to 6, or 10.
 //
-// Lane to channel: lane l holds pair pL + l in pass p (doc/plan.rst, "Data
-// flow"), so where LANES is a multiple of five lane l only ever dumps channel
+// Lane to channel: lane l holds pair pL + l in pass p, so where LANES is a multiple of five lane l only ever dumps channel
 // l mod 5, and bank channel c takes data from those lanes alone. For other
 // lane counts every lane can reach every channel. The simulation check below
 // flags a dump outside that map.

@@ -1,5 +1,4 @@
-// rxdsp_lane: one correlator lane (doc/units.rst "rxdsp_lane", doc/plan.rst
-// "NCO and correlation").
+// rxdsp_lane: one correlator lane
 //
 // The lane correlates one channel of the read bus with harmonic k of the
 // frequency word over the 512 samples of a pass:
@@ -41,8 +40,8 @@
 // gates to the ICG, with the whole cycle for it). An inactive pass opens
 // nothing and dumps nothing.
 //
-// Assumes what doc/plan.rst states: a pass is a run of samples with bus_valid
-// high from bus_first to bus_last, with no gap.
+// A pass is a run of samples with bus_valid high from bus_first to bus_last,
+// with no gap.
 module rxdsp_lane (
   input  logic        clk,
   input  logic        rst_n,

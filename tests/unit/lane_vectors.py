@@ -15,8 +15,8 @@ Writes into OUTDIR, for $readmemh:
   qs.hex       the quarter table QS[0..256], for the bench's check of every
                table read
 
-The expected dumps come from the short reference below, written from
-doc/plan.rst ("NCO and correlation"), and are checked against the project's
+The expected dumps come from the short reference below, written from the
+implementation plan (section "NCO and correlation"), and are checked against the project's
 model (model/rxdsp_model.py, correlate) as well: the script stops if the two
 ever disagree.
 """
