@@ -11,10 +11,13 @@ SRAM macros, clocked at 90 MHz from sample clock A or at 64 MHz from sample
 clock B.
 
 This document is the specification that the RTL, the reference model and the
-testbench are written from. The RTL is frozen at commit ``20cecb4``, after the
-first pass to GDS and the whole sign-off run. From there on an RTL change
-needs a reason from a report, a review or a failing test. Ports, registers and the outcome of colliding
+testbench are written from. Ports, registers and the outcome of colliding
 requests are in the interface specification.
+
+The RTL is frozen at commit ``8b97a8c``, after the first pass to GDS and the
+whole sign-off run. Its logic is that of ``20cecb4``, on which the layout was
+built, since the later commit changed comments only. From there on an RTL
+change needs a reason from a report, a review or a failing test.
 
 Data flow
 ---------
