@@ -46,7 +46,7 @@ FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,config.mk floorplan.tcl geometry.t
 	fastroute.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_DIR)/,first_placement.tcl read_registers.tcl read_buffers.tcl \
 	macro_inputs.tcl scan_stitch.tcl clock_trees.tcl padding.tcl)
-CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,cts.mk padding.tcl post_cts.tcl clock_trees.tcl)
+CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,cts.mk clock_arms.tcl padding.tcl post_cts.tcl clock_trees.tcl)
 GRT_SCRIPTS := $(addprefix $(FLOW_DIR)/,route.mk global_route.tcl antennas.tcl clock_trees.tcl)
 ROUTE_SCRIPTS := $(FLOW_DIR)/route.mk
 FINISH_SCRIPTS := $(FLOW_DIR)/finish.mk

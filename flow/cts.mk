@@ -1,6 +1,6 @@
 # rxdsp settings for the clock tree and the repair behind it
 
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_arms.tcl
 
 # The port budgets follow the tree's mean arrival, so the repair waits until
 # the constraints have been read again behind the tree.

@@ -48,7 +48,13 @@ r8   r6 with adjustments 0.2/0.15/0.05/0.05        final        0.659      0.000
 r9   notch-south pins reach the notch again        final        0.872      0.000      0.123      3.432       2         0      n/r
 r10  clk_scan without NDR, tree built with timing  final        0.871      0.000      0.115      3.592       1         0      n/r
 r11  met2 adjustment 0.1                           final        0.592      0.000      0.125      3.593       0         0      565,989 um2
-r12  buffer band abuts its row, clean rebuild     final        0.893      0.000      0.129      3.583       0         0      570,264 um2
+r12  buffer band abuts its row, clean rebuild      final        0.893      0.000      0.129      3.583       0         0      570,264 um2
+r13  a region per gated unit, registers at 25%     tree         0.417      0.000      0.151      3.307       -         -      -
+r14  as r13, registers at 35%                      tree         0.240      0.000      0.150      3.332       -         -      -
+r15  placement density 0.75                        tree         0.603      0.000      0.151      3.568       -         -      -
+r16  placement density 0.85                        tree         0.626      0.000      0.150      3.705       -         -      -
+r17  a clock buffer per arm, on r11's placement    tree         0.740      0.000      0.150      3.689       -         -      -
+r18  a clock buffer per arm of the L               final        0.869      0.000      0.130      3.679       0         0      567,145 um2
 ===  ============================================  ===========  =========  =========  =========  ==========  ========  =====  ==============
 
 n/r: not recorded before the build folder was cleared.
@@ -100,4 +106,13 @@ rebuild with ``make signoff`` from commit ``0c4b9f1``, after the fix of the
 one DRC marker that s1 found. The flow's own report gives 3.477 ns of
 clk_core insertion from clk_sa at ss, and the project's clock check, with
 sign-off's parasitics, 3.602 ns.
+
+r13 to r18 went after clk_core's insertion delay. Regions for the gated
+units and a denser placement made the tree later, while a clock buffer
+beside the mux for each arm of the L took 0.30 ns off on r12's placement.
+r18 takes it through the whole flow: 3.187 ns of insertion from clk_sa at
+ss by the flow's report, 3.298 ns by ``scripts/clock_skew.sh`` with its own
+extraction, and 0.305 ns of skew. The record "clk_core insertion delay"
+gives the causes and the figures. r18 is the current flow, and sign-off has
+not yet run on it.
 
