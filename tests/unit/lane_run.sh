@@ -1,21 +1,19 @@
 #!/usr/bin/env bash
 # Unit benches of rxdsp_lane, its sine table and rxdsp_dump_buffer.
 #
-# Usage: tests/unit/lane_run.sh [--poppy] [--seed N] [BUILD_DIR]
+# Usage: tests/unit/lane_run.sh [--seed N] [BUILD_DIR]
 #
 #   - checks that rtl/rxdsp_sine_rom.sv is what scripts/gen_sine_rom.py writes
 #   - writes the lane vectors (tests/unit/lane_vectors.py) and runs
-#     tests/unit/rxdsp_lane_tb.sv in Verilator (and in poppy with --poppy)
+#     tests/unit/rxdsp_lane_tb.sv in Verilator
 #   - runs tests/unit/dump_buffer_tb.sv for LANES = 5 and 6 (and 10)
 # Ends with the total "N passed, N failed" and exits 1 on any failure.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-poppy=0
 seed=1
 build=""
 while [ $# -gt 0 ]; do
   case "$1" in
-    --poppy) poppy=1 ;;
     --seed) seed=$2; shift ;;
     *) build=$1 ;;
   esac
@@ -55,25 +53,19 @@ vec="$build/vec_$seed"
 python3 tests/unit/lane_vectors.py "$vec" --seed "$seed" || failed=$((failed + 1))
 
 if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module rxdsp_lane_tb \
-     -Mdir "$build/vl_lane" -o tb $lane_rtl tests/unit/rxdsp_lane_tb.sv -j 8 > "$build/vl_lane.log" 2>&1; then
+     -Mdir "$build/vl_lane" -o tb $lane_rtl tests/unit/rxdsp_lane_tb.sv -j 4 > "$build/vl_lane.log" 2>&1; then
   note "lane (verilator)" "$("$build/vl_lane/tb" +vec="$vec" 2>&1)"
 else
   echo "lane (verilator): build failed, see $build/vl_lane.log"; failed=$((failed + 1))
-fi
-if [ $poppy = 1 ]; then
-  note "lane (poppy)" "$(poppy sim $lane_rtl tests/unit/rxdsp_lane_tb.sv --top rxdsp_lane_tb +vec="$vec" 2>&1)"
 fi
 
 for lanes in 5 6 10; do
   if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module dump_buffer_tb -GLANES=$lanes \
        -Mdir "$build/vl_dump$lanes" -o tb rtl/rxdsp_pkg.sv rtl/rxdsp_dump_buffer.sv tests/unit/dump_buffer_tb.sv \
-       -j 8 > "$build/vl_dump$lanes.log" 2>&1; then
+       -j 4 > "$build/vl_dump$lanes.log" 2>&1; then
     note "dump buffer, LANES $lanes (verilator)" "$("$build/vl_dump$lanes/tb" 2>&1)"
   else
     echo "dump buffer, LANES $lanes: build failed, see $build/vl_dump$lanes.log"; failed=$((failed + 1))
-  fi
-  if [ $poppy = 1 ]; then
-    note "dump buffer, LANES $lanes (poppy)" "$(poppy sim rtl/rxdsp_pkg.sv rtl/rxdsp_dump_buffer.sv tests/unit/dump_buffer_tb.sv --top dump_buffer_tb -G LANES=$lanes 2>&1)"
   fi
 done
 
