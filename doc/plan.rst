@@ -326,6 +326,14 @@ Integrated clock gates (sky130_fd_sc_hd__sdlclkp, test enable on scan_en) sit
 on each lane, the error-term stage and the phase stage. The capture buffers
 and the control logic run every cycle.
 
+The switchover target is judged at clk_core. Over 100 random-phase switches
+in each direction, no clk_core pulse may be narrower than the narrower pulse
+that either source gives at clk_core with no switch, and the new clock must
+run within 8 cycles of the slower clock. We read it so because the path
+through the test mux, the gate and the OR stretches clk_sa's high phase with
+or without a switch: at ss its low pulse is 5.04 ns at clk_core against
+5.556 ns at the pin.
+
 clk_core is one tree from the mux, with at most 0.6 ns of skew and 3.5 ns of
 insertion delay from either source pin in both functional modes. At the slow
 corner the port, test mux, side gate and OR take about 1.5 ns, which leaves

@@ -111,8 +111,16 @@ r13 to r18 went after clk_core's insertion delay. Regions for the gated
 units and a denser placement made the tree later, while a clock buffer
 beside the mux for each arm of the L took 0.30 ns off on r12's placement.
 r18 takes it through the whole flow: 3.187 ns of insertion from clk_sa at
+r19  r18's flow, clean rebuild for sign-off s3    final        0.869      0.000      0.130      3.679       0         0      567,145 um2
 ss by the flow's report, 3.298 ns by ``scripts/clock_skew.sh`` with its own
 extraction, and 0.305 ns of skew. The record "clk_core insertion delay"
 gives the causes and the figures. r18 is the current flow, and sign-off has
 not yet run on it.
+
+r19 is the build that sign-off run s3 judged: a clean rebuild with ``make
+signoff`` from commit ``07d8589``, with one clock buffer for each part of
+the L ahead of the tree builder (``runs/clock_insertion.rst``). The
+project's clock check, with sign-off's parasitics, gives 3.301 ns of
+clk_core insertion from clk_sa and 3.265 ns from clk_sb at ss, with
+0.297 ns of skew.
 

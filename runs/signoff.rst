@@ -1,5 +1,5 @@
-Sign-off runs s1 and s2
-=======================
+Sign-off runs s1 to s3
+======================
 
 s1 was the first whole run of ``signoff run signoff/rxdsp.toml``, on the
 layout of run r11. Every check passed except drc, and the pending list still
@@ -87,3 +87,48 @@ scan shift through all six chains (1,288 and 1,289 flops), the four-state
 reset check and switchover passed, and the clk_core check missed, with
 3.602 ns of insertion from clk_sa and 3.645 ns from clk_sb at ss against
 3.5 ns (skew 0.285 ns). The clock tree record gives the causes.
+
+s3 rebuilt everything again from a clean checkout of commit ``07d8589``
+(layout run r19), after the clock buffers for the three parts of the L, and
+recorded ``runs/signoff.csv`` anew. It ended as s2 did:
+
+::
+
+  PASS  lvs          11 of 11 items passed, 562 s
+  PASS  drc          3 of 3 items passed, 890 s
+  PASS  goals        1 of 1 items passed, 0 s
+  SIGNOFF PASS rxdsp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and ``make signoff`` then passed every own check (exit 0):
+
+::
+
+  check_floorplan: all checks passed
+  scan_shift: PASS, 6 chains, lengths 1289 1289 1289 1289 1288 1288, at least 1306 bits compared in each chain, 0 wrong, 0 unknown
+  reset_check: PASS, ... unknown control outputs 0, unknown qualified data 0, reads 6 of 6, clk_core edges after release 283
+  switchover: PASS, A to B 100x: narrowest high 5.5555 low 5.5555 ns, worst 94.8 ns (6.06 cycles); B to A 100x: ... worst 89.2 ns (5.71 cycles)
+  switchover: PASS, A to B 100x: narrowest high 6.0664 low 5.0446 ns, worst 87.8 ns (5.62 cycles); B to A 100x: ... worst 80.9 ns (5.18 cycles); bar 5.0436 ns
+  clock_skew: PASS, all 6 mode and corner runs within 0.6 ns of skew and 3.5 ns of insertion delay
+
+The first switchover line is the RTL, the second the routed netlist with
+delays at ss, where the low pulse of clk_sa at the mux output is 5.04 ns in
+steady state, with no switch, because the test mux, the gate and the OR
+stretch the high phase. No switch gave a narrower pulse than that.
+
+========================================  ===========  ===========
+Figure                                    s2 (r12)     s3 (r19)
+========================================  ===========  ===========
+setup slack, func_a at ss (ns)            0.916        0.922
+setup slack, func_b at ss (ns)            3.556        3.642
+setup slack, scan_shift at ss (ns)        20.785       20.547
+hold slack, worst (ns)                    0.123        0.119
+clk_core insertion at ss, clk_sa (ns)     3.602        3.301
+clk_core insertion at ss, clk_sb (ns)     3.645        3.265
+clk_core skew at ss (ns)                  0.285        0.297
+static IR drop (% of 1.8 V)               0.42         0.42
+power at the workload (mW)                155.1        154.7
+========================================  ===========  ===========
+
+The rtl check of s3 again settled 1,230 of 23,730 compare points by random
+cycles rather than by proof, all in the error-term stage's multipliers.
+
