@@ -34,7 +34,7 @@ found S5. They were added in the same way. Bench runs are named by their ``+test
      - Columns in both arms, 60 um halo on every face, orientation R0, MX,
        MY or R180 only.
      - floorplan check in CI; global route without overflow and routing
-       without opens (run r12, sign-off run s2)
+       without opens (run r19, sign-off run s3)
    * - R3
      - A host-only reset cleared the clock mux's synchronizers and stopped
        clk_core for about ten sample periods while the core ran on, which
@@ -88,8 +88,8 @@ found S5. They were added in the same way. Bench runs are named by their ``+test
      - Measured at all three corners with ss binding. About 1.5 ns to the mux
        output and 2.0 ns for the tree, no gate on the capture buffers, mux
        cells beside the clock pins.
-     - own skew and insertion script on the routed database (run r12: skew
-       met, insertion missed at ss and listed as open)
+     - own skew and insertion script on the routed database (run r19: skew
+       0.297 ns and insertion 3.301 ns at ss)
    * - R10
      - A CLK_SEL write during the core reset, or in the first host cycle
        after it, was acknowledged and then lost.
@@ -103,7 +103,7 @@ found S5. They were added in the same way. Bench runs are named by their ``+test
      - moderate
      - Reset synchronizers pass the pin straight through in test mode, and
        the reset pins are held inactive in shift.
-     - own scan shift simulation on the routed netlist (run r12)
+     - own scan shift simulation on the routed netlist (run r19)
    * - R12
      - The ADC interface cannot follow the selection, and the capture's
        discard keyed on CLK_SEL rather than the real switch, so one corrupt
@@ -112,7 +112,7 @@ found S5. They were added in the same way. Bench runs are named by their ``+test
      - Switch procedure with the sequencer stopped and a running-side
        status. The capture restarts when the running side changes.
      - bench run switch; own switchover script, 100 switches each way, on
-       the RTL and the routed netlist of r12
+       the RTL and the routed netlist of r19
    * - R13
      - Settings written one register at a time could be latched half old and
        half new at a capture start.
@@ -140,7 +140,7 @@ found S5. They were added in the same way. Bench runs are named by their ``+test
      - moderate
      - The scan_shift constraints leave scan_en free and carry no crossing
        exceptions, so shift and capture paths are both timed on clk_scan.
-     - sign-off timing, mode scan_shift (run s2)
+     - sign-off timing, mode scan_shift (run s3)
    * - S3
      - A record captured on clk_sa before a clock switch, with settings for
        clk_sb committed before it, was kept and reported as the first point
@@ -165,4 +165,4 @@ found S5. They were added in the same way. Bench runs are named by their ``+test
      - A CLK_SEL write is held without reg_ack until the mux has settled on
        the side that CLK_SEL names.
      - bench runs reset_core and switch take the held path; no test turns
-       the select back within a switch yet (listed in ``signoff/pending``)
+       the select back within a switch yet (a known weakness in the README)
