@@ -63,25 +63,25 @@ served by the core.
 Registers
 ~~~~~~~~~
 
-=============  ========  ======  ===========  ==============================================================
-Address        Name      Access  Domain       Contents
-=============  ========  ======  ===========  ==============================================================
-0x000          ID        R       host         0x52584453
-0x001          CONFIG    R       host         [3:0] number of lanes L
-0x002          CLK_SEL   RW      host         [0] sample clock, 0 for clk_sa, 1 for clk_sb
-0x003          HOST_STATUS R     host         [0] core in reset, [1] side A running, [2] side B running
-0x004          POINT_COUNT R     host         [15:0] points completed since the host reset
-0x100          CONTROL   RW      core         [0] run
-0x101          FREQ      RW      core         frequency word, shadow
-0x102          SETUP     RW      core         [2:0] harmonics minus 1, [11:8] frequency point, [20:16] grid setting, shadow
-0x103          COMMIT    W       core         any write commits the shadow settings
-0x104          CORE_STATUS R     core         see below
-0x105          POINT_INFO R      core         [15:0] last point started, [31:16] first point of the sequence in CORE_STATUS[11:8]
-0x108-0x10F    PSI       R       core         unwrapped psi(k) of harmonic k = 1 to 8, sign-extended from 20 bits
-0x400-0x5FF    ERROR0    RW      core         error table of port 1
-0x600-0x7FF    ERROR1    RW      core         error table of port 2
-0x800-0x8FF    PHASE     RW      core         phase table
-=============  ========  ======  ===========  ==============================================================
+=============  ============  ======  ===========  ==============================================================
+Address        Name          Access  Domain       Contents
+=============  ============  ======  ===========  ==============================================================
+0x000          ID            R       host         0x52584453
+0x001          CONFIG        R       host         [3:0] number of lanes L
+0x002          CLK_SEL       RW      host         [0] sample clock, 0 for clk_sa, 1 for clk_sb
+0x003          HOST_STATUS   R       host         [0] core in reset, [1] side A running, [2] side B running
+0x004          POINT_COUNT   R       host         [15:0] points completed since the host reset
+0x100          CONTROL       RW      core         [0] run
+0x101          FREQ          RW      core         frequency word, shadow
+0x102          SETUP         RW      core         [2:0] harmonics minus 1, [11:8] frequency point, [20:16] grid setting, shadow
+0x103          COMMIT        W       core         any write commits the shadow settings
+0x104          CORE_STATUS   R       core         see below
+0x105          POINT_INFO    R       core         [15:0] last point started, [31:16] first point of the sequence in CORE_STATUS[11:8]
+0x108-0x10F    PSI           R       core         unwrapped psi(k) of harmonic k = 1 to 8, sign-extended from 20 bits
+0x400-0x5FF    ERROR0        RW      core         error table of port 1
+0x600-0x7FF    ERROR1        RW      core         error table of port 2
+0x800-0x8FF    PHASE         RW      core         phase table
+=============  ============  ======  ===========  ==============================================================
 
 CORE_STATUS holds [0] run, [1] busy (a point is being processed or its
 results are still in post-processing), [2] capturing, [3] the running side as

@@ -14,30 +14,30 @@ rxdsp_sequencer
 
 Parameter LANES.
 
-==========================  ======  ===============================================================
-Port                        Dir     Meaning
-==========================  ======  ===============================================================
-run                         in      CONTROL.run
-record_full                 in      capture has a full record waiting
-settings                    in      settings_t of the record being processed (valid from swap on)
-fifo_used[5:0]              in      FIFO entries in use, as the core sees the read pointer
-result_written              in      pulse, one result entered the FIFO (or was dropped in host reset)
-swap                        out     pulse, start a point: capture swaps records
-read_en                     out     address valid this cycle (a pass is running)
-read_first, read_last       out     address 0 and address 511 of a pass
-read_addr[8:0]              out     capture read address
-lane_active[LANES]          out     lane has a pair in this pass
-lane_channel[LANES][2:0]    out     channel of the lane's pair
-lane_harmonic_m1[LANES]     out     [2:0] k-1 of the lane's pair
-lane_job[LANES]             out     job identifier of the lane's harmonic
-freq[31:0]                  out     frequency word of the running point
-job_valid                   out     pulse, one job announced (at read address 256, two pulses on
-                                    consecutive cycles for two jobs)
-job_id                      out     one-bit job identifier, alternates per job
-job                         out     job_t of the job
-point_number[15:0]          out     number of the last point started
-busy                        out     a point is in progress or reserved results are outstanding
-==========================  ======  ===============================================================
+==========================  ================================  =================================================================
+Port                        Dir                               Meaning
+==========================  ================================  =================================================================
+run                         in                                CONTROL.run
+record_full                 in                                capture has a full record waiting
+settings                    in                                settings_t of the record being processed (valid from swap on)
+fifo_used[5:0]              in                                FIFO entries in use, as the core sees the read pointer
+result_written              in                                pulse, one result entered the FIFO (or was dropped in host reset)
+swap                        out                               pulse, start a point: capture swaps records
+read_en                     out                               address valid this cycle (a pass is running)
+read_first, read_last       out                               address 0 and address 511 of a pass
+read_addr[8:0]              out                               capture read address
+lane_active[LANES]          out                               lane has a pair in this pass
+lane_channel[LANES][2:0]    out                               channel of the lane's pair
+lane_harmonic_m1[LANES]     out                               [2:0] k-1 of the lane's pair
+lane_job[LANES]             out                               job identifier of the lane's harmonic
+freq[31:0]                  out                               frequency word of the running point
+job_valid                   out                               pulse, one job announced (at read address 256, two pulses on
+                            consecutive cycles for two jobs)
+job_id                      out                               one-bit job identifier, alternates per job
+job                         out                               job_t of the job
+point_number[15:0]          out                               number of the last point started
+busy                        out                               a point is in progress or reserved results are outstanding
+==========================  ================================  =================================================================
 
 lane_* and freq are set when a pass starts (read_first) and held until the
 next pass starts. Lanes latch them when the first marker reaches them.
@@ -45,50 +45,50 @@ next pass starts. Lanes latch them when the first marker reaches them.
 rxdsp_capture
 -------------
 
-===========================  ======  ===============================================================
-Port                         Dir     Meaning
-===========================  ======  ===============================================================
-sample_pins[69:0]            in      {comb, b2, a2, b1, a1} from the ports, 14 bits each
-sample_valid_pin             in      from the port
-run                          in      CONTROL.run
-side                         in      running side, synchronized into the core
-committed                    in      settings_t, the committed set
-swap                         in      from the sequencer
-read_en, read_first,         in      from the sequencer
+===========================  =========  ===============================================================
+Port                         Dir        Meaning
+===========================  =========  ===============================================================
+sample_pins[69:0]            in         {comb, b2, a2, b1, a1} from the ports, 14 bits each
+sample_valid_pin             in         from the port
+run                          in         CONTROL.run
+side                         in         running side, synchronized into the core
+committed                    in         settings_t, the committed set
+swap                         in         from the sequencer
+read_en, read_first,         in         from the sequencer
 read_last, read_addr[8:0]
-record_full                  out     a complete record waits for processing
-capturing                    out     a record is being filled
-settings                     out     settings_t of the record being processed
-fill_csb, fill_web           out     port 0 of all five buffers (active low)
-fill_wmask[3:0]              out     0011 for record 0, 1100 for record 1
+record_full                  out        a complete record waits for processing
+capturing                    out        a record is being filled
+settings                     out        settings_t of the record being processed
+fill_csb, fill_web           out        port 0 of all five buffers (active low)
+fill_wmask[3:0]              out        0011 for record 0, 1100 for record 1
 fill_addr[8:0]               out
-fill_data[CHANNELS][31:0]    out     sample in both halves
-read_csb, read_addr_q[8:0]   out     port 1 of all five buffers
-read_dout[CHANNELS][31:0]    in      port 1 data
-bus_valid, bus_first,        out     read bus at the elbow, three cycles after read_* from the
-bus_last                             sequencer
-bus_sample[69:0]             out     {comb, b2, a2, b1, a1}, 14 bits each
-===========================  ======  ===============================================================
+fill_data[CHANNELS][31:0]    out        sample in both halves
+read_csb, read_addr_q[8:0]   out        port 1 of all five buffers
+read_dout[CHANNELS][31:0]    in         port 1 data
+bus_valid, bus_first,        out        read bus at the elbow, three cycles after read_* from the
+bus_last                     sequencer
+bus_sample[69:0]             out        {comb, b2, a2, b1, a1}, 14 bits each
+===========================  =========  ===============================================================
 
 rxdsp_lane
 ----------
 
-=========================  ======  ===============================================================
-Port                       Dir     Meaning
-=========================  ======  ===============================================================
-scan_en                    in      test enable of the lane's clock gate
-cfg_active                 in      lane_active[l]
-cfg_channel[2:0]           in
-cfg_harmonic_m1[2:0]       in
-cfg_job                    in
-freq[31:0]                 in
-bus_valid, bus_first,      in      from the capture
+==========================  ======  ===============================================================
+Port                        Dir     Meaning
+==========================  ======  ===============================================================
+scan_en                     in      test enable of the lane's clock gate
+cfg_active                  in      lane_active[l]
+cfg_channel[2:0]            in
+cfg_harmonic_m1[2:0]        in
+cfg_job                     in
+freq[31:0]                  in
+bus_valid, bus_first,       in      from the capture
 bus_last, bus_sample[69:0]
-dump_valid                 out     pulse, the pass's sums are on dump_i and dump_q
-dump_channel[2:0]          out
-dump_job                   out
-dump_i[23:0], dump_q[23:0] out     DI and DQ
-=========================  ======  ===============================================================
+dump_valid                  out     pulse, the pass's sums are on dump_i and dump_q
+dump_channel[2:0]           out
+dump_job                    out
+dump_i[23:0] dump_q[23:0]   out     DI and DQ
+==========================  ======  ===============================================================
 
 rxdsp_dump_buffer
 -----------------
@@ -170,9 +170,9 @@ rxdsp_core_regs
 Core side of the register handshake. The request and the held address and
 data come from the host port. The request is synchronized inside.
 
-==============================  ======  ==========================================================
+==============================  ======  ===============================================================
 Port                            Dir     Meaning
-==============================  ======  ==========================================================
+==============================  ======  ===============================================================
 cross_rst_n                     in      core side reset of the crossing (core or host reset)
 host_request                    in      four-phase request from the host port (host domain)
 host_write, host_addr,          in      held by the host port while the request is high
@@ -184,7 +184,7 @@ committed                       out     settings_t
 table_req ... table_rdata       out/in  to the table port
 status inputs                   in      busy, capturing, side, point_number, sequence of the last point
 psi_valid, psi_*                in      from the phase stage
-==============================  ======  ==========================================================
+==============================  ======  ===============================================================
 
 rxdsp_host_port
 ---------------
