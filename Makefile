@@ -25,7 +25,7 @@ include tools/equivalence.mk
 
 .PHONY: synth floorplan place cts grt route finish gds picture routed-picture readme-picture \
 	check-floorplan check-floorplan-bad clean versions signoff signoff-run scan-shift \
-	reset-check switchover clock-skew
+	reset-check switchover clock-skew views
 .DELETE_ON_ERROR:
 
 $(SRAM_VIEWS) &: $(FLOW_DIR)/macro_views.py
@@ -163,6 +163,57 @@ switchover: finish $(REPORTS)/rxdsp_ss.sdf
 clock-skew: finish
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) scripts/clock_skew.sh --def $(BUILD)/def/6_final.def \
 	--spef-dir $(SIGNOFF_PARASITICS) --jobs 3
+
+# hand-off views for the receiver ASIC's top level
+VIEWS_DIR := $(BUILD)/views_out
+VIEW_MODES := func_a func_b
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rxdsp_$(mode)_$(corner).lib))
+FINAL_DEF := $(BUILD)/def/6_final.def
+
+$(VIEWS_DIR)/rxdsp.lef: $(FINAL_DEF) $(SRAM_LEFS) $(FLOW_DIR)/views_lef.tcl
+	mkdir -p $(VIEWS_DIR)
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" DEF_FILE=$< LEF_FILE=$@ \
+	openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/views_lef.tcl > $(VIEWS_DIR)/rxdsp_lef.log 2>&1 \
+	|| (tail -20 $(VIEWS_DIR)/rxdsp_lef.log; exit 1)
+
+# Run-time constraints without driving cells, which the timing models would
+# count into every arc from a clock port
+$(VIEWS_DIR)/sdc/rxdsp.sdc: $(SDC)
+	mkdir -p $(@D)
+	sed '/^ *set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/sdc/%.sdc: $(REPO)/constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# One session for each mode and corner, since a session with several corners
+# gives the fast model the slow corner's delays
+define view_model
+$(VIEWS_DIR)/rxdsp_$(1)_$(2).lib: $(FINAL_DEF) $(SIGNOFF_PARASITICS)/$(2).spef $(VIEWS_DIR)/sdc/$(1).sdc \
+	$(VIEWS_DIR)/sdc/rxdsp.sdc $(SRAM_VIEWS) $(FLOW_DIR)/views_timing.tcl
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" DEF_FILE=$(FINAL_DEF) \
+	LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(2).lib $(SRAM_LIBS)" SPEF=$(SIGNOFF_PARASITICS)/$(2).spef \
+	MODE_SDC=$(VIEWS_DIR)/sdc/$(1).sdc LIBRARY=rxdsp_$(1)_$(2) LIBERTY=$$@ \
+	openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/views_timing.tcl > $$(@:.lib=.log) 2>&1 \
+	|| (tail -20 $$(@:.lib=.log); exit 1)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+# LEF against the DEF, then each model against the block's pins
+$(VIEWS_DIR)/check.txt: $(VIEWS_DIR)/rxdsp.lef $(VIEW_LIBS) $(FLOW_DIR)/views_check_lef.tcl \
+	$(FLOW_DIR)/views_check_lib.tcl $(FLOW_DIR)/geometry.tcl
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" DEF_FILE=$(FINAL_DEF) \
+	LEF_FILE=$(VIEWS_DIR)/rxdsp.lef FLOW_DIR=$(FLOW_DIR) PIN_LIST=$(VIEWS_DIR)/pins.txt \
+	openroad -exit -no_init $(FLOW_DIR)/views_check_lef.tcl > $(VIEWS_DIR)/check_lef.log 2>&1 \
+	|| (tail -20 $(VIEWS_DIR)/check_lef.log; exit 1)
+	VIEW_LIBS="$(VIEW_LIBS)" PIN_LIST=$(VIEWS_DIR)/pins.txt \
+	sta -no_init -exit $(FLOW_DIR)/views_check_lib.tcl > $(VIEWS_DIR)/check_lib.log 2>&1 \
+	|| (tail -20 $(VIEWS_DIR)/check_lib.log; exit 1)
+	grep -h '^views' $(VIEWS_DIR)/check_lef.log $(VIEWS_DIR)/check_lib.log > $@
+	cat $@
+
+views: $(VIEWS_DIR)/rxdsp.lef $(VIEW_LIBS) $(VIEWS_DIR)/check.txt
 
 # Every check runs, and the target fails if any of them failed.
 signoff: gds finish
