@@ -98,3 +98,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_point_cycles"
 max = 4300
+
+# outline at RTL freeze: the L's core at 45% starting utilization from the
+# first synthesis (488,936 um2 of scan flops and cells, 2,182,482 um2 of
+# SRAMs) gives a bounding square of 2,813.3 um, 2,815.2 um on whole rows
+[[goal]]
+figure = "die_area_um2"
+max = 7925400
