@@ -30,6 +30,8 @@ module rxdsp_clock_mux (
   logic open_b_q;
   logic gated_a;
   logic gated_b;
+  logic gated_a_n;
+  logic gated_b_n;
 
   // test muxes
   rxdsp_clock_select u_test_mux_a (
@@ -117,10 +119,22 @@ module rxdsp_clock_mux (
   );
 
   // clk_core
-  sky130_fd_sc_hd__or2_4 u_or (
+  // The OR of the gated clocks is an inverter on each and a NAND, so that
+  // rise and fall take matching paths and clk_core keeps the duty cycle.
+  sky130_fd_sc_hd__inv_4 u_invert_a (
     .A(gated_a),
-    .B(gated_b),
-    .X(clk_core)
+    .Y(gated_a_n)
+  );
+
+  sky130_fd_sc_hd__inv_4 u_invert_b (
+    .A(gated_b),
+    .Y(gated_b_n)
+  );
+
+  sky130_fd_sc_hd__nand2_8 u_or (
+    .A(gated_a_n),
+    .B(gated_b_n),
+    .Y(clk_core)
   );
 
   assign gate_a_open = open_a_q;
