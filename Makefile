@@ -41,7 +41,7 @@ $(BUILD)/outline.mk: $(NETLIST) $(REPO)/scripts/outline.tcl $(FLOW_DIR)/scan_map
 	cat $(BUILD)/outline.txt
 
 # the team's hooks and settings of each stage
-FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,config.mk floorplan.tcl geometry.tcl scan_swap.tcl \
+FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,config.mk clock_hold.tcl floorplan.tcl geometry.tcl scan_swap.tcl \
 	scan_map.tcl macros.tcl pins.tcl tapcell.tcl buffer_bands.tcl clock_cells.tcl pdn.tcl power_pins.tcl \
 	fastroute.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_DIR)/,first_placement.tcl read_registers.tcl read_buffers.tcl \
@@ -140,10 +140,12 @@ REPORTS := $(REPO)/build/reports
 SIGNOFF_PARASITICS := $(REPO)/build/signoff/rxdsp/parasitics
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
 
-$(REPORTS)/rxdsp_ss.sdf: $(FINAL_NETLIST) $(REPO)/scripts/switchover/write_sdf.tcl
+# SDF of the routed netlist at each corner, with sign-off's parasitics
+SWITCH_CORNERS := ss_100C_1v60 ff_n40C_1v95
+$(REPORTS)/rxdsp_%.sdf: $(FINAL_NETLIST) $(REPO)/scripts/switchover/write_sdf.tcl $(SIGNOFF_PARASITICS)/%.spef
 	mkdir -p $(REPORTS)
-	CORNER=ss_100C_1v60 NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef \
-	SDF=$@ REPO=$(REPO) sta -exit $(REPO)/scripts/switchover/write_sdf.tcl > $(REPORTS)/sdf_ss.log 2>&1
+	CORNER=$* NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/$*.spef \
+	SDF=$@ REPO=$(REPO) sta -exit $(REPO)/scripts/switchover/write_sdf.tcl > $(REPORTS)/sdf_$*.log 2>&1
 
 signoff-run: gds finish
 	signoff run signoff/rxdsp.toml $(SIGNOFF_ARGS)
@@ -155,10 +157,14 @@ scan-shift: finish
 reset-check: finish
 	scripts/reset_check/run.sh --netlist $(FINAL_NETLIST)
 
-switchover: finish $(REPORTS)/rxdsp_ss.sdf
-	scripts/switchover/run.sh --report $(REPORTS)/switchover_rtl.rpt
-	scripts/switchover/run.sh --netlist $(FINAL_NETLIST) --sdf $(REPORTS)/rxdsp_ss.sdf \
-	--corner ss_100C_1v60 --report $(REPORTS)/switchover.rpt
+switchover: finish $(foreach corner,$(SWITCH_CORNERS),$(REPORTS)/rxdsp_$(corner).sdf)
+	status=0; \
+	scripts/switchover/run.sh --report $(REPORTS)/switchover_rtl.rpt || status=1; \
+	scripts/switchover/run.sh --netlist $(FINAL_NETLIST) --sdf $(REPORTS)/rxdsp_ss_100C_1v60.sdf \
+	  --corner ss_100C_1v60 --report $(REPORTS)/switchover_ss.rpt || status=1; \
+	scripts/switchover/run.sh --netlist $(FINAL_NETLIST) --sdf $(REPORTS)/rxdsp_ff_n40C_1v95.sdf \
+	  --corner ff_n40C_1v95 --report $(REPORTS)/switchover_ff.rpt || status=1; \
+	exit $$status
 
 clock-skew: finish
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) scripts/clock_skew.sh --def $(BUILD)/def/6_final.def \

@@ -10,7 +10,7 @@ source $::env(FLOW_DIR)/geometry.tcl
 # builder starts a tree at the corner behind each and balances the three.
 set block [ord::get_db_block]
 lassign [notch_box] notch_x notch_y
-set core_net [[[$block findInst u_clock_mux.u_or] findITerm X] getNet]
+set core_net [[[$block findInst u_clock_mux.u_or] findITerm Y] getNet]
 
 set arm_pins {north {} east {} body {}}
 foreach iterm [$core_net getITerms] {

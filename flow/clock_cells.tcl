@@ -65,25 +65,36 @@ proc fix_cell { inst x y step } {
   error "no row at [um $y] for [$inst getName]"
 }
 
-set mux_a [find_cell {u_clock_mux.u_test_mux_a.u_cell$}]
-set mux_b [find_cell {u_clock_mux.u_test_mux_b.u_cell$}]
-set gate_a [find_cell {u_clock_mux.u_gate_a.u_cell$}]
-set gate_b [find_cell {u_clock_mux.u_gate_b.u_cell$}]
+# Each side's cells in the order of its clock path: the test mux's two
+# stages, the gate and the inverter ahead of the OR
+set side_a {}
+set side_b {}
+foreach name {u_test_mux_X.u_functional u_test_mux_X.u_output u_gate_X.u_cell u_invert_X u_test_mux_X.u_test} {
+  lappend side_a [find_cell "u_clock_mux.[string map {X a} $name]\$"]
+  lappend side_b [find_cell "u_clock_mux.[string map {X b} $name]\$"]
+}
 set or_cell [find_cell {u_clock_mux.u_or$}]
 
-# side A west of clk_sa, side B south of clk_sb, the OR in the corner
+# side A in a row going west from clk_sa, side B in a column going south
+# from clk_sb, the OR in the corner
 lassign [pin_center clk_sa] sa_x sa_y
 lassign [pin_center clk_sb] sb_x sb_y
-set width_a [[$mux_a getMaster] getWidth]
-fix_cell $mux_a [expr { $notch_x - $gap - $width_a }] $sa_y -1
-fix_cell $gate_a [expr { [[$mux_a getBBox] xMin] - $gap - [[$gate_a getMaster] getWidth] }] $sa_y -1
-set height_b [[$mux_b getMaster] getHeight]
-fix_cell $mux_b $sb_x [expr { $notch_y - $gap - $height_b }] 1
-fix_cell $gate_b $sb_x [expr { [[$mux_b getBBox] yMin] - $gap - $height_b }] 1
+set x [expr { $notch_x - $gap }]
+foreach inst $side_a {
+  set x [expr { $x - [[$inst getMaster] getWidth] }]
+  fix_cell $inst $x $sa_y -1
+  set x [[$inst getBBox] xMin]
+}
+set y [expr { $notch_y - $gap }]
+foreach inst $side_b {
+  set y [expr { $y - [[$inst getMaster] getHeight] }]
+  fix_cell $inst $sb_x $y 1
+  set y [[$inst getBBox] yMin]
+}
 fix_cell $or_cell [expr { $notch_x - $gap - [[$or_cell getMaster] getWidth] }] \
   [expr { $notch_y - $gap - [[$or_cell getMaster] getHeight] }] -1
 
-foreach inst [list $mux_a $gate_a $mux_b $gate_b $or_cell] {
+foreach inst [concat $side_a $side_b [list $or_cell]] {
   $inst setDoNotTouch 1
   lassign [$inst getLocation] x y
   puts [format "clock cell %-36s %9.2f %9.2f" [$inst getName] [um $x] [um $y]]

@@ -3,7 +3,7 @@
 # Output pin of a buffer or inverter, or "" for any other cell
 proc buffer_output { inst } {
   set master [[$inst getMaster] getName]
-  if { [regexp {__(inv|clkinv|bufinv)_[0-9]+$} $master] } {
+  if { [regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} $master] } {
     return Y
   }
   if { [regexp {__(buf|clkbuf|bufbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} $master] } {

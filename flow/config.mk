@@ -26,6 +26,7 @@ export NUM_CORES ?= 4
 
 # floorplan
 include $(FLOW_BUILD)/outline.mk
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/clock_hold.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

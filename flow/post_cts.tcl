@@ -1,5 +1,22 @@
 # Timing repair behind the clock tree
 
+# Each side's clock gate back on its test mux's output. The tree builder
+# hangs the gate on a leaf of the side's own short tree, which it delays to
+# match clk_core's registers, and so puts buffers ahead of clk_core.
+set block [ord::get_db_block]
+foreach side {a b} {
+  set mux_net [[[$block findInst u_clock_mux.u_test_mux_$side.u_output] findITerm Y] getNet]
+  set gate [$block findInst u_clock_mux.u_gate_$side.u_cell]
+  set clock_pin [$gate findITerm CLK]
+  if { [$clock_pin getNet] ne $mux_net } {
+    puts "side $side gate moved from [[$clock_pin getNet] getName] to [$mux_net getName]"
+    $gate setDoNotTouch 0
+    $clock_pin disconnect
+    $clock_pin connect $mux_net
+    $gate setDoNotTouch 1
+  }
+}
+
 # The constraints count the port budgets from the tree's mean arrival once
 # clock_tree_built is set. The flow has dropped SDC_FILE by this stage.
 set ::clock_tree_built 1

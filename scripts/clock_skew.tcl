@@ -43,9 +43,9 @@ unset_timing_derate
 # We walk from the mux output through every cell that passes the clock
 # (buffers, inverters, clock gates) and keep the register, latch and SRAM
 # clock pins at the ends, with the parity of the inversions on the way.
-set root [get_pins -quiet u_clock_mux.u_or/X]
+set root [get_pins -quiet u_clock_mux.u_or/Y]
 if {![llength $root]} {
-  error "no clock mux output u_clock_mux.u_or/X in the layout"
+  error "no clock mux output u_clock_mux.u_or/Y in the layout"
 }
 set sinks {}
 set tree_nets {}
