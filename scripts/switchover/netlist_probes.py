@@ -8,7 +8,7 @@ INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 
 # instance name, cell name, output pin
 PROBES = {
-    "PROBE_CLK_CORE": (re.compile(r"^u_clock_mux\.u_or$"), re.compile(r"__or2_"), "X"),
+    "PROBE_CLK_CORE": (re.compile(r"^u_clock_mux\.u_or$"), re.compile(r"__nand2_"), "Y"),
     "PROBE_CLK_SEL": (re.compile(r"^u_host\.clk_sel_q(\$|$)"), re.compile(r"__s?df"), "Q"),
 }
 

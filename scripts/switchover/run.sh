@@ -32,7 +32,7 @@ done
 if [ $bad -eq 1 ]; then
   work=$repo/build/checks/switchover/bad
 elif [ -n "$netlist" ]; then
-  work=$repo/build/checks/switchover/netlist
+  work=$repo/build/checks/switchover/netlist${corner:+_$corner}
 else
   work=$repo/build/checks/switchover/rtl
 fi

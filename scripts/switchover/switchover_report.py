@@ -8,8 +8,12 @@ import sys
 FS_PER_NS = 1_000_000
 PERIOD = {"A": 11_111_000, "B": 15_625_000}
 SLOW_PERIOD = PERIOD["B"]
-PULSE_TARGET = 5_555_500
-PULSE_FLOOR = 4_444_400
+# The narrower pulse of either source is half of clk_sa's period, as the
+# bench drives it. SDF delays come in steps of 0.1 ps, which is all the
+# allowance the bar gets.
+SOURCE_PULSE = {"A": PERIOD["A"] // 2, "B": PERIOD["B"] // 2}
+PULSE_TARGET = min(SOURCE_PULSE.values())
+RESOLUTION = 100
 SWITCH_LIMIT = 8 * SLOW_PERIOD
 TOLERANCE = 2_000
 MAX_OFFSET = 5 * FS_PER_NS
@@ -126,7 +130,7 @@ def analyse(trace, switches):
         if direction != "reset to A" and delay > SWITCH_LIMIT:
             row["failed"] += 1
             late.append((start, delay))
-        steady.append((run[0] + PERIOD[side], run[-1]))
+        steady.append((run[0] + PERIOD[side], run[-1], side))
 
     # pulses, each counted in the window in which it starts
     starts = [start for _, start, _ in windows]
@@ -142,21 +146,22 @@ def analyse(trace, switches):
         if row[level] is None or width < row[level]:
             row[level] = width
 
-    steady_widths = [
-        width
-        for _, _, time, width in pulses
-        if any(first <= time and time + width <= last for first, last in steady)
-    ]
-    # With delays the sources' own pulses reach the mux output a little
-    # distorted. The bar follows them down, to at most a fifth below target.
-    bar = max(PULSE_FLOOR, min([PULSE_TARGET] + steady_widths)) - TOLERANCE // 2
+    # settled pulses of each source, for its duty-cycle distortion
+    settled = {"A": {"high": [], "low": []}, "B": {"high": [], "low": []}}
+    for _, level, time, width in pulses:
+        for first, last, side in steady:
+            if first <= time and time + width <= last:
+                settled[side][level].append(width)
+                break
+
+    bar = PULSE_TARGET - RESOLUTION
     for window, level, time, width in pulses:
         if width < bar:
             rows[window]["failed"] += 1
     narrow = [pulse for pulse in pulses if pulse[3] < bar]
     if narrow:
         window, level, time, width = narrow[0]
-        problems.append(f"{len(narrow)} pulses under {ns(bar):.4f} ns, first {level} {ns(width):.4f} ns at {ns(time):.3f} ns")
+        problems.append(f"{len(narrow)} pulses under {ns(PULSE_TARGET):.4f} ns, first {level} {ns(width):.4f} ns at {ns(time):.3f} ns")
 
     if late:
         start, delay = late[0]
@@ -165,10 +170,10 @@ def analyse(trace, switches):
         count = rows.get(direction, {"switches": 0})["switches"]
         if count != switches:
             problems.append(f"{direction}: {count} switches, {switches} expected")
-    return rows, bar, min(steady_widths) if steady_widths else None, delays, problems
+    return rows, bar, settled, delays, problems
 
 
-def write_report(path, rows, bar, steady, delays, problems, source, seed, verdict):
+def write_report(path, rows, bar, settled, delays, problems, source, seed, verdict):
     def figure(value, digits=3):
         return "-" if value is None else f"{ns(value):.{digits}f}"
 
@@ -181,10 +186,26 @@ def write_report(path, rows, bar, steady, delays, problems, source, seed, verdic
         "",
         f"Design: {source}",
         f"Seed: {seed}",
-        f"Pulse bar: {ns(bar):.4f} ns (narrowest settled pulse {figure(steady, 4)} ns, target {ns(PULSE_TARGET):.4f} ns, "
-        f"floor {ns(PULSE_FLOOR):.4f} ns)",
+        f"Pulse target: {ns(PULSE_TARGET):.4f} ns, the narrower pulse of either source "
+        f"(clk_sa {ns(SOURCE_PULSE['A']):.4f} ns high and low, clk_sb {ns(SOURCE_PULSE['B']):.4f} ns)",
         f"Switch limit: {ns(SWITCH_LIMIT):.3f} ns, 8 cycles of clk_sb",
         f"Delay from the source pin to the mux output: clk_sa {delay_range('A')}, clk_sb {delay_range('B')}",
+        "",
+        f"{'Source':<8} {'Pin ns':>8} {'High ns':>9} {'Low ns':>9} {'DCD ns':>8}",
+    ]
+    for side, name in (("A", "clk_sa"), ("B", "clk_sb")):
+        high = settled[side]["high"]
+        low = settled[side]["low"]
+        if high and low:
+            distortion = (max(high) - min(low)) / 2
+            lines.append(f"{name:<8} {ns(SOURCE_PULSE[side]):>8.4f} {figure(min(high), 4):>9} {figure(min(low), 4):>9} "
+                         f"{ns(distortion):>+8.4f}")
+        else:
+            lines.append(f"{name:<8} {ns(SOURCE_PULSE[side]):>8.4f} {'-':>9} {'-':>9} {'-':>8}")
+    lines += [
+        "",
+        "High and Low are the narrowest settled pulses of each source at clk_core, and DCD is half",
+        "the difference between the widest high and the narrowest low pulse (positive: high widened).",
         "",
         f"{'Direction':<12} {'Switches':>8} {'High ns':>9} {'Low ns':>9} {'Worst ns':>9} {'Cycles':>7}  Verdict",
     ]
@@ -219,7 +240,7 @@ def main():
 
     try:
         trace = read_trace(args.log)
-        rows, bar, steady, delays, problems = analyse(trace, args.switches)
+        rows, bar, settled, delays, problems = analyse(trace, args.switches)
     except (OSError, TraceError) as error:
         reason = f"no result: {error}, simulator status {args.simulator_status}"
         with open(args.report, "w") as handle:
@@ -233,7 +254,7 @@ def main():
         problems.append("no delay from a source pin to the mux output: the SDF was not applied")
 
     verdict = "FAIL" if problems else "PASS"
-    write_report(args.report, rows, bar, steady, delays, problems, args.source, args.seed, verdict)
+    write_report(args.report, rows, bar, settled, delays, problems, args.source, args.seed, verdict)
 
     parts = []
     for direction in ("A to B", "B to A"):
@@ -244,7 +265,7 @@ def main():
         high = "-" if row["high"] is None else f"{ns(row['high']):.4f}"
         low = "-" if row["low"] is None else f"{ns(row['low']):.4f}"
         parts.append(f"{direction} {row['switches']}x: narrowest high {high} low {low} ns, worst {worst}")
-    print(f"switchover: {verdict}, {'; '.join(parts)}; bar {ns(bar):.4f} ns, limit {ns(SWITCH_LIMIT):.0f} ns")
+    print(f"switchover: {verdict}, {'; '.join(parts)}; target {ns(PULSE_TARGET):.4f} ns, limit {ns(SWITCH_LIMIT):.0f} ns")
     for problem in problems[:10]:
         print(f"  {problem}")
     return 0 if verdict == "PASS" else 1

@@ -12,4 +12,8 @@ link_design rxdsp
 read_spef $::env(SPEF)
 set rxdsp_mode func_a
 source $::env(REPO)/constraints/rxdsp.sdc
+
+# func_a closes side B's gate for timing, which would give its arc no delay.
+# The switchover runs both sides, so both arcs keep their delays.
+unset_disable_timing -from CLK -to GCLK [get_cells u_clock_mux.u_gate_b.u_cell]
 write_sdf -divider . -digits 4 $::env(SDF)
