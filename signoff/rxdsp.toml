@@ -192,3 +192,24 @@ sources.VGND = [
   ["met5", 2810.20, 1270.24], ["met5", 2810.20, 1297.44], ["met5", 2810.20, 1324.64], ["met5", 2810.20, 1351.84],
   ["met5", 2810.20, 1379.04], ["met5", 2810.20, 1406.24],
 ]
+
+# faults that the project's own checks must catch
+[[fault]]
+name = "clock_mux_overlap"
+patch = "tests/cases/faults/clock_mux_overlap.patch"
+command = "scripts/switchover/run.sh --report build/reports/switchover_fault.rpt"
+says = "switchover: FAIL"
+
+[[fault]]
+name = "late_clock_arm"
+build = "python3 tests/cases/faults/stretch_clock_net.py build/signoff/rxdsp/parasitics/ss_100C_1v60.spef clk_core_north 50"
+command = "scripts/clock_skew.sh --spef-dir build/signoff/rxdsp/parasitics --jobs 3 --report build/reports/clock_skew_fault.rpt"
+says = "clock_skew: FAIL"
+needs = [
+  "build/flow/def/6_final.def",
+  "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef",
+  "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef",
+  "build/signoff/rxdsp/parasitics/ss_100C_1v60.spef",
+  "build/signoff/rxdsp/parasitics/tt_025C_1v80.spef",
+  "build/signoff/rxdsp/parasitics/ff_n40C_1v95.spef",
+]
