@@ -2,7 +2,7 @@ Layout runs of rxdsp
 ====================
 
 Runs p1 to p10 took the design from synthesis through detailed placement
-with ``make place``, and runs r1 to r11 on to the clock tree, the global
+with ``make place``, and runs r1 to r19 on to the clock tree, the global
 route or the final layout, all at four threads. Timing is at the slow corner
 in sign-off mode func_a unless the column says otherwise: with placement
 parasitics and ideal clocks for the placed runs, and for the later ones from
@@ -55,6 +55,7 @@ r15  placement density 0.75                        tree         0.603      0.000
 r16  placement density 0.85                        tree         0.626      0.000      0.150      3.705       -         -      -
 r17  a clock buffer per arm, on r11's placement    tree         0.740      0.000      0.150      3.689       -         -      -
 r18  a clock buffer per arm of the L               final        0.869      0.000      0.130      3.679       0         0      567,145 um2
+r19  r18's flow, clean rebuild for sign-off s3     final        0.869      0.000      0.130      3.679       0         0      567,145 um2
 ===  ============================================  ===========  =========  =========  =========  ==========  ========  =====  ==============
 
 n/r: not recorded before the build folder was cleared.
@@ -96,14 +97,15 @@ insertion, func_b         3.665            2.016            1.366
 skew                      0.460            0.234            0.158
 ========================  ===============  ===============  ===============
 
-Records of the runs that decided something: ``runs/elbow_room.rst`` (p1, p2),
-``runs/clock_reach.rst`` (p1 to p9), ``runs/clock_tree.rst`` (r1, r2, r10),
-``runs/global_route.rst`` (r2 to r4, r7 to r11) and ``runs/routed_checks.rst``
-(r4 to r6).
+Records of the runs that decided something stand beside this table: "Room
+at the elbow" (p1, p2), "Keeping clk_core within reach of the mux" (p1 to
+p9), "The clk_core tree" (r1, r2, r10), "Global route overflow" (r2 to r4,
+r7 to r11), "Faults of the first routed layouts" (r4 to r6), "clk_core
+insertion delay" (r13 to r18) and "Sign-off runs s1 to s3".
 
-r12 is the build that sign-off run s2 judged (``runs/signoff.rst``): a clean
-rebuild with ``make signoff`` from commit ``0c4b9f1``, after the fix of the
-one DRC marker that s1 found. The flow's own report gives 3.477 ns of
+r12 is the build that sign-off run s2 judged (record "Sign-off runs s1 to
+s3"): a clean rebuild with ``make signoff`` from commit ``0c4b9f1``, after
+the fix of the one DRC marker that s1 found. The flow's own report gives 3.477 ns of
 clk_core insertion from clk_sa at ss, and the project's clock check, with
 sign-off's parasitics, 3.602 ns.
 
@@ -111,15 +113,13 @@ r13 to r18 went after clk_core's insertion delay. Regions for the gated
 units and a denser placement made the tree later, while a clock buffer
 beside the mux for each arm of the L took 0.30 ns off on r12's placement.
 r18 takes it through the whole flow: 3.187 ns of insertion from clk_sa at
-r19  r18's flow, clean rebuild for sign-off s3    final        0.869      0.000      0.130      3.679       0         0      567,145 um2
 ss by the flow's report, 3.298 ns by ``scripts/clock_skew.sh`` with its own
 extraction, and 0.305 ns of skew. The record "clk_core insertion delay"
-gives the causes and the figures. r18 is the current flow, and sign-off has
-not yet run on it.
+gives the causes and the figures. r18's flow is the current one.
 
 r19 is the build that sign-off run s3 judged: a clean rebuild with ``make
 signoff`` from commit ``07d8589``, with one clock buffer for each part of
-the L ahead of the tree builder (``runs/clock_insertion.rst``). The
+the L ahead of the tree builder (record "clk_core insertion delay"). The
 project's clock check, with sign-off's parasitics, gives 3.301 ns of
 clk_core insertion from clk_sa and 3.265 ns from clk_sb at ss, with
 0.297 ns of skew.
