@@ -6,9 +6,9 @@ network analyzer. It takes five 14-bit sample streams (waves a1, b1, a2, b2
 and the phase reference comb), measures each wave at up to eight harmonics of
 the stimulus, corrects the results with each port's error terms and a
 calibrated phase reference, and hands them to the host through a FIFO. The
-block is ``rxdsp``, one flat sky130hd layout of about 38,000 cells and eight
-SRAM macros, clocked at 90 MHz from sample clock A or at 64 MHz from sample
-clock B.
+block is ``rxdsp``, one flat sky130hd layout planned at about 38,000 cells,
+with eight SRAM macros, clocked at 90 MHz from sample clock A or at 64 MHz
+from sample clock B.
 
 This document is the specification that the RTL, the reference model and the
 testbench are written from. Ports, registers and the outcome of colliding
@@ -393,8 +393,8 @@ utilization at the start:
 
   S = sqrt((macro area + cell area) / (0.75 x 0.45))
 
-The first synthesis gave 441,144 um2 of cells, 488,936 um2 once the flops
-are scan flops, and the eight macros take 2,182,482 um2. That gives
+The first synthesis (see Sizes) gave 441,144 um2 of cells, 488,936 um2 once
+the flops are scan flops, and the eight macros take 2,182,482 um2. That gives
 S = 2,813.3 um, which the outline script rounds up to whole rows:
 S = 2,815.2 um and a notch of 1,407.6 um. This outline is the one that
 joins the locked limits.
@@ -426,41 +426,46 @@ never on the notch edges.
 Sizes
 -----
 
-==================================================  =======
-Unit                                                Cells
-==================================================  =======
-capture, five channels                              1,500
-sequencer                                           600
-lanes, 5 x 4,100                                    20,500
-error-term stage                                    6,500
-phase stage                                         4,000
-result FIFO                                         3,000
-host port, core registers, crossings, clock mux     1,900
-total                                               38,000
-==================================================  =======
+We planned the block at 38,000 cells and set the lane count L from the
+first synthesis to come nearest that figure (5 or 6, since four lanes need
+ten passes and 5,120 cycles for eight harmonics). With five lanes the first
+synthesis gave 45,830 cells and 7,636 flops, and six lanes would have added
+about 3,300 cells, so L is 5. That netlist, from the RTL before the table
+port's registers on the table dout pins, is the one that runs p1 to p10, r1
+and r2 were built from.
 
-These are planned figures. The lane count L is set from the first synthesis
-to come nearest 38,000 cells (5 or 6, since four lanes need ten passes and
-5,120 cycles for eight harmonics). The first synthesis of the whole block
-with five lanes gave 45,830 cells and 7,636 flops, and six lanes would add
-about 3,300 more, so L is 5. Quick syntheses of the units gave the figures
-below.
+The table gives the synthesized netlist of the current RTL, that of runs
+r11 to r19, unit by unit. In the flat netlist the registers keep their
+hierarchical names and are counted by them. The other cells carry names of
+the synthesis tool's own, so each is counted with the unit whose registers,
+macro pins or output ports it feeds, and a cell that feeds several units is
+counted apart. ``scripts/unit_sizes.py`` counts them from the netlist.
 
-==========================  ======  =========
-Unit                        Cells   Plan
-==========================  ======  =========
-lane (one of five)          3,250   4,100
-error-term stage            9,915   6,500
-phase stage                 7,894   4,000
-table port                  1,821   -
-result FIFO                 3,587   3,000
-capture                     989     1,500
-sequencer                   572     600
-dump buffer                 1,043   -
-core registers              878     -
-host port                   319     -
-==========================  ======  =========
+==================================================  =======  =======  =========
+Unit                                                Plan     Cells    Registers
+==================================================  =======  =======  =========
+capture, five channels                              1,500    810      483
+sequencer                                           600      673      158
+lanes, 5 x 3,344                                    20,500   16,718   1,825
+dump buffer                                         -        1,075    494
+table port                                          -        1,799    873
+error-term stage                                    6,500    10,471   1,120
+phase stage                                         4,000    8,522    893
+result FIFO                                         3,000    3,782    1,375
+host port, core registers, crossings, clock mux     1,900    1,477    511
+cells that feed several units                       -        249      -
+cells that feed output ports only                   -        6        -
+total                                               38,000   45,582   7,732
+==================================================  =======  =======  =========
 
 The error-term and phase stages exceed their plan because each 24 x 16 bit
 real product costs about 870 cells in this library, even with three real
 products for each complex one.
+
+The cell count appears in three forms. 45,830 is the first synthesis above,
+as the synthesis tool counts it, the eight SRAM macros included (its count
+for the current RTL is 45,590). 45,582 counts the standard cells of the
+current netlist, which is sign-off's ``synth_cells`` figure as sign-off run
+s3 recorded it for run r19. 45,184 leaves out its 390 buffers and 8 tie
+cells, and is the figure that sign-off's size check holds against the
+specification's ceiling.
