@@ -347,8 +347,16 @@ Mode        Case analysis                                    clk_core is
 ==========  ===============================================  ==============
 func_a      test_mode 0, scan_en 0, side B's gate disabled   clk_sa
 func_b      test_mode 0, scan_en 0, side A's gate disabled   clk_sb
-scan_shift  test_mode 1, scan_en 1, reset pins inactive      clk_scan
+scan_shift  test_mode 1, reset pins inactive, scan_en free   clk_scan
 ==========  ===============================================  ==============
+
+Despite its name, scan_shift leaves scan_en free, so that it times the
+capture cycles as well as the shift. In a capture cycle one clk_scan edge
+clocks both the core and the host tree, and a host register can feed a core
+register ahead of the later core edge. The functional modes cut that path as
+a crossing, so only a test mode can check its hold. scan_shift therefore
+carries no crossing exceptions either, and every path between registers is
+timed on clk_scan with scan_en at either value.
 
 Resets
 ------
