@@ -1,12 +1,16 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and worked only from the requirements and the plan. Each fault below was
-shown with a concrete failing case. The plan was fixed for every one, and the
-last column names the test or run that covers it. A second reading of the
-plan and the requirements found cases S1 to S4, and the RTL's own review
-found S5. They were added in the same way. Bench runs are named by their ``+test`` argument.
+Before design work the requirements and the plan were read against concrete
+cases, working only from those two documents. Each rule of the plan was
+followed through cases chosen to break it, such as a host that stalls, a
+reset in the middle of a transfer or two macros side by side in one arm, and
+the budgets of time, insertion delay and area were recomputed from the
+figures that the plan gives. Each fault below is stated with its failing
+case. The plan was fixed for every one, and the last column names the test
+or run that covers it. A second reading of the plan and the requirements
+found cases S1 to S4, and the RTL's own review found S5. They were added in
+the same way. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
