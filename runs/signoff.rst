@@ -71,7 +71,7 @@ setup slack, scan_shift at ss (ns)        20.690       20.785
 hold slack, worst (ns)                    0.099        0.123
 DRC markers                               1            0
 router violations                         0            0
-static IR drop (% of 1.8 V)               0.42         0.42
+static IR drop (% of 1.80 V at tt)        0.42         0.42
 power at the workload (mW)                154.6        155.1
 clock skew at registers (ns)              0.428        0.470
 ========================================  ===========  ===========
@@ -125,9 +125,19 @@ hold slack, worst (ns)                    0.123        0.119
 clk_core insertion at ss, clk_sa (ns)     3.602        3.301
 clk_core insertion at ss, clk_sb (ns)     3.645        3.265
 clk_core skew at ss (ns)                  0.285        0.297
-static IR drop (% of 1.8 V)               0.42         0.42
+static IR drop (% of 1.80 V at tt)        0.42         0.42
 power at the workload (mW)                155.1        154.7
 ========================================  ===========  ===========
+
+The ir check takes the static drop at the workload's power, and sign-off
+measures that power at the typical corner (mode func_a, tt_025C_1v80), so
+each IR drop above is a percentage of that corner's 1.80 V supply and not of
+the 1.60 V at which setup is signed off. In s3 the ir items read:
+
+::
+
+  drop/VGND  0.42317 % (at most 3), 7.62 mV at u_capture[0].u_buffer.u_macro (1005.79, 1938.43)
+  drop/VPWR  0.40878 % (at most 3), 7.36 mV at _046892_ (1424.39, 1389.92)
 
 The rtl check of s3 again settled 1,230 of 23,730 compare points by random
 cycles rather than by proof, all in the error-term stage's multipliers.
