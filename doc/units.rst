@@ -90,6 +90,58 @@ dump_job                    out
 dump_i[23:0] dump_q[23:0]   out     DI and DQ
 ==========================  ======  ===============================================================
 
+A pass is a run of samples with bus_valid high from bus_first to bus_last,
+with no gap, and sample n of the pass is on the bus in cycle t0 + n. The
+lane takes cfg_* and freq when bus_first arrives with bus_valid, computes the
+step s = k F mod 2^32 then and keeps it. It needs its own copy because the
+sequencer changes cfg_* three cycles before the next pass's first marker,
+while the last samples of this pass can still be in the pipeline. The
+channel and job are copied again at the last marker, so that they stay with
+the dump when the next pass follows back to back.
+
+======  ============  ============================================================
+Stage   Edge          Registers
+======  ============  ============================================================
+A       t0 + n        x_a, the lane's channel picked from the bus, and its phase
+                      ph_a = n s mod 2^32
+B       t0 + n + 1    cos_b and nsin_b from the quarter table
+C       t0 + n + 2    first multiplier stage, x C[15:8] and x C[7:0]
+D       t0 + n + 3    second multiplier stage, (hi << 8) + lo, the 29-bit product
+E       t0 + n + 4    38-bit accumulators
+======  ============  ============================================================
+
+The accumulators start at 2^14 on the first sample, so at the end of the
+pass they hold I + 2^14 and Q + 2^14, and DI and DQ are simply their bits
+37:15. The last sample's term is in the accumulators after edge t0 + 515, and
+dump_valid is high in the cycle after that edge. dump_i and dump_q are read
+straight from the accumulators, which change again from the next edge on, so
+they are valid only with dump_valid.
+
+The quarter table (``rxdsp_sine_rom``, written by its generator script) is
+combinational and gives QS[a] and QS[256 - a] for a = 0 to 128 in every
+cycle. A lane needs QS[m] and QS[256 - m] for m = 0 to 255, so it folds m
+into the first octant, a = min(m, 256 - m), and swaps the two values back
+when m > 128. Each read then covers 129 entries instead of 257. Offsets above
+128 are never used and read QS[128] on both ports, so that bit 7 is a plain
+override.
+
+Only four control flops, in_pass_q and the three bits of drain_q, run on
+the ungated clock. Everything else runs on the lane's gated clock, whose
+enable is the OR of
+
+- start, the first marker with bus_valid and cfg_active, in this cycle,
+- in_pass_q, for samples 1 to 511 of an active pass,
+- drain_q not zero, for the five edges after the last marker that bring the
+  last sample to the accumulators and clear dump_valid again.
+
+The gate samples its enable while clk is low and passes the rising edge at
+the end of the cycle, so the enable must be high in each cycle whose closing
+edge the lane needs, which is cycles t0 to t0 + 516 of an active pass. In
+cycle t0 no register knows of the pass yet, so the enable takes the first
+marker from the bus itself. That path runs from the capture's elbow register
+through two gates to the clock gate and has the whole cycle. An inactive
+pass opens nothing and dumps nothing.
+
 rxdsp_dump_buffer
 -----------------
 
@@ -105,8 +157,27 @@ bank_i[2][CHANNELS][23:0]       out     stored DI, by job identifier and channel
 bank_q[2][CHANNELS][23:0]       out     stored DQ
 ==============================  ======  ==========================================================
 
-A bank keeps its values until a lane of a later job with the same identifier
-dumps into it.
+A lane's dump is written into bank[dump_job][dump_channel] at the edge that
+ends its dump_valid cycle, and several lanes dump in the same cycle: all five
+at once with LANES = 5, while with LANES = 6 the two halves of a pass can
+belong to two jobs, one in each bank. A bank keeps its values until a lane of
+a later job with the same identifier dumps into it.
+
+Each bank also keeps the set of its channels dumped since its last ready,
+across passes. When a cycle's dumps complete the set, ready pulses with
+ready_job in the next cycle (cycle D) and the set is cleared. With LANES = 6
+both banks can complete in the same cycle, when harmonic k's last channel and
+all of harmonic k+1 fall in one pass. The older job is then ready in cycle D
+and the other in D+1, so jobs are always handed on in order. The older job is
+that of the lowest lane dumping, since a pass's pairs rise with the lane
+number.
+
+Two banks hold two jobs in flight, so a pass may touch at most two jobs,
+which allows LANES up to 6, or 10. Lane l holds pair pL + l in pass p, so
+where LANES is a multiple of five lane l only ever dumps channel l mod 5, and
+bank channel c takes data from those lanes alone. With other lane counts
+every lane can reach every channel. A simulation check in the unit flags a
+dump outside that map.
 
 rxdsp_table_port
 ----------------
@@ -126,7 +197,11 @@ cal[2][31:0]                    out     phase table word by job identifier
 error_* , phase_*               out/in  port signals of the three macros
 ==============================  ======  ==========================================================
 
-Prefetch of a job's nine words ends within 16 cycles of job_valid.
+Prefetch of a job's nine words ends within 16 cycles of job_valid. The four
+words of each error table are read on port 0 in four consecutive cycles,
+with the phase word in the first of them. Read data is registered beside
+each macro in the cycle after the address and copied into the bank in the
+next, so the nine words are in place seven cycles after job_valid.
 
 rxdsp_error_stage
 -----------------
@@ -163,6 +238,10 @@ psi_harmonic_m1[2:0]            out
 psi_value[19:0]                 out     psi_u(k)
 busy                            out     a job is in progress
 ==============================  ======  ==========================================================
+
+The rotor starts one cycle after psi_w with t = psi_w - k phi1, or at k = 1
+with t = -arg(a1c), which is psi_w(1) - phi1. The last result of a job leaves
+at D+59 for k = 1, which also vectors a1c, and at D+43 otherwise.
 
 rxdsp_core_regs
 ---------------

@@ -1,9 +1,7 @@
-// Pipelined complex multiply-add
-//
-// We form the product with three real multiplications, c_I (w_I + w_Q),
-// w_I (c_Q - c_I) and w_Q (c_I + c_Q), which is exact in integers and saves
-// a quarter of the partial products. The pre-additions go into the operand
-// registers, the first stage multiplies by each half of the coefficient
+// Pipelined complex multiply-add with three real multiplications, c_I (w_I +
+// w_Q), w_I (c_Q - c_I) and w_Q (c_I + c_Q), which is exact in integers and
+// saves a quarter of the partial products. The pre-additions go into the
+// operand registers, the first stage multiplies by each half of the coefficient
 // operand, and the second adds the halves and the addend. sum is valid three
 // cycles after the operands are presented, and the addend is presented in the
 // cycle before that.

@@ -1,11 +1,9 @@
-// Rotation CORDIC datapath, one iteration a cycle
-//
-// gain_load divides the calibrated gain by the CORDIC growth into a register
-// of its own, which keeps the constant multiplication out of the load path.
-// load folds the angle into the right half-plane and starts from that gain on
-// the real axis. As in the vectoring engine, each clock cycle without load
-// runs the iteration that the controller names, and the rotor is valid only in
-// the cycle after iteration 15.
+// Rotation CORDIC datapath, one iteration a cycle. gain_load divides the
+// calibrated gain by the CORDIC growth into a register of its own, which keeps
+// the constant multiplication out of the load path, and load folds the angle
+// into the right half-plane and starts from that gain on the real axis. Each
+// cycle without load runs the iteration that the controller names, so the rotor
+// is valid only in the cycle after iteration 15.
 module rxdsp_cordic_rotor (
   input  logic               clk,
   input  logic               gain_load,

@@ -1,10 +1,9 @@
-// Vectoring CORDIC datapath, one iteration a cycle
-//
-// load takes a 24-bit complex value, folds it into the right half-plane and
-// scales it by four. In each clock cycle without load the engine runs the
-// iteration that the controller names, so the angle is valid only in the cycle
-// after iteration 15. Leaving out a hold saves a mux on each of the 76 registers,
-// and the stage's clock gate stops the engine when the stage idles.
+// Vectoring CORDIC datapath, one iteration a cycle. load takes a 24-bit complex
+// value, folds it into the right half-plane and scales it by four, and each
+// later cycle runs the iteration that the controller names, so the angle is
+// valid only in the cycle after iteration 15. The engine has no hold, which
+// saves a mux on each of its 76 registers, and the stage's clock gate stops it
+// when the stage idles.
 module rxdsp_cordic_vector (
   input  logic               clk,
   input  logic               load,

@@ -1,11 +1,10 @@
-// Core side of the register handshake and the core registers
-//
-// We synchronize the host's request, copy its held address and data into
-// registers of our own when it rises, perform the access and raise core_ack,
-// which falls again once the request has fallen. Table addresses go to the
-// table port as a request pulse with address and data held until its done
-// pulse. The handshake flops are cleared by the crossing reset and the
-// registers by the core reset, so a host reset never touches the settings.
+// Core side of the register handshake, and the core registers. We synchronize
+// the host's request, copy its held address and data into our own registers
+// when it rises, perform the access and raise core_ack, which falls once the
+// request has fallen. Table accesses go to the table port as a request pulse,
+// with address and data held until its done pulse. The handshake flops are
+// cleared by the crossing reset and the registers by the core reset, so a host
+// reset never touches the settings.
 module rxdsp_core_regs
   import rxdsp_pkg::*;
 (

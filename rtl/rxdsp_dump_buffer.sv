@@ -1,27 +1,8 @@
-// rxdsp_dump_buffer: dump banks and harmonic completion
-//
-// Two banks, selected by the one-bit job identifier, each with DI and DQ of
-// the five channels. A lane's dump is written into bank[dump_job][dump_channel]
-// at the edge that ends its dump_valid cycle; several lanes dump in the same
-// cycle (all five at once with LANES = 5, and with LANES = 6 the two halves of
-// a pass may belong to two jobs, one in each bank).
-//
-// Completion: each bank keeps the set of its channels dumped since its last
-// ready (so its channel count), across passes. When a cycle's dumps complete
-// the set, ready pulses with ready_job in the next cycle (cycle D) and the set
-// is cleared. With LANES = 6 both banks can complete in the same cycle
-// (harmonic k's last channel and all of harmonic k+1 in one pass): then the
-// older job is ready in cycle D and the other in D+1, so that jobs are always
-// handed on in order. The older job is that of the lowest lane dumping, since
-// a pass's pairs rise with the lane number.
-//
-// Two banks hold two jobs in flight, so a pass may touch at most two jobs:
-// LANES up to 6, or 10.
-//
-// Lane to channel: lane l holds pair pL + l in pass p, so where LANES is a multiple of five lane l only ever dumps channel
-// l mod 5, and bank channel c takes data from those lanes alone. For other
-// lane counts every lane can reach every channel. The simulation check below
-// flags a dump outside that map.
+// Dump banks and harmonic completion. Each of the two banks, chosen by the job
+// identifier, holds DI and DQ of the five channels and the set of channels
+// dumped into it since its last ready. When a cycle's dumps complete a set,
+// ready pulses with ready_job in the next cycle (cycle D) and the set is
+// cleared, and where both banks complete together the older job goes first.
 module rxdsp_dump_buffer
   import rxdsp_pkg::*;
 #(

@@ -1,10 +1,9 @@
-// Error-term correction of the four waves of a harmonic
-//
-// Each port has one complex multiplier that forms e00 am, e01 bm, e10 am and
-// e11 bm in four consecutive cycles and adds each odd product to the even one
-// before it, with the rounding constant in the even one. a is saturated and
-// held until b is ready, and both ports' waves leave together at D+8. A
-// second ready that arrives while a job runs waits and starts right behind it.
+// Error-term correction of the four waves of a harmonic. Each port has one
+// complex multiplier that forms e00 am, e01 bm, e10 am and e11 bm in four
+// consecutive cycles and adds each odd product to the even one before it, with
+// the rounding constant in the even one. a is saturated and held until b is
+// ready, so both ports' waves leave together at D+8. A ready that arrives while
+// a job runs waits and starts right behind it.
 module rxdsp_error_stage
   import rxdsp_pkg::*;
 (

@@ -1,12 +1,10 @@
-// Register port, host registers and host side of the register handshake
-//
+// Register port, host registers and the host side of the register handshake.
 // The port pins are registered, host registers answer in the next cycle, and
 // every address from 0x100 up crosses to the core in a four-phase handshake
-// whose address and data are held here without reset. Core accesses and
-// CLK_SEL accesses wait without reg_ack while the core is in reset, and a core
-// access cut off by a reset is issued again once the reset ends, since the
-// host keeps reg_req high. POINT_COUNT counts the edges of the core's
-// point-done toggle.
+// whose address and data are held here without reset. Core and CLK_SEL accesses
+// wait without reg_ack while the core is in reset, and a core access cut off by
+// a reset is issued again once the reset ends, since the host keeps reg_req
+// high.
 module rxdsp_host_port
   import rxdsp_pkg::*;
 #(

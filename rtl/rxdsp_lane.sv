@@ -1,47 +1,9 @@
-// rxdsp_lane: one correlator lane
-//
-// The lane correlates one channel of the read bus with harmonic k of the
-// frequency word over the 512 samples of a pass:
-//   I = sum x(n) COS[j(n)],  Q = sum x(n) (-SIN[j(n)]),  j(n) = (n k F)[31:22]
-// and dumps DI = (I + 2^14) >>> 15 and DQ = (Q + 2^14) >>> 15.
-//
-// Pipeline, for sample n on the bus in cycle t0 + n (t0: bus_first):
-//   A  edge t0+n    x_a (channel picked from the bus), ph_a = n s mod 2^32
-//   B  edge t0+n+1  cos_b, nsin_b from the quarter table (registered outputs)
-//   C  edge t0+n+2  multiplier stage 1: x * C[15:8] and x * C[7:0]
-//   D  edge t0+n+3  multiplier stage 2: (hi << 8) + lo, the 29-bit product
-//   E  edge t0+n+4  38-bit accumulators
-// The accumulators start at 2^14 on the first sample, so at the end of the
-// pass they hold I + 2^14 and Q + 2^14 and the dump values are simply their
-// bits [37:15]. The last sample's term is in the accumulators after edge
-// t0+515; dump_valid is high in the cycle after that edge, with dump_i and
-// dump_q read straight from the accumulators (they change again from the next
-// edge on, so they are valid with dump_valid only).
-//
-// Configuration: cfg_* and freq are taken when bus_first arrives with
-// bus_valid (the step s = k F mod 2^32 is computed then and kept); the lane
-// keeps its own copy because the sequencer changes cfg_* three cycles before
-// the next pass's first marker, while this pass's last samples may still be
-// in the pipeline. The pass's channel and job are copied again at the last
-// marker, so that they stay with the dump even when the next pass follows
-// back to back.
-//
-// Clock gating: everything but four ungated control flops (in_pass_q and the
-// three bits of drain_q) runs on the lane's gated clock. The gate enable is
-//   start (bus_first & bus_valid & cfg_active, this cycle)
-//   | in_pass_q (samples 1 to 511 of an active pass)
-//   | drain_q != 0 (the five edges after the last marker that bring the last
-//                   sample to the accumulator and clear dump_valid again)
-// The ICG samples its enable while clk is low and passes the rising edge at
-// the end of the cycle, so the enable is high in each cycle whose closing
-// edge the lane needs: cycles t0 to t0+516 of an active pass. For cycle t0
-// no register can know of the pass yet, so the enable takes the first marker
-// from the bus itself (a path from the capture's elbow register through two
-// gates to the ICG, with the whole cycle for it). An inactive pass opens
-// nothing and dumps nothing.
-//
-// A pass is a run of samples with bus_valid high from bus_first to bus_last,
-// with no gap.
+// One correlator lane. It multiplies its channel of the read bus by the cosine
+// and minus the sine of harmonic k's phase over the 512 samples of a pass, sums
+// both products in 38-bit accumulators that start at the rounding constant, and
+// dumps their top bits after the last marker. Everything but four control flops
+// runs on the lane's gated clock, which opens at the first marker of an active
+// pass and closes five edges after the last.
 module rxdsp_lane (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,11 +1,8 @@
-// Phase reference, unwrap and rotation of each harmonic
-//
-// The vectoring engine measures the comb from D and, at k = 1, a1c right
-// after it. The rotor starts with t = psi_w - k phi1 one cycle after psi_w, or
-// at k = 1 with t = -arg(a1c), which is psi_w(1) - phi1. The four corrected
-// waves then pass one a cycle through the complex multiplier with the held
-// rotor and leave as tagged results, the last at D+59 for k = 1 and at D+43
-// otherwise, and a job's vectoring overlaps the rotation of the one before it.
+// Phase reference, unwrap and rotation of each harmonic. The vectoring engine
+// measures the comb from D, and at k = 1 also a1c, and the rotor turns by t =
+// psi_w - k phi1. The four corrected waves then pass one a cycle through the
+// complex multiplier and leave as tagged results, and a job's vectoring
+// overlaps the rotation of the one before it.
 module rxdsp_phase_stage
   import rxdsp_pkg::*;
 (

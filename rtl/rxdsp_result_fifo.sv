@@ -1,9 +1,8 @@
-// Result FIFO of 32 flop words from clk_core to clk_host
-//
-// Six-bit Gray pointers cross through two-stage synchronizers. The read side
-// keeps the head of the queue in an output register, and result_ready acts
-// on it directly: when result_valid and result_ready meet at a clk_host edge
-// the next entry is loaded, or result_valid falls if there is none.
+// Result FIFO of 32 flop words from clk_core to clk_host, with six-bit Gray
+// pointers through two-stage synchronizers. The read side keeps the head of the
+// queue in an output register, and result_ready acts on it directly, so when
+// result_valid and result_ready meet at a clk_host edge the next entry is
+// loaded, or result_valid falls if there is none.
 module rxdsp_result_fifo
   import rxdsp_pkg::*;
 (

@@ -1,13 +1,10 @@
-// Prefetch of error terms and phase words, and host access to the tables
-//
-// On job_valid we store the job's descriptor in bank job_id and read its four
-// words of each error table on port 0, with the phase word in the first of
-// those cycles, and a job that arrives meanwhile follows right behind. Read
-// data is registered beside each macro in the cycle after the address and
-// copied into the bank in the next, so the nine words are in place seven
-// cycles after job_valid. Host writes take port 0 and host reads port 1, both
-// only in a cycle that no prefetch read wants, which keeps the capture
-// registers free for host read data.
+// Prefetch of error terms and phase words, and host access to the tables. On
+// job_valid we store the job's descriptor in bank job_id and read its nine
+// words on port 0 of the three tables, a job that arrives meanwhile following
+// right behind, and all nine are in the bank seven cycles after job_valid. Host
+// writes take port 0 and host reads port 1, each only in a cycle that no
+// prefetch read wants, which keeps the capture registers free for host read
+// data.
 module rxdsp_table_port
   import rxdsp_pkg::*;
 (
