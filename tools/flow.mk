@@ -112,3 +112,27 @@ endef
 $(foreach stage,4_cts 5_1_grt 6_final,$(eval $(call stage_timing,$(stage))))
 
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version
+
+# Setup and hold with and without the hold buffers that the repair behind the
+# tree and the one after global routing added, for each functional mode at
+# the slow and fast corners. HOLD_RESULTS may name the results folder of
+# another build, which is then only read.
+HOLD_RESULTS ?= $(ORFS_RESULTS)
+HOLD_VIEWS := $(foreach mode,$(filter func_%,$(MODES)),$(mode).ss $(mode).ff)
+
+define hold_cost
+$(BUILD)/timing/$(1)/hold_cost/%.txt: $(HOLD_RESULTS)/$(1).odb $(FLOW_DIR)/hold_cost.tcl $(SRAM_LIBS)
+	mkdir -p $$(@D)
+	DATABASE=$$< STAGE=$(1) \
+	MODE=$$(basename $$*) CORNER=$$(subst .,,$$(suffix $$*)) MODE_SDC=$$(call mode_sdc,$$(basename $$*)) \
+	LIBS="$$(CORNER_LIB_$$(subst .,,$$(suffix $$*))) $(SRAM_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$$@ \
+	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/hold_cost.tcl \
+	> $$(@:.txt=.log) 2>&1 || (tail -20 $$(@:.txt=.log); exit 1)
+endef
+$(foreach stage,4_cts 5_1_grt,$(eval $(call hold_cost,$(stage))))
+
+HOLD_REPORTS := $(foreach stage,4_cts 5_1_grt,$(foreach view,$(HOLD_VIEWS),$(BUILD)/timing/$(stage)/hold_cost/$(view).txt))
+
+.PHONY: hold-cost
+hold-cost: $(HOLD_REPORTS)
+	grep -H -v '^  ' $(HOLD_REPORTS)
