@@ -17,7 +17,9 @@ requests are in the interface specification.
 The RTL is frozen at commit ``8b97a8c``, after the first pass to GDS and the
 whole sign-off run. Its logic is that of ``20cecb4``, on which the layout was
 built, since the later commit changed comments only. From there on an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. The
+shorter file headers of ``1169a06`` are comments too, and the synthesized
+netlist stayed byte for byte that of run r19.
 
 Data flow
 ---------
