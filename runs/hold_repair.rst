@@ -35,15 +35,15 @@ resized 8 of the first 141, which then took 800.8 um2. The 193 buffers are
 flow's own, with extracted parasitics, and s3's comes from sign-off's
 extraction.
 
-Hold repair cost func_a nothing. The worst path (``u_phase.u_vector`` into
-``u_phase.phi1[15]``) has no hold buffer on it, and at the tree stage the
-least setup slack through any hold buffer is 8.824 ns in func_a at the slow
-corner, 5.049 ns after global routing. In the flow's logs the setup repair
+Hold repair cost func_a nothing. No hold buffer sits on a path near the
+critical one: at the tree stage the least setup slack through any hold
+buffer is 8.824 ns in func_a at the slow corner, and 5.049 ns after global
+routing. In the flow's logs the setup repair
 ended at 0.830 ns behind the tree and at 0.893 ns after global routing, on
 all clocks of the implementation constraints, and the global route stage's
 metrics give 0.893 ns again after its hold repair. The buffers' use shows at
-the fast corner, where func_a's hold would be 0.069 ns without them and is
-0.150 ns with them.
+the fast corner, where func_a's hold at the tree stage would be 0.069 ns
+without them and is 0.150 ns with them.
 
 func_b hold
 -----------
@@ -97,13 +97,12 @@ both functional modes at ss and ff. Its lines give the table above::
 
 For another build, ``HOLD_RESULTS`` names its results folder. A rebuild of
 the current commit through global routing gave the same lines to the last
-digit as r19's own databases. The counts of
-hold buffers are also the flow's metrics
-``cts__design__instance__count__hold_buffer`` in ``4_1_cts.json`` and
-``globalroute__design__instance__count__hold_buffer`` in ``5_1_grt.json``,
-and the tools README, section "Hold repair in the logs", gives the lines of
-the repair logs. The comparison of func_a and func_b comes from sign-off's
-timing tables, after a whole sign-off run::
+digit as r19's own databases. The counts of hold buffers are also the flow's
+metrics ``cts__design__instance__count__hold_buffer`` in ``4_1_cts.json``
+and ``globalroute__design__instance__count__hold_buffer`` in
+``5_1_grt.json``, and the tools README, section "Hold repair in the logs",
+gives the lines of the repair logs. The comparison of func_a and func_b
+comes from sign-off's timing tables, after a whole sign-off run::
 
     cd build/signoff/rxdsp/timing
     for corner in ff_n40C_1v95 ss_100C_1v60; do
@@ -128,12 +127,13 @@ Open points
 The figures before hold repair are a reconstruction. The flow saves no
 database between its setup and hold repairs, so the buffers were taken out
 of the saved one, and the hold repair's own sizing (11 cells after global
-routing) stays in. At the tree stage the repair counted 7,195
-endpoints below its margin, the worst at -3.913 ns, while the same stage
-timed afresh on the implementation constraints without the buffers has a
-worst hold of -0.022 ns at ff. The repair works in the flow's session, which
-read the constraints a second time on top of those saved at placement, and
-we have not traced the difference.
+routing) stays in. At the tree stage the repair counted 7,195 endpoints
+below its margin, the worst at -3.913 ns, while the same stage timed afresh
+on the implementation constraints without the buffers has a worst hold of
+-0.022 ns at ff (``flow/hold_cost.tcl`` with ``constraints/rxdsp.sdc`` as
+its mode's constraints). The repair works in the flow's session, which read the
+constraints a second time on top of those saved at placement, and we have
+not traced the difference.
 
 Nothing in the flow repairs the ``u_side_sync`` path on clk_sb. It met hold
 by 0.427 ns in r19, and a later layout relies on sign-off's func_b timing to
