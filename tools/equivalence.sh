@@ -1,17 +1,28 @@
 #!/usr/bin/env bash
-# Equivalence of the placed rxdsp netlist and the RTL, with eqcheck
+# Equivalence of a laid-out rxdsp netlist and the RTL, with eqcheck
 
 set -uo pipefail
 
-usage="usage: $0 [--bad]"
+usage="usage: $0 [--strict] [--name NAME] [--bad [--break-at PORT_OR_REGISTER]]"
 break_gate=0
-run_name=placed
+break_at=reg_ack
+mode=replace
+name=""
 while [ $# -gt 0 ]; do
   case $1 in
-    --bad) break_gate=1; run_name=bad; shift ;;
+    --bad) break_gate=1; shift ;;
+    --break-at) [ $# -ge 2 ] || { echo "$usage" >&2; exit 6; }; break_at=$2; shift 2 ;;
+    --name) [ $# -ge 2 ] || { echo "$usage" >&2; exit 6; }; name=$2; shift 2 ;;
+    --strict) mode=strict; shift ;;
     *) echo "$usage" >&2; exit 6 ;;
   esac
 done
+run_name=${name:-placed}
+if [ $break_gate -eq 1 ]; then
+  run_name=${name:+${name}_}bad
+fi
+strict=0
+[ $mode = strict ] && strict=1
 
 # eqcheck refuses a path through a symbolic link, and build/ may be one.
 repo=$(cd "$(dirname "$0")/.." && pwd -P)
@@ -63,12 +74,12 @@ gatesyn ref --top rxdsp --lib "$cell_lib" --lib "$sram_512_lib" --lib "$sram_256
   -o "$inputs/ref.v" "${rtl_files[@]}" > "$run_dir/ref.log" 2>&1 \
   || fail "gatesyn ref" "$run_dir/ref.log"
 
-# placed netlist, or its broken copy
-DATABASE=$database NETLIST=$inputs/net.v BREAK_GATE=$break_gate \
+# laid-out netlist, or its broken copy
+DATABASE=$database NETLIST=$inputs/net.v BREAK_GATE=$break_gate BREAK_AT=$break_at STRICT=$strict \
   laypnr -exit -no_init -threads "$threads" "$repo/tools/equivalence.tcl" > "$run_dir/netlist.log" 2>&1 \
   || fail "netlist from $database" "$run_dir/netlist.log"
 [ -f "$inputs/net.v" ] || fail "no netlist written" "$run_dir/netlist.log"
-grep '^broken gate' "$run_dir/netlist.log"
+grep -E '^(broken gate|lockup latches)' "$run_dir/netlist.log"
 
 # Synthesis stages only guide the search, so stale ones cost time, never a
 # wrong verdict.
@@ -78,7 +89,7 @@ if [ -d "$stages" ]; then
 fi
 sed -e "s|@CELL_LIB@|$cell_lib|" -e "s|@SRAM_512_LIB@|$sram_512_lib|" \
   -e "s|@SRAM_256_LIB@|$sram_256_lib|" -e "s|@HINTS@|$hints|" \
-  -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" \
+  -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" -e "s|@MODE@|$mode|" \
   "$repo/tools/equivalence.yaml" > "$run_dir/job.yaml"
 
 # check
@@ -94,8 +105,9 @@ if [ ! -f report.json ]; then
   exit $status
 fi
 grep -E 'Verdict|diagnosis' eqcheck.out | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //'
-python3 - report.json "$status" "$start" <<'EOF'
+python3 - report.json "$status" "$start" in/ref.v <<'EOF' | tee verdict.txt
 import json
+import re
 import sys
 import time
 
@@ -117,5 +129,19 @@ else:
     line = (f"equivalence: {report['verdict']} (eqcheck exit {status}), "
             f"{comparison['differences_found']} differences found at {points} points compared, {seconds}")
 print(line)
+registers = report.get("registers")
+if status == 0 and report["mode"]["strictness"] == "strict" and registers:
+    print(f"equivalence: {registers['paired']} registers paired one to one, next state and pins proved; "
+          f"{registers['unpaired'][0]} RTL register bits and {registers['unpaired'][1]} netlist registers "
+          f"without a partner")
+
+# A register that differs is named by its cell in the reference.
+reference = None
+for cell, bit in re.findall(r"(_\d+_)\[(\d+)\]:data differs", report.get("why", "")):
+    if reference is None:
+        reference = open(sys.argv[4]).read()
+    match = re.search(r"\) " + cell + r" \([^;]*?\.Q\(\\(\S+) ", reference)
+    name = match.group(1) if match else cell
+    print(f"equivalence: next state of {name}[{bit}] differs")
 EOF
 exit $status

@@ -11,10 +11,12 @@ foreach port [$block getBTerms] {
   }
 }
 
-# Broken copy: going back from reg_ack through logic and flop D pins, the
-# first gate whose two inputs play different parts gets them swapped. A gate
-# this close to a port shows its fault within a few host cycles of reset,
-# where one deep in the datapath took eqcheck past its budget.
+# Broken copy: going back from BREAK_AT (a port, or a flop by its RTL name)
+# through logic and flop D pins, the first gate whose two inputs play
+# different parts gets them swapped. Under the replace claim a gate close to
+# a port shows its fault within a few cycles of reset, where one deep in the
+# datapath took eqcheck past its budget. The strict claim sees a fault at the
+# next state of the flop behind it.
 if { $::env(BREAK_GATE) } {
   set swap_pins {
     a21o {A1 B1} a21oi {A1 B1} o21a {A1 B1} o21ai {A1 B1}
@@ -24,7 +26,24 @@ if { $::env(BREAK_GATE) } {
     mux2 {A0 A1} mux2i {A0 A1}
     and2b {A_N B} nand2b {A_N B} or2b {A B_N} nor2b {A B_N}
   }
-  set queue [list [[$block findBTerm reg_ack] getNet]]
+  set start $::env(BREAK_AT)
+  set port [$block findBTerm $start]
+  if { $port ne "NULL" } {
+    set queue [list [$port getNet]]
+  } else {
+    set queue {}
+    # The database escapes the brackets of flop names.
+    foreach inst [$block getInsts] {
+      set name [string map {\\ ""} [$inst getName]]
+      if { $name eq $start || [string first "$start\$_" $name] == 0 } {
+        lappend queue [[$inst findITerm D] getNet]
+        break
+      }
+    }
+    if { [llength $queue] == 0 } {
+      error "no port or flop $start"
+    }
+  }
   set visited {}
   set broken ""
   while { [llength $queue] > 0 && $broken eq "" } {
@@ -72,8 +91,39 @@ if { $::env(BREAK_GATE) } {
     }
   }
   if { $broken eq "" } {
-    error "no gate to break before reg_ack"
+    error "no gate to break before $start"
   }
+}
+
+# The strict claim pairs every register with one of the RTL, which has no
+# lockup latches. They only pass scan data to the next chain's SCD pins, which
+# the held scan_en shuts off, so the latch's input takes over its loads.
+if { $::env(STRICT) } {
+  set bypassed 0
+  foreach inst [$block getInsts] {
+    if { ![string match {scan_lockup_*} [$inst getName]] } {
+      continue
+    }
+    set input [[$inst findITerm D] getNet]
+    set output [[$inst findITerm Q] getNet]
+    if { [llength [$output getBTerms]] > 0 } {
+      error "[$inst getName] drives a port"
+    }
+    foreach pin [$output getITerms] {
+      if { [$pin getInst] eq $inst } {
+        continue
+      }
+      if { [[$pin getMTerm] getName] ne "SCD" } {
+        error "[$inst getName] drives [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+      }
+      $pin disconnect
+      $pin connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr bypassed
+  }
+  puts "lockup latches bypassed: $bypassed"
 }
 
 # Taps, fillers, decaps and diodes have no logic and stay out of the netlist.
