@@ -123,5 +123,7 @@ signoff`` from commit ``07d8589``, with one clock buffer for each part of
 the L ahead of the tree builder (record "clk_core insertion delay"). The
 project's clock check, with sign-off's parasitics, gives 3.301 ns of
 clk_core insertion from clk_sa and 3.265 ns from clk_sb at ss, with
-0.297 ns of skew.
+0.297 ns of skew. Its routed netlist was later proved register by register
+against the RTL, which settles the 1,232 registers that s3's rtl check left
+to random cycles (``runs/multiplier_equivalence.rst``).
 
