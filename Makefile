@@ -25,7 +25,7 @@ include tools/equivalence.mk
 
 .PHONY: synth floorplan place cts grt route finish gds picture routed-picture readme-picture \
 	check-floorplan check-floorplan-bad clean versions signoff signoff-run scan-shift \
-	reset-check switchover clock-skew views
+	reset-check switchover clock-skew views views-bad
 .DELETE_ON_ERROR:
 
 $(SRAM_VIEWS) &: $(FLOW_DIR)/macro_views.py
@@ -172,10 +172,27 @@ clock-skew: finish
 
 # hand-off views for the receiver ASIC's top level
 VIEWS_DIR := $(BUILD)/views_out
-VIEW_MODES := func_a func_b
-VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
-VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rxdsp_$(mode)_$(corner).lib))
+VIEWS_WORK := $(BUILD)/views_work
 FINAL_DEF := $(BUILD)/def/6_final.def
+FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
+FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
+SIGNOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+VIEW_MODES := func_a func_b scan_shift
+VIEW_CORNERS_func_a := $(SIGNOFF_CORNERS)
+VIEW_CORNERS_func_b := $(SIGNOFF_CORNERS)
+VIEW_CORNERS_scan_shift := ss_100C_1v60 ff_n40C_1v95
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS_$(mode)),\
+	$(VIEWS_DIR)/rxdsp_$(mode)_$(corner).lib))
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/rxdsp_$(mode).sdc)
+VIEW_SPEFS := $(foreach corner,$(SIGNOFF_CORNERS),$(VIEWS_DIR)/rxdsp_$(corner).spef)
+VIEW_NETLISTS := $(VIEWS_DIR)/rxdsp.v $(VIEWS_DIR)/rxdsp_pg.v
+VIEW_REPORTS := $(foreach design,rtl ss ff,$(VIEWS_DIR)/switchover_$(design).rpt)
+VIEW_FILES := $(VIEWS_DIR)/rxdsp.gds $(VIEWS_DIR)/rxdsp.lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_NETLISTS) \
+	$(VIEW_SPEFS) $(VIEW_REPORTS) $(VIEWS_DIR)/check.txt
+
+# names of the runs for the manifest, such as LAYOUT_RUN=r19 SIGNOFF_RUN=s3
+LAYOUT_RUN ?=
+SIGNOFF_RUN ?=
 
 $(VIEWS_DIR)/rxdsp.lef: $(FINAL_DEF) $(SRAM_LEFS) $(FLOW_DIR)/views_lef.tcl
 	mkdir -p $(VIEWS_DIR)
@@ -183,43 +200,112 @@ $(VIEWS_DIR)/rxdsp.lef: $(FINAL_DEF) $(SRAM_LEFS) $(FLOW_DIR)/views_lef.tcl
 	openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/views_lef.tcl > $(VIEWS_DIR)/rxdsp_lef.log 2>&1 \
 	|| (tail -20 $(VIEWS_DIR)/rxdsp_lef.log; exit 1)
 
-# Run-time constraints without driving cells, which the timing models would
-# count into every arc from a clock port
-$(VIEWS_DIR)/sdc/rxdsp.sdc: $(SDC)
-	mkdir -p $(@D)
+# Stand-alone constraints of each mode, resolved on the routed design with
+# sign-off's parasitics at every corner
+$(VIEWS_DIR)/rxdsp_%.sdc: $(REPO)/constraints/%.sdc $(SDC) $(FINAL_DEF) $(SRAM_VIEWS) \
+	$(foreach corner,$(SIGNOFF_CORNERS),$(SIGNOFF_PARASITICS)/$(corner).spef) $(FLOW_DIR)/views_sdc.tcl
+	mkdir -p $(@D) $(VIEWS_WORK)
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" DEF_FILE=$(FINAL_DEF) \
+	CORNERS="$(SIGNOFF_CORNERS)" CELL_LIB_DIR=$(CELL_LIB_DIR) SRAM_LIBS="$(SRAM_LIBS)" \
+	SPEF_DIR=$(SIGNOFF_PARASITICS) MODE=$* MODE_SDC=$< HANDOFF_SDC=$@ RESOLVED_SDC=$(VIEWS_WORK)/$*_resolved.sdc \
+	openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/views_sdc.tcl > $(VIEWS_WORK)/$*_sdc.log 2>&1 \
+	|| (tail -20 $(VIEWS_WORK)/$*_sdc.log; exit 1)
+
+# The models' constraints leave out the ports' driving cells, which a model
+# would count into every arc from a clock port.
+$(VIEWS_WORK)/model_%.sdc: $(VIEWS_DIR)/rxdsp_%.sdc
 	sed '/^ *set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/sdc/%.sdc: $(REPO)/constraints/%.sdc
+# timing models, one session for each mode and corner, and the netlist with
+# supply pins
+include tools/views.mk
+
+# as the flow left them, and sign-off's extraction at each corner
+$(VIEWS_DIR)/rxdsp.gds: $(FINAL_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-# One session for each mode and corner, since a session with several corners
-# gives the fast model the slow corner's delays
-define view_model
-$(VIEWS_DIR)/rxdsp_$(1)_$(2).lib: $(FINAL_DEF) $(SIGNOFF_PARASITICS)/$(2).spef $(VIEWS_DIR)/sdc/$(1).sdc \
-	$(VIEWS_DIR)/sdc/rxdsp.sdc $(SRAM_VIEWS) $(FLOW_DIR)/views_timing.tcl
-	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" DEF_FILE=$(FINAL_DEF) \
-	LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$(2).lib $(SRAM_LIBS)" SPEF=$(SIGNOFF_PARASITICS)/$(2).spef \
-	MODE_SDC=$(VIEWS_DIR)/sdc/$(1).sdc LIBRARY=rxdsp_$(1)_$(2) LIBERTY=$$@ \
-	openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/views_timing.tcl > $$(@:.lib=.log) 2>&1 \
-	|| (tail -20 $$(@:.lib=.log); exit 1)
-endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+$(VIEWS_DIR)/rxdsp.v: $(FINAL_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
 
-# LEF against the DEF, then each model against the block's pins
-$(VIEWS_DIR)/check.txt: $(VIEWS_DIR)/rxdsp.lef $(VIEW_LIBS) $(FLOW_DIR)/views_check_lef.tcl \
-	$(FLOW_DIR)/views_check_lib.tcl $(FLOW_DIR)/geometry.tcl
+$(VIEWS_DIR)/rxdsp_%.spef: $(SIGNOFF_PARASITICS)/%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# switchover on the RTL and on the routed netlist at ss and ff, from make switchover
+$(VIEWS_DIR)/switchover_%.rpt: $(REPORTS)/switchover_%.rpt
+	mkdir -p $(@D)
+	cp $< $@
+
+# How far each fast model's clock-to-output lies above the block's own early
+# arrival, which the model cannot give since it holds one delay for each arc
+HOLD_MODELS := $(foreach mode,$(VIEW_MODES),rxdsp_$(mode)_ff_n40C_1v95)
+
+$(VIEWS_WORK)/hold_rxdsp_%_ff_n40C_1v95.txt: $(VIEWS_DIR)/rxdsp_%_ff_n40C_1v95.lib $(VIEWS_WORK)/model_%.sdc \
+	$(FINAL_DEF) $(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef $(FLOW_DIR)/views_hold_flat.tcl $(FLOW_DIR)/views_hold_model.tcl
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" DEF_FILE=$(FINAL_DEF) \
-	LEF_FILE=$(VIEWS_DIR)/rxdsp.lef FLOW_DIR=$(FLOW_DIR) PIN_LIST=$(VIEWS_DIR)/pins.txt \
-	openroad -exit -no_init $(FLOW_DIR)/views_check_lef.tcl > $(VIEWS_DIR)/check_lef.log 2>&1 \
-	|| (tail -20 $(VIEWS_DIR)/check_lef.log; exit 1)
-	VIEW_LIBS="$(VIEW_LIBS)" PIN_LIST=$(VIEWS_DIR)/pins.txt \
-	sta -no_init -exit $(FLOW_DIR)/views_check_lib.tcl > $(VIEWS_DIR)/check_lib.log 2>&1 \
-	|| (tail -20 $(VIEWS_DIR)/check_lib.log; exit 1)
-	grep -h '^views' $(VIEWS_DIR)/check_lef.log $(VIEWS_DIR)/check_lib.log > $@
+	LIBS="$(CORNER_LIB_ff) $(SRAM_LIBS)" SPEF=$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef \
+	MODE_SDC=$(VIEWS_WORK)/model_$*.sdc ARRIVALS=$(@:.txt=_flat.txt) TOP_NETLIST=$(@:.txt=_top.v) \
+	openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/views_hold_flat.tcl > $(@:.txt=_flat.log) 2>&1 \
+	|| (tail -20 $(@:.txt=_flat.log); exit 1)
+	MODEL=$< MODE_SDC=$(VIEWS_WORK)/model_$*.sdc ARRIVALS=$(@:.txt=_flat.txt) TOP_NETLIST=$(@:.txt=_top.v) \
+	sta -no_init -exit $(FLOW_DIR)/views_hold_model.tcl > $(@:.txt=.log) 2>&1 || (tail -20 $(@:.txt=.log); exit 1)
+	grep '^views hold' $(@:.txt=.log) > $@
+
+# LEF against the DEF, each model against the block's pins, and each
+# constraints file on the routed netlist
+VIEWS_CHECK_SDC = CELL_LIB=$(SLOW_CELL_LIB) SRAM_LIBS="$(SRAM_LIBS)" NETLIST=$(FINAL_NETLIST) \
+	sta -no_init -exit $(FLOW_DIR)/views_check_sdc.tcl
+
+$(VIEWS_DIR)/check.txt: $(VIEWS_DIR)/rxdsp.lef $(VIEW_LIBS) $(VIEW_SDCS) $(FINAL_NETLIST) \
+	$(foreach model,$(HOLD_MODELS),$(VIEWS_WORK)/hold_$(model).txt) \
+	$(FLOW_DIR)/views_check_lef.tcl $(FLOW_DIR)/views_check_lib.tcl $(FLOW_DIR)/views_check_sdc.tcl \
+	$(FLOW_DIR)/geometry.tcl
+	mkdir -p $(VIEWS_WORK)
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" DEF_FILE=$(FINAL_DEF) \
+	LEF_FILE=$(VIEWS_DIR)/rxdsp.lef FLOW_DIR=$(FLOW_DIR) PIN_LIST=$(VIEWS_WORK)/pins.txt \
+	openroad -exit -no_init $(FLOW_DIR)/views_check_lef.tcl > $(VIEWS_WORK)/check_lef.log 2>&1 \
+	|| (tail -20 $(VIEWS_WORK)/check_lef.log; exit 1)
+	for lib in $(notdir $(VIEW_LIBS)); do \
+	  VIEW_LIBS=$(VIEWS_DIR)/$$lib PIN_LIST=$(VIEWS_WORK)/pins.txt sta -no_init -exit $(FLOW_DIR)/views_check_lib.tcl \
+	  > $(VIEWS_WORK)/check_$${lib%.lib}.log 2>&1 || { tail -20 $(VIEWS_WORK)/check_$${lib%.lib}.log; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  MODE=$$mode HANDOFF_SDC=$(VIEWS_DIR)/rxdsp_$$mode.sdc RESOLVED_SDC=$(VIEWS_WORK)/$${mode}_resolved.sdc \
+	  REREAD_SDC=$(VIEWS_WORK)/$${mode}_reread.sdc $(VIEWS_CHECK_SDC) > $(VIEWS_WORK)/check_sdc_$$mode.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/check_sdc_$$mode.log; exit 1; }; \
+	done
+	grep -h '^views' $(VIEWS_WORK)/check_lef.log $(foreach lib,$(VIEW_LIBS),$(VIEWS_WORK)/check_$(notdir $(lib:.lib=.log))) \
+	  $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/check_sdc_$(mode).log) \
+	  $(foreach model,$(HOLD_MODELS),$(VIEWS_WORK)/hold_$(model).txt) > $@
 	cat $@
 
-views: $(VIEWS_DIR)/rxdsp.lef $(VIEW_LIBS) $(VIEWS_DIR)/check.txt
+# list of the hand-off files
+$(VIEWS_DIR)/manifest.txt: $(VIEW_FILES) $(FLOW_DIR)/views_manifest.py
+	python3 $(FLOW_DIR)/views_manifest.py --folder $(VIEWS_DIR) --commit "$$(git -C $(REPO) describe --always --dirty)" \
+	--layout-run "$(LAYOUT_RUN)" --signoff-run "$(SIGNOFF_RUN)" $(notdir $(VIEW_FILES)) > $@
+	cat $@
+
+views: $(VIEW_FILES) $(VIEWS_DIR)/manifest.txt
+
+# Each check must fail by its own verdict on a broken copy: constraints that
+# source the sign-off helper and name a missing pin, and a model that has lost
+# a pin.
+views-bad: $(VIEWS_DIR)/check.txt
+	mkdir -p $(VIEWS_WORK)/bad
+	(cat $(VIEWS_DIR)/rxdsp_func_a.sdc; echo 'source /opt/signoff/sdc.tcl'; \
+	  echo 'set_false_path -to [get_pins u_host.no_such_q/D]') > $(VIEWS_WORK)/bad/rxdsp_func_a.sdc
+	MODE=func_a HANDOFF_SDC=$(VIEWS_WORK)/bad/rxdsp_func_a.sdc RESOLVED_SDC=$(VIEWS_WORK)/func_a_resolved.sdc \
+	REREAD_SDC=$(VIEWS_WORK)/bad/func_a_reread.sdc $(VIEWS_CHECK_SDC) > $(VIEWS_WORK)/bad/check_sdc.log 2>&1; \
+	status=$$?; grep '^views' $(VIEWS_WORK)/bad/check_sdc.log; \
+	test $$status -ne 0 && grep -q '^views sdc rxdsp_func_a.sdc: FAIL' $(VIEWS_WORK)/bad/check_sdc.log
+	sed 's/pin("reg_ack")/pin("reg_acq")/' $(VIEWS_DIR)/rxdsp_func_a_ff_n40C_1v95.lib \
+	  > $(VIEWS_WORK)/bad/rxdsp_func_a_ff_n40C_1v95.lib
+	VIEW_LIBS=$(VIEWS_WORK)/bad/rxdsp_func_a_ff_n40C_1v95.lib PIN_LIST=$(VIEWS_WORK)/pins.txt \
+	sta -no_init -exit $(FLOW_DIR)/views_check_lib.tcl > $(VIEWS_WORK)/bad/check_lib.log 2>&1; \
+	status=$$?; grep '^views' $(VIEWS_WORK)/bad/check_lib.log; \
+	test $$status -ne 0 && grep -q '^views lib rxdsp_func_a_ff_n40C_1v95.lib: FAIL' $(VIEWS_WORK)/bad/check_lib.log
 
 # Every check runs, and the target fails if any of them failed.
 signoff: gds finish

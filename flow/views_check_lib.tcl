@@ -1,10 +1,23 @@
-# Each timing model against the block's pins
+# Each timing model against the block's pins, one model a session, since the
+# timer compares a cell with any cell of that name read before
 
 set block_pins [lsort [split [string trim [read [open $::env(PIN_LIST)]]] "\n"]]
 set failures 0
 
 foreach liberty $::env(VIEW_LIBS) {
-  read_liberty $liberty
+  # Any message of the reader is a fault.
+  set messages {}
+  if { [catch { with_output_to_variable messages [list read_liberty $liberty] } error] } {
+    puts "views lib [file tail $liberty]: FAIL, $error"
+    incr failures
+    continue
+  }
+  set messages [lsearch -all -inline -regexp [split $messages "\n"] {Warning|Error}]
+  if { [llength $messages] } {
+    puts "views lib [file tail $liberty]: FAIL, [llength $messages] messages, first: [lindex $messages 0]"
+    incr failures
+    continue
+  }
   set cell [get_lib_cells -quiet [file rootname [file tail $liberty]]/rxdsp]
   if { $cell eq "" } {
     puts "views lib [file tail $liberty]: FAIL, no cell rxdsp"
