@@ -1,0 +1,288 @@
+rxdsp integration
+=================
+
+``rxdsp`` is the harmonic receiver back end of the network analyzer, placed
+in the receiver ASIC as one hard block. It is a flat sky130hd layout with
+eight SRAM macros, routed on met1 to met4, with its supplies on met5. The top
+level supplies four clocks, two resets, the five sample streams of the ADC
+interface, the host's register port and result stream, and the scan pins.
+The figures come from layout run r19 and sign-off run s3 and will be
+updated to the final run. The ports and registers are in the
+interface specification (rxdsp interface).
+
+Outline
+-------
+
+The block is an L. Its bounding square is 2,815.2 um on a side, with the
+origin at the southwest corner, and the ADC interface fills the notch cut
+out of its northeast corner. All coordinates below are in um, in the
+block's own frame.
+
+=========================  ======================
+Corner of the L            Coordinates
+=========================  ======================
+southwest                  (0, 0)
+southeast                  (2,815.2, 0)
+east arm, north end        (2,815.2, 1,408.96)
+notch, inner corner        (1,407.6, 1,408.96)
+north arm, east end        (1,407.6, 2,815.2)
+northwest                  (0, 2,815.2)
+=========================  ======================
+
+The notch is 1,407.6 um wide and 1,406.24 um high, since its south edge lies
+on the row grid. The routed DEF blocks it for placement and for met1 to met5.
+The LEF abstract gives the whole square as the macro's size and covers it
+with obstructions on li1 and met1 to met5, the notch included, so the top
+routes nothing across the block and reaches the ADC interface's cells in the
+notch only from the notch's own open edges.
+
+Die area in the DEF
+~~~~~~~~~~~~~~~~~~~
+
+**To be completed.** The routed DEF of run r19 gives ``DIEAREA`` as the
+bounding square, ( 0 0 ) ( 2815200 2815200 ), and marks the notch with the
+blockages above. Whether the flow takes an L-shaped ``DIEAREA`` (the six
+corners in the table) is being found out, and this paragraph will then say
+which form the final DEF and LEF have and how the top should read the
+notch.
+
+Pins
+----
+
+The signal pins lie on the west and south edges and on the two edges of the
+notch, next to the clock mux at the notch's inner corner. Coordinates are
+pin centres, read from the routed DEF of run r19. A bus runs from the bit
+given first to the bit given last.
+
+===========  =============================  =========  =====  ======================  ===========
+Edge         Pins, in order along the edge  Direction  Layer  Span                    Shape (um)
+===========  =============================  =========  =====  ======================  ===========
+west         result_valid                   out        met3   y 912.90                2.0 x 0.3
+west         result_ready                   in         met3   y 916.98                2.0 x 0.3
+west         result_data[39:0]              out        met3   y 921.06 to 1,076.78    2.0 x 0.3
+west         reg_write                      in         met3   y 1,080.86              2.0 x 0.3
+west         reg_wdata[31:0]                in         met3   y 1,084.94 to 1,208.70  2.0 x 0.3
+west         reg_req                        in         met3   y 1,212.78              2.0 x 0.3
+west         reg_rdata[31:0]                out        met3   y 1,216.86 to 1,340.62  2.0 x 0.3
+west         reg_addr[11:0]                 in         met3   y 1,344.70 to 1,388.90  2.0 x 0.3
+west         reg_ack                        out        met3   y 1,392.98              2.0 x 0.3
+west         rst_core_n, rst_host_n         in         met3   y 1,397.06, 1,401.14    2.0 x 0.3
+west         clk_host                       in         met3   y 1,405.22              2.0 x 0.3
+notch west   clk_sa                         in         met3   y 1,412.70              2.0 x 0.3
+notch west   sample_valid                   in         met3   y 1,416.78              2.0 x 0.3
+notch west   sample_a1[0:13]                in         met3   y 1,420.86 to 1,473.22  2.0 x 0.3
+notch west   sample_b1[0:13]                in         met3   y 1,476.62 to 1,528.98  2.0 x 0.3
+notch south  clk_sb                         in         met2   x 1,411.51              0.14 x 3.16
+notch south  sample_a2[0:13]                in         met2   x 1,415.65 to 1,467.63  0.14 x 3.16
+notch south  sample_b2[0:13]                in         met2   x 1,471.77 to 1,523.75  0.14 x 3.16
+notch south  sample_comb[0:13]              in         met2   x 1,527.43 to 1,579.41  0.14 x 3.16
+south        clk_scan                       in         met2   x 1,411.51              0.14 x 2.0
+south        test_mode, scan_en             in         met2   x 1,415.65, 1,419.79    0.14 x 2.0
+south        scan_in[0:5]                   in         met2   x 1,423.47 to 1,443.71  0.14 x 2.0
+south        scan_out[0:5]                  out        met2   x 1,447.39 to 1,467.63  0.14 x 2.0
+===========  =============================  =========  =====  ======================  ===========
+
+The notch-west pins run from x = 1,405.2 to 1,407.2, and the notch-south
+pins from y = 1,405.52 to 1,408.68, so each ends just inside the block's
+edge of the notch. The west and south pins start at the block's outer edge.
+
+Supplies
+--------
+
+VPWR and VGND enter on met5 at the block's outer edges only, never on the
+notch's edges. Along the west and east edges the pins sit on the ends of
+the horizontal met5 straps, and along the south and north edges on short
+met5 stubs. Sign-off computed the block's drop with every one of these
+points held at the ideal supply, so the top must join each of them to its
+grid.
+
+==========================  =====  ======  ===================================  ==========
+Edge                        Net    Points  Positions                            Shape (um)
+==========================  =====  ======  ===================================  ==========
+west, x 0 to 10             VGND   103     y = 19.04 to 2,793.44, every 27.2    10 x 1.6
+west, x 0 to 10             VPWR   103     y = 32.64 to 2,807.04, every 27.2    10 x 1.6
+east, x 2,805.2 to 2,815.2  VGND   52      y = 19.04 to 1,406.24, every 27.2    10 x 1.6
+east, x 2,805.2 to 2,815.2  VPWR   51      y = 32.64 to 1,392.64, every 27.2    10 x 1.6
+south, y 0 to 10            VGND   10      x = 127.65 to 2,570.25, every 271.4  1.6 x 10
+south, y 0 to 10            VPWR   10      x = 141.22 to 2,583.82, every 271.4  1.6 x 10
+north, y 2,809.44 to top    VGND   5       x = 127.65 to 1,213.25, every 271.4  1.6 x 5.76
+north, y 2,809.44 to top    VPWR   5       x = 141.22 to 1,226.82, every 271.4  1.6 x 5.76
+==========================  =====  ======  ===================================  ==========
+
+The specification's limit of 3% static IR drop on each rail covers the
+whole way from the chip's supply to the block's cells, so the block's own
+drop and the top's drop to the block's pins add up. Sign-off run s3 measured 0.42% (7.6 mV) inside
+the block, on VGND, as a share of the 1.80 V supply of the typical corner
+(tt_025C_1v80) at which it computed the block's 154.7 mW of the workload.
+That leaves the top 2.58%, or 46 mV at 1.80 V, from its supply to the
+block's met5 pins on each rail, with the block drawing about 86 mA. The
+power and the drop are estimates, since each SRAM is counted at the 8 mW
+of the specification and at what its typical-only Liberty gives.
+
+Clocks and modes
+----------------
+
+The top supplies the four clocks below. ``clk_core`` is internal. It is the
+output of the glitch-free clock mux at the notch's inner corner, which runs
+it on ``clk_sa`` or ``clk_sb`` as CLK_SEL selects, and on ``clk_scan`` in
+test mode.
+
+========  ====================  ==========  ===========  ======================
+Clock     Pin                   Period      Frequency    Modes
+========  ====================  ==========  ===========  ======================
+clk_sa    notch west, met3      11.111 ns   90 MHz       func_a, func_b
+clk_sb    notch south, met2     15.625 ns   64 MHz       func_a, func_b
+clk_host  west, met3            20 ns       50 MHz       func_a, func_b
+clk_scan  south, met2           50 ns       20 MHz       scan_shift
+========  ====================  ==========  ===========  ======================
+
+The block was signed off in three modes, and the hand-off has one
+constraints file for each. In every mode the block's own constraints carry
+3% of the period as setup uncertainty, 50 ps of hold uncertainty, and an
+on-chip variation of 5% early and late.
+
+==========  ======================================================  ==============
+Mode        Pins and registers                                      clk_core
+==========  ======================================================  ==============
+func_a      test_mode 0, scan_en 0, scan_in 0, CLK_SEL 0            clk_sa
+func_b      test_mode 0, scan_en 0, scan_in 0, CLK_SEL 1            clk_sb
+scan_shift  test_mode 1, scan_en 1, rst_core_n 1, rst_host_n 1      clk_scan
+==========  ======================================================  ==============
+
+In scan_shift the constraints hold test_mode and both resets by case
+analysis and time scan_en as an input on clk_scan. Every port then has a
+budget of 10 ns on clk_scan.
+
+The timing models carry the block's clock insertion as the clock tree path
+of each clock pin, from the pin to the registers. The top's clock trees
+should allow for it, and the top must time the block with propagated
+clocks, since with ideal clocks OpenSTA takes this insertion back off every
+arc of the model. Figures at zero slew on the pin, from the models of run
+r19:
+
+========  ==========  =======================  =======================
+Clock     Model       ss_100C_1v60 (ns)        ff_n40C_1v95 (ns)
+========  ==========  =======================  =======================
+clk_sa    func_a      3.278 to 3.770           1.146 to 1.339
+clk_sb    func_b      3.329 to 3.805           1.190 to 1.350
+clk_host  func_a      2.175 to 2.222           0.796 to 0.810
+clk_scan  scan_shift  4.527 to 5.023           1.602 to 1.797
+========  ==========  =======================  =======================
+
+Switching the sample clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host switches between the sample clocks through the register port, as
+the interface specification (rxdsp interface), section "Changing the sample
+clock", prescribes. It writes CONTROL.run = 0, switches the ADC interface
+to the new clock and writes CLK_SEL, waits until HOST_STATUS shows the new
+side running and the old side stopped, and writes CONTROL.run = 1. The old
+clock must keep running until the switch has completed, because the mux
+closes the old side on that clock, and the switch never completes if it has
+stopped. A write of CLK_SEL is acknowledged only once the mux has settled.
+
+===============  ====  =====================================================
+Register         Bit   Meaning
+===============  ====  =====================================================
+CLK_SEL          0     sample clock, 0 for clk_sa, 1 for clk_sb
+HOST_STATUS      0     core in reset
+HOST_STATUS      1     side A running
+HOST_STATUS      2     side B running
+CORE_STATUS      3     running side as the core sees it, 0 for A, 1 for B
+===============  ====  =====================================================
+
+A switch completes within 8 cycles of the slower clock, and clk_core never
+has a pulse narrower than the narrower pulse that either source gives at
+clk_core. ``switchover_rtl.rpt``, ``switchover_ss.rpt`` and
+``switchover_ff.rpt`` give the measured figures.
+
+Resets
+~~~~~~
+
+Both resets are active low and asserted asynchronously, and each must stay
+low for at least 100 ns, which covers three cycles of clk_host (rxdsp
+interface, section "Resets"). rst_core_n clears the core, the clock mux,
+CLK_SEL and both sides of every crossing, and stops clk_core while it is
+low. rst_host_n clears the host domain and both sides of every crossing
+while the core keeps running. After rst_core_n the mux opens side A, so
+clk_sa must run when the core leaves reset.
+
+Timing at the boundary
+----------------------
+
+The constraints files give the budgets that the block was signed off
+against. Inputs and outputs count from the mean arrival of their clock at
+the block's registers, which each file names by a register's clock pin
+(``-reference_pin``). The timing models give the resulting setup and hold at
+each input pin and the clock-to-output of each output, relative to the clock
+at the block's pin.
+
+=============================================  ==========  ========  ========
+Ports                                          Clock       Max (ns)  Min (ns)
+=============================================  ==========  ========  ========
+sample inputs (func_a)                         clk_sa      4.444     0.5
+sample inputs (func_b)                         clk_sb      6.3       0.5
+register port inputs and result_ready          clk_host    9.0       0.0
+reg_ack, reg_rdata, result_valid, result_data  clk_host    9.0       0.0
+inputs (scan_shift)                            clk_scan    10.0      0.5
+outputs (scan_shift)                           clk_scan    10.0      0.0
+=============================================  ==========  ========  ========
+
+rst_core_n and rst_host_n are asynchronous. They are held to one clk_sa
+period from the pin, with no hold check.
+
+Hold at the block's outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A model holds one delay for each arc and leaves out the block's on-chip
+variation, so its clock-to-output lies above the block's own early-derated
+arrival. The check of the views compares the two at every output at the
+fast corner. In run r19 the fast models lie above by at most 0.096 ns in
+func_a and func_b (on result_data[17], 1.941 ns against 1.844 ns) and
+0.144 ns in scan_shift. The top must keep a hold margin of 0.10 ns at every
+path that starts at a functional output of the block, and 0.15 ns in scan
+shift. An early derate of 0.95 on the block's model arcs covers the same
+gap.
+
+SRAM estimates
+--------------
+
+The SRAMs have a typical-only Liberty view, which serves every corner with
+a 10% derate on the macros' delays. Every setup and hold figure of a path
+through a macro inside the block, the block's power and its IR drop are
+therefore estimates. No port of the block reaches a macro without a
+register between them, so the models' arcs at the pins do not rest on the
+macros' view.
+
+Hand-off files
+--------------
+
+``make views`` builds the files below into one folder, with a manifest
+(``manifest.txt``) that gives each file's size, checksum and contents and
+the runs that made them. Today's files come from layout run r19 and
+sign-off run s3.
+
+==================================  ==============================================  ===============
+File                                Contents                                        Run
+==================================  ==============================================  ===============
+rxdsp.gds                           layout, standard cells and SRAMs merged         r19
+rxdsp.lef                           abstract, pins and obstructions                 r19
+rxdsp_MODE_CORNER.lib               timing model of func_a and func_b at ss, ff     r19, s3
+                                    and tt, and of scan_shift at ss and ff
+rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r19, s3
+rxdsp.v                             netlist without supply pins or physical cells   r19
+rxdsp_pg.v                          netlist with supply pins and every cell         r19
+rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s3
+rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s3
+rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s3
+switchover_rtl.rpt                  clock switchover on the RTL                     make switchover
+switchover_ss.rpt                   clock switchover on the routed netlist at ss    r19
+switchover_ff.rpt                   clock switchover on the routed netlist at ff    r19
+check.txt                           verdicts of the views' own checks               r19, s3
+==================================  ==============================================  ===============
+
+The models and constraints rest on the layout of r19 and on the extraction
+of s3. The SPEF names the antenna diodes, fill and taps that ``rxdsp.v``
+leaves out, so a timer reading the two together warns about those cells.
+``rxdsp_pg.v`` holds them, and OpenSTA reads it with the SPEF without a
+warning (the fill and tap cells become black boxes).
