@@ -202,7 +202,7 @@ $(VIEWS_DIR)/rxdsp.lef: $(FINAL_DEF) $(SRAM_LEFS) $(FLOW_DIR)/views_lef.tcl
 
 # Stand-alone constraints of each mode, resolved on the routed design with
 # sign-off's parasitics at every corner
-$(VIEWS_DIR)/rxdsp_%.sdc: $(REPO)/constraints/%.sdc $(SDC) $(FINAL_DEF) $(SRAM_VIEWS) \
+$(VIEW_SDCS): $(VIEWS_DIR)/rxdsp_%.sdc: $(REPO)/constraints/%.sdc $(SDC) $(FINAL_DEF) $(SRAM_VIEWS) \
 	$(foreach corner,$(SIGNOFF_CORNERS),$(SIGNOFF_PARASITICS)/$(corner).spef) $(FLOW_DIR)/views_sdc.tcl
 	mkdir -p $(@D) $(VIEWS_WORK)
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" DEF_FILE=$(FINAL_DEF) \
@@ -229,12 +229,12 @@ $(VIEWS_DIR)/rxdsp.v: $(FINAL_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/rxdsp_%.spef: $(SIGNOFF_PARASITICS)/%.spef
+$(VIEW_SPEFS): $(VIEWS_DIR)/rxdsp_%.spef: $(SIGNOFF_PARASITICS)/%.spef
 	mkdir -p $(@D)
 	cp $< $@
 
 # switchover on the RTL and on the routed netlist at ss and ff, from make switchover
-$(VIEWS_DIR)/switchover_%.rpt: $(REPORTS)/switchover_%.rpt
+$(VIEW_REPORTS): $(VIEWS_DIR)/switchover_%.rpt: $(REPORTS)/switchover_%.rpt
 	mkdir -p $(@D)
 	cp $< $@
 
