@@ -92,9 +92,9 @@ Supplies
 VPWR and VGND enter on met5 at the block's outer edges only, never on the
 notch's edges. Along the west and east edges the pins sit on the ends of
 the horizontal met5 straps, and along the south and north edges on short
-met5 stubs. Sign-off computed the block's drop with every one of these
-points held at the ideal supply, so the top must join each of them to its
-grid.
+met5 stubs. These are the points at which sign-off's IR analysis feeds the
+block (the power sources of its sign-off configuration). It held every one
+of them at the ideal supply, so the top must join each of them to its grid.
 
 ==========================  =====  ======  ===================================  ==========
 Edge                        Net    Points  Positions                            Shape (um)
@@ -234,15 +234,16 @@ period from the pin, with no hold check.
 Hold at the block's outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A model holds one delay for each arc and leaves out the block's on-chip
-variation, so its clock-to-output lies above the block's own early-derated
-arrival. The check of the views compares the two at every output at the
-fast corner. In run r19 the fast models lie above by at most 0.096 ns in
-func_a and func_b (on result_data[17], 1.941 ns against 1.844 ns) and
-0.144 ns in scan_shift. The top must keep a hold margin of 0.10 ns at every
-path that starts at a functional output of the block, and 0.15 ns in scan
-shift. An early derate of 0.95 on the block's model arcs covers the same
-gap.
+A model's early and late delays of an arc are the same, since it leaves out
+the block's on-chip variation, so its clock-to-output lies above the block's
+own early-derated arrival. The check of the views compares the two at every
+output at the fast corner. In run r19 the fast models lie above by at most
+0.096 ns in func_a and func_b (on result_data[17], 1.941 ns against
+1.844 ns) and 0.144 ns in scan_shift. The top must therefore keep a hold
+margin of 0.10 ns on every path that starts at a functional output of the
+block, and 0.15 ns in scan shift, or apply the block's own derates (0.95
+early, 1.05 late) to the model's arcs, which closes the same gap and covers
+the late side as well.
 
 SRAM estimates
 --------------

@@ -55,6 +55,13 @@ hold margin at the outputs         0.05 ns on reg_ack, by hand     0.096 ns, 0.1
 manifest                           none                            sizes, checksums, contents, runs
 =================================  ==============================  ======================================
 
+The models leave out the block's on-chip variation on both sides. With
+the block's own derates (0.95 early, 1.05 late) set on the func_a model at
+ss, OpenSTA gave the same early and late arrivals as the flat block at
+reg_ack, result_valid, reg_rdata[5] and result_data[17], within 1.8 ps
+(4.3508 and 4.8099 ns on the rise of reg_ack, against 4.3512 and
+4.8100 ns). This was a check by hand and is not part of ``make views``.
+
 Faults met on the way
 ---------------------
 
