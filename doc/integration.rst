@@ -31,10 +31,10 @@ northwest                  (0, 2,815.2)
 
 The notch is 1,407.6 um wide and 1,406.24 um high, since its south edge lies
 on the row grid. The routed DEF blocks it for placement and for met1 to met5.
-The LEF abstract gives the whole square as the macro's size and covers it
-with obstructions on li1 and met1 to met5, the notch included, so the top
-routes nothing across the block and reaches the ADC interface's cells in the
-notch only from the notch's own open edges.
+The LEF abstract of run r19 gives the whole square as the macro's size and
+covers it with obstructions on li1 and met1 to met5, the notch included, so
+with that LEF the top can neither route across the block nor use the notch.
+The LEF is being reworked to the L outline.
 
 Die area in the DEF
 ~~~~~~~~~~~~~~~~~~~
@@ -43,8 +43,7 @@ Die area in the DEF
 bounding square, ( 0 0 ) ( 2815200 2815200 ), and marks the notch with the
 blockages above. Whether the flow takes an L-shaped ``DIEAREA`` (the six
 corners in the table) is being found out, and this paragraph will then say
-which form the final DEF and LEF have and how the top should read the
-notch.
+which form the final DEF and LEF have and how the top may use the notch.
 
 Pins
 ----
