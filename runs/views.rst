@@ -87,6 +87,8 @@ Not checked
 The GDS, the SPEF and the netlist without supply pins are copies and were
 only listed. The netlist with supply pins was read in OpenSTA with the fast
 SPEF, with no warning beyond black boxes for the fill and tap cells, which
-have no Liberty view. The manifest was written again once the README had been
-committed, and names commit ``25c6c00``. The LEF is unchanged and is being
+have no Liberty view. After a change to the constraints' header, make rebuilt the
+constraints, models and checks in 3 min 38 s with the same verdicts and
+figures, and make views-bad failed both copies again. The manifest of that
+run names commit ``f9e8ac8``. The LEF is unchanged and is being
 reworked separately.
