@@ -19,7 +19,10 @@ whole sign-off run. Its logic is that of ``20cecb4``, on which the layout was
 built, since the later commit changed comments only. From there on an RTL
 change needs a reason from a report, a review or a failing test. The
 shorter file headers of ``1169a06`` are comments too, and the synthesized
-netlist stayed byte for byte that of run r19.
+netlist stayed byte for byte that of run r19. After the freeze the clock mux
+cells changed in ``68afde6``, for the switchover pulse width that a review of
+run r19 found short of the specification (its run record "clk_core's duty
+cycle and the chain ahead of the tree" gives the figures).
 
 Data flow
 ---------
@@ -318,7 +321,9 @@ clk_scan   clk_scan    50 ns       every register in scan_shift
 clk_core is the output of the clock mux at the notch's inner corner. Each
 source first passes a test mux that selects clk_scan when test_mode is high.
 Each side then has an integrated clock gate, and the two gated clocks are
-ORed. Side A's gate is held open in test mode and side B's closed, so
+ORed. The test muxes are two NAND stages and the OR is an inverter on each
+gated clock and a NAND, so that each edge passes one pull-down and one
+pull-up and clk_core keeps the sources' duty cycle. Side A's gate is held open in test mode and side B's closed, so
 clk_core is clk_scan. A side opens only after its own two-stage synchronizer
 has seen the select and the other side's gate closed, which takes at most
 three cycles of the old clock and three of the new one. If the old clock has
@@ -330,16 +335,15 @@ and the control logic run every cycle.
 
 The switchover target is judged at clk_core. Over 100 random-phase switches
 in each direction, no clk_core pulse may be narrower than the narrower pulse
-that either source gives at clk_core with no switch, and the new clock must
-run within 8 cycles of the slower clock. We read it so because the path
-through the test mux, the gate and the OR stretches clk_sa's high phase with
-or without a switch: at ss its low pulse is 5.04 ns at clk_core against
-5.556 ns at the pin.
+of either source, which is 5.5555 ns (half of clk_sa's period), and the new
+clock must run within 8 cycles of the slower clock. Since clk_sa's high and
+low pulses add up to its period, this holds only if the chain from the pin
+to clk_core delays rising and falling edges alike.
 
 clk_core is one tree from the mux, with at most 0.6 ns of skew and 3.5 ns of
 insertion delay from either source pin in both functional modes. At the slow
-corner the port, test mux, side gate and OR take about 1.5 ns, which leaves
-about 2.0 ns for the tree.
+corner the port, test mux, side gate and OR take about 0.85 ns, which leaves
+about 2.6 ns for the tree.
 
 Modes
 ~~~~~
