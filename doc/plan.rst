@@ -425,10 +425,12 @@ south edge. Every macro keeps a 60 um halo on every face, since every face of
 the 2 KB macro carries signal pins, and is placed in R0, MX, MY or R180 so
 that its met4 supply pins stay vertical under the met5 straps.
 
-Standard-cell rows end 1.75 mm (Manhattan) from the mux. At the slow corner
-the port, test mux, side gate and OR take about 1.5 ns of the 3.5 ns
-insertion budget, which leaves about 2.0 ns for the tree, and a sink further
-out than that cannot be reached in time. The farthest sink of the placed
+Standard-cell rows end 1.75 mm (Manhattan) from the mux. The rows were cut
+when the port, test mux, side gate and OR took about 1.5 ns of the 3.5 ns
+insertion budget at the slow corner, which left about 2.0 ns for the tree,
+and a sink further out than that could not be reached in time. The NAND
+chain of the mux now takes about 0.85 ns, and the cut rows leave that gain
+as margin. The farthest sink of the placed
 design, an SRAM clock pin, is 1,777 um from the mux.
 
 Signals route on met1 to met4. The grid has met1 rails, vertical met4
