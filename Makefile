@@ -311,7 +311,7 @@ views-bad: $(VIEWS_DIR)/check.txt
 signoff: gds finish
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	for check in check-floorplan scan-shift reset-check switchover clock-skew; do \
+	for check in check-floorplan scan-shift reset-check switchover clock-skew equivalence-registers; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
