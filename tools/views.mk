@@ -19,3 +19,13 @@ $(VIEWS_DIR)/rxdsp_pg.v: $(FINAL_ODB) $(FLOW_DIR)/views_netlist.tcl
 	mkdir -p $(@D) $(VIEWS_WORK)
 	DATABASE=$< NETLIST_FILE=$@ $(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/views_netlist.tcl \
 	> $(VIEWS_WORK)/rxdsp_pg.log 2>&1 || (tail -20 $(VIEWS_WORK)/rxdsp_pg.log; exit 1)
+
+# Hand-off LEF from laypnr's own database
+
+# laypnr writes the abstract with each layer in use blocked over the whole
+# square. The Makefile draws the L into it, and the check of the notch sees
+# this square copy refused.
+$(VIEWS_DIR)/rxdsp_square.lef: $(ORFS_RESULTS)/6_final.odb $(FLOW_DIR)/views_lef.tcl
+	mkdir -p $(VIEWS_DIR)
+	DATABASE=$< LEF_FILE=$@ $(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/views_lef.tcl \
+	> $(VIEWS_DIR)/rxdsp_square_lef.log 2>&1 || (tail -20 $(VIEWS_DIR)/rxdsp_square_lef.log; exit 1)
