@@ -194,12 +194,6 @@ VIEW_FILES := $(VIEWS_DIR)/rxdsp.gds $(VIEWS_DIR)/rxdsp.lef $(VIEW_LIBS) $(VIEW_
 LAYOUT_RUN ?=
 SIGNOFF_RUN ?=
 
-$(VIEWS_DIR)/rxdsp.lef: $(FINAL_DEF) $(SRAM_LEFS) $(FLOW_DIR)/views_lef.tcl
-	mkdir -p $(VIEWS_DIR)
-	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" DEF_FILE=$< LEF_FILE=$@ \
-	openroad -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/views_lef.tcl > $(VIEWS_DIR)/rxdsp_lef.log 2>&1 \
-	|| (tail -20 $(VIEWS_DIR)/rxdsp_lef.log; exit 1)
-
 # Stand-alone constraints of each mode, resolved on the routed design with
 # sign-off's parasitics at every corner
 $(VIEW_SDCS): $(VIEWS_DIR)/rxdsp_%.sdc: $(REPO)/constraints/%.sdc $(SDC) $(FINAL_DEF) $(SRAM_VIEWS) \
@@ -306,6 +300,52 @@ views-bad: $(VIEWS_DIR)/check.txt
 	sta -no_init -exit $(FLOW_DIR)/views_check_lib.tcl > $(VIEWS_WORK)/bad/check_lib.log 2>&1; \
 	status=$$?; grep '^views' $(VIEWS_WORK)/bad/check_lib.log; \
 	test $$status -ne 0 && grep -q '^views lib rxdsp_func_a_ff_n40C_1v95.lib: FAIL' $(VIEWS_WORK)/bad/check_lib.log
+
+# L outline of the hand-off LEF and GDS: the LEF's OVERLAP and obstructions
+# cover the L and leave the notch free, and neither the LEF nor the GDS has a
+# shape in the notch. Each check is also seen to refuse a bad copy.
+include tools/views.mk
+
+PYTHON_EXE ?= python3
+FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
+NOTCH_SCRIPTS := $(FLOW_DIR)/outline_geometry.py
+
+$(VIEWS_DIR)/rxdsp.lef: $(VIEWS_DIR)/rxdsp_square.lef $(FINAL_DEF) $(FLOW_DIR)/lef_outline.py $(NOTCH_SCRIPTS)
+	$(PYTHON_EXE) $(FLOW_DIR)/lef_outline.py $< $(FINAL_DEF) $(TECH_LEF) $@
+
+views-lef: $(VIEWS_DIR)/rxdsp.lef
+
+views: check-lef-notch
+
+check-lef-notch: $(VIEWS_DIR)/rxdsp.lef $(FINAL_DEF) $(FLOW_DIR)/check_lef_notch.py $(NOTCH_SCRIPTS)
+	$(PYTHON_EXE) $(FLOW_DIR)/check_lef_notch.py $< $(FINAL_DEF) $(TECH_LEF) \
+	> $(VIEWS_DIR)/check_lef_notch.log 2>&1; status=$$?; cat $(VIEWS_DIR)/check_lef_notch.log; exit $$status
+
+# The square abstract must fail on its outline and obstructions, not by an
+# error of the check.
+check-lef-notch-bad: $(VIEWS_DIR)/rxdsp_square.lef $(FINAL_DEF) $(FLOW_DIR)/check_lef_notch.py $(NOTCH_SCRIPTS)
+	$(PYTHON_EXE) $(FLOW_DIR)/check_lef_notch.py $< $(FINAL_DEF) $(TECH_LEF) \
+	> $(VIEWS_DIR)/check_lef_notch_bad.log 2>&1; status=$$?; cat $(VIEWS_DIR)/check_lef_notch_bad.log; \
+	test $$status -ne 0 && grep -q '^check_lef_notch: [0-9]* failures' $(VIEWS_DIR)/check_lef_notch_bad.log \
+	&& grep -q '^check_lef_notch outline: FAIL' $(VIEWS_DIR)/check_lef_notch_bad.log \
+	&& grep -q '^check_lef_notch obstructions: FAIL' $(VIEWS_DIR)/check_lef_notch_bad.log
+
+check-gds-notch: $(FINAL_GDS) $(FINAL_DEF) $(FLOW_DIR)/check_gds_notch.py $(NOTCH_SCRIPTS)
+	mkdir -p $(VIEWS_DIR)
+	$(PYTHON_EXE) $(FLOW_DIR)/check_gds_notch.py $< $(FINAL_DEF) \
+	> $(VIEWS_DIR)/check_gds_notch.log 2>&1; status=$$?; cat $(VIEWS_DIR)/check_gds_notch.log; exit $$status
+
+$(VIEWS_DIR)/rxdsp_notch_shape.gds: $(FINAL_GDS) $(FINAL_DEF) $(FLOW_DIR)/gds_notch_shape.py $(NOTCH_SCRIPTS)
+	mkdir -p $(VIEWS_DIR)
+	$(PYTHON_EXE) $(FLOW_DIR)/gds_notch_shape.py $< $(FINAL_DEF) $@
+
+# The copy must fail on the met1 square that was added to it.
+check-gds-notch-bad: $(VIEWS_DIR)/rxdsp_notch_shape.gds $(FINAL_DEF) $(FLOW_DIR)/check_gds_notch.py $(NOTCH_SCRIPTS)
+	$(PYTHON_EXE) $(FLOW_DIR)/check_gds_notch.py $< $(FINAL_DEF) \
+	> $(VIEWS_DIR)/check_gds_notch_bad.log 2>&1; status=$$?; cat $(VIEWS_DIR)/check_gds_notch_bad.log; \
+	test $$status -ne 0 && grep -q '^check_gds_notch layer 68/20: FAIL, 1 shapes' $(VIEWS_DIR)/check_gds_notch_bad.log
+
+.PHONY: views-lef check-lef-notch check-lef-notch-bad check-gds-notch check-gds-notch-bad
 
 # Every check runs, and the target fails if any of them failed.
 signoff: gds finish

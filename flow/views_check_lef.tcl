@@ -79,21 +79,6 @@ foreach mterm [$master getMTerms] {
 }
 report_check supplies [expr { [llength $supplies] == 2 }] [join $supplies ", "]
 
-# Each routing layer from li1 up must hold one obstruction that covers the
-# whole notch.
-lassign [notch_box] notch_x1 notch_y1 notch_x2 notch_y2
-foreach layer {li1 met1 met2 met3 met4 met5} {
-  set covered 0
-  foreach box [$master getObstructions] {
-    if { [[$box getTechLayer] getName] eq $layer && [$box xMin] <= $notch_x1 && [$box yMin] <= $notch_y1 \
-      && [$box xMax] >= $notch_x2 && [$box yMax] >= $notch_y2 } {
-      set covered 1
-    }
-  }
-  report_check "notch $layer" $covered \
-    "notch ([um $notch_x1] [um $notch_y1]) to ([um $notch_x2] [um $notch_y2]) um"
-}
-
 if { $failures } {
   exit 1
 }

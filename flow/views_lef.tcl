@@ -1,12 +1,7 @@
-# LEF abstract of the routed block
+# LEF abstract of the routed block, before the L is drawn into it
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
-read_def $::env(DEF_FILE)
+read_db $::env(DATABASE)
 
-# Every layer that holds a shape is covered over the whole square, the
-# notch included, so the top routes nothing across the block.
+# Every layer that holds a shape is blocked over the whole square here.
+# flow/lef_outline.py then cuts each obstruction back to the L.
 write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
