@@ -77,9 +77,23 @@ $(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_route.odb $(FINISH_SCRIPTS)
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS_MAKE) $(ORFS_LOGS)/6_report.log $(ORFS_RESULTS)/6_final.sdc
 
-# the flow's own merge of the cells' and SRAMs' layouts into the routed DEF
-$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.odb $(FINISH_SCRIPTS)
+# Run-time copy of the platform's KLayout technology for the merge, which
+# then draws no placement or routing blockages, the notch's among them, into
+# the GDS
+KLAYOUT_TECH := $(BUILD)/klayout/sky130hd.lyt
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/sky130hd.lyt
+	mkdir -p $(@D)
+	sed -e 's|<produce-placement-blockages>true<|<produce-placement-blockages>false<|' \
+	-e 's|<produce-blockages>true<|<produce-blockages>false<|' $< > $@
+	grep -q '<produce-placement-blockages>false<' $@ && grep -q '<produce-blockages>false<' $@
+
+# The flow's own merge of the cells' and SRAMs' layouts into the routed DEF,
+# with the L as the outline. The DEF's die is the square, which the merge
+# would draw as the outline over the notch.
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.odb $(FINISH_SCRIPTS) $(KLAYOUT_TECH) \
+	$(FLOW_DIR)/gds_outline.py $(FLOW_DIR)/outline_geometry.py
 	$(ORFS_MAKE) gds
+	$(PYTHON_EXE) $(FLOW_DIR)/gds_outline.py $@ $(ORFS_RESULTS)/6_final.def
 
 floorplan: $(BUILD)/def/2_floorplan.def
 

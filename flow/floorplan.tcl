@@ -65,11 +65,18 @@ foreach row [$block getRows] {
   }
 }
 
-# notch closed to placement and to every routing layer
+# Notch closed to placement and to every routing layer. The pins on the
+# notch edges (met2 and met3) end on the edge, so the block on those two
+# layers starts the wide-metal spacing inside the notch. No shape can then
+# cross the edge and keep that spacing from the block, and the notch stays
+# empty in the GDS.
 set notch [odb::dbBlockage_create $block $notch_x $notch_y $die_right $die_top]
+set wide [dbu 10]
 foreach layer_name {met1 met2 met3 met4 met5} {
-  odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-    $notch_x $notch_y $die_right $die_top
+  set layer [$tech findLayer $layer_name]
+  set inset [expr { $layer_name in {met2 met3} ? [$layer getSpacing $wide $wide] : 0 }]
+  odb::dbObstruction_create $block $layer \
+    [expr { $notch_x + $inset }] [expr { $notch_y + $inset }] $die_right $die_top
 }
 
 puts [format "notch: %.2f %.2f to %.2f %.2f um" \

@@ -118,14 +118,11 @@ proc place_edge_pins { names layer_name axis fixed side low high start } {
   if { [llength $slots] < [llength $names] } {
     error "edge at $fixed has [llength $slots] places for [llength $names] pins"
   }
-  # Pins on a notch edge keep the layer's spacing from the notch's routing
-  # block, which the router treats as metal. The block is wide, so the
-  # spacing is that of wide metal (0.4 um on met3, not 0.3).
-  set layer [$tech findLayer $layer_name]
-  set wide [dbu 10]
-  set offset [expr { $side < 0 ? [$layer getSpacing $wide $wide] : 0 }]
+  # Pins on a notch edge end on it, so that the top reaches them from the
+  # notch. The floorplan starts the notch's routing block on their layers
+  # the wide-metal spacing inside the notch to leave them that spacing.
   set length $::pin_length
-  set depth [expr { $side * ($length / 2 + $offset) }]
+  set depth [expr { $side * ($length / 2) }]
 
   # The global router's cells are 6.9 um square from the die's corner. A pin
   # whose middle lies past the last grid line before a notch edge lands in a
@@ -136,7 +133,7 @@ proc place_edge_pins { names layer_name axis fixed side low high start } {
     set line [expr { ($fixed / $::gcell) * $::gcell }]
     set behind [expr { $line - [dbu 0.5] }]
     if { $fixed + $depth > $behind } {
-      set length [expr { 2 * ($fixed - $offset - $behind) }]
+      set length [expr { 2 * ($fixed - $behind) }]
       set depth [expr { $behind - $fixed }]
     }
   }

@@ -259,11 +259,15 @@ foreach net_name {VPWR VGND} {
   pass "$net_name pins: $edges"
 }
 
-# signals on met1 to met4: the notch blocked on met1 to met5, no signal wire on met5
+# Signals on met1 to met4: the notch blocked on met1 to met5, no signal wire
+# on met5. A block may start up to the layer's wide-metal spacing inside the
+# notch, as it does on the layers of the notch-edge pins.
 set blocked {}
+set wide [ord::microns_to_dbu 10]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if { [$box xMin] <= $notch_x && [$box yMin] <= $notch_y
+  set inset [[$box getTechLayer] getSpacing $wide $wide]
+  if { [$box xMin] <= $notch_x + $inset && [$box yMin] <= $notch_y + $inset
        && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax] } {
     lappend blocked [[$box getTechLayer] getName]
   }
