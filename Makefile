@@ -365,7 +365,7 @@ check-gds-notch-bad: $(VIEWS_DIR)/rxdsp_notch_shape.gds $(FINAL_DEF) $(FLOW_DIR)
 signoff: gds finish
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	for check in check-floorplan scan-shift reset-check switchover clock-skew equivalence-registers; do \
+	for check in check-floorplan scan-shift reset-check switchover clock-skew equivalence-registers check-gds-notch; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
