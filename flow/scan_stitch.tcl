@@ -94,6 +94,34 @@ foreach flops $chains {
 }
 set chains $ordered_chains
 
+# Nor may a first stage lead into a lockup latch, whose data pin is live
+# whatever scan_en does, so that the synchronizer would feed a second cell.
+# Such a flop swaps places with the nearest flop before it on the same tree.
+set ordered_chains {}
+foreach flops $chains {
+  set roots {}
+  foreach inst $flops {
+    lappend roots [clock_root [$inst findITerm CLK]]
+  }
+  for { set index 0 } { $index < [llength $flops] - 1 } { incr index } {
+    set root [lindex $roots $index]
+    if { $root eq [lindex $roots $index+1] || ![first_stage [lindex $flops $index]] } {
+      continue
+    }
+    for { set other [expr { $index - 1 }] } { $other >= 0 && [lindex $roots $other] eq $root } { incr other -1 } {
+      if { ![first_stage [lindex $flops $other]] } {
+        set moved [lindex $flops $index]
+        lset flops $index [lindex $flops $other]
+        lset flops $other $moved
+        puts "scan: [$moved getName] moved away from a lockup latch"
+        break
+      }
+    }
+  }
+  lappend ordered_chains $flops
+}
+set chains $ordered_chains
+
 # stitch: scan_in -> flops -> AND with test_mode -> scan_out
 set latch_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 set gate_master [$db findMaster sky130_fd_sc_hd__and2_2]
