@@ -4,7 +4,8 @@
 set -u
 
 usage() {
-  echo "usage: scripts/clock_skew.sh [--def FILE] [--spef-dir DIR] [--limit NS] [--insertion-limit NS]" >&2
+  echo "usage: scripts/clock_skew.sh [--def FILE] [--spef-dir DIR] [--spef CORNER=FILE]... [--limit NS]" >&2
+  echo "       [--insertion-limit NS]" >&2
   echo "       [--stretch PIN=NS]... [--report FILE] [--work DIR] [--jobs N]" >&2
   exit 2
 }
@@ -13,6 +14,7 @@ repo=$(cd "$(dirname "$0")/.." && pwd)
 : "${PDK_ROOT:?PDK_ROOT is not set}"
 def_file=$repo/build/flow/def/6_final.def
 spef_dir=""
+declare -A given_spef
 skew_limit=0.6
 insertion_limit=3.5
 stretch=""
@@ -25,6 +27,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     --def) def_file=$2 ;;
     --spef-dir) spef_dir=$2 ;;
+    --spef) given_spef[${2%%=*}]=${2#*=} ;;
     --limit) skew_limit=$2 ;;
     --insertion-limit) insertion_limit=$2 ;;
     --stretch) stretch="$stretch ${2%=*} ${2##*=}" ;;
@@ -107,7 +110,11 @@ fi
 declare -A spef origin
 for corner in $corners; do
   signoff_spef=$repo/build/signoff/rxdsp/parasitics/$corner.spef
-  if [ -n "$spef_dir" ]; then
+  if [ -n "${given_spef[$corner]:-}" ]; then
+    spef[$corner]=${given_spef[$corner]}
+    origin[$corner]="SPEF ${spef[$corner]}"
+    [ -f "${spef[$corner]}" ] || missing="$missing ${spef[$corner]}"
+  elif [ -n "$spef_dir" ]; then
     spef[$corner]=$spef_dir/$corner.spef
     origin[$corner]="SPEF ${spef[$corner]}"
     [ -f "${spef[$corner]}" ] || missing="$missing ${spef[$corner]}"

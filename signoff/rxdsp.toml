@@ -200,16 +200,18 @@ patch = "tests/cases/faults/clock_mux_overlap.patch"
 command = "scripts/switchover/run.sh --report build/reports/switchover_fault.rpt"
 says = "switchover: FAIL"
 
+# The fault's copy of the project holds no sign-off parasitics, so the check
+# reads the flow's own extraction of the routed layout at each corner.
 [[fault]]
 name = "late_clock_arm"
-build = "python3 tests/cases/faults/stretch_clock_net.py build/signoff/rxdsp/parasitics/ss_100C_1v60.spef clk_core_north 50"
-command = "scripts/clock_skew.sh --spef-dir build/signoff/rxdsp/parasitics --jobs 3 --report build/reports/clock_skew_fault.rpt"
+build = "python3 tests/cases/faults/stretch_clock_net.py build/flow/timing/6_final/func_a.ss.spef clk_core_north 50"
+command = "scripts/clock_skew.sh --spef ss_100C_1v60=build/flow/timing/6_final/func_a.ss.spef --spef tt_025C_1v80=build/flow/timing/6_final/func_a.tt.spef --spef ff_n40C_1v95=build/flow/timing/6_final/func_a.ff.spef --jobs 3 --report build/reports/clock_skew_fault.rpt"
 says = "clock_skew: FAIL"
 needs = [
   "build/flow/def/6_final.def",
   "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef",
   "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef",
-  "build/signoff/rxdsp/parasitics/ss_100C_1v60.spef",
-  "build/signoff/rxdsp/parasitics/tt_025C_1v80.spef",
-  "build/signoff/rxdsp/parasitics/ff_n40C_1v95.spef",
+  "build/flow/timing/6_final/func_a.ss.spef",
+  "build/flow/timing/6_final/func_a.tt.spef",
+  "build/flow/timing/6_final/func_a.ff.spef",
 ]
