@@ -127,3 +127,52 @@ opposite directions, so no choice of discrete sizes makes it exactly zero at
 both corners, which a source with a 50% duty cycle needs. The remaining few
 picoseconds lie far inside what the registers can take (the clock gates'
 minimum pulse width at ss is 0.25 ns).
+
+The notch-edge pins (r25 to r28)
+--------------------------------
+
+r25 took r22's flow with the notch-edge pins ending on the notch's edge and
+the notch's met2 and met3 block set back by the same amount, so that the
+hand-off LEF and GDS state the L (record "The L in the hand-off LEF and
+GDS"), and with a synchronizer's first stage kept away from the scan lockup
+latches. The placement moved, and the tree with it: the project's clock
+check gives 3.277 ns of insertion from clk_sa and 3.287 ns from clk_sb at
+ss, 0.21 ns under the limit, against 0.39 ns in r22.
+
+The tree builder treats the three arm buffers at the mux as the sinks of a
+small tree of its own, and in r25 it put an inverter pair (0.20 ns) ahead of
+each of them. r26 moved all three arm buffers back onto the mux's output
+after the tree. The insertion fell by 0.10 ns only, since the NAND then
+drives the three arms directly, and the skew rose from 0.28 to 0.54 ns,
+since the pairs ahead of the north and east arms had balanced them against
+the body. r27 moved the body's arm buffer alone, and gained 0.03 ns for
+0.05 ns more skew. Neither change was worth its cost, and r28 is r25's flow
+built again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Insertion a / b (ns)
+     - Skew (ns)
+     - func_a setup (ns)
+   * - r25
+     - notch-edge pins on the notch, lockup latches away from first stages
+     - 3.165 / 3.182
+     - 0.279
+     - 0.655
+   * - r26
+     - as r25, all arm buffers on the mux's output
+     - 3.070 / 3.062
+     - 0.537
+     - 0.572
+   * - r27
+     - as r25, the body's arm buffer on the mux's output
+     - 3.131 / 3.139
+     - 0.333
+     - 0.641
+
+These figures come from the flow's own report after the final stage, with
+its extraction, which reads about 0.1 ns lower than the project's check on
+sign-off's parasitics.
