@@ -56,6 +56,15 @@ r16  placement density 0.85                        tree         0.626      0.000
 r17  a clock buffer per arm, on r11's placement    tree         0.740      0.000      0.150      3.689       -         -      -
 r18  a clock buffer per arm of the L               final        0.869      0.000      0.130      3.679       0         0      567,145 um2
 r19  r18's flow, clean rebuild for sign-off s3     final        0.869      0.000      0.130      3.679       0         0      567,145 um2
+r20  NAND clock mux chain                          final        0.761      0.000      0.129      3.401       0         0      560,309 um2
+r21  as r20, nets inside the mux held              final        0.849      0.000      n/r        3.520       n/r       n/r    n/r
+r22  mux cells held before the first repair        final        0.715      0.000      0.118      4.382       1         0      559,469 um2
+r23  as r22, nand2_4 at the test mux output        final        0.649      0.000      0.122      4.325       2         0      563,607 um2
+r24  as r22, nand2b_2 at the test mux input        final        0.490      0.000      0.130      3.525       0         0      561,163 um2
+r25  notch-edge pins on the notch, lockup order    final        0.655      0.000      0.129      4.490       1         0      563,504 um2
+r26  as r25, arm buffers on the mux's output       final        0.572      0.000      0.129      4.491       n/r       0      n/r
+r27  as r25, body's arm buffer on the mux          final        0.641      0.000      0.127      4.491       1         0      n/r
+r28  r25's flow built again                        final        0.655      0.000      0.129      4.490       1         0      563,504 um2
 ===  ============================================  ===========  =========  =========  =========  ==========  ========  =====  ==============
 
 n/r: not recorded before the build folder was cleared.
@@ -102,7 +111,8 @@ at the elbow" (p1, p2), "Keeping clk_core within reach of the mux" (p1 to
 p9), "The clk_core tree" (r1, r2, r10), "Global route overflow" (r2 to r4,
 r7 to r11), "Faults of the first routed layouts" (r4 to r6), "clk_core
 insertion delay" (r13 to r18), "Hold repair and func_a setup" (r19), "Sign-off runs s1 to s3" and
-"Hand-off views on layout run r19".
+"Hand-off views on layout run r19" and "clk_core's duty cycle and the chain
+ahead of the tree" (r20 to r28).
 
 r12 is the build that sign-off run s2 judged (record "Sign-off runs s1 to
 s3"): a clean rebuild with ``make signoff`` from commit ``0c4b9f1``, after
@@ -127,3 +137,12 @@ clk_core insertion from clk_sa and 3.265 ns from clk_sb at ss, with
 against the RTL, which settles the 1,232 registers that s3's rtl check left
 to random cycles (``runs/multiplier_equivalence.rst``).
 
+r20 to r24 rebuilt the clock mux out of NAND stages and inverters, so that
+clk_core keeps the sources' duty cycle, and held its cells from the first
+repair on. r22 became the flow, and r23 and r24 tried two other sizes. r25
+puts the notch-edge pins on the notch's edge, so that the hand-off LEF and
+GDS state the L, and keeps a synchronizer's first stage away from the scan
+lockup latches, which the crossings check had failed on r22. Its placement
+moved the tree 0.17 ns later. r26 and r27 tried to take back the inverters
+that the tree builder puts ahead of the arm buffers and were dropped, and
+r28 is r25 built again, with the same netlist and timing.
