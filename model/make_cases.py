@@ -257,10 +257,97 @@ def short():
     return write_case("short", description, stimulus, error_tables, phase_table, settings)
 
 
+# Rotated sums whose rounding is decided by their lowest bits. Constant samples give the same
+# dumps at every rotation, so every point of the case meets the same sums.
+ROUNDING_TARGETS = {model.B1: (0, (1 << 21) - 1), model.A2: (1, (1 << 21) - 1), model.B2: (0, 0)}
+
+
+def rotated_sums(first, second, measured_a, measured_b, rotor):
+    """Unshifted rotation sums plus the rounding constant, for arrays of term pairs."""
+    real, imag = model.complex_sums(first, measured_a, second, measured_b)
+    wave = [np.clip((value + (1 << 12)) >> 13, -(1 << 23), (1 << 23) - 1) for value in (real, imag)]
+    return (wave[0] * rotor[0] - wave[1] * rotor[1] + (1 << 20),
+            wave[0] * rotor[1] + wave[1] * rotor[0] + (1 << 20))
+
+
+def boundary_terms(rng, measured_a, measured_b, rotor, component, residue):
+    while True:
+        draws = rng.integers(-12000, 12001, size=(4, 1 << 22))
+        first = (draws[0], draws[1])
+        second = (draws[2], draws[3])
+        sums = rotated_sums(first, second, measured_a, measured_b, rotor)
+        hits = np.flatnonzero(sums[component] % (1 << 21) == residue)
+        if hits.size:
+            index = hits[0]
+            return (int(draws[0][index]), int(draws[1][index])), (int(draws[2][index]), int(draws[3][index]))
+
+
+def term_word(term):
+    real, imag = term
+    return ((imag & 0xFFFF) << 16) | (real & 0xFFFF)
+
+
+def rounding():
+    rng = np.random.default_rng(505)
+    harmonics = 3
+    freq_point = 5
+    grid = 11
+    freq = 0x00300000
+    levels = [5000, -3000, 4000, 6000, 7000]
+    stimulus = [np.full(PERIOD, level, dtype=np.int64) for level in levels]
+    error_tables = [realistic_error_table(rng), realistic_error_table(rng)]
+    phase_table = realistic_phase_table(rng)
+    settings = dict(freq=freq, harmonics=harmonics, freq_point=freq_point, grid=grid)
+
+    # A rotor with two even parts leaves every sum even, so each gain is raised until a part is odd.
+    trace = []
+    model.process_point(records(stimulus, 0), freq, harmonics, freq_point, grid, error_tables, phase_table,
+                        trace=trace)
+    for step in trace:
+        address = model.phase_address(grid, step["harmonic"])
+        calibration, gain = model.phase_fields(phase_table[address])
+        while all(part % 2 == 0 for part in model.cordic_rotor(step["angle"], gain)):
+            gain += 1
+        phase_table[address] = (gain << 16) | calibration
+
+    # the rotors do not depend on b1c, a2c or b2c, so one trace gives them
+    trace = []
+    model.process_point(records(stimulus, 0), freq, harmonics, freq_point, grid, error_tables, phase_table,
+                        trace=trace)
+    for step in trace:
+        k = step["harmonic"]
+        dumps = step["dumps"]
+        for wave, (component, residue) in ROUNDING_TARGETS.items():
+            port = wave // 2
+            first, second = boundary_terms(rng, dumps[2 * port], dumps[2 * port + 1], step["rotor"], component,
+                                           residue)
+            base = 0 if wave % 2 == 0 else 2
+            error_tables[port][model.error_address(freq_point, k, base)] = term_word(first)
+            error_tables[port][model.error_address(freq_point, k, base + 1)] = term_word(second)
+
+    # every targeted sum sits on its residue
+    trace = []
+    model.process_point(records(stimulus, 0), freq, harmonics, freq_point, grid, error_tables, phase_table,
+                        trace=trace)
+    for step in trace:
+        for wave, (component, residue) in ROUNDING_TARGETS.items():
+            corrected = step["corrected"][wave]
+            rotor = step["rotor"]
+            sums = (corrected[0] * rotor[0] - corrected[1] * rotor[1] + (1 << 20),
+                    corrected[0] * rotor[1] + corrected[1] * rotor[0] + (1 << 20))
+            if sums[component] % (1 << 21) != residue:
+                raise ValueError(f"rounding case misses its residue at harmonic {step['harmonic']}")
+    description = ("for three harmonics of constant samples at an off-bin frequency, with error terms chosen so "
+                   "that at every harmonic the rotated I of b1 and Q of a2 lie one below a rounding step and "
+                   "the rotated I of b2 exactly on one, so that a carry into the lowest bits of the rotation "
+                   "sums changes a result.")
+    return write_case("rounding", description, stimulus, error_tables, phase_table, [settings])
+
+
 def main():
     os.makedirs(CASES_DIRECTORY, exist_ok=True)
     listing = []
-    for generate in (workload, rotation, extremes, short):
+    for generate in (workload, rotation, extremes, short, rounding):
         report = generate()
         listing.append(f"{generate.__name__} {len(report)}")
         for index, counts in enumerate(report):
