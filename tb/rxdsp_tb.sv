@@ -621,9 +621,9 @@ module rxdsp_tb;
       end
     end
     if (point_bits != expected_point[2:0] || int'(wave) != index % 4 || int'(harmonic_m1) != index / 4) begin
-      fail($sformatf({"result %010h has tag point %0d, wave %0d, harmonic %0d; ",
-                      "expected point %0d (mod 8 = %0d), wave %0d, harmonic %0d"},
-                     word, point_bits, wave, harmonic_m1 + 1, expected_point, expected_point % 8, index % 4, index / 4 + 1));
+      fail({$sformatf("result %010h has tag point %0d, wave %0d, harmonic %0d; ", word, point_bits, wave, harmonic_m1 + 1),
+            $sformatf("expected point %0d (mod 8 = %0d), wave %0d, harmonic %0d", expected_point, expected_point % 8,
+                      index % 4, index / 4 + 1)});
       abandon_point();
       return;
     end
@@ -637,11 +637,11 @@ module rxdsp_tb;
     if (alive[0] == '0 && alive[1] == '0) begin
       set = alive_before[0] != '0 ? 0 : 1;
       rotation = lowest_bit(alive_before[set]);
-      fail($sformatf({"point %0d, harmonic %0d, wave %s (result %0d): got %010h; %0d rotation(s) of set(s) %b matched so far, ",
-                      "the first (set %0d, rotation %0d) expects %010h"},
-                     expected_point, index / 4 + 1, wave_name(index % 4), index, word,
-                     $countones(alive_before[0]) + $countones(alive_before[1]), current_allowed, set, rotation,
-                     expected_result(set, rotation, index) | {expected_point[2:0], 37'b0}));
+      fail({$sformatf("point %0d, harmonic %0d, wave %s (result %0d): got %010h; ", expected_point, index / 4 + 1,
+                      wave_name(index % 4), index, word),
+            $sformatf("%0d rotation(s) of set(s) %b matched so far, the first (set %0d, rotation %0d) expects %010h",
+                      $countones(alive_before[0]) + $countones(alive_before[1]), current_allowed, set, rotation,
+                      expected_result(set, rotation, index) | {expected_point[2:0], 37'b0})});
       abandon_point();
       return;
     end
@@ -1383,9 +1383,9 @@ module rxdsp_tb;
       cleared = kind == SWEEP_TABLE_WRITE ? new_value : 32'h0;
       if (core && !host) begin
         if (value !== (acknowledged > reset_time ? new_value : cleared))
-          fail($sformatf({"%s: reads 0x%08h, old 0x%08h, written 0x%08h; ",
-                          "reset from %0.3f ns to %0.3f ns, reg_ack rose at %0.3f ns"},
-                         what, value, old_value, new_value, reset_time, reset_time + RESET_NS, acknowledged));
+          fail({$sformatf("%s: reads 0x%08h, old 0x%08h, written 0x%08h; ", what, value, old_value, new_value),
+                $sformatf("reset from %0.3f ns to %0.3f ns, reg_ack rose at %0.3f ns", reset_time, reset_time + RESET_NS,
+                          acknowledged)});
       end else if (core) begin
         if (value !== cleared && (kind != SWEEP_TABLE_WRITE || value !== old_value || (completed && acknowledged < reset_time)))
           fail($sformatf("%s: reads 0x%08h, old 0x%08h, written 0x%08h", what, value, old_value, new_value));
