@@ -1597,6 +1597,7 @@ module rxdsp_tb;
     run_case_points("rotation", 4);
     run_case_points("short", 12);
     run_case_points("extremes", 4);
+    run_case_points("rounding", 2);
     check_host_aliases(1'b0, 3'b010, 16);
   endtask
 
