@@ -25,7 +25,7 @@ include tools/equivalence.mk
 
 .PHONY: synth floorplan place cts grt route finish gds picture routed-picture readme-picture \
 	check-floorplan check-floorplan-bad clean versions signoff signoff-run scan-shift \
-	reset-check switchover clock-skew views views-bad
+	reset-check switchover clock-skew clock-gates views views-bad
 .DELETE_ON_ERROR:
 
 $(SRAM_VIEWS) &: $(FLOW_DIR)/macro_views.py
@@ -183,6 +183,10 @@ switchover: finish $(foreach corner,$(SWITCH_CORNERS),$(REPORTS)/rxdsp_$(corner)
 clock-skew: finish
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) scripts/clock_skew.sh --def $(BUILD)/def/6_final.def \
 	--spef-dir $(SIGNOFF_PARASITICS) --jobs 3
+
+# clock gates on the RTL, with monitors that the bench itself may not bind
+clock-gates:
+	scripts/clock_gates/run.sh
 
 # hand-off views for the receiver ASIC's top level
 VIEWS_DIR := $(BUILD)/views_out
@@ -365,7 +369,7 @@ check-gds-notch-bad: $(VIEWS_DIR)/rxdsp_notch_shape.gds $(FINAL_DEF) $(FLOW_DIR)
 signoff: gds finish
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	for check in check-floorplan scan-shift reset-check switchover clock-skew equivalence-registers check-gds-notch; do \
+	for check in check-floorplan scan-shift reset-check switchover clock-skew clock-gates equivalence-registers check-gds-notch; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
