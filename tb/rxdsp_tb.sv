@@ -1593,6 +1593,8 @@ module rxdsp_tb;
   // clk_sa after the power-on reset. We give this run a start of all ones.
   // From a random start side B's reset synchronizer may begin low, and its
   // flops then see no reset edge in simulation, since no clk_sb edge follows.
+  // The rounding case puts rotated sums on a rounding step, where a carry
+  // into their low bits changes a result.
   task automatic test_cases();
     run_case_points("rotation", 4);
     run_case_points("short", 12);
