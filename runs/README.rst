@@ -110,9 +110,12 @@ Records of the runs that decided something stand beside this table: "Room
 at the elbow" (p1, p2), "Keeping clk_core within reach of the mux" (p1 to
 p9), "The clk_core tree" (r1, r2, r10), "Global route overflow" (r2 to r4,
 r7 to r11), "Faults of the first routed layouts" (r4 to r6), "clk_core
-insertion delay" (r13 to r18), "Hold repair and func_a setup" (r19), "Sign-off runs s1 to s3" and
+insertion delay" (r13 to r18), "Hold repair and func_a setup" (r19), "Sign-off runs s1 to s3",
 "Hand-off views on layout run r19" and "clk_core's duty cycle and the chain
 ahead of the tree" (r20 to r28).
+
+The sign-off's mutant check of the bench ran as m1 to m3, and the record
+"Mutant check of the bench" gives each survivor and the test that covers it.
 
 r12 is the build that sign-off run s2 judged (record "Sign-off runs s1 to
 s3"): a clean rebuild with ``make signoff`` from commit ``0c4b9f1``, after
