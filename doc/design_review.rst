@@ -9,8 +9,10 @@ the budgets of time, insertion delay and area were recomputed from the
 figures that the plan gives. Each fault below is stated with its failing
 case. The plan was fixed for every one, and the last column names the test
 or run that covers it. A second reading of the plan and the requirements
-found cases S1 to S4, and the RTL's own review found S5. They were added in
-the same way. Bench runs are named by their ``+test`` argument.
+found cases S1 to S4, and the RTL's own review found S5. A reading of the
+signed-off build (layout run r19, sign-off run s3) against the requirements
+found T1 to T3, which change the clock mux and the hand-off. They were added
+in the same way. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +172,36 @@ the same way. Bench runs are named by their ``+test`` argument.
        the side that CLK_SEL names.
      - bench runs reset_core and switch take the held path; no test turns
        the select back within a switch yet (a known weakness in the README)
+   * - T1
+     - The plan judged the switchover pulse against the narrower pulse that
+       either source gives at clk_core, not against the sources' own. On
+       r19 at ss the mux's chain delayed falling edges 0.51 ns more than
+       rising ones, and clk_sa's low pulse at clk_core was 5.04 ns against
+       5.5555 ns at the pin, with or without a switch.
+     - moderate
+     - The target is read as the specification writes it. The test muxes are
+       two NAND stages and the OR is an inverter on each gated clock and a
+       NAND, so each edge passes one pull-down and one pull-up. 3 to 7 ps of
+       distortion remain, and the target stays open with that figure.
+     - ``make switchover`` on the RTL and on the routed netlist at ss and
+       ff, 100 switches each way; runs r20 to r28
+   * - T2
+     - The hand-off LEF blocked every layer over the whole square, notch
+       included, and the notch-edge pins stopped 0.28 to 0.4 um short of the
+       notch, so the top could neither place the ADC interface there nor
+       reach the sample and clock pins.
+     - serious
+     - The LEF gives the L as an OVERLAP shape with obstructions over the L
+       only, the notch-edge pins end on the notch's edge, and the GDS holds
+       no shape in the notch.
+     - ``make check-lef-notch`` and ``make check-gds-notch``, each with a
+       broken copy that must fail; run r25
+   * - T3
+     - The switchover and clk_core skew checks had never been seen to fail,
+       and the switchover's SDF gave side B's gate no delay, since it was
+       written under func_a's case analysis.
+     - moderate
+     - Faults in the sign-off configuration: both mux sides opening at
+       once, and the north arm's clock net stretched fifty times. The SDF
+       keeps both gates' arcs.
+     - sign-off faults check (faults clock_mux_overlap and late_clock_arm)
