@@ -17,21 +17,43 @@ module sky130_fd_sc_hd__sdlclkp_2 (
   assign GCLK = CLK & enabled;
 endmodule
 
-module sky130_fd_sc_hd__mux2_2 (
-  input  logic A0,
-  input  logic A1,
-  input  logic S,
-  output logic X
+module sky130_fd_sc_hd__nand2b_4 (
+  input  logic A_N,
+  input  logic B,
+  output logic Y
 );
-  assign X = S ? A1 : A0;
+  assign Y = !(!A_N & B);
 endmodule
 
-module sky130_fd_sc_hd__or2_4 (
+module sky130_fd_sc_hd__nand2_1 (
   input  logic A,
   input  logic B,
-  output logic X
+  output logic Y
 );
-  assign X = A | B;
+  assign Y = !(A & B);
+endmodule
+
+module sky130_fd_sc_hd__nand2_2 (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+  assign Y = !(A & B);
+endmodule
+
+module sky130_fd_sc_hd__nand2_8 (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+  assign Y = !(A & B);
+endmodule
+
+module sky130_fd_sc_hd__inv_4 (
+  input  logic A,
+  output logic Y
+);
+  assign Y = !A;
 endmodule
 
 // Read data appears after the falling edge, as on the macros.
