@@ -321,11 +321,9 @@ views-bad: $(VIEWS_DIR)/check.txt
 
 # L outline of the hand-off LEF and GDS: the LEF's OVERLAP and obstructions
 # cover the L and leave the notch free, and neither the LEF nor the GDS has a
-# shape in the notch. Each check is also seen to refuse a bad copy.
-include tools/views.mk
-
+# shape in the notch. Each check is also seen to refuse a bad copy. The
+# layout tool's square abstract comes from tools/views.mk.
 PYTHON_EXE ?= python3
-FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
 NOTCH_SCRIPTS := $(FLOW_DIR)/outline_geometry.py
 
 $(VIEWS_DIR)/rxdsp.lef: $(VIEWS_DIR)/rxdsp_square.lef $(FINAL_DEF) $(FLOW_DIR)/lef_outline.py $(NOTCH_SCRIPTS)
