@@ -134,7 +134,10 @@ routed-picture: $(BUILD)/picture/rxdsp_routed.png
 doc/figures/rxdsp_placed.png: $(BUILD)/picture/rxdsp_placed.png
 	convert $< -resize 800x800 -colors 64 $@
 
-readme-picture: doc/figures/rxdsp_placed.png
+doc/figures/rxdsp_routed.png: $(BUILD)/picture/rxdsp_routed.png
+	convert $< -resize 800x800 -colors 64 $@
+
+readme-picture: doc/figures/rxdsp_placed.png doc/figures/rxdsp_routed.png
 
 # floorplan checks on the placed design, and once on a broken copy
 CHECK_FLOORPLAN = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
