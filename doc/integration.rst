@@ -30,20 +30,26 @@ northwest                  (0, 2,815.2)
 =========================  ======================
 
 The notch is 1,407.6 um wide and 1,406.24 um high, since its south edge lies
-on the row grid. The routed DEF blocks it for placement and for met1 to met5.
-The LEF abstract of run r19 gives the whole square as the macro's size and
-covers it with obstructions on li1 and met1 to met5, the notch included, so
-with that LEF the top can neither route across the block nor use the notch.
-The LEF is being reworked to the L outline.
+on the row grid. The LEF abstract gives the bounding square as the macro's
+size, the L as an OVERLAP shape, and obstructions on li1 and met1 to met5
+over the L only, so the notch is free on every layer. The GDS holds no shape
+in the notch, and its outline on the boundary layer is the L. sky130's
+technology LEF has no OVERLAP layer, so the top's technology LEF needs
+``LAYER OVERLAP TYPE OVERLAP ;`` for a tool to read the OVERLAP shape;
+without it only the obstructions keep the top's cells and wires out of the
+L.
 
 Die area in the DEF
 ~~~~~~~~~~~~~~~~~~~
 
-**To be completed.** The routed DEF of run r19 gives ``DIEAREA`` as the
-bounding square, ( 0 0 ) ( 2815200 2815200 ), and marks the notch with the
-blockages above. Whether the flow takes an L-shaped ``DIEAREA`` (the six
-corners in the table) is being found out, and this paragraph will then say
-which form the final DEF and LEF have and how the top may use the notch.
+The routed DEF keeps the bounding square, ( 0 0 ) ( 2815200 2815200 ), as
+its ``DIEAREA``, with the notch closed to placement and to met1 to met5. The
+layout tool accepts an L-shaped die area and keeps it through the floorplan,
+and OpenROAD, the GDS merge and the sign-off's early check all read it, but
+the tool's rule check then takes everything outside the L for an obstruction
+and marks a short at each of the 73 sample and clock pins on the notch's
+edges, which are the pins the top must reach. The L is therefore stated by
+the LEF and the GDS, not by the DEF.
 
 Pins
 ----
@@ -190,9 +196,10 @@ HOST_STATUS      2     side B running
 CORE_STATUS      3     running side as the core sees it, 0 for A, 1 for B
 ===============  ====  =====================================================
 
-A switch completes within 8 cycles of the slower clock, and clk_core never
-has a pulse narrower than the narrower pulse that either source gives at
-clk_core. ``switchover_rtl.rpt``, ``switchover_ss.rpt`` and
+A switch completes within 8 cycles of the slower clock. clk_core's pulses
+follow each source's own to within a few picoseconds: clk_sa's low pulse at
+clk_core is 3 to 4 ps narrower than at the pin, with or without a switch,
+which is the one target of the block that stays open. ``switchover_rtl.rpt``, ``switchover_ss.rpt`` and
 ``switchover_ff.rpt`` give the measured figures.
 
 Resets
