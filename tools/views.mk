@@ -25,7 +25,7 @@ $(VIEWS_DIR)/rxdsp_pg.v: $(FINAL_ODB) $(FLOW_DIR)/views_netlist.tcl
 # laypnr writes the abstract with each layer in use blocked over the whole
 # square. The Makefile draws the L into it, and the check of the notch sees
 # this square copy refused.
-$(VIEWS_DIR)/rxdsp_square.lef: $(ORFS_RESULTS)/6_final.odb $(FLOW_DIR)/views_lef.tcl
-	mkdir -p $(VIEWS_DIR)
+$(VIEWS_WORK)/rxdsp_square.lef: $(ORFS_RESULTS)/6_final.odb $(FLOW_DIR)/views_lef.tcl
+	mkdir -p $(VIEWS_WORK)
 	DATABASE=$< LEF_FILE=$@ $(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/views_lef.tcl \
-	> $(VIEWS_DIR)/rxdsp_square_lef.log 2>&1 || (tail -20 $(VIEWS_DIR)/rxdsp_square_lef.log; exit 1)
+	> $(VIEWS_WORK)/rxdsp_square_lef.log 2>&1 || (tail -20 $(VIEWS_WORK)/rxdsp_square_lef.log; exit 1)
