@@ -329,7 +329,7 @@ views-bad: $(VIEWS_DIR)/check.txt
 PYTHON_EXE ?= python3
 NOTCH_SCRIPTS := $(FLOW_DIR)/outline_geometry.py
 
-$(VIEWS_DIR)/rxdsp.lef: $(VIEWS_DIR)/rxdsp_square.lef $(FINAL_DEF) $(FLOW_DIR)/lef_outline.py $(NOTCH_SCRIPTS)
+$(VIEWS_DIR)/rxdsp.lef: $(VIEWS_WORK)/rxdsp_square.lef $(FINAL_DEF) $(FLOW_DIR)/lef_outline.py $(NOTCH_SCRIPTS)
 	$(PYTHON_EXE) $(FLOW_DIR)/lef_outline.py $< $(FINAL_DEF) $(TECH_LEF) $@
 
 views-lef: $(VIEWS_DIR)/rxdsp.lef
@@ -338,31 +338,31 @@ views: check-lef-notch
 
 check-lef-notch: $(VIEWS_DIR)/rxdsp.lef $(FINAL_DEF) $(FLOW_DIR)/check_lef_notch.py $(NOTCH_SCRIPTS)
 	$(PYTHON_EXE) $(FLOW_DIR)/check_lef_notch.py $< $(FINAL_DEF) $(TECH_LEF) \
-	> $(VIEWS_DIR)/check_lef_notch.log 2>&1; status=$$?; cat $(VIEWS_DIR)/check_lef_notch.log; exit $$status
+	> $(VIEWS_WORK)/check_lef_notch.log 2>&1; status=$$?; cat $(VIEWS_WORK)/check_lef_notch.log; exit $$status
 
 # The square abstract must fail on its outline and obstructions, not by an
 # error of the check.
-check-lef-notch-bad: $(VIEWS_DIR)/rxdsp_square.lef $(FINAL_DEF) $(FLOW_DIR)/check_lef_notch.py $(NOTCH_SCRIPTS)
+check-lef-notch-bad: $(VIEWS_WORK)/rxdsp_square.lef $(FINAL_DEF) $(FLOW_DIR)/check_lef_notch.py $(NOTCH_SCRIPTS)
 	$(PYTHON_EXE) $(FLOW_DIR)/check_lef_notch.py $< $(FINAL_DEF) $(TECH_LEF) \
-	> $(VIEWS_DIR)/check_lef_notch_bad.log 2>&1; status=$$?; cat $(VIEWS_DIR)/check_lef_notch_bad.log; \
-	test $$status -ne 0 && grep -q '^check_lef_notch: [0-9]* failures' $(VIEWS_DIR)/check_lef_notch_bad.log \
-	&& grep -q '^check_lef_notch outline: FAIL' $(VIEWS_DIR)/check_lef_notch_bad.log \
-	&& grep -q '^check_lef_notch obstructions: FAIL' $(VIEWS_DIR)/check_lef_notch_bad.log
+	> $(VIEWS_WORK)/check_lef_notch_bad.log 2>&1; status=$$?; cat $(VIEWS_WORK)/check_lef_notch_bad.log; \
+	test $$status -ne 0 && grep -q '^check_lef_notch: [0-9]* failures' $(VIEWS_WORK)/check_lef_notch_bad.log \
+	&& grep -q '^check_lef_notch outline: FAIL' $(VIEWS_WORK)/check_lef_notch_bad.log \
+	&& grep -q '^check_lef_notch obstructions: FAIL' $(VIEWS_WORK)/check_lef_notch_bad.log
 
 check-gds-notch: $(FINAL_GDS) $(FINAL_DEF) $(FLOW_DIR)/check_gds_notch.py $(NOTCH_SCRIPTS)
-	mkdir -p $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	$(PYTHON_EXE) $(FLOW_DIR)/check_gds_notch.py $< $(FINAL_DEF) \
-	> $(VIEWS_DIR)/check_gds_notch.log 2>&1; status=$$?; cat $(VIEWS_DIR)/check_gds_notch.log; exit $$status
+	> $(VIEWS_WORK)/check_gds_notch.log 2>&1; status=$$?; cat $(VIEWS_WORK)/check_gds_notch.log; exit $$status
 
-$(VIEWS_DIR)/rxdsp_notch_shape.gds: $(FINAL_GDS) $(FINAL_DEF) $(FLOW_DIR)/gds_notch_shape.py $(NOTCH_SCRIPTS)
-	mkdir -p $(VIEWS_DIR)
+$(VIEWS_WORK)/rxdsp_notch_shape.gds: $(FINAL_GDS) $(FINAL_DEF) $(FLOW_DIR)/gds_notch_shape.py $(NOTCH_SCRIPTS)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	$(PYTHON_EXE) $(FLOW_DIR)/gds_notch_shape.py $< $(FINAL_DEF) $@
 
 # The copy must fail on the met1 square that was added to it.
-check-gds-notch-bad: $(VIEWS_DIR)/rxdsp_notch_shape.gds $(FINAL_DEF) $(FLOW_DIR)/check_gds_notch.py $(NOTCH_SCRIPTS)
+check-gds-notch-bad: $(VIEWS_WORK)/rxdsp_notch_shape.gds $(FINAL_DEF) $(FLOW_DIR)/check_gds_notch.py $(NOTCH_SCRIPTS)
 	$(PYTHON_EXE) $(FLOW_DIR)/check_gds_notch.py $< $(FINAL_DEF) \
-	> $(VIEWS_DIR)/check_gds_notch_bad.log 2>&1; status=$$?; cat $(VIEWS_DIR)/check_gds_notch_bad.log; \
-	test $$status -ne 0 && grep -q '^check_gds_notch layer 68/20: FAIL, 1 shapes' $(VIEWS_DIR)/check_gds_notch_bad.log
+	> $(VIEWS_WORK)/check_gds_notch_bad.log 2>&1; status=$$?; cat $(VIEWS_WORK)/check_gds_notch_bad.log; \
+	test $$status -ne 0 && grep -q '^check_gds_notch layer 68/20: FAIL, 1 shapes' $(VIEWS_WORK)/check_gds_notch_bad.log
 
 .PHONY: views-lef check-lef-notch check-lef-notch-bad check-gds-notch check-gds-notch-bad
 
