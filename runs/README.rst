@@ -65,6 +65,8 @@ r25  notch-edge pins on the notch, lockup order    final        0.655      0.000
 r26  as r25, arm buffers on the mux's output       final        0.572      0.000      0.129      4.491       n/r       0      n/r
 r27  as r25, body's arm buffer on the mux          final        0.641      0.000      0.127      4.491       1         0      n/r
 r28  r25's flow built again                        final        0.655      0.000      0.129      4.490       1         0      563,504 um2
+r29  r25's flow, clean rebuild for sign-off s4     final        0.655      0.000      0.129      4.490       1         0      563,504 um2
+r30  r25's flow, clean rebuild for sign-off s5     final        0.655      0.000      0.129      4.490       1         0      563,504 um2
 ===  ============================================  ===========  =========  =========  =========  ==========  ========  =====  ==============
 
 n/r: not recorded before the build folder was cleared.
@@ -110,7 +112,7 @@ Records of the runs that decided something stand beside this table: "Room
 at the elbow" (p1, p2), "Keeping clk_core within reach of the mux" (p1 to
 p9), "The clk_core tree" (r1, r2, r10), "Global route overflow" (r2 to r4,
 r7 to r11), "Faults of the first routed layouts" (r4 to r6), "clk_core
-insertion delay" (r13 to r18), "Hold repair and func_a setup" (r19), "Sign-off runs s1 to s3",
+insertion delay" (r13 to r18), "Hold repair and func_a setup" (r19), "Sign-off runs s1 to s5",
 "Hand-off views on layout run r19" and "clk_core's duty cycle and the chain
 ahead of the tree" (r20 to r28).
 
@@ -118,7 +120,7 @@ The sign-off's mutant check of the bench ran as m1 to m3, and the record
 "Mutant check of the bench" gives each survivor and the test that covers it.
 
 r12 is the build that sign-off run s2 judged (record "Sign-off runs s1 to
-s3"): a clean rebuild with ``make signoff`` from commit ``0c4b9f1``, after
+s5"): a clean rebuild with ``make signoff`` from commit ``0c4b9f1``, after
 the fix of the one DRC marker that s1 found. The flow's own report gives 3.477 ns of
 clk_core insertion from clk_sa at ss, and the project's clock check, with
 sign-off's parasitics, 3.602 ns.
@@ -149,3 +151,8 @@ lockup latches, which the crossings check had failed on r22. Its placement
 moved the tree 0.17 ns later. r26 and r27 tried to take back the inverters
 that the tree builder puts ahead of the arm buffers and were dropped, and
 r28 is r25 built again, with the same netlist and timing.
+
+r29 and r30 are r25's flow rebuilt from clean checkouts for the whole
+sign-off runs s4 (commit ``17a797c``, which recorded ``runs/signoff.csv``)
+and s5 (commit ``6fed9d4``, release 1.0). Both gave the same netlist and
+layout as r25 and r28.

@@ -113,13 +113,14 @@ above 7.79 ns. n/r: not run.
 Result
 ------
 
-r22 is the layout that goes on. At ss the chain now takes 0.85 ns from
-either pin to clk_core, and the project's clock check gives 3.109 ns of
-insertion from clk_sa and 3.104 ns from clk_sb, 0.39 ns under the limit.
-clk_sa's duty-cycle distortion at clk_core fell from 0.51 ns to 6.5 ps at
-ss, and to 0.1 ps at ff, the resolution of the SDF. The low pulse at ss is
-5.5490 ns, so the target as the specification writes it is still missed,
-by 6.5 ps, and the switchover check stands in ``signoff/pending``.
+r22's chain is the one that goes on. At ss it takes 0.85 ns from either pin
+to clk_core, and the project's clock check gave 3.109 ns of insertion from
+clk_sa and 3.104 ns from clk_sb, 0.39 ns under the limit. clk_sa's
+duty-cycle distortion at clk_core fell from 0.51 ns to 6.5 ps at ss, and to
+0.1 ps at ff, the resolution of the SDF. The low pulse at ss was 5.5490 ns,
+so the target as the specification writes it is still missed, and the
+switchover check stands in ``signoff/pending`` with the figure of the
+signed layout (below).
 
 The three versions show why we stop here. Each change of one cell size
 moved the distortion at ss and at ff by different amounts, and in r23 in
@@ -147,7 +148,12 @@ drives the three arms directly, and the skew rose from 0.28 to 0.54 ns,
 since the pairs ahead of the north and east arms had balanced them against
 the body. r27 moved the body's arm buffer alone, and gained 0.03 ns for
 0.05 ns more skew. Neither change was worth its cost, and r28 is r25's flow
-built again.
+built again. r29 and r30 are r25's flow built from clean checkouts for the
+whole sign-off runs s4 and s5, with the same netlist and layout. On them
+the project's clock check gives 3.277 ns of insertion from clk_sa and
+3.287 ns from clk_sb at ss, with 0.286 ns of skew, and clk_sa's narrowest
+low pulse at clk_core is 5.5525 ns at ss and 5.5512 ns at ff (3.0 and
+4.3 ps of distortion), the figures that ``signoff/pending`` gives.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-Sign-off runs s1 to s3
+Sign-off runs s1 to s5
 ======================
 
 s1 was the first whole run of ``signoff run signoff/rxdsp.toml``, on the
@@ -142,3 +142,75 @@ the 1.60 V at which setup is signed off. In s3 the ir items read:
 The rtl check of s3 again settled 1,230 of 23,730 compare points by random
 cycles rather than by proof, all in the error-term stage's multipliers.
 
+s4 and s5
+---------
+
+s4 and s5 are whole runs on the flow of run r25: the clock mux built from
+NAND stages and inverters, the notch-edge pins on the notch's edge and the
+scan chains kept clear of synchronizers ahead of lockup latches (record
+"clk_core's duty cycle and the chain ahead of the tree"). A whole run on
+r22 before them had failed two checks, which led to the last two changes:
+
+::
+
+  FAIL  crossings    13 of 15 items passed, 116 s
+          fail synchroniser/u_clock_mux.open_a_q*: u_clock_mux.open_b_q to u_clock_mux.u_sync_a.stage1_q: stage 1 of 2
+          (u_clock_mux.u_sync_a.stage1_q) must feed one flip-flop of its own clock and nothing else, and feeds
+          scan_lockup_5_2, u_clock_mux.u_sync_a.stage2_q
+  ERROR faults       1 of 2 items passed, 4 s
+          error late_clock_arm: the command fails without the fault: ... missing input: build/signoff/rxdsp/parasitics/...
+
+s4 rebuilt commit ``17a797c`` from a clean checkout with ``make signoff
+SIGNOFF_ARGS=--record`` (layout run r29) and wrote ``runs/signoff.csv``. It
+passed all 30 checks that it ran, and among the own checks only switchover
+(open, in ``signoff/pending``) and the clock gate check failed. The clock
+gate check did not build, since its models still had the mux's earlier
+cells, and was mended. s5 rebuilt commit ``6fed9d4`` from a clean checkout
+with ``make signoff`` (layout run r30, the same netlist and layout as r29)::
+
+  PASS  crossings    15 of 15 items passed, 126 s
+  PASS  slack        66 of 66 items passed, 152 s
+  PASS  clocks       21 of 21 items passed, 263 s
+  PASS  ir           2 of 2 items passed, 436 s
+  PASS  lvs          11 of 11 items passed, 647 s
+  PASS  drc          3 of 3 items passed, 980 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 92 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS rxdsp: 31 passed; not applicable: frozen, rebuilt, levels
+
+The own checks on the same build::
+
+  check_floorplan: all checks passed
+  scan_shift: PASS, 6 chains, lengths 1289 1289 1289 1289 1288 1288, at least 1306 bits compared in each chain, 0 wrong, 0 unknown
+  reset_check: PASS, ... unknown control outputs 0, unknown qualified data 0, reads 6 of 6, clk_core edges after release 283
+  switchover: PASS, A to B 100x: narrowest high 5.5555 low 5.5555 ns, worst 94.8 ns (6.06 cycles); B to A 100x: ... worst 89.2 ns (5.71 cycles)
+  switchover: FAIL, A to B 100x: narrowest high 5.5585 low 5.5525 ns, worst 87.8 ns (5.62 cycles); B to A 100x: ... worst 80.4 ns (5.15 cycles)
+  switchover: FAIL, A to B 100x: narrowest high 5.5598 low 5.5512 ns, worst 89.1 ns (5.70 cycles); B to A 100x: ... worst 81.8 ns (5.23 cycles)
+  clock_skew: PASS, all 6 mode and corner runs within 0.6 ns of skew and 3.5 ns of insertion delay
+  clock_gates: PASS (workload and scan runs)
+  equivalence: 7741 registers paired one to one, next state and pins proved
+  check_gds_notch: 51 layers read, 0 with shapes in the notch
+
+The switchover lines are the RTL and the routed netlist at ss and at ff.
+The two netlist runs fail the specification's pulse target by 3.0 and
+4.3 ps, which ``signoff/pending`` lists, so ``make signoff`` ended with
+exit 2 and the block is not signed off.
+
+========================================  ===========  ===========
+Figure                                    s3 (r19)     s5 (r30)
+========================================  ===========  ===========
+setup slack, func_a at ss (ns)            0.922        0.730
+setup slack, func_b at ss (ns)            3.642        4.478
+setup slack, scan_shift at ss (ns)        20.547       21.165
+hold slack, worst (ns)                    0.119        0.136
+clk_core insertion at ss, clk_sa (ns)     3.301        3.277
+clk_core insertion at ss, clk_sb (ns)     3.265        3.287
+clk_core skew at ss (ns)                  0.297        0.286
+narrowest clk_core pulse at ss (ns)       5.04         5.5525
+static IR drop (% of 1.80 V at tt)        0.42         0.41
+power at the workload (mW)                154.7        155.4
+========================================  ===========  ===========
+
+The rtl check of s5 settled 1,230 of 23,730 compare points by random cycles;
+``make equivalence-registers`` proved every register of the same netlist.
