@@ -6,8 +6,8 @@ in the receiver ASIC as one hard block. It is a flat sky130hd layout with
 eight SRAM macros, routed on met1 to met4, with its supplies on met5. The top
 level supplies four clocks, two resets, the five sample streams of the ADC
 interface, the host's register port and result stream, and the scan pins.
-The figures come from layout run r19 and sign-off run s3 and will be
-updated to the final run. The ports and registers are in the
+The figures come from layout run r30 and sign-off run s5, the build of
+release 1.0. The ports and registers are in the
 interface specification (rxdsp interface).
 
 Outline
@@ -56,7 +56,7 @@ Pins
 
 The signal pins lie on the west and south edges and on the two edges of the
 notch, next to the clock mux at the notch's inner corner. Coordinates are
-pin centres, read from the routed DEF of run r19. A bus runs from the bit
+pin centres, read from the routed DEF of run r30. A bus runs from the bit
 given first to the bit given last.
 
 ===========  =============================  =========  =====  ======================  ===========
@@ -77,19 +77,20 @@ notch west   clk_sa                         in         met3   y 1,412.70        
 notch west   sample_valid                   in         met3   y 1,416.78              2.0 x 0.3
 notch west   sample_a1[0:13]                in         met3   y 1,420.86 to 1,473.22  2.0 x 0.3
 notch west   sample_b1[0:13]                in         met3   y 1,476.62 to 1,528.98  2.0 x 0.3
-notch south  clk_sb                         in         met2   x 1,411.51              0.14 x 3.16
-notch south  sample_a2[0:13]                in         met2   x 1,415.65 to 1,467.63  0.14 x 3.16
-notch south  sample_b2[0:13]                in         met2   x 1,471.77 to 1,523.75  0.14 x 3.16
-notch south  sample_comb[0:13]              in         met2   x 1,527.43 to 1,579.41  0.14 x 3.16
+notch south  clk_sb                         in         met2   x 1,411.51              0.14 x 3.72
+notch south  sample_a2[0:13]                in         met2   x 1,415.65 to 1,467.63  0.14 x 3.72
+notch south  sample_b2[0:13]                in         met2   x 1,471.77 to 1,523.75  0.14 x 3.72
+notch south  sample_comb[0:13]              in         met2   x 1,527.43 to 1,579.41  0.14 x 3.72
 south        clk_scan                       in         met2   x 1,411.51              0.14 x 2.0
 south        test_mode, scan_en             in         met2   x 1,415.65, 1,419.79    0.14 x 2.0
 south        scan_in[0:5]                   in         met2   x 1,423.47 to 1,443.71  0.14 x 2.0
 south        scan_out[0:5]                  out        met2   x 1,447.39 to 1,467.63  0.14 x 2.0
 ===========  =============================  =========  =====  ======================  ===========
 
-The notch-west pins run from x = 1,405.2 to 1,407.2, and the notch-south
-pins from y = 1,405.52 to 1,408.68, so each ends just inside the block's
-edge of the notch. The west and south pins start at the block's outer edge.
+The notch-west pins run from x = 1,405.6 to 1,407.6, and the notch-south
+pins from y = 1,405.24 to 1,408.96, so each ends on the notch's edge and can
+be reached from inside the notch. The west and south pins start at the
+block's outer edge.
 
 Supplies
 --------
@@ -116,11 +117,12 @@ north, y 2,809.44 to top    VPWR   5       x = 141.22 to 1,226.82, every 271.4  
 
 The specification's limit of 3% static IR drop on each rail covers the
 whole way from the chip's supply to the block's cells, so the block's own
-drop and the top's drop to the block's pins add up. Sign-off run s3 measured 0.42% (7.6 mV) inside
-the block, on VGND, as a share of the 1.80 V supply of the typical corner
-(tt_025C_1v80) at which it computed the block's 154.7 mW of the workload.
-That leaves the top 2.58%, or 46 mV at 1.80 V, from its supply to the
-block's met5 pins on each rail, with the block drawing about 86 mA. The
+drop and the top's drop to the block's pins add up. Sign-off run s5
+measured 0.41% (7.4 mV) inside the block on VGND and 0.39% (7.0 mV) on
+VPWR, as a share of the 1.80 V supply of the typical corner (tt_025C_1v80)
+at which it computed the block's 155.4 mW of the workload. That leaves the
+top 2.59%, or 46 mV at 1.80 V, from its supply to the block's met5 pins on
+each rail, with the block drawing about 86 mA. The
 power and the drop are estimates, since each SRAM is counted at the 8 mW
 of the specification and at what its typical-only Liberty gives.
 
@@ -162,16 +164,16 @@ The timing models carry the block's clock insertion as the clock tree path
 of each clock pin, from the pin to the registers. The top's clock trees
 should allow for it, and the top must time the block with propagated
 clocks, since with ideal clocks OpenSTA takes this insertion back off every
-arc of the model. Figures at zero slew on the pin, from the models of run
-r19:
+arc of the model. Figures at zero slew on the pin, from the shortest to the
+longest clock tree path of each model of run r30:
 
 ========  ==========  =======================  =======================
 Clock     Model       ss_100C_1v60 (ns)        ff_n40C_1v95 (ns)
 ========  ==========  =======================  =======================
-clk_sa    func_a      3.278 to 3.770           1.146 to 1.339
-clk_sb    func_b      3.329 to 3.805           1.190 to 1.350
-clk_host  func_a      2.175 to 2.222           0.796 to 0.810
-clk_scan  scan_shift  4.527 to 5.023           1.602 to 1.797
+clk_sa    func_a      2.905 to 3.198           1.041 to 1.185
+clk_sb    func_b      2.914 to 3.207           1.062 to 1.191
+clk_host  func_a      1.750 to 1.816           0.652 to 0.689
+clk_scan  scan_shift  3.997 to 4.420           1.426 to 1.615
 ========  ==========  =======================  =======================
 
 Switching the sample clock
@@ -243,11 +245,11 @@ Hold at the block's outputs
 A model's early and late delays of an arc are the same, since it leaves out
 the block's on-chip variation, so its clock-to-output lies above the block's
 own early-derated arrival. The check of the views compares the two at every
-output at the fast corner. In run r19 the fast models lie above by at most
-0.096 ns in func_a and func_b (on result_data[17], 1.941 ns against
-1.844 ns) and 0.144 ns in scan_shift. The top must therefore keep a hold
-margin of 0.10 ns on every path that starts at a functional output of the
-block, and 0.15 ns in scan shift, or apply the block's own derates (0.95
+output at the fast corner. In run r30 the fast models lie above by at most
+0.075 ns in func_a and func_b (on result_data[34], 1.492 ns against
+1.417 ns) and 0.136 ns in scan_shift (on scan_out[1]). The top must
+therefore keep a hold margin of 0.08 ns on every path that starts at a
+functional output of the block, and 0.14 ns in scan shift, or apply the block's own derates (0.95
 early, 1.05 late) to the model's arcs, which closes the same gap and covers
 the late side as well.
 
@@ -266,30 +268,30 @@ Hand-off files
 
 ``make views`` builds the files below into one folder, with a manifest
 (``manifest.txt``) that gives each file's size, checksum and contents and
-the runs that made them. Today's files come from layout run r19 and
-sign-off run s3.
+the runs that made them. The files of release 1.0 come from layout run r30
+and sign-off run s5.
 
 ==================================  ==============================================  ===============
 File                                Contents                                        Run
 ==================================  ==============================================  ===============
-rxdsp.gds                           layout, standard cells and SRAMs merged         r19
-rxdsp.lef                           abstract, pins and obstructions                 r19
-rxdsp_MODE_CORNER.lib               timing model of func_a and func_b at ss, ff     r19, s3
+rxdsp.gds                           layout, standard cells and SRAMs merged         r30
+rxdsp.lef                           abstract: L outline, pins, obstructions         r30
+rxdsp_MODE_CORNER.lib               timing model of func_a and func_b at ss, ff     r30, s5
                                     and tt, and of scan_shift at ss and ff
-rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r19, s3
-rxdsp.v                             netlist without supply pins or physical cells   r19
-rxdsp_pg.v                          netlist with supply pins and every cell         r19
-rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s3
-rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s3
-rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s3
+rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r30, s5
+rxdsp.v                             netlist without supply pins or physical cells   r30
+rxdsp_pg.v                          netlist with supply pins and every cell         r30
+rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s5
+rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s5
+rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s5
 switchover_rtl.rpt                  clock switchover on the RTL                     make switchover
-switchover_ss.rpt                   clock switchover on the routed netlist at ss    r19
-switchover_ff.rpt                   clock switchover on the routed netlist at ff    r19
-check.txt                           verdicts of the views' own checks               r19, s3
+switchover_ss.rpt                   clock switchover on the routed netlist at ss    r30
+switchover_ff.rpt                   clock switchover on the routed netlist at ff    r30
+check.txt                           verdicts of the views' own checks               r30, s5
 ==================================  ==============================================  ===============
 
-The models and constraints rest on the layout of r19 and on the extraction
-of s3. The SPEF names the antenna diodes, fill and taps that ``rxdsp.v``
+The models and constraints rest on the layout of r30 and on the extraction
+of s5. The SPEF names the antenna diodes, fill and taps that ``rxdsp.v``
 leaves out, so a timer reading the two together warns about those cells.
 ``rxdsp_pg.v`` holds them, and OpenSTA reads it with the SPEF without a
 warning (the fill and tap cells become black boxes).

@@ -1,5 +1,11 @@
-Hand-off views on layout run r19
-================================
+Hand-off views
+==============
+
+The views were first built on a copy of layout run r19, and then for
+release 1.0 on layout run r30 (below).
+
+Layout run r19
+--------------
 
 ``make views`` was run on a copy of the build that sign-off run s3 judged
 (layout run r19): the routed database, DEF, netlist and GDS, the SRAM view
@@ -92,3 +98,40 @@ constraints, models and checks in 3 min 38 s with the same verdicts and
 figures, and make views-bad failed both copies again. The manifest of that
 run names commit ``f9e8ac8``. The LEF is unchanged and is being
 reworked separately.
+
+Release 1.0 on layout run r30
+-----------------------------
+
+``make views LAYOUT_RUN=r30 SIGNOFF_RUN=s5`` ran on the clean build that
+sign-off run s5 judged, after ``make signoff``, with no ``-o`` and nothing
+copied. The checkout had moved on to commit ``f225c7a`` by then, whose
+changes since ``6fed9d4`` are documents, the views' make rules and the
+clock gate check's models, none of them an input of the layout, so make
+rebuilt nothing of the flow. The manifest names commit ``f225c7a``, r30 and
+s5. The LEF is now the layout tool's abstract with the L drawn into it
+(record "L outline of the hand-off views"). Every check passed::
+
+  views lef size: pass, 2815.2 by 2815.2 um against the die's 2815.2 by 2815.2 um
+  views lef pins: pass, 214 in the LEF, 214 in the DEF, missing {}, other shapes or use {}
+  views lib rxdsp_scan_shift_ff_n40C_1v95.lib: pass, 214 pins, missing {}, extra {}
+  views sdc rxdsp_func_a.sdc: pass, clocks {clk_host clk_sa clk_sb}, 2038 constraints
+  views hold rxdsp_func_a_ff_n40C_1v95: model above the block's early arrival by at most 0.075 ns,
+    at result_data[34] (clk_host, 1.492 ns against 1.417 ns), 74 outputs
+  views hold rxdsp_scan_shift_ff_n40C_1v95: model above the block's early arrival by at most 0.136 ns,
+    at scan_out[1] (clk_scan, 2.675 ns against 2.540 ns), 80 outputs
+  check_lef_notch outline: pass, OVERLAP 5945927.6 um2 against the L's 5945927.6 um2, 0.0 um2 differ
+  check_lef_notch notch pins on the boundary: pass, 73 pins within 5 um of a notch edge, 0 apart from it
+  check_lef_notch: 0 failures
+  check_gds_notch: 51 layers read, 0 with shapes in the notch
+
+All eight models and all three constraints files passed as well. ``make
+views-bad check-lef-notch-bad check-gds-notch-bad`` then saw each check
+refuse its broken copy::
+
+  views sdc rxdsp_func_a.sdc: FAIL, ..., names /opt/signoff; names source; 2 messages
+  views lib rxdsp_func_a_ff_n40C_1v95.lib: FAIL, 214 pins, missing {reg_ack}, extra {reg_acq}
+  check_lef_notch: 3 failures
+  check_gds_notch layer 68/20: FAIL, 1 shapes (0 labels), 100.0 um2 in the notch
+
+The GDS, the SPEF and the netlists are copies and were only listed, with
+their checksums, in the manifest.
