@@ -134,8 +134,8 @@ The notch-edge pins (r25 to r28)
 
 r25 took r22's flow with the notch-edge pins ending on the notch's edge and
 the notch's met2 and met3 block set back by the same amount, so that the
-hand-off LEF and GDS state the L (record "The L in the hand-off LEF and
-GDS"), and with a synchronizer's first stage kept away from the scan lockup
+hand-off LEF and GDS state the L (record "L outline of the hand-off
+views"), and with a synchronizer's first stage kept away from the scan lockup
 latches. The placement moved, and the tree with it: the project's clock
 check gives 3.277 ns of insertion from clk_sa and 3.287 ns from clk_sb at
 ss, 0.21 ns under the limit, against 0.39 ns in r22.
