@@ -140,7 +140,8 @@ project's clock check, with sign-off's parasitics, gives 3.301 ns of
 clk_core insertion from clk_sa and 3.265 ns from clk_sb at ss, with
 0.297 ns of skew. Its routed netlist was later proved register by register
 against the RTL, which settles the 1,232 registers that s3's rtl check left
-to random cycles (``runs/multiplier_equivalence.rst``).
+to random cycles (record "Register-by-register equivalence of the routed
+netlist").
 
 r20 to r24 rebuilt the clock mux out of NAND stages and inverters, so that
 clk_core keeps the sources' duty cycle, and held its cells from the first
