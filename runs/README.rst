@@ -113,7 +113,7 @@ at the elbow" (p1, p2), "Keeping clk_core within reach of the mux" (p1 to
 p9), "The clk_core tree" (r1, r2, r10), "Global route overflow" (r2 to r4,
 r7 to r11), "Faults of the first routed layouts" (r4 to r6), "clk_core
 insertion delay" (r13 to r18), "Hold repair and func_a setup" (r19), "Sign-off runs s1 to s5",
-"Hand-off views" (r19, r30) and "clk_core's duty cycle and the chain
+"Hand-off views" (r19, r30), "Release 1.0" (s5, s6) and "clk_core's duty cycle and the chain
 ahead of the tree" (r20 to r28).
 
 The sign-off's mutant check of the bench ran as m1 to m3, and the record
