@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# clk_core skew and insertion delay at every corner of both functional modes
+# clk_core skew and insertion delay at every corner of the functional modes
 
 set -u
 
 usage() {
-  echo "usage: scripts/clock_skew.sh [--def FILE] [--spef-dir DIR] [--spef CORNER=FILE]... [--limit NS]" >&2
-  echo "       [--insertion-limit NS]" >&2
+  echo "usage: scripts/clock_skew.sh [--def FILE] [--views DIR] [--spef-dir DIR] [--spef CORNER=FILE]..." >&2
+  echo "       [--modes \"MODE...\"] [--limit NS] [--insertion-limit NS]" >&2
   echo "       [--stretch PIN=NS]... [--report FILE] [--work DIR] [--jobs N]" >&2
   exit 2
 }
@@ -13,6 +13,7 @@ usage() {
 repo=$(cd "$(dirname "$0")/.." && pwd)
 : "${PDK_ROOT:?PDK_ROOT is not set}"
 def_file=$repo/build/flow/def/6_final.def
+views=$repo/build/flow/views
 spef_dir=""
 declare -A given_spef
 skew_limit=0.6
@@ -21,13 +22,16 @@ stretch=""
 report=$repo/build/reports/clock_skew.rpt
 work=$repo/build/skew
 jobs=4
+modes="func_a func_b"
 
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || usage
   case $1 in
     --def) def_file=$2 ;;
+    --views) views=$2 ;;
     --spef-dir) spef_dir=$2 ;;
     --spef) given_spef[${2%%=*}]=${2#*=} ;;
+    --modes) modes=$2 ;;
     --limit) skew_limit=$2 ;;
     --insertion-limit) insertion_limit=$2 ;;
     --stretch) stretch="$stretch ${2%=*} ${2##*=}" ;;
@@ -38,6 +42,8 @@ while [ $# -gt 0 ]; do
   esac
   shift 2
 done
+
+[ -n "$modes" ] || usage
 
 # The machine is shared, so we run four single-thread sessions at most.
 [ "$jobs" -ge 1 ] 2>/dev/null || usage
@@ -51,7 +57,7 @@ macros="sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8"
 export MACRO_LEFS=""
 macro_libs=""
 for macro in $macros; do
-  MACRO_LEFS="$MACRO_LEFS $repo/build/flow/views/$macro.lef"
+  MACRO_LEFS="$MACRO_LEFS $views/$macro.lef"
   macro_libs="$macro_libs $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/${macro}_TT_1p8V_25C.lib"
 done
 export DEF_FILE=$def_file
@@ -59,14 +65,16 @@ export SKEW_LIMIT=$skew_limit
 export INSERTION_LIMIT=$insertion_limit
 [ -z "$stretch" ] || export STRETCH=$stretch
 
-modes="func_a func_b"
+declare -A sources=([func_a]=clk_sa [func_a100]=clk_sa [func_b]=clk_sb)
 corners="ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95"
 declare -A rules=([ss_100C_1v60]=max [tt_025C_1v80]=nom [ff_n40C_1v95]=min)
 cell_lib_dir=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib
 rules_dir=$PDK_ROOT/sky130A/libs.tech/openlane
 
 mkdir -p "$work" "$(dirname "$report")"
-rm -f "$work"/{func_a,func_b,extract}.*.{log,rc,result}
+for name in $modes extract; do
+  rm -f "$work/$name".*.{log,rc,result}
+done
 
 # inputs
 missing=""
@@ -76,6 +84,7 @@ for file in "$def_file" "$TECH_LEF" "$SC_LEF" $MACRO_LEFS $macro_libs \
 done
 for mode in $modes; do
   [ -f "$repo/constraints/$mode.sdc" ] || missing="$missing $repo/constraints/$mode.sdc"
+  [ -n "${sources[$mode]:-}" ] || missing="$missing (source clock of $mode)"
 done
 for corner in $corners; do
   [ -f "$cell_lib_dir/sky130_fd_sc_hd__$corner.lib" ] || missing="$missing $cell_lib_dir/sky130_fd_sc_hd__$corner.lib"
@@ -156,7 +165,8 @@ if [ -z "$missing" ]; then
     parasitics=spef
     [ "${spef[$corner]}" = estimate ] && parasitics=estimate
     for mode in $modes; do
-      session "$mode.$corner" MODE=$mode CORNER=$corner MODE_SDC="$repo/constraints/$mode.sdc" \
+      session "$mode.$corner" MODE=$mode SOURCE=${sources[$mode]} CORNER=$corner \
+        MODE_SDC="$repo/constraints/$mode.sdc" \
         LIBS="$cell_lib_dir/sky130_fd_sc_hd__$corner.lib $macro_libs" \
         PARASITICS=$parasitics SPEF_FILE="${spef[$corner]}" RESULT="$work/$mode.$corner.result"
     done
@@ -167,9 +177,13 @@ fi
 # results
 # A session counts only with a result line of the expected form and an exit
 # status that agrees with it. Anything else is an error of the check.
-header=$(printf "%-7s %-13s %6s %5s %10s %6s %10s %6s  %-10s %s" \
+width=7
+for mode in $modes; do
+  [ ${#mode} -le $width ] || width=${#mode}
+done
+header=$(printf "%-${width}s %-13s %6s %5s %10s %6s %10s %6s  %-10s %s" \
   mode corner all SRAM insertion skew insertion skew parasitics verdict)
-subheader=$(printf "%-21s %12s %17s %17s" "" "clock pins" "all sinks" "registers only")
+subheader=$(printf "%-$((width + 14))s %12s %17s %17s" "" "clock pins" "all sinks" "registers only")
 rows=""
 details=""
 passes=0
@@ -192,7 +206,7 @@ for corner in $corners; do
       && [ "${BASH_REMATCH[1]}" -gt 0 ] \
       && { [ "${BASH_REMATCH[7]} $status" = "PASS 0" ] || [ "${BASH_REMATCH[7]} $status" = "MISS 1" ]; }; then
       verdict=${BASH_REMATCH[7]}
-      row=$(printf "%-7s %-13s %6s %5s %10s %6s %10s %6s  %-10s %s" $mode $corner \
+      row=$(printf "%-${width}s %-13s %6s %5s %10s %6s %10s %6s  %-10s %s" $mode $corner \
         "${BASH_REMATCH[@]:1:6}" $label $verdict)
       if [ "$verdict" = PASS ]; then
         passes=$((passes + 1))
@@ -205,7 +219,7 @@ for corner in $corners; do
       [ -f "$work/extract.$corner.log" ] && [ ! -s "${spef[$corner]}" ] \
         && reason="extraction failed, see $work/extract.$corner.log"
       [ -n "$missing" ] && reason="missing input:$missing"
-      row=$(printf "%-7s %-13s %s" $mode $corner "ERROR ${reason:-no result, see $work/$name.log}")
+      row=$(printf "%-${width}s %-13s %s" $mode $corner "ERROR ${reason:-no result, see $work/$name.log}")
       errors=$((errors + 1))
     fi
     rows="$rows$row"$'\n'
@@ -223,6 +237,10 @@ if [[ " ${spef[*]} " == *" estimate "* ]]; then
   verdict="$verdict, on estimated parasitics"
 fi
 
+arrivals_from=""
+for mode in $modes; do
+  arrivals_from="$arrivals_from${arrivals_from:+ or }${sources[$mode]:-no clock} ($mode)"
+done
 {
   echo "clk_core insertion delay and skew"
   echo
@@ -232,7 +250,7 @@ fi
   done
   echo "Liberty: sky130_fd_sc_hd at each corner, the SRAMs at TT_1p8V_25C"
   echo "Sinks: register, latch and SRAM clock pins behind u_clock_mux.u_or, through buffers and clock gates"
-  echo "Arrivals: late arrival of the rising edge from clk_sa (func_a) or clk_sb (func_b), without derates"
+  echo "Arrivals: late arrival of the rising edge from $arrivals_from, without derates"
   [ -z "$stretch" ] || echo "Forced wire delays (pin, ns):$stretch"
   echo
   echo "$subheader"

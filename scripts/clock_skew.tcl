@@ -31,7 +31,7 @@ if {$step eq "extract"} {
 # constraints
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set source [dict get {func_a clk_sa func_b clk_sb} $mode]
+set source $::env(SOURCE)
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 

@@ -9,14 +9,16 @@ cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 reads_expected=6
 
-usage="usage: $0 [--netlist FILE] [--seed N] [--bad]"
+usage="usage: $0 [--netlist FILE] [--seed N] [--work DIR] [--bad]"
 netlist=""
 seed=1
+checks=$repo/build/checks/reset_check
 bad=0
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$(realpath -m "$2"); shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --work) checks=$(realpath -m "$2"); shift 2 ;;
     --bad) bad=1; shift ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
@@ -27,7 +29,7 @@ fail() {
   exit 1
 }
 
-work=$repo/build/checks/reset_check/$([ -n "$netlist" ] && echo netlist || echo rtl)$([ $bad -eq 1 ] && echo _bad)
+work=$checks/$([ -n "$netlist" ] && echo netlist || echo rtl)$([ $bad -eq 1 ] && echo _bad)
 rm -rf "$work"
 mkdir -p "$work"
 files=$work/files.f

@@ -8,16 +8,18 @@ here=$repo/scripts/scan_shift
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 
-usage="usage: $0 --netlist FILE [--flow-chains FILE] [--seed N] [--bad]"
+usage="usage: $0 --netlist FILE [--flow-chains FILE] [--seed N] [--work DIR] [--bad]"
 netlist=""
 flow_chains=""
 seed=1
+checks=$repo/build/checks/scan_shift
 bad=0
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$(realpath -m "$2"); shift 2 ;;
     --flow-chains) flow_chains=$(realpath -m "$2"); shift 2 ;;
     --seed) seed=$2; shift 2 ;;
+    --work) checks=$(realpath -m "$2"); shift 2 ;;
     --bad) bad=1; shift ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
@@ -31,7 +33,7 @@ fail() {
 [ -n "$netlist" ] || fail "no netlist given; $usage"
 [ -f "$netlist" ] || fail "missing netlist $netlist"
 [ -z "$flow_chains" ] || [ -f "$flow_chains" ] || fail "missing chain report $flow_chains"
-work=$repo/build/checks/scan_shift/$([ $bad -eq 1 ] && echo bad || echo run)
+work=$checks/$([ $bad -eq 1 ] && echo bad || echo run)
 rm -rf "$work"
 mkdir -p "$work"
 

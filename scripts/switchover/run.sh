@@ -8,35 +8,50 @@ here=$repo/scripts/switchover
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 
-usage="usage: $0 [--netlist FILE [--sdf FILE] [--corner NAME]] [--seed N] [--switches N] [--report FILE] [--bad]"
+usage="usage: $0 [--netlist FILE [--sdf FILE] [--corner NAME]] [--period-a NS] [--seed N] [--switches N]
+       [--report FILE] [--work DIR] [--bad]"
 netlist=""
 sdf=""
 corner=""
+period_a=11.111
 seed=1
 switches=100
 report=""
+work_root=""
 bad=0
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$(realpath -m "$2"); shift 2 ;;
     --sdf) sdf=$(realpath -m "$2"); shift 2 ;;
     --corner) corner=$2; shift 2 ;;
+    --period-a) period_a=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --switches) switches=$2; shift 2 ;;
     --report) report=$(realpath -m "$2"); shift 2 ;;
+    --work) work_root=$(realpath -m "$2"); shift 2 ;;
     --bad) bad=1; shift ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
 done
-
-if [ $bad -eq 1 ]; then
-  work=$repo/build/checks/switchover/bad
-elif [ -n "$netlist" ]; then
-  work=$repo/build/checks/switchover/netlist${corner:+_$corner}
-else
-  work=$repo/build/checks/switchover/rtl
+if ! [[ $period_a =~ ^[0-9]*\.?[0-9]+$ ]] || ! awk -v period="$period_a" 'BEGIN {exit !(period > 0)}'; then
+  echo "$usage" >&2
+  exit 2
 fi
-report=${report:-$([ $bad -eq 1 ] && echo "$work/switchover.rpt" || echo "$repo/build/reports/switchover.rpt")}
+
+# A work folder of its own also keeps the default report out of build/reports.
+checks=${work_root:-$repo/build/checks/switchover}
+if [ $bad -eq 1 ]; then
+  work=$checks/bad
+elif [ -n "$netlist" ]; then
+  work=$checks/netlist${corner:+_$corner}
+else
+  work=$checks/rtl
+fi
+if [ $bad -eq 1 ] || [ -n "$work_root" ]; then
+  report=${report:-$work/switchover.rpt}
+else
+  report=${report:-$repo/build/reports/switchover.rpt}
+fi
 rm -rf "$work"
 mkdir -p "$work" "$(dirname "$report")"
 
@@ -54,7 +69,7 @@ if [ -n "$sdf" ] && [ -z "$netlist" ]; then
   fail "an SDF needs its netlist"
 fi
 files=$work/files.f
-options=(--seed "$seed" +seed="$seed" +switches="$switches")
+options=(--seed "$seed" +seed="$seed" +switches="$switches" +period_a="$period_a")
 
 # RTL of the mux and the kit cells that it instantiates
 if [ -z "$netlist" ]; then
@@ -142,7 +157,7 @@ fi
 
 # report
 python3 "$here/switchover_report.py" "$work/simulation.log" "$report" --switches "$switches" \
-  --source "$source_name" --seed "$seed" --simulator-status "$status" ${sdf:+--delays}
+  --source "$source_name" --seed "$seed" --period-a "$period_a" --simulator-status "$status" ${sdf:+--delays}
 verdict=$?
 echo "switchover: report $report, log $work/simulation.log"
 exit $verdict

@@ -8,11 +8,6 @@ import sys
 FS_PER_NS = 1_000_000
 PERIOD = {"A": 11_111_000, "B": 15_625_000}
 SLOW_PERIOD = PERIOD["B"]
-# The narrower pulse of either source is half of clk_sa's period, as the
-# bench drives it. SDF delays come in steps of 0.1 ps, which is all the
-# allowance the bar gets.
-SOURCE_PULSE = {"A": PERIOD["A"] // 2, "B": PERIOD["B"] // 2}
-PULSE_TARGET = min(SOURCE_PULSE.values())
 RESOLUTION = 100
 SWITCH_LIMIT = 8 * SLOW_PERIOD
 TOLERANCE = 2_000
@@ -22,6 +17,17 @@ RUN_EDGES = 3
 
 def ns(value):
     return value / FS_PER_NS
+
+
+def set_period_a(period_ns):
+    """Pulse target for clk_sa at the period that the bench ran."""
+    global SOURCE_PULSE, PULSE_TARGET
+    PERIOD["A"] = round(period_ns * FS_PER_NS)
+    # The narrower pulse of either source is half of clk_sa's period, as the
+    # bench drives it. SDF delays come in steps of 0.1 ps, which is all the
+    # allowance the bar gets.
+    SOURCE_PULSE = {"A": PERIOD["A"] // 2, "B": PERIOD["B"] // 2}
+    PULSE_TARGET = min(SOURCE_PULSE.values())
 
 
 class TraceError(Exception):
@@ -186,6 +192,7 @@ def write_report(path, rows, bar, settled, delays, problems, source, seed, verdi
         "",
         f"Design: {source}",
         f"Seed: {seed}",
+        f"Period of clk_sa: {ns(PERIOD['A']):.3f} ns",
         f"Pulse target: {ns(PULSE_TARGET):.4f} ns, the narrower pulse of either source "
         f"(clk_sa {ns(SOURCE_PULSE['A']):.4f} ns high and low, clk_sb {ns(SOURCE_PULSE['B']):.4f} ns)",
         f"Switch limit: {ns(SWITCH_LIMIT):.3f} ns, 8 cycles of clk_sb",
@@ -234,9 +241,11 @@ def main():
     parser.add_argument("--switches", type=int, default=100)
     parser.add_argument("--source", default="RTL")
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--period-a", type=float, default=11.111, help="clk_sa's period in ns")
     parser.add_argument("--simulator-status", type=int, default=0)
     parser.add_argument("--delays", action="store_true", help="the netlist carries SDF delays")
     args = parser.parse_args()
+    set_period_a(args.period_a)
 
     try:
         trace = read_trace(args.log)

@@ -3,7 +3,6 @@
 
 module switchover_tb;
 
-  localparam real HALF_A = 5.5555;
   localparam real HALF_B = 7.8125;
   localparam real HALF_HOST = 10.0;
   localparam real HALF_SCAN = 25.0;
@@ -23,6 +22,8 @@ module switchover_tb;
 
   int unsigned seed = 1;
   int switches = 100;
+  real period_a;
+  real half_a = 5.5555;
   string sdf_file;
 
   switchover_dut harness (
@@ -75,20 +76,21 @@ module switchover_tb;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("switches=%d", switches));
+    if ($value$plusargs("period_a=%f", period_a)) half_a = period_a / 2.0;
     void'($urandom(seed));
     if ($value$plusargs("sdf=%s", sdf_file)) begin
       $sdf_annotate(sdf_file, harness.dut);
     end
 
     // sources at random phases
-    phase_a = random_ns(0.0, 2.0 * HALF_A);
+    phase_a = random_ns(0.0, 2.0 * half_a);
     phase_b = random_ns(0.0, 2.0 * HALF_B);
     phase_host = random_ns(0.0, 2.0 * HALF_HOST);
     phase_scan = random_ns(0.0, 2.0 * HALF_SCAN);
     fork
       begin
         #(phase_a);
-        forever #(HALF_A) clk_sa = !clk_sa;
+        forever #(half_a) clk_sa = !clk_sa;
       end
       begin
         #(phase_b);
