@@ -9,9 +9,15 @@ set functional [expr {$rxdsp_mode ne "scan_shift"}]
 set scan [expr {$rxdsp_mode in {implementation scan_shift}}]
 set core_clock [expr {$rxdsp_mode eq "func_b" ? "clk_sb" : "clk_sa"}]
 
+# clk_sa runs at 90 MHz, or at 100 MHz in the rxdsp-100 grade, whose files set
+# this period before they read this one.
+if {![info exists sample_a_period]} {
+  set sample_a_period 11.111
+}
+
 # clocks
 if {$functional} {
-  create_clock -name clk_sa -period 11.111 [get_ports clk_sa]
+  create_clock -name clk_sa -period $sample_a_period [get_ports clk_sa]
   create_clock -name clk_sb -period 15.625 [get_ports clk_sb]
   create_clock -name clk_host -period 20.0 [get_ports clk_host]
 }
@@ -82,7 +88,8 @@ if {$functional} {
   # samples, 40% of the sample clock's period late, where 6.25 ns of clk_sb
   # rounds up to 6.3
   set sample_clock [at_mean_arrival $core_clock]
-  set sample_delay [dict get {clk_sa 4.444 clk_sb 6.3} $core_clock]
+  set sample_a_delay [format %.3f [expr {0.4 * $sample_a_period}]]
+  set sample_delay [dict get [list clk_sa $sample_a_delay clk_sb 6.3] $core_clock]
   set sample_inputs [get_ports sample_*]
   set_input_delay {*}$sample_clock -max $sample_delay $sample_inputs
   set_input_delay {*}$sample_clock -min 0.5 $sample_inputs
@@ -113,7 +120,7 @@ if {$scan} {
 # has no hold check. In the implementation the same paths on clk_scan keep
 # both checks, since a capture cycle clocks both ends from one edge.
 if {$functional} {
-  set crossing_delay 11.111
+  set crossing_delay $sample_a_period
 
   # resets
   # Both reset pins are asynchronous, and in functional mode each reaches only
