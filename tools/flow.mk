@@ -65,10 +65,13 @@ $(CTS_OPTIONS): FORCE
 	mkdir -p $(dir $@)
 	echo '$(CTS_ARGS)' | cmp -s - $@ || echo '$(CTS_ARGS)' > $@
 
-$(ORFS_RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
+# rxdsp-100's constraints read the shared file from their own folder, so a
+# copy of it goes beside theirs.
+$(ORFS_RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC) $(REPO)/constraints/rxdsp.sdc
 	mkdir -p $(ORFS_RESULTS)
 	rm -f $(ORFS_RESULTS)/1_synth.* $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
 	cp $(SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(REPO)/constraints/rxdsp.sdc $(ORFS_RESULTS)/rxdsp.sdc
 	cp $(NETLIST) $@
 
 # DEF copies for the open tools, which cannot read laypnr's databases
@@ -136,3 +139,14 @@ HOLD_REPORTS := $(foreach stage,4_cts 5_1_grt,$(foreach view,$(HOLD_VIEWS),$(BUI
 .PHONY: hold-cost
 hold-cost: $(HOLD_REPORTS)
 	grep -H -v '^  ' $(HOLD_REPORTS)
+
+# the start of a timing ECO (Makefile, eco-start), timed as the tree stage
+ECO_RESULTS := $(ORFS_WORK)/results/sky130hd/$(DESIGN)/eco_start
+
+$(BUILD)/timing/eco_start/%.rpt: $(ECO_RESULTS)/4_cts_repaired.odb $(FLOW_DIR)/report_timing.tcl
+	mkdir -p $(@D)
+	DATABASE=$< STAGE=4_cts PARASITICS=placement FLOW_DIR=$(FLOW_DIR) \
+	MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) MODE_SDC=$(call mode_sdc,$(basename $*)) \
+	LIBS="$(CORNER_LIB_$(subst .,,$(suffix $*))) $(SRAM_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@ \
+	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/report_timing.tcl \
+	> $(@:.rpt=.log) 2>&1 || (tail -20 $(@:.rpt=.log); exit 1)
