@@ -1,6 +1,6 @@
 # Equivalence of the laid-out netlists and the RTL with eqcheck, read after tools/flow.mk
 
-EQUIVALENCE = RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(BUILD)/synth/stages EQ_DIR=$(REPO)/build/eq \
+EQUIVALENCE = RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(BUILD)/synth/stages EQ_DIR=$(EQ_WORK) EQ_VIEWS=$(BUILD)/views \
 	$(REPO)/tools/equivalence.sh
 FINAL_DATABASE := $(ORFS_RESULTS)/6_final.odb
 
@@ -28,4 +28,4 @@ equivalence-registers: $(FINAL_DATABASE) $(SRAM_LIBS)
 equivalence-registers-bad: $(FINAL_DATABASE) $(SRAM_LIBS)
 	$(REGISTER_EQUIVALENCE) --bad --break-at '$(BROKEN_REGISTER)'; status=$$?; test $$status -eq 1 || \
 	{ test $$status -eq 2 && grep -qxF 'equivalence: next state of $(BROKEN_REGISTER) differs' \
-	$(REPO)/build/eq/registers_bad/verdict.txt; }
+	$(EQ_WORK)/registers_bad/verdict.txt; }
