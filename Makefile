@@ -1,17 +1,44 @@
 # rxdsp: synthesis, layout and finishing
 
 REPO := $(abspath .)
-BUILD := $(REPO)/build/flow
 FLOW_DIR := $(REPO)/flow
 DESIGN := rxdsp
 NUM_CORES := 4
 
+# The design that make builds, by its sign-off name: rxdsp, the 90 MHz
+# release, or rxdsp-100, the 100 MHz speed grade of the same block. Each has a
+# build folder of its own, and rxdsp-100 differs only in the settings below.
+SIGNOFF_NAME ?= rxdsp
+
 RTL_FILES ?= $(REPO)/rtl/rxdsp_pkg.sv \
 	$(filter-out $(REPO)/rtl/rxdsp_pkg.sv,$(sort $(wildcard $(REPO)/rtl/*.sv)))
+
+ifeq ($(SIGNOFF_NAME),rxdsp)
+BUILD := $(REPO)/build/flow
+REPORTS := $(REPO)/build/reports
+CHECKS := $(REPO)/build/checks
+EQ_WORK := $(REPO)/build/eq
 SDC ?= $(REPO)/constraints/rxdsp.sdc
 MODES ?= $(patsubst $(REPO)/constraints/%.sdc,%,$(wildcard \
 	$(REPO)/constraints/func_a.sdc $(REPO)/constraints/func_b.sdc \
 	$(REPO)/constraints/scan_shift.sdc))
+CLOCK_SKEW_MODES := func_a func_b
+SAMPLE_A_PERIOD := 11.111
+OUTLINE_SIDE :=
+else ifeq ($(SIGNOFF_NAME),rxdsp-100)
+BUILD := $(REPO)/build/flow-100
+REPORTS := $(REPO)/build/reports-100
+CHECKS := $(REPO)/build/checks-100
+EQ_WORK := $(REPO)/build/eq-100
+SDC ?= $(REPO)/constraints/rxdsp_100.sdc
+MODES ?= func_a100 func_a func_b scan_shift
+CLOCK_SKEW_MODES := func_a100 func_b
+SAMPLE_A_PERIOD := 10.0
+# release 1.0's bounding square in um, kept whatever this netlist's area
+OUTLINE_SIDE := 2815.20
+else
+$(error SIGNOFF_NAME must be rxdsp or rxdsp-100)
+endif
 mode_sdc = $(if $(filter rxdsp,$(1)),$(SDC),$(REPO)/constraints/$(1).sdc)
 
 # run-time copies of the SRAM views
@@ -25,7 +52,7 @@ include tools/equivalence.mk
 
 .PHONY: synth floorplan place cts grt route finish gds picture routed-picture readme-picture \
 	check-floorplan check-floorplan-bad clean versions signoff signoff-run scan-shift \
-	reset-check switchover clock-skew clock-gates views views-bad
+	reset-check switchover clock-skew clock-gates views views-bad signoff-design
 .DELETE_ON_ERROR:
 
 $(SRAM_VIEWS) &: $(FLOW_DIR)/macro_views.py
@@ -33,9 +60,10 @@ $(SRAM_VIEWS) &: $(FLOW_DIR)/macro_views.py
 
 synth: $(NETLIST)
 
-# outline from the synthesized area
+# outline from the synthesized area, or a fixed side with the utilization
+# that it gives
 $(BUILD)/outline.mk: $(NETLIST) $(REPO)/scripts/outline.tcl $(FLOW_DIR)/scan_map.tcl
-	REPO=$(REPO) OUTLINE_DIR=$(BUILD) DESIGN_NAME=$(DESIGN) NETLIST=$(NETLIST) \
+	REPO=$(REPO) OUTLINE_DIR=$(BUILD) DESIGN_NAME=$(DESIGN) NETLIST=$(NETLIST) OUTLINE_SIDE=$(OUTLINE_SIDE) \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
 	openroad -exit -no_init $(REPO)/scripts/outline.tcl > $(BUILD)/outline.log 2>&1
 	cat $(BUILD)/outline.txt
@@ -153,8 +181,7 @@ check-floorplan-bad: $(BUILD)/def/3_place.def
 	test $$status -ne 0 && grep -q '^check_floorplan: [0-9]* misses' $(BUILD)/check_floorplan_bad.log
 
 # sign-off and the project's own checks on the routed design
-REPORTS := $(REPO)/build/reports
-SIGNOFF_PARASITICS := $(REPO)/build/signoff/rxdsp/parasitics
+SIGNOFF_PARASITICS := $(REPO)/build/signoff/$(SIGNOFF_NAME)/parasitics
 FINAL_NETLIST := $(ORFS_RESULTS)/6_final.v
 
 # SDF of the routed netlist at each corner, with sign-off's parasitics
@@ -165,31 +192,34 @@ $(REPORTS)/rxdsp_%.sdf: $(FINAL_NETLIST) $(REPO)/scripts/switchover/write_sdf.tc
 	SDF=$@ REPO=$(REPO) sta -exit $(REPO)/scripts/switchover/write_sdf.tcl > $(REPORTS)/sdf_$*.log 2>&1
 
 signoff-run: gds finish
-	signoff run signoff/rxdsp.toml $(SIGNOFF_ARGS)
+	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_ARGS)
 
 scan-shift: finish
-	scripts/scan_shift/run.sh --netlist $(FINAL_NETLIST) \
+	scripts/scan_shift/run.sh --netlist $(FINAL_NETLIST) --work $(CHECKS)/scan_shift \
 	--flow-chains $(ORFS_WORK)/reports/sky130hd/$(DESIGN)/base/scan_chains.txt
 
 reset-check: finish
-	scripts/reset_check/run.sh --netlist $(FINAL_NETLIST)
+	scripts/reset_check/run.sh --netlist $(FINAL_NETLIST) --work $(CHECKS)/reset_check
+
+SWITCHOVER := scripts/switchover/run.sh --period-a $(SAMPLE_A_PERIOD) --work $(CHECKS)/switchover
 
 switchover: finish $(foreach corner,$(SWITCH_CORNERS),$(REPORTS)/rxdsp_$(corner).sdf)
 	status=0; \
-	scripts/switchover/run.sh --report $(REPORTS)/switchover_rtl.rpt || status=1; \
-	scripts/switchover/run.sh --netlist $(FINAL_NETLIST) --sdf $(REPORTS)/rxdsp_ss_100C_1v60.sdf \
+	$(SWITCHOVER) --report $(REPORTS)/switchover_rtl.rpt || status=1; \
+	$(SWITCHOVER) --netlist $(FINAL_NETLIST) --sdf $(REPORTS)/rxdsp_ss_100C_1v60.sdf \
 	  --corner ss_100C_1v60 --report $(REPORTS)/switchover_ss.rpt || status=1; \
-	scripts/switchover/run.sh --netlist $(FINAL_NETLIST) --sdf $(REPORTS)/rxdsp_ff_n40C_1v95.sdf \
+	$(SWITCHOVER) --netlist $(FINAL_NETLIST) --sdf $(REPORTS)/rxdsp_ff_n40C_1v95.sdf \
 	  --corner ff_n40C_1v95 --report $(REPORTS)/switchover_ff.rpt || status=1; \
 	exit $$status
 
 clock-skew: finish
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) scripts/clock_skew.sh --def $(BUILD)/def/6_final.def \
-	--spef-dir $(SIGNOFF_PARASITICS) --jobs 3
+	--spef-dir $(SIGNOFF_PARASITICS) --modes "$(CLOCK_SKEW_MODES)" --views $(BUILD)/views \
+	--work $(BUILD)/skew --report $(REPORTS)/clock_skew.rpt --jobs 3
 
 # clock gates on the RTL, with monitors that the bench itself may not bind
 clock-gates:
-	scripts/clock_gates/run.sh
+	scripts/clock_gates/run.sh --report $(REPORTS)/clock_gates.rpt
 
 # hand-off views for the receiver ASIC's top level
 VIEWS_DIR := $(BUILD)/views_out
@@ -198,7 +228,8 @@ FINAL_DEF := $(BUILD)/def/6_final.def
 FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
 FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
 SIGNOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
-VIEW_MODES := func_a func_b scan_shift
+VIEW_MODES := $(MODES)
+VIEW_CORNERS_func_a100 := $(SIGNOFF_CORNERS)
 VIEW_CORNERS_func_a := $(SIGNOFF_CORNERS)
 VIEW_CORNERS_func_b := $(SIGNOFF_CORNERS)
 VIEW_CORNERS_scan_shift := ss_100C_1v60 ff_n40C_1v95
@@ -366,8 +397,16 @@ check-gds-notch-bad: $(VIEWS_WORK)/rxdsp_notch_shape.gds $(FINAL_DEF) $(FLOW_DIR
 
 .PHONY: views-lef check-lef-notch check-lef-notch-bad check-gds-notch check-gds-notch-bad
 
-# Every check runs, and the target fails if any of them failed.
-signoff: gds finish
+# Both designs, one after the other. Every check runs, and the target fails
+# if any of them failed.
+signoff:
+	status=0; \
+	for name in rxdsp rxdsp-100; do \
+	  $(MAKE) --no-print-directory SIGNOFF_NAME=$$name signoff-design || status=1; \
+	done; \
+	exit $$status
+
+signoff-design: gds finish
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for check in check-floorplan scan-shift reset-check switchover clock-skew clock-gates equivalence-registers check-gds-notch; do \
@@ -380,3 +419,22 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# Start of a timing ECO, to set beside the re-implementation at the same
+# stage: release 1.0's database behind its tree (from build/flow), repaired
+# again against this design's constraints, then timed as the flow times its
+# tree stage (tools/flow.mk).
+ECO_BASE := $(REPO)/build/flow/orfs/results/sky130hd/$(DESIGN)/base
+ECO_VIEWS := $(foreach mode,$(filter func_%,$(MODES)),$(mode).ss $(mode).ff)
+
+$(ECO_RESULTS)/4_cts_repaired.odb: $(ECO_BASE)/4_cts.odb $(SDC) $(FLOW_DIR)/eco_start.tcl $(FLOW_DIR)/post_cts.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_BASE)/4_cts.odb $(ECO_RESULTS)/4_cts.odb
+	cp $(SDC) $(ECO_RESULTS)/4_cts.sdc
+	cp $(REPO)/constraints/rxdsp.sdc $(ECO_RESULTS)/rxdsp.sdc
+	$(ORFS_MAKE) FLOW_VARIANT=eco_start run RUN_SCRIPT=$(FLOW_DIR)/eco_start.tcl RUN_LOG_NAME_STEM=4_eco_start \
+	> $(BUILD)/eco_start.log 2>&1 || (tail -20 $(BUILD)/eco_start.log; exit 1)
+
+.PHONY: eco-start
+eco-start: $(foreach view,$(ECO_VIEWS),$(BUILD)/timing/eco_start/$(view).rpt)
+	head -q -n 8 $^

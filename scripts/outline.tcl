@@ -51,6 +51,13 @@ set site [[lindex [$db getLibs] 0] findSite unithd]
 set row_height [expr { double([$site getHeight]) / $dbu }]
 set site_width [expr { double([$site getWidth]) / $dbu }]
 set side [expr { ceil($side_raw / $row_height) * $row_height }]
+
+# A fixed side keeps another design's outline, pins and supply points, and
+# the utilization is then what that square gives this netlist.
+if { [info exists ::env(OUTLINE_SIDE)] && $::env(OUTLINE_SIDE) ne "" } {
+  set side $::env(OUTLINE_SIDE)
+  set utilization [expr { ($macro_area + $scan_area) / (0.75 * $side * $side) }]
+}
 set margin_y [expr { 2 * $row_height }]
 set margin_x [expr { ceil($margin_y / $site_width) * $site_width }]
 
@@ -61,7 +68,7 @@ puts $record "flops              $flop_count"
 puts $record [format "cell_area_um2      %.1f" $cell_area]
 puts $record [format "scan_area_um2      %.1f" $scan_area]
 puts $record [format "macro_area_um2     %.1f" $macro_area]
-puts $record [format "utilization        %.2f" $utilization]
+puts $record [format "utilization        %.4f" $utilization]
 puts $record [format "side_raw_um        %.2f" $side_raw]
 puts $record [format "side_um            %.2f" $side]
 puts $record [format "notch_um           %.2f" [expr { $side / 2 }]]
@@ -73,5 +80,5 @@ puts $settings [format "export CORE_AREA = %.2f %.2f %.2f %.2f" \
   $margin_x $margin_y [expr { $side - $margin_x }] [expr { $side - $margin_y }]]
 close $settings
 
-puts [format "outline: cells %.0f um2 (%.0f with scan flops), macros %.0f um2, side %.2f um" \
-  $cell_area $scan_area $macro_area $side]
+puts [format "outline: cells %.0f um2 (%.0f with scan flops), macros %.0f um2, side %.2f um, starting utilization %.1f%%" \
+  $cell_area $scan_area $macro_area $side [expr { 100 * $utilization }]]
