@@ -95,10 +95,12 @@ if { $tree_built && $::env(MODE) ne "scan_shift" } {
 }
 puts $report ""
 
-# failing endpoints by the units at both ends of their worst path
+# failing endpoints by the units at both ends of their worst path, or those
+# under UNIT_SLACK_NS to see the classes of paths that bind
+set unit_slack [expr { [info exists ::env(UNIT_SLACK_NS)] ? $::env(UNIT_SLACK_NS) : 0 }]
 set units {}
 set path_ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-  -slack_max 0 -sort_by_slack]
+  -slack_max $unit_slack -sort_by_slack]
 foreach path_end $path_ends {
   set path [$path_end path]
   set key "[unit_of [[$path start_path] pin]] -> [unit_of [$path pin]]"
@@ -109,7 +111,11 @@ foreach path_end $path_ends {
   dict set units $key [lreplace [dict get $units $key] 1 1 \
     [expr { [lindex [dict get $units $key] 1] + 1 }]]
 }
-puts $report "failing setup endpoints by unit (start -> end): worst slack, count, worst endpoint"
+if { $unit_slack == 0 } {
+  puts $report "failing setup endpoints by unit (start -> end): worst slack, count, worst endpoint"
+} else {
+  puts $report "setup endpoints under $unit_slack ns by unit (start -> end): worst slack, count, worst endpoint"
+}
 dict for {key entry} $units {
   lassign $entry slack count endpoint
   puts $report [format "  %-40s %8.3f %6d  %s" $key $slack $count $endpoint]
