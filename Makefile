@@ -159,13 +159,13 @@ $(BUILD)/picture/rxdsp_routed.png: $(BUILD)/def/6_final.def $(FLOW_DIR)/picture.
 routed-picture: $(BUILD)/picture/rxdsp_routed.png
 
 # the small copy that the README shows
-doc/figures/rxdsp_placed.png: $(BUILD)/picture/rxdsp_placed.png
+doc/figures/$(SIGNOFF_NAME)_placed.png: $(BUILD)/picture/rxdsp_placed.png
 	convert $< -resize 800x800 -colors 64 $@
 
-doc/figures/rxdsp_routed.png: $(BUILD)/picture/rxdsp_routed.png
+doc/figures/$(SIGNOFF_NAME)_routed.png: $(BUILD)/picture/rxdsp_routed.png
 	convert $< -resize 800x800 -colors 64 $@
 
-readme-picture: doc/figures/rxdsp_placed.png doc/figures/rxdsp_routed.png
+readme-picture: doc/figures/$(SIGNOFF_NAME)_placed.png doc/figures/$(SIGNOFF_NAME)_routed.png
 
 # floorplan checks on the placed design, and once on a broken copy
 CHECK_FLOORPLAN = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
