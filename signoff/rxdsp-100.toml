@@ -160,7 +160,7 @@ reason = "lockup latches where a scan chain passes between clock trees"
 # edges, the north end of the north arm and the east end of the east arm
 [power]
 mode = "func_a100"
-workload = "test=workload +seed=1"
+workload = "test=workload,seed=1"
 sources.VPWR = [
   ["met5", 5.00, 32.64], ["met5", 5.00, 59.84], ["met5", 5.00, 87.04], ["met5", 5.00, 114.24],
   ["met5", 5.00, 141.44], ["met5", 5.00, 168.64], ["met5", 5.00, 195.84], ["met5", 5.00, 223.04],
