@@ -329,7 +329,7 @@ $(VIEWS_DIR)/check.txt: $(VIEWS_DIR)/rxdsp.lef $(VIEW_LIBS) $(VIEW_SDCS) $(FINAL
 
 # list of the hand-off files
 $(VIEWS_DIR)/manifest.txt: $(VIEW_FILES) $(FLOW_DIR)/views_manifest.py
-	python3 $(FLOW_DIR)/views_manifest.py --folder $(VIEWS_DIR) --commit "$$(git -C $(REPO) describe --always --dirty)" \
+	python3 $(FLOW_DIR)/views_manifest.py --design $(SIGNOFF_NAME) --folder $(VIEWS_DIR) --commit "$$(git -C $(REPO) describe --always --dirty)" \
 	--layout-run "$(LAYOUT_RUN)" --signoff-run "$(SIGNOFF_RUN)" $(notdir $(VIEW_FILES)) > $@
 	cat $@
 

@@ -13,8 +13,8 @@ CONTENTS = [
     (r"rxdsp\.lef", lambda m: "abstract: outline, pins, obstructions"),
     (r"rxdsp\.v", lambda m: "routed netlist without supply pins or physical cells"),
     (r"rxdsp_pg\.v", lambda m: "routed netlist with supply pins and every cell"),
-    (r"rxdsp_(func_a|func_b|scan_shift)\.sdc", lambda m: f"constraints of mode {m[1]}, stand-alone"),
-    (r"rxdsp_(func_a|func_b|scan_shift)_(\w+)\.lib",
+    (r"rxdsp_(func_a100|func_a|func_b|scan_shift)\.sdc", lambda m: f"constraints of mode {m[1]}, stand-alone"),
+    (r"rxdsp_(func_a100|func_a|func_b|scan_shift)_(\w+)\.lib",
      lambda m: f"timing model of mode {m[1]} at {m[2]}"),
     (r"rxdsp_(\w+)\.spef", lambda m: f"parasitics at {m[1]}, {RC[m[1]]} RC"),
     (r"switchover_rtl\.rpt", lambda m: "clock switchover on the RTL"),
@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--layout-run", default="")
     parser.add_argument("--signoff-run", default="")
+    parser.add_argument("--design", default="rxdsp")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
@@ -52,7 +53,7 @@ def main():
     if missing:
         raise SystemExit(f"views_manifest: missing {' '.join(missing)}")
 
-    print("rxdsp hand-off views")
+    print(f"{args.design} hand-off views")
     print(f"commit {args.commit}, layout run {args.layout_run or 'not named'},"
           f" sign-off run {args.signoff_run or 'not named'}")
     print()
