@@ -71,6 +71,29 @@ r30  r25's flow, clean rebuild for sign-off s5     final        0.655      0.000
 
 n/r: not recorded before the build folder was cleared.
 
+Runs of rxdsp-100
+-----------------
+
+The same columns, with WNS and TNS in sign-off mode func_a100 (clk_sa at
+10 ns) at the slow corner. r30 is release 1.0's layout timed with the
+grade's constraints, for comparison.
+
+===  ============================================  ===========  =========  =========  =========  ==========  ========  =====  ==============
+Run  Change                                        Stage        WNS (ns)   TNS (ns)   Hold (ns)  func_b WNS  Overflow  DRC    Cell area
+===  ============================================  ===========  =========  =========  =========  ==========  ========  =====  ==============
+r30  release 1.0's layout, timed at 10 ns          final        -0.422     n/r        0.129      4.490       1         0      563,504 um2
+r31  re-implementation at 10 ns, fixed outline     tree         0.410      0.000      0.150      4.442       -         -      -
+r31  (the same run, on to the final layout)        final        0.215      0.000      0.125      4.442       5         0      557,351 um2
+r32  ECO start: r30's tree repaired at 10 ns       tree         0.422      0.000      0.150      4.488       -         -      -
+===  ============================================  ===========  =========  =========  =========  ==========  ========  =====  ==============
+
+r31 is the 100 MHz grade rxdsp-100, synthesized and laid out with clk_sa at
+10 ns on release 1.0's outline, and r32 the start of a timing ECO on r30,
+which stopped at the tree. The record "Closure of rxdsp-100 at 10 ns"
+compares the two at the tree stage and gives the classes of paths before
+and after and the sign-off runs s7 and s8 of r31. r31's cell area is
+sign-off's figure of s7.
+
 p10 was the last placed run, and a second build of it from an empty build
 folder gave the same figures. In p1 to p9 the stitching sorted the flops by
 their place along a stripe of rows before the stripe itself, so the chains
@@ -113,8 +136,9 @@ at the elbow" (p1, p2), "Keeping clk_core within reach of the mux" (p1 to
 p9), "The clk_core tree" (r1, r2, r10), "Global route overflow" (r2 to r4,
 r7 to r11), "Faults of the first routed layouts" (r4 to r6), "clk_core
 insertion delay" (r13 to r18), "Hold repair and func_a setup" (r19), "Sign-off runs s1 to s5",
-"Hand-off views" (r19, r30), "Release 1.0" (s5, s6) and "clk_core's duty cycle and the chain
-ahead of the tree" (r20 to r28).
+"Hand-off views" (r19, r30), "Release 1.0" (s5, s6), "clk_core's duty cycle and the chain
+ahead of the tree" (r20 to r28), "Closure of rxdsp-100 at 10 ns" (r31, r32,
+s7, s8) and "Release 1.1".
 
 The sign-off's mutant check of the bench ran as m1 to m3, and the record
 "Mutant check of the bench" gives each survivor and the test that covers it.
