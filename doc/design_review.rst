@@ -12,7 +12,11 @@ or run that covers it. A second reading of the plan and the requirements
 found cases S1 to S4, and the RTL's own review found S5. A reading of the
 signed-off build (layout run r19, sign-off run s3) against the requirements
 found T1 to T3, which change the clock mux and the hand-off. They were added
-in the same way. Bench runs are named by their ``+test`` argument.
+in the same way. A reading of the plan for the 100 MHz speed grade
+``rxdsp-100`` against the specification found G1 to G5, which concern the
+grade's outline, the choice of its starting layout, its design file, its
+release and the lock of the testbench. Bench runs are named by their
+``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +209,55 @@ in the same way. Bench runs are named by their ``+test`` argument.
        once, and the north arm's clock net stretched fifty times. The SDF
        keeps both gates' arcs.
      - sign-off faults check (faults clock_mux_overlap and late_clock_arm)
+   * - G1
+     - Deriving the outline again from a netlist synthesized at 10 ns breaks
+       the locked die area. At 45% the 2,815.2 um square has room for only
+       2,946 um2 (0.6%) more cell area, scan flops included, than release
+       1.0's netlist. One more row makes the die 7,940,673 um2 against the
+       goal of 7,925,400 um2, and moves the notch-edge pins and the supply
+       points listed in the sign-off configuration.
+     - serious
+     - rxdsp-100 takes release 1.0's outline, pins and supply points as
+       fixed settings, and the outline step reports the starting
+       utilization that they give its netlist.
+     - floorplan check on rxdsp-100; die-area goal in its sign-off run s7
+   * - G2
+     - Choosing between a re-implementation at 10 ns and a timing ECO of
+       release 1.0 at placement compares unlike stages. This flow's placed
+       timing reads about 1.2 ns worse than after the tree on the same
+       netlist (p10 -0.244 ns placed, r1 +0.922 ns after the tree), which is
+       more than the 1.078 ns that the shorter period costs, so it would call
+       for RTL changes that routed timing does not need.
+     - serious
+     - The two starts are compared after the tree and its repair, with
+       propagated clocks. The reason for any RTL change comes from routed
+       timing.
+     - run record "Closure of rxdsp-100 at 10 ns", with both starts (r31,
+       r32) timed at the same stage
+   * - G3
+     - An RTL change for rxdsp-100 kept under the released design file would
+       be judged against release 1.0's RTL. The rtl check, coverage and
+       mutants would test the 90 MHz logic, and a retimed netlist fails
+       equivalence.
+     - serious
+     - rxdsp-100 has its own design file, which names the RTL that it is
+       built from and has the same testbench and runs. Release 1.0's design
+       file and RTL stay as built.
+     - rtl, coverage and mutants checks of sign-off run s7 (the rtl check
+       passed; coverage and mutants were not judged, since the testbench's
+       run reset_core fails at 10 ns)
+   * - G4
+     - The fallback of a release with rxdsp-100 listed as open cannot pass
+       ``signoff run --release``, which fails on open rows.
+     - moderate
+     - In the fallback ``--release`` runs on rxdsp alone, and the release
+       record holds rxdsp-100's whole sign-off run with its verdict.
+     - record "Release 1.1"
+   * - G5
+     - With the testbench missing from the lock, the lock check passes
+       however the testbench changes, and the pending list is not locked
+       either.
+     - moderate
+     - From release 1.1 on, the lock holds the testbench and its cases, and
+       the lock check must report 47 locked files.
+     - CI's lock step, run with ``-v``, which checks the count

@@ -6,9 +6,16 @@ in the receiver ASIC as one hard block. It is a flat sky130hd layout with
 eight SRAM macros, routed on met1 to met4, with its supplies on met5. The top
 level supplies four clocks, two resets, the five sample streams of the ADC
 interface, the host's register port and result stream, and the scan pins.
-The figures come from layout run r30 and sign-off run s5, the build of
-release 1.0. The ports and registers are in the
-interface specification (rxdsp interface).
+The ports and registers are in the interface specification (rxdsp
+interface).
+
+The block comes in two designs, and the top can take either. ``rxdsp`` is
+release 1.0, with sample clock A at 90 MHz. ``rxdsp-100`` is the same block
+with sample clock A at 100 MHz, built from the same RTL. The two share the
+outline, the pins, the supply points and the names of the hand-off files,
+and each has its own hand-off folder and manifest. The figures of rxdsp come
+from layout run r30 and sign-off run s5, the build of release 1.0, and those
+of rxdsp-100 from layout run r31 and sign-off run s7.
 
 Outline
 -------
@@ -56,8 +63,9 @@ Pins
 
 The signal pins lie on the west and south edges and on the two edges of the
 notch, next to the clock mux at the notch's inner corner. Coordinates are
-pin centres, read from the routed DEF of run r30. A bus runs from the bit
-given first to the bit given last.
+pin centres, read from the routed DEF of run r30. The routed DEF of run r31
+has the same pins, the supply pins included. A bus runs from the bit given
+first to the bit given last.
 
 ===========  =============================  =========  =====  ======================  ===========
 Edge         Pins, in order along the edge  Direction  Layer  Span                    Shape (um)
@@ -117,9 +125,9 @@ north, y 2,809.44 to top    VPWR   5       x = 141.22 to 1,226.82, every 271.4  
 
 The specification's limit of 3% static IR drop on each rail covers the
 whole way from the chip's supply to the block's cells, so the block's own
-drop and the top's drop to the block's pins add up. Sign-off run s5
-measured 0.41% (7.4 mV) inside the block on VGND and 0.39% (7.0 mV) on
-VPWR, as a share of the 1.80 V supply of the typical corner (tt_025C_1v80)
+drop and the top's drop to the block's pins add up. For rxdsp, sign-off
+run s5 measured 0.41% (7.4 mV) inside the block on VGND and 0.39% (7.0 mV)
+on VPWR, as a share of the 1.80 V supply of the typical corner (tt_025C_1v80)
 at which it computed the block's 155.4 mW of the workload. That leaves the
 top 2.59%, or 46 mV at 1.80 V, from its supply to the block's met5 pins on
 each rail, with the block drawing about 86 mA. The
@@ -134,23 +142,27 @@ output of the glitch-free clock mux at the notch's inner corner, which runs
 it on ``clk_sa`` or ``clk_sb`` as CLK_SEL selects, and on ``clk_scan`` in
 test mode.
 
-========  ====================  ==========  ===========  ======================
+========  ====================  ==========  ===========  ===============================
 Clock     Pin                   Period      Frequency    Modes
-========  ====================  ==========  ===========  ======================
+========  ====================  ==========  ===========  ===============================
 clk_sa    notch west, met3      11.111 ns   90 MHz       func_a, func_b
-clk_sb    notch south, met2     15.625 ns   64 MHz       func_a, func_b
-clk_host  west, met3            20 ns       50 MHz       func_a, func_b
+clk_sa    notch west, met3      10.000 ns   100 MHz      func_a100 (rxdsp-100 only)
+clk_sb    notch south, met2     15.625 ns   64 MHz       func_a100, func_a, func_b
+clk_host  west, met3            20 ns       50 MHz       func_a100, func_a, func_b
 clk_scan  south, met2           50 ns       20 MHz       scan_shift
-========  ====================  ==========  ===========  ======================
+========  ====================  ==========  ===========  ===============================
 
-The block was signed off in three modes, and the hand-off has one
-constraints file for each. In every mode the block's own constraints carry
-3% of the period as setup uncertainty, 50 ps of hold uncertainty, and an
+rxdsp was signed off in three modes. rxdsp-100 is judged on its one routed
+database in four, its own func_a100 and the same three with the 90 MHz
+limits. The hand-off has one constraints file for each mode. In every mode
+the block's own constraints carry 3% of the period as setup uncertainty
+(0.300 ns on clk_sa in func_a100), 50 ps of hold uncertainty, and an
 on-chip variation of 5% early and late.
 
 ==========  ======================================================  ==============
 Mode        Pins and registers                                      clk_core
 ==========  ======================================================  ==============
+func_a100   test_mode 0, scan_en 0, scan_in 0, CLK_SEL 0            clk_sa, 10 ns
 func_a      test_mode 0, scan_en 0, scan_in 0, CLK_SEL 0            clk_sa
 func_b      test_mode 0, scan_en 0, scan_in 0, CLK_SEL 1            clk_sb
 scan_shift  test_mode 1, scan_en 1, rst_core_n 1, rst_host_n 1      clk_scan
@@ -160,21 +172,44 @@ In scan_shift the constraints hold test_mode and both resets by case
 analysis and time scan_en as an input on clk_scan. Every port then has a
 budget of 10 ns on clk_scan.
 
+For rxdsp-100, setup binds in func_a100 at every corner and hold binds at
+ff, where all four modes share one worst path. Sign-off run s7 gives, in ns:
+
+==========  ========  ========  ========  ========  ========  ========
+Mode        Setup ss  Setup tt  Setup ff  Hold ss   Hold tt   Hold ff
+==========  ========  ========  ========  ========  ========  ========
+func_a100   0.358     3.246     3.713     0.365     0.232     0.125
+func_a      1.436     3.768     4.235     0.365     0.232     0.125
+func_b      4.437     4.783     4.929     0.365     0.232     0.125
+scan_shift  20.749    22.026    22.512    0.252     0.232     0.125
+==========  ========  ========  ========  ========  ========  ========
+
+The worst setup path at ss runs in a lane's correlator, from its negated
+sine register to the low partial product of Q (u_lane[1]). func_a has the
+same worst path with 1.078 ns more. For rxdsp, sign-off run s5 gives setup
+slacks at ss of 0.730 ns in func_a, 4.478 ns in func_b and 21.165 ns in
+scan_shift, and hold slacks of 0.136 ns at ff and 0.320 ns at ss.
+
 The timing models carry the block's clock insertion as the clock tree path
 of each clock pin, from the pin to the registers. The top's clock trees
 should allow for it, and the top must time the block with propagated
 clocks, since with ideal clocks OpenSTA takes this insertion back off every
 arc of the model. Figures at zero slew on the pin, from the shortest to the
-longest clock tree path of each model of run r30:
+longest clock tree path of each model, for rxdsp from run r30 and for
+rxdsp-100 from run r31 (the rising edge):
 
-========  ==========  =======================  =======================
-Clock     Model       ss_100C_1v60 (ns)        ff_n40C_1v95 (ns)
-========  ==========  =======================  =======================
-clk_sa    func_a      2.905 to 3.198           1.041 to 1.185
-clk_sb    func_b      2.914 to 3.207           1.062 to 1.191
-clk_host  func_a      1.750 to 1.816           0.652 to 0.689
-clk_scan  scan_shift  3.997 to 4.420           1.426 to 1.615
-========  ==========  =======================  =======================
+=========  ========  ==========  =======================  =======================
+Design     Clock     Model       ss_100C_1v60 (ns)        ff_n40C_1v95 (ns)
+=========  ========  ==========  =======================  =======================
+rxdsp      clk_sa    func_a      2.905 to 3.198           1.041 to 1.185
+rxdsp      clk_sb    func_b      2.914 to 3.207           1.062 to 1.191
+rxdsp      clk_host  func_a      1.750 to 1.816           0.652 to 0.689
+rxdsp      clk_scan  scan_shift  3.997 to 4.420           1.426 to 1.615
+rxdsp-100  clk_sa    func_a100   2.860 to 3.135           1.002 to 1.166
+rxdsp-100  clk_sb    func_b      2.874 to 3.149           1.066 to 1.174
+rxdsp-100  clk_host  func_a100   1.616 to 1.659           0.620 to 0.645
+rxdsp-100  clk_scan  scan_shift  3.693 to 3.962           1.298 to 1.459
+=========  ========  ==========  =======================  =======================
 
 Switching the sample clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,10 +234,15 @@ CORE_STATUS      3     running side as the core sees it, 0 for A, 1 for B
 ===============  ====  =====================================================
 
 A switch completes within 8 cycles of the slower clock. clk_core's pulses
-follow each source's own to within a few picoseconds: clk_sa's low pulse at
-clk_core is 3 to 4 ps narrower than at the pin, with or without a switch,
-which is the one target of the block that stays open. ``switchover_rtl.rpt``, ``switchover_ss.rpt`` and
-``switchover_ff.rpt`` give the measured figures.
+follow each source's own to within a few picoseconds. clk_sa's low pulse at
+clk_core is narrower than at the pin, with or without a switch, which is the
+one target of the block that stays open. In rxdsp (run r30) it is 3.0 ps
+short of 5.5555 ns at ss and 4.3 ps at ff. In rxdsp-100 (run r31, with the
+parasitics of s7) it is 4.9945 ns at ss and 4.9969 ns at ff, 5.5 and 3.1 ps
+short of 5.000 ns. Its slowest switch takes 5.80 cycles of clk_sb on the
+RTL and 5.43 on the routed netlist.
+``switchover_rtl.rpt``, ``switchover_ss.rpt`` and ``switchover_ff.rpt`` in
+each hand-off folder give the measured figures.
 
 Resets
 ~~~~~~
@@ -228,6 +268,7 @@ at the block's pin.
 =============================================  ==========  ========  ========
 Ports                                          Clock       Max (ns)  Min (ns)
 =============================================  ==========  ========  ========
+sample inputs (func_a100)                      clk_sa      4.000     0.5
 sample inputs (func_a)                         clk_sa      4.444     0.5
 sample inputs (func_b)                         clk_sb      6.3       0.5
 register port inputs and result_ready          clk_host    9.0       0.0
@@ -236,8 +277,12 @@ inputs (scan_shift)                            clk_scan    10.0      0.5
 outputs (scan_shift)                           clk_scan    10.0      0.0
 =============================================  ==========  ========  ========
 
+At 100 MHz the input delay of 4.000 ns leaves 6.000 ns of the cycle for a
+sample inside the block, against 6.667 ns at 90 MHz.
+
 rst_core_n and rst_host_n are asynchronous. They are held to one clk_sa
-period from the pin, with no hold check.
+period of the mode from the pin (10.000 ns in func_a100), with no hold
+check. The crossings inside the block have the same bound.
 
 Hold at the block's outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,7 +292,10 @@ the block's on-chip variation, so its clock-to-output lies above the block's
 own early-derated arrival. The check of the views compares the two at every
 output at the fast corner. In run r30 the fast models lie above by at most
 0.075 ns in func_a and func_b (on result_data[34], 1.492 ns against
-1.417 ns) and 0.136 ns in scan_shift (on scan_out[1]). The top must
+1.417 ns) and 0.136 ns in scan_shift (on scan_out[1]). In run r31 of
+rxdsp-100 they lie above by at most 0.071 ns in func_a100, func_a and func_b
+(on result_data[30], 1.404 ns against 1.333 ns) and 0.119 ns in scan_shift
+(on scan_out[2], 2.358 ns against 2.238 ns). For either design the top must
 therefore keep a hold margin of 0.08 ns on every path that starts at a
 functional output of the block, and 0.14 ns in scan shift, or apply the block's own derates (0.95
 early, 1.05 late) to the model's arcs, which closes the same gap and covers
@@ -268,30 +316,51 @@ Hand-off files
 
 ``make views`` builds the files below into one folder, with a manifest
 (``manifest.txt``) that gives each file's size, checksum and contents and
-the runs that made them. The files of release 1.0 come from layout run r30
-and sign-off run s5.
+the runs that made them. Both designs use the same file names, so the top
+reads either folder the same way:
 
-==================================  ==============================================  ===============
-File                                Contents                                        Run
-==================================  ==============================================  ===============
-rxdsp.gds                           layout, standard cells and SRAMs merged         r30
-rxdsp.lef                           abstract: L outline, pins, obstructions         r30
-rxdsp_MODE_CORNER.lib               timing model of func_a and func_b at ss, ff     r30, s5
-                                    and tt, and of scan_shift at ss and ff
-rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r30, s5
-rxdsp.v                             netlist without supply pins or physical cells   r30
-rxdsp_pg.v                          netlist with supply pins and every cell         r30
-rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s5
-rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s5
-rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s5
-switchover_rtl.rpt                  clock switchover on the RTL                     make switchover
-switchover_ss.rpt                   clock switchover on the routed netlist at ss    r30
-switchover_ff.rpt                   clock switchover on the routed netlist at ff    r30
-check.txt                           verdicts of the views' own checks               r30, s5
-==================================  ==============================================  ===============
+=========  ===============================  ======================================
+Design     Command                          Folder
+=========  ===============================  ======================================
+rxdsp      ``make views``                   ``build/flow/views_out``
+rxdsp-100  ``make SIGNOFF_NAME=rxdsp-100    ``build/flow-100/views_out``
+           views``
+=========  ===============================  ======================================
 
-The models and constraints rest on the layout of r30 and on the extraction
-of s5. The SPEF names the antenna diodes, fill and taps that ``rxdsp.v``
+The files of release 1.0 come from layout run r30 and sign-off run s5, and
+those of rxdsp-100 from layout run r31 and sign-off run s7. rxdsp-100's
+folder holds a model and a constraints file of func_a100 besides those of
+the other three modes.
+
+==================================  ==============================================  ===============  ===============
+File                                Contents                                        rxdsp            rxdsp-100
+==================================  ==============================================  ===============  ===============
+rxdsp.gds                           layout, standard cells and SRAMs merged         r30              r31
+rxdsp.lef                           abstract: L outline, pins, obstructions         r30              r31
+rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r30, s5          r31, s7
+                                    func_a and func_b at ss, ff and tt, and of
+                                    scan_shift at ss and ff
+rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r30, s5          r31, s7
+rxdsp.v                             netlist without supply pins or physical cells   r30              r31
+rxdsp_pg.v                          netlist with supply pins and every cell         r30              r31
+rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s5               s7
+rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s5               s7
+rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s5               s7
+switchover_rtl.rpt                  clock switchover on the RTL                     make switchover  make switchover
+switchover_ss.rpt                   clock switchover on the routed netlist at ss    r30              r31, s7
+switchover_ff.rpt                   clock switchover on the routed netlist at ff    r30              r31, s7
+check.txt                           verdicts of the views' own checks               r30, s5          r31, s7
+==================================  ==============================================  ===============  ===============
+
+Every check of rxdsp-100's views passed on r31: the LEF's size, 214 pins
+and supplies, all twelve models against the block's 214 pins, the four
+constraints files on the routed netlist, and the hold comparison above. The
+L checks found the LEF's OVERLAP equal to the L's 5,945,927.6 um2 with the
+73 notch-edge pins reachable, and no GDS shape in the notch. Each check
+refused its broken copy, as for rxdsp.
+
+The models and constraints of each design rest on its own layout and
+extraction. The SPEF names the antenna diodes, fill and taps that ``rxdsp.v``
 leaves out, so a timer reading the two together warns about those cells.
 ``rxdsp_pg.v`` holds them, and OpenSTA reads it with the SPEF without a
 warning (the fill and tap cells become black boxes).

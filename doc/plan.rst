@@ -486,3 +486,80 @@ counts the standard cells of the current netlist, which is sign-off's
 to r19, before the clock mux's NAND cells, had 45,582. 45,136 leaves out
 the buffers and tie cells, and is the figure that sign-off's size check
 holds against the specification's ceiling (45,184 in s3).
+
+Speed grade rxdsp-100
+---------------------
+
+``rxdsp-100`` is a 100 MHz speed grade of the block, built beside ``rxdsp``
+from the same RTL. It has the same function, pins, supplies, SRAMs and five
+lanes, and release 1.0's outline. Only clk_sa is faster. The grade is laid
+out with clk_sa at 10.000 ns, and its one routed database is signed off in
+four modes. func_a100 is the main mode, and func_a, func_b and scan_shift
+keep the 90 MHz limits of the sections above.
+
+==========  ===========================================================  ==============
+Mode        Clocks and case analysis                                     clk_core is
+==========  ===========================================================  ==============
+func_a100   clk_sa 10.000 ns, clk_sb 15.625 ns, clk_host 20 ns, and      clk_sa
+            func_a's case analysis
+==========  ===========================================================  ==============
+
+The specification sets the grade's own targets:
+
+- setup at ss (1.60 V, 100 C) with 5% on-chip variation, and hold at ss and
+  ff, with 3% of the period as setup uncertainty (0.300 ns on clk_sa) and
+  50 ps for hold
+- clk_core skew at most 0.6 ns and insertion delay at most 3.5 ns from
+  either source pin, in func_a100 and func_b at ss, tt and ff
+- a switchover at 100 MHz that over 100 random-phase switches each way
+  leaves no clk_core pulse narrower than 5.000 ns and runs the new clock
+  within 8 cycles of clk_sb
+- a point time of at most 4,300 core cycles for eight harmonics
+- static IR drop of at most 3% on each rail at the power of the 100 MHz
+  workload, with 8 mW for each SRAM
+
+In func_a100 the sample inputs arrive 40% of clk_sa's period late, 4.000 ns
+at most and 0.5 ns at least. The register port and the result stream keep
+their 9 ns on clk_host, and every crossing is bounded by 10.000 ns.
+
+Budgets at 10 ns
+~~~~~~~~~~~~~~~~
+
+The budgets follow from the period as they do at 90 MHz. The macros give
+read data after the falling edge, so a read has half a cycle to reach its
+register, and a sample has what the input delay leaves of the cycle.
+
+==========================================  ==========  ==========
+Budget                                      rxdsp       rxdsp-100
+==========================================  ==========  ==========
+clk_sa period                               11.111 ns   10.000 ns
+setup uncertainty, 3%                       0.333 ns    0.300 ns
+cycle left for logic and wires              10.778 ns   9.700 ns
+SRAM read, half a cycle                     5.56 ns     5.00 ns
+sample input delay, 40%                     4.444 ns    4.000 ns
+cycle left for the sample inside the block  6.667 ns    6.000 ns
+host ports on clk_host (20 ns)              9 ns        9 ns
+crossing bound                              11.111 ns   10.000 ns
+==========================================  ==========  ==========
+
+In the flow's final report of release 1.0 (layout run r30), the worst func_a
+paths have +0.66 to +0.72 ns of slack at 11.111 ns. They run through the
+phase stage's complex multiplier and from each lane's NCO phase to its
+cosine registers. At 10 ns every path from clk_sa to clk_sa loses 1.078 ns,
+the 1.111 ns by which the period is shorter less the 0.033 ns by which the
+uncertainty is smaller, so on that layout these paths would miss by 0.36 to
+0.42 ns. The RTL stays as it is, and the grade is synthesized, placed and
+routed at 10 ns instead. Sign-off run s7 of layout run r31 gives +0.358 ns of
+setup slack in func_a100 at ss (record "Closure of rxdsp-100 at 10 ns").
+
+Outline
+~~~~~~~
+
+The grade keeps release 1.0's square of 2,815.2 um and its notch of
+1,407.6 um as a fixed setting, rather than deriving them from its own
+netlist (design review, row G1). The netlist synthesized at 10 ns has 47,210
+standard cells and 448,936 um2 of cells, 497,328 um2 once the flops are scan
+flops. With the macros' 2,182,482 um2 the formula of the floorplan would
+give S = 2,817.8 um, one row more than the fixed side, and the fixed outline
+gives a starting utilization of 45.1%. After placement the floorplan check
+of layout run r31 measures 46.7% over the L's 5.90 mm2 core.
