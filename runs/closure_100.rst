@@ -180,8 +180,16 @@ s7 also failed power and IR drop, whose workload the configuration named
 wrongly, and the record, which had no row for rxdsp-100 yet. With the
 workload named as the testbench's run, ``--only power,ir`` gave 164.7 mW
 and 0.44% drop on each rail at tt (estimates, through the SRAMs' typical
-view and the 8 mW per SRAM of the specification). s8 is the whole run again
-with ``--record``, which wrote rxdsp-100's rows of ``runs/signoff.csv``.
+view and the 8 mW per SRAM of the specification). s8 is the whole run again,
+with the open rows in ``signoff/pending`` and ``--record``, which wrote
+rxdsp-100's rows of ``runs/signoff.csv``::
+
+  PASS  power        5 of 5 items passed, 283 s
+  PASS  ir           2 of 2 items passed, 344 s
+  PASS  drc          3 of 3 items passed, 790 s
+  PASS  faults       2 of 2 items passed, 75 s
+  SIGNOFF OPEN rxdsp-100 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim;
+  not applicable: frozen, rebuilt, levels, record
 
 Not done
 --------
