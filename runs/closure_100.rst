@@ -68,7 +68,13 @@ build folder. r32 was not taken further than the tree.
 r31 to the final layout
 -----------------------
 
-The rest of the flow ran unchanged. Global routing ended with an overflow of
+.. image:: ../doc/figures/rxdsp-100_routed.png
+   :width: 400
+   :alt: routed layout of run r31
+
+The rest of the flow ran unchanged, and the layout keeps release 1.0's
+floorplan: the capture buffers in both arms, the error and phase tables to
+the west, and the lanes and the clock mux in the elbow. Global routing ended with an overflow of
 5 tracks and detailed routing with no violation. The final layout's timing
 by the flow's extraction, and by sign-off's in s7:
 
