@@ -42,19 +42,19 @@ whole flow. r32 is the start of a timing ECO: ``make SIGNOFF_NAME=rxdsp-100
 eco-start`` takes r30's database behind its tree and repairs it again with
 the grade's constraints, with the flow's own repair and margins.
 
-================================  ===================  ====================
-Tree stage, ss, func_a100         r31 (re-implemented)  r32 (ECO start)
-================================  ===================  ====================
-netlist                           47,218 cells          45,551 cells (r30)
-setup before the repair           +0.265 ns             -0.281 ns, 132 ends
-setup after the repair            +0.410 ns             +0.422 ns
-setup repair                      none needed           2,063 buffers taken
-                                                        out, 11,259 cells
-                                                        resized, 1,971 added
-hold worst, ss / ff               0.427 / 0.150 ns      0.462 / 0.150 ns
-clk_core insertion from clk_sa    3.084 ns              3.157 ns
-clk_core skew                     0.135 ns              0.183 ns
-================================  ===================  ====================
+================================  ======================  ======================
+Tree stage, ss, func_a100         r31 (re-implemented)    r32 (ECO start)
+================================  ======================  ======================
+netlist                           47,218 cells            45,551 cells (r30)
+setup before the repair           +0.265 ns               -0.281 ns, 132 ends
+setup after the repair            +0.410 ns               +0.422 ns
+setup repair                      none needed             2,063 buffers taken
+                                                          out, 11,259 cells
+                                                          resized, 1,971 added
+hold worst, ss / ff               0.427 / 0.150 ns        0.462 / 0.150 ns
+clk_core insertion from clk_sa    3.084 ns                3.157 ns
+clk_core skew                     0.135 ns                0.183 ns
+================================  ======================  ======================
 
 Setup comes out the same within the noise of one placement to the next.
 We took the re-implementation for three reasons. Its tree is 73 ps shorter
@@ -119,14 +119,14 @@ Hold repair and func_a100
 ``make SIGNOFF_NAME=rxdsp-100 hold-cost`` times the tree and global route
 stages with and without the hold buffers:
 
-==============  ============  ==========  ======================  ================================
-Stage           Hold buffers  Area (um2)  func_a100 setup, ss     Least setup slack through one
-==============  ============  ==========  ======================  ================================
-behind the tree 131           644.4       0.410 ns, with and      4.382 ns (hold14672)
-                                          without them
-global route    218           1,073.5     0.410 ns, with and      4.377 ns (hold14744)
-                                          without them
-==============  ============  ==========  ======================  ================================
+================  ============  ==========  ======================  ================================
+Stage             Hold buffers  Area (um2)  func_a100 setup, ss     Least setup slack through one
+================  ============  ==========  ======================  ================================
+behind the tree   131           644.4       0.410 ns, with and      4.382 ns (hold14672)
+                                            without them
+global route      218           1,073.5     0.410 ns, with and      4.377 ns (hold14744)
+                                            without them
+================  ============  ==========  ======================  ================================
 
 Hold repair cost func_a100 nothing. At ff, func_a100's hold would be
 0.046 ns without the buffers and is 0.150 ns with them. The figures for
