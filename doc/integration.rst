@@ -328,7 +328,9 @@ rxdsp-100  ``make SIGNOFF_NAME=rxdsp-100    ``build/flow-100/views_out``
 =========  ===============================  ======================================
 
 The files of release 1.0 come from layout run r30 and sign-off run s5, and
-those of rxdsp-100 from layout run r31 and sign-off run s7. rxdsp-100's
+those of rxdsp-100 from layout run r31 and sign-off run s7. Release 1.1 built both
+folders again from a clean checkout (layout runs r33 and r34, sign-off runs
+s9 and s10), whose routed layouts equal r30 and r31 byte for byte. rxdsp-100's
 folder holds a model and a constraints file of func_a100 besides those of
 the other three modes.
 
