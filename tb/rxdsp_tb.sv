@@ -10,6 +10,11 @@ module rxdsp_tb;
   localparam real DRIVE_DELAY = 1.0;
   localparam real ADC_DELAY = 1.3;
   localparam real RESET_NS = 100.0;
+  // Added to a delay that could otherwise end exactly on a host edge or drive
+  // instant, where the order of the bench's processes is not defined. Those
+  // instants lie whole nanoseconds apart, and each delay given STAGGER then
+  // ends off that grid.
+  localparam real STAGGER = 0.125;
   localparam int ROTATIONS = 64;
   localparam int MAX_ERRORS = 20;
   localparam int TRANSFER_LIMIT = 3000;
@@ -1130,7 +1135,7 @@ module rxdsp_tb;
     // take harmonic 1 of a point, then stall
     ready_mode = READY_STALL_AFTER_FIRST;
     wait (ready_mode == READY_LOW);
-    #(1.5 * point_cycles(8) * sa_period);
+    #(1.5 * point_cycles(8) * sa_period + STAGGER);
     ready_mode = READY_HIGH;
     wait_points(3);
     stop_and_drain();
@@ -1217,7 +1222,7 @@ module rxdsp_tb;
 
     // a longer reset back to side A, with status during it and a core write in the first cycle after it
     fork
-      reset_after_edge(1'b1, 1'b0, 12 * host_period + 3.3);
+      reset_after_edge(1'b1, 1'b0, 12 * host_period + 3.3 + STAGGER);
       begin
         wait (!rst_core_n);
         expect_register(ADDR_ID, '1, ID_VALUE, "ID during the core reset");
@@ -1232,13 +1237,16 @@ module rxdsp_tb;
     wait_points(1);
 
     // Resets swept across the moment the next harmonic's results are written,
-    // which the host sees a fixed time after a pass, 512 cycles on.
+    // which the host sees a fixed time after a pass, 512 cycles on. At 10 ns
+    // those cycles fill whole host periods and two steps would land on a host
+    // edge, so STAGGER moves the steps off the edges. The monitor then takes
+    // each result strictly before or after the reset drops its point.
     for (int step = 0; step < 16; step++) begin
       seen = first_waves_seen;
       while (first_waves_seen == seen || first_wave_harmonic >= set_harmonics[0] - 1)
         @(posedge host_clock);
       arrival = first_wave_time + RECORD_WORDS * sa_period;
-      #(arrival - $realtime - 250.0 + 18.0 * step);
+      #(arrival - $realtime - 250.0 + 18.0 * step + STAGGER);
       reset_pulse(1'b1, 1'b0, RESET_NS);
       restart_after_core_reset();
       wait_results_in_point(2);
@@ -1294,7 +1302,7 @@ module rxdsp_tb;
 
     // with the FIFO full and a core read in flight
     ready_mode = READY_LOW;
-    #(1.5 * point_cycles(8) * SB_PERIOD);
+    #(1.5 * point_cycles(8) * SB_PERIOD + STAGGER);
     fork
       transfer(1'b0, ADDR_FREQ, 32'h0, seen, completed);
       begin
