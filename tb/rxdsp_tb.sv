@@ -225,16 +225,18 @@ module rxdsp_tb;
   real sb_offset = 4.3;
   real host_offset = 7.9;
   bit  clocks_go = 1'b0;
+  bit  functional_in_test = 1'b0;
 
   function automatic real high_time(real period);
     return $floor(period * 500.0 + 0.5) / 1000.0;
   endfunction
 
-  // In test mode only clk_scan runs, so that a block still working on a
-  // functional clock stops.
+  // In test mode only clk_scan runs at first, so that a block still working
+  // on a functional clock stops. The scan test then starts clk_sa, clk_sb and
+  // clk_host at their own periods, which the block must ignore.
   initial begin : clock_a
     real high;
-    wait (clocks_go && !test_mode);
+    wait (clocks_go && (!test_mode || functional_in_test));
     high = high_time(sa_period);
     #(sa_offset);
     forever begin
@@ -247,7 +249,7 @@ module rxdsp_tb;
 
   initial begin : clock_b
     real high;
-    wait (clocks_go && !test_mode && !clk_sb_absent);
+    wait (clocks_go && (!test_mode || functional_in_test) && !clk_sb_absent);
     high = high_time(SB_PERIOD);
     #(sb_offset);
     forever begin
@@ -269,9 +271,22 @@ module rxdsp_tb;
         clk_host = 1'b1;
       #(host_period / 2.0);
       host_clock = 1'b0;
-      clk_scan = 1'b0;
-      clk_host = 1'b0;
+      if (test_mode)
+        clk_scan = 1'b0;
+      else
+        clk_host = 1'b0;
       #(host_period / 2.0);
+    end
+  end
+
+  initial begin : clock_host_in_test
+    wait (clocks_go && test_mode && functional_in_test);
+    #(host_offset);
+    forever begin
+      clk_host = 1'b1;
+      #(HOST_PERIOD / 2.0);
+      clk_host = 1'b0;
+      #(HOST_PERIOD / 2.0);
     end
   end
 
@@ -309,11 +324,11 @@ module rxdsp_tb;
   endtask
 
   always @(posedge clk_sa)
-    if (!adc_on_b)
+    if (!adc_on_b && !test_mode)
       adc_cycle();
 
   always @(posedge clk_sb)
-    if (adc_on_b)
+    if (adc_on_b && !test_mode)
       adc_cycle();
 
   always @(posedge clk_scan)
@@ -1611,11 +1626,28 @@ module rxdsp_tb;
     check_host_aliases(1'b0, 3'b010, 16);
   endtask
 
-  // In scan capture, with test_mode high and scan_en low, only clk_scan runs.
-  // The block runs every register on it, and CLK_SEL moves only the select
-  // logic of the clock mux, whose side A stays open.
+  // The port holds a CLK_SEL write until the clock mux has settled on the
+  // side that CLK_SEL names, so a second write of the same value ends when
+  // the switch is done.
+  task automatic timed_switch(bit to_b, output int cycles);
+    real written;
+    adc_on_b = to_b;
+    write_register(ADDR_CLK_SEL, {31'b0, to_b});
+    written = ack_time;
+    write_register(ADDR_CLK_SEL, {31'b0, to_b});
+    cycles = $rtoi((ack_time - written) / host_period + 0.5);
+    expect_register(ADDR_HOST_STATUS, 32'h7, to_b ? 32'h4 : 32'h2, "side running after a second CLK_SEL write");
+    expect_register(ADDR_CORE_STATUS, 32'h8, {28'b0, to_b, 3'b0}, "running side in CORE_STATUS");
+  endtask
+
+  // In scan capture, with test_mode high and scan_en low, the block runs
+  // every register on clk_scan, and CLK_SEL moves only the select logic of
+  // the clock mux, whose side A stays open.
   task automatic test_scan();
     logic [11:0] address;
+    int          to_b_cycles;
+    int          to_a_cycles;
+    int          cycles;
     if (!test_mode) begin
       fail("test scan needs +test_mode");
       return;
@@ -1644,6 +1676,47 @@ module rxdsp_tb;
     wait_points(2);
     stop_and_drain();
     expect_register(ADDR_POINT_COUNT, 32'hFFFF, 32'(points_completed), "POINT_COUNT in test mode");
+
+    // switch times on clk_scan alone
+    timed_switch(1'b1, to_b_cycles);
+    timed_switch(1'b0, to_a_cycles);
+    note($sformatf("switches take %0d and %0d host cycles to sides B and A", to_b_cycles, to_a_cycles));
+
+    // The functional clocks now toggle as well, since the test muxes must
+    // keep them out of every domain. Each starts at its offset after this
+    // clk_scan edge, clear of the clk_scan edges and the drive instants.
+    @(posedge host_clock);
+    functional_in_test = 1'b1;
+    expect_register(ADDR_ID, '1, ID_VALUE, "ID with the functional clocks running");
+    expect_register(ADDR_HOST_STATUS, 32'h7, 32'h2, "HOST_STATUS with the functional clocks running");
+    write_register(ADDR_FREQ, 32'h1357_9BDF);
+    expect_register(ADDR_FREQ, '1, 32'h1357_9BDF, "FREQ with the functional clocks running");
+    commit_set(0);
+    set_run(1'b1);
+    wait_points(1);
+
+    // side B's select logic, then side A, each switch as long as before
+    set_run(1'b0);
+    timed_switch(1'b1, cycles);
+    if (cycles != to_b_cycles)
+      fail($sformatf("a switch to side B took %0d host cycles with the functional clocks running, %0d without", cycles,
+                     to_b_cycles));
+    set_run(1'b1);
+    expect_register(ADDR_CLK_SEL, 32'h1, 32'h1, "CLK_SEL with the functional clocks running");
+    wait_points(1);
+    for (int harmonic_m1 = 0; harmonic_m1 < 8; harmonic_m1++) begin
+      address = ADDR_PHASE_TABLE + 12'({set_setup[0][20:16], 3'(harmonic_m1)});
+      expect_register(address, '1, table_shadow[address], "phase word with the functional clocks running");
+    end
+    set_run(1'b0);
+    timed_switch(1'b0, cycles);
+    if (cycles != to_a_cycles)
+      fail($sformatf("a switch to side A took %0d host cycles with the functional clocks running, %0d without", cycles,
+                     to_a_cycles));
+    set_run(1'b1);
+    wait_points(1);
+    stop_and_drain();
+    expect_register(ADDR_POINT_COUNT, 32'hFFFF, 32'(points_completed), "POINT_COUNT with the functional clocks running");
   endtask
 
   // main
