@@ -243,9 +243,10 @@ release and the lock of the testbench. Bench runs are named by their
      - rxdsp-100 has its own design file, which names the RTL that it is
        built from and has the same testbench and runs. Release 1.0's design
        file and RTL stay as built.
-     - rtl, coverage and mutants checks of sign-off run s7 (the rtl check
-       passed; coverage and mutants were not judged, since the testbench's
-       run reset_core fails at 10 ns)
+     - rtl, coverage and mutants checks of rxdsp-100's whole sign-off
+       runs (s7 passed the rtl check; coverage and mutants were judged only
+       once the testbench's race at 10 ns was mended, record "The
+       testbench's reset race at 10 ns")
    * - G4
      - The fallback of a release with rxdsp-100 listed as open cannot pass
        ``signoff run --release``, which fails on open rows.
@@ -259,5 +260,7 @@ release and the lock of the testbench. Bench runs are named by their
        either.
      - moderate
      - From release 1.1 on, the lock holds the testbench and its cases, and
-       the lock check must report 47 locked files.
-     - CI's lock step, run with ``-v``, which checks the count
+       the lock check must report the locked files by count: 47 with the
+       testbench, 46 while it is out of the lock to mend its reset race.
+     - CI's lock step, run with ``-v``, which checks the count named in
+       ``.ci/run``

@@ -1,4 +1,4 @@
-Mutant check of the bench (runs m1 to m3)
+Mutant check of the bench (runs m1 to m5)
 =========================================
 
 The sign-off's mutant check draws 30 mutants over the whole RTL and 20 more
@@ -19,10 +19,14 @@ Run  Commit        All (of 30)       Control (of 20)     Change before the run
 m1   ``e2be1da``   27 caught         14 caught           none, the bench as signed off
 m2   ``17334df``   28 caught         14 caught           rounding case in bench run cases
 m3   ``db064c5``   28 caught         14 caught           clock gate check added outside the bench
+m4   ``a4aa68c``   27 caught         14 caught           rxdsp-100 at 10 ns, reset race of the bench mended
+m5   ``da9e376``   28 caught         14 caught           scan run with the functional clocks running
 ===  ============  ================  ==================  ==========================================
 
-Each run was ``signoff run signoff/rxdsp.toml --only mutants``, at four
-threads, and each passed. In every run one more mutant of each group was
+m1 to m3 were ``signoff run signoff/rxdsp.toml --only mutants``, at four
+threads, m4 was ``signoff run signoff/rxdsp-100.toml --only
+design,bench,coverage,mutants -j 4`` and m5 rxdsp's ``--only mutants``
+again, and each passed. In every run one more mutant of each group was
 proved equivalent and replaced. Lines from the reports of m1 and m2:
 
 .. code-block:: text
@@ -133,3 +137,51 @@ regenerate unchanged.
 ``make clock-gates`` passed on the RTL and failed on both bad inputs.
 Gate-level simulation and the rest of the sign-off were not run, and the
 clock gate check runs on the RTL only.
+
+A survivor since the clock mux's change (m4, m5)
+-------------------------------------------------
+
+The clock mux was rebuilt out of NAND stages after m3 (commit ``68afde6``),
+and since the draw depends on the RTL's text, the "all" group then drew a
+new mutant 5: the select of the host domain's test mux stuck at 0 at its
+functional NAND (``u_host_test_mux.u_functional``, pin A_N). In test mode the
+host domain then runs on clk_host OR clk_scan. Every later run caught 27 of
+30, release 1.0's s5 and release 1.1's s9 and s11 included, while the README
+went on quoting m3's 28. The survivor was not listed until m4, which drew it
+again on rxdsp-100 at 10 ns, once the testbench's reset race had been mended
+(record "The testbench's reset race at 10 ns").
+
+An integrator sees this fault. A chip that leaves clk_host or a sample
+clock running during scan test gets a host port and a core that take extra
+clock edges. The testbench held every functional clock still in test mode,
+so it could not show it. Its scan run now keeps its first part as it was,
+then starts clk_sa, clk_sb and clk_host at their own periods and runs
+register accesses, three more points and a switch each way, whose length in
+host cycles must equal the same switch on clk_scan alone (10 cycles each
+way). The run grew from 408 to 534 us of simulated time.
+
+Planted by hand in scratch copies of the RTL, each in the same place as the
+mutant (the functional NAND's A_N tied low, the test NAND unchanged), each
+copy passed the old testbench and failed the new one at 10 and 11.111 ns:
+
+.. code-block:: text
+
+   host test mux  ERROR 470007.900 ns: result 30003907db has tag point 1, wave 2, harmonic 1;
+                  expected point 9 (mod 8 = 1), wave 1, harmonic 1   (20 errors)
+   side A's mux   ERROR 437907.900 ns: point 9, harmonic 1, wave a1 (result 0): got 200000009e; ...
+   side B's mux   ERROR 474307.900 ns: a switch to side B took 8 host cycles with the functional
+                  clocks running, 10 without   (2 errors)
+
+Side B's fault shows only in the switch's length, since in test mode side
+B's gate stays closed. m5 then caught mutant 5 in the scan run and left the
+other eight survivors above::
+
+  m4  mutants all       90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+  m5  mutants all   93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+  m5  5,all,caught,"test=scan,seed=12,test_mode", rtl/rxdsp_clock_select.sv:15: ...
+
+m4 also judged rxdsp-100's coverage at 10 ns for the first time, 97.07% of
+lines (993 of 1,023) and 97.22% of branches (524 of 539), as at 11.111 ns.
+The planted copies were built and run outside the repository, and no
+gate-level run of the new part was made before the whole sign-off runs of
+release 1.1 (record "Release 1.1").
