@@ -152,7 +152,7 @@ clk_host  west, met3            20 ns       50 MHz       func_a100, func_a, func
 clk_scan  south, met2           50 ns       20 MHz       scan_shift
 ========  ====================  ==========  ===========  ===============================
 
-rxdsp was signed off in three modes. rxdsp-100 is judged on its one routed
+rxdsp is signed off in three modes, and rxdsp-100 on its one routed
 database in four, its own func_a100 and the same three with the 90 MHz
 limits. The hand-off has one constraints file for each mode. In every mode
 the block's own constraints carry 3% of the period as setup uncertainty
@@ -330,7 +330,9 @@ rxdsp-100  ``make SIGNOFF_NAME=rxdsp-100    ``build/flow-100/views_out``
 The files of release 1.0 come from layout run r30 and sign-off run s5, and
 those of rxdsp-100 from layout run r31 and sign-off run s7. Release 1.1 built both
 folders again from a clean checkout (layout runs r33 and r34, sign-off runs
-s9 and s10), whose routed layouts equal r30 and r31 byte for byte. rxdsp-100's
+s9 and s10), whose routed layouts equal r30 and r31 byte for byte, and
+built them once more from commit ``b0e386a`` (layout runs r35 and r36,
+sign-off runs s14 and s15), with the same layouts and a mended testbench. rxdsp-100's
 folder holds a model and a constraints file of func_a100 besides those of
 the other three modes.
 

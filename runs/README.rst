@@ -68,6 +68,7 @@ r28  r25's flow built again                        final        0.655      0.000
 r29  r25's flow, clean rebuild for sign-off s4     final        0.655      0.000      0.129      4.490       1         0      563,504 um2
 r30  r25's flow, clean rebuild for sign-off s5     final        0.655      0.000      0.129      4.490       1         0      563,504 um2
 r33  r25's flow, clean rebuild for sign-off s9     final        0.655      0.000      0.129      4.490       1         0      563,504 um2
+r35  r25's flow, clean rebuild for sign-off s14    final        0.655      0.000      0.129      4.490       1         0      563,504 um2
 ===  ============================================  ===========  =========  =========  =========  ==========  ========  =====  ==============
 
 n/r: not recorded before the build folder was cleared.
@@ -87,11 +88,16 @@ r31  re-implementation at 10 ns, fixed outline     tree         0.410      0.000
 r31  (the same run, on to the final layout)        final        0.215      0.000      0.125      4.442       5         0      557,351 um2
 r32  ECO start: r30's tree repaired at 10 ns       tree         0.422      0.000      0.150      4.488       -         -      -
 r34  r31's flow, clean rebuild for sign-off s10    final        0.215      0.000      0.125      4.442       5         0      557,351 um2
+r36  r31's flow, clean rebuild for sign-off s15    final        0.215      0.000      0.125      4.442       5         0      557,351 um2
 ===  ============================================  ===========  =========  =========  =========  ==========  ========  =====  ==============
 
-r33 and r34 are the builds of release 1.1 from a clean checkout of commit
-``a00cce5`` (record "Release 1.1"). Their routed DEFs equal those of r30 and
-r31 byte for byte.
+r33 and r34 are the first builds of release 1.1, from a clean checkout of
+commit ``a00cce5``, and r35 and r36 the builds that release 1.1 now rests
+on, from commit ``b0e386a`` after the testbench's reset race was mended
+(record "Release 1.1"). The routed DEFs of r33 and r35 equal r30's, and
+those of r34 and r36 equal r31's, byte for byte. Sign-off run s13 judged
+r34's database again with the mended testbench (commit ``57efc4f``) and
+gave rxdsp-100's first SIGNOFF PASS.
 
 r31 is the 100 MHz grade rxdsp-100, synthesized and laid out with clk_sa at
 10 ns on release 1.0's outline, and r32 the start of a timing ECO on r30,
@@ -144,9 +150,10 @@ r7 to r11), "Faults of the first routed layouts" (r4 to r6), "clk_core
 insertion delay" (r13 to r18), "Hold repair and func_a setup" (r19), "Sign-off runs s1 to s5",
 "Hand-off views" (r19, r30), "Release 1.0" (s5, s6), "clk_core's duty cycle and the chain
 ahead of the tree" (r20 to r28), "Closure of rxdsp-100 at 10 ns" (r31, r32,
-s7, s8) and "Release 1.1" (r33, r34, s9 to s12).
+s7, s8), "The testbench's reset race at 10 ns" (s13) and "Release 1.1"
+(r33 to r36, s9 to s17).
 
-The sign-off's mutant check of the bench ran as m1 to m3, and the record
+The sign-off's mutant check of the bench ran as m1 to m5, and the record
 "Mutant check of the bench" gives each survivor and the test that covers it.
 
 r12 is the build that sign-off run s2 judged (record "Sign-off runs s1 to

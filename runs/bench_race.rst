@@ -160,7 +160,21 @@ argument above. The whole bench, ``signoff run ... --only design,bench``::
              rxdsp-100:bench:run/test=reset_core,...: remove the row
 
 All twelve runs passed for rxdsp-100, and the one failure is the pending row
-of the mended run, which was then removed.
+of the mended run, which was then removed with rxdsp-100's rows for gate
+simulation, coverage and mutants. Coverage and the mutant check then passed
+at 10 ns for the first time (run m4). Sign-off run s13 judged rxdsp-100's
+routed database of release 1.1 (r34) again, from commit ``57efc4f``, and
+gave its first SIGNOFF PASS, with the recorded figures unchanged::
+
+  PASS  bench        18 of 18 items passed, 112 s
+  PASS  coverage     3 of 3 items passed, 172 s
+  PASS  gatesim      24 of 24 items passed, 378 s
+  PASS  mutants      2 of 2 items passed, 580 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS rxdsp-100: 31 passed; not applicable: frozen, rebuilt, levels
+
+The scan run's new part (below) came after s13, and the release's whole
+runs s14 and s15 judged both changes together (record "Release 1.1").
 
 A second change: the scan run
 -----------------------------

@@ -180,7 +180,9 @@ testbench then drops the point in progress and, at the same simulation
 time, takes the result that the block had offered before that edge, which
 it then finds out of order. Which of its two processes runs first decides
 the verdict, and the RTL is release 1.0's, byte for byte, so these rows
-stand open in ``signoff/pending``.
+stood open in ``signoff/pending``. The testbench was later mended, and
+sign-off run s13 on the same database gave SIGNOFF PASS (record "The
+testbench's reset race at 10 ns").
 
 s7 also failed power and IR drop, whose workload the configuration named
 wrongly, and the record, which had no row for rxdsp-100 yet. With the
