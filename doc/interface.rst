@@ -67,7 +67,7 @@ Registers
 Address        Name          Access  Domain       Contents
 =============  ============  ======  ===========  ==============================================================
 0x000          ID            R       host         0x52584453
-0x001          CONFIG        R       host         [3:0] number of lanes L
+0x001          CONFIG        R       host         [3:0] number of lanes L, [11:8] design revision
 0x002          CLK_SEL       RW      host         [0] sample clock, 0 for clk_sa, 1 for clk_sb
 0x003          HOST_STATUS   R       host         [0] core in reset, [1] side A running, [2] side B running
 0x004          POINT_COUNT   R       host         [15:0] points completed since the host reset
@@ -86,7 +86,34 @@ Address        Name          Access  Domain       Contents
 CORE_STATUS holds [0] run, [1] busy (a point is being processed or its
 results are still in post-processing), [2] capturing, [3] the running side as
 the core sees it (0 for A, 1 for B), [7:4] the commit sequence number of the
-committed set, and [11:8] the sequence number of the last point started.
+committed set, [11:8] the sequence number of the last point started, and
+[12] stalled, on revision 1 only.
+
+CORE_STATUS[12] reads 1 once a pass has had to wait for room in the result
+FIFO, which happens only when the host does not take results as fast as
+they come. A point then takes longer than the 4,096 cycles given under
+Results. The bit stays 1 through later points until the core reset or a
+write of CONTROL, with any data, clears it. It is read-only, and the host
+reset leaves it alone. Software that reads POINT_INFO once a point is done
+can read CORE_STATUS with it and tell whether that point was stretched.
+
+Design revisions
+~~~~~~~~~~~~~~~~
+
+CONFIG[11:8] tells software which revision of the block it talks to. Every
+other register reads the same on all of them.
+
+===========  ========  ================  ===============================================
+Design       Revision  CORE_STATUS[12]   Notes
+===========  ========  ================  ===============================================
+rxdsp        0         always 0          release at 90 MHz
+rxdsp-100    0         always 0          100 MHz speed grade of the same RTL
+rxdsp-eco1   1         stalled           rxdsp's base layers with a metal-only change
+===========  ========  ================  ===============================================
+
+On revision 0 a point stretched by a slow reader cannot be told from one
+that was not. The stalled bit is held in a spare register that is in no scan
+chain.
 
 The shadow and committed settings, CONTROL, the commit sequence number and
 PSI are cleared by the core reset. The tables are not cleared by any reset.
@@ -181,7 +208,11 @@ CLK_SEL write while a switch is under way     held until the switch is complete,
 settings commit as a capture starts           the record takes the whole old set or the whole new set
 stop while a record is full                   the record is discarded; a new one is captured after start
 clock switch while running                    the record being captured is discarded
-FIFO full                                     passes wait; results are never dropped
+FIFO full                                     passes wait; results are never dropped; CORE_STATUS[12] is set on revision 1
+CONTROL write as a pass waits (revision 1)    CORE_STATUS[12] reads 1 afterwards, because the wait sets it and the set wins over the clear
+CORE_STATUS read as a pass first waits        the read returns the bit as it was before that cycle, and the next read returns 1
+core reset while CORE_STATUS[12] is 1         cleared
+host reset while CORE_STATUS[12] is 1         kept
 result_ready high while the FIFO is empty     no effect
 any access during a reset of its domain       held or dropped as above, never half done
 ============================================  ==================================================================
@@ -204,3 +235,10 @@ clock that runs. After a write of CLK_SEL = 1, HOST_STATUS reads side B
 running and side A stopped, and CORE_STATUS[3] reads 1, while clk_core goes
 on as clk_scan through side A. A write of CLK_SEL = 0 brings both back to side
 A. The procedure for changing the sample clock applies unchanged.
+
+On revision 1, CORE_STATUS[12] is set and cleared in scan capture as in
+functional operation, with clk_core running as clk_scan. The stalled
+register is in no scan chain, so scan shift neither loads nor unloads it,
+and it keeps capturing from the logic around it while the chains shift. Its
+value after a shift is therefore not defined until the next core reset or
+CONTROL write.
