@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 set halo [dbu 60]
 set band [dbu 60]
 set margin [dbu 10]
+set slot_width [dbu 80]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
@@ -112,6 +113,27 @@ foreach macro [$block getInsts] {
     $blockage setSoft
     puts [format "buffer band %s: %s face of %s, %d pins, %.2f to %.2f um at %.2f um" $name $face \
       [$macro getName] [llength $xs] [um $x1] [um [expr { $x1 + $sites * $site_width }]] [um $y]]
+
+    # Two short rows behind the band, away from the macro, are kept for a
+    # cluster of spare cells, since no other row lies within 250 um of the
+    # band's far end. A soft blockage keeps the placer out until the spare
+    # cells arrive.
+    set slot_sites [expr { $slot_width / $site_width }]
+    set slot_x [expr { $x1 + (($x1 + $x2) / 2 - $x1 - $slot_width / 2) / $site_width * $site_width }]
+    set step [expr { $face eq "north" ? $row_height : -$row_height }]
+    set slot_y1 [expr { $y + $step }]
+    set slot_y2 [expr { $y + 2 * $step }]
+    foreach slot_y [list $slot_y1 $slot_y2] index {0 1} {
+      set orient [dict get $orients [expr { (($slot_y - $core_y1) / $row_height) % 2 }]]
+      odb::dbRow_create $block "spare_slot_${band_count}_$index" $site $slot_x $slot_y $orient HORIZONTAL \
+        $slot_sites $site_width
+    }
+    set slot_bottom [expr { min($slot_y1, $slot_y2) }]
+    set blockage [odb::dbBlockage_create $block $slot_x $slot_bottom [expr { $slot_x + $slot_sites * $site_width }] \
+      [expr { $slot_bottom + 2 * $row_height }]]
+    $blockage setSoft
+    puts [format "spare slot behind %s: %.2f to %.2f um at %.2f um" $name [um $slot_x] \
+      [um [expr { $slot_x + $slot_sites * $site_width }]] [um $slot_bottom]]
     incr band_count
   }
 }

@@ -45,6 +45,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 
 # Clock tree, routing and finishing have files of their own, so that a change
 # there restarts the flow from that stage.

@@ -32,10 +32,10 @@ proc first_registers { net } {
 }
 
 # rows by their lower edge, and what is already fixed in each, without the
-# buffer bands, which hold the read buffers alone
+# buffer bands, which hold the read buffers alone, and the spare slots
 set ::rows {}
 foreach row [$block getRows] {
-  if { [string match buffer_band_* [$row getName]] } {
+  if { [string match buffer_band_* [$row getName]] || [string match spare_slot_* [$row getName]] } {
     continue
   }
   set box [$row getBBox]
