@@ -63,8 +63,8 @@ proc port_edge { bterm } {
   return inside
 }
 
-# BREAK=halo,orient,pin,chain spoils the design in memory first, so that we
-# can see each check fail.
+# BREAK=halo,orient,pin,chain,spare spoils the design in memory first, so
+# that we can see each check fail.
 set faults {}
 if { [info exists ::env(BREAK)] } {
   set faults [split $::env(BREAK) ,]
@@ -95,11 +95,26 @@ if { "pin" in $faults } {
 if { "chain" in $faults } {
   foreach inst [$block getInsts] {
     set scd [$inst findITerm SCD]
-    if { $scd ne "NULL" && [$scd getNet] ne "NULL" } {
+    if { $scd ne "NULL" && [$scd getNet] ne "NULL" && ![string match spare_* [$inst getName]] } {
       $scd disconnect
       puts "break: scan input of [$inst getName] opened"
       break
     }
+  }
+}
+if { "spare" in $faults } {
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [string match spare_* $name] && [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] } {
+      $inst rename [string range $name [string length spare_] end]
+      puts "break: $name renamed [$inst getName]"
+      set renamed 1
+      break
+    }
+  }
+  if { !$renamed } {
+    error "no spare flop to rename"
   }
 }
 
@@ -351,11 +366,17 @@ proc chain_sinks { net } {
   return $found
 }
 
+# Spare flops are scan flops in no chain, so they are counted apart.
 set scan_flops 0
 set plain_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [string match sky130_fd_sc_hd__sdf* $master] } {
+  if { [string match spare_* [string map {\\ ""} [$inst getName]]] } {
+    if { [regexp {__(s?e?df[a-z]+_[0-9]+)$} $master -> kind] } {
+      dict incr spare_flops $kind
+    }
+  } elseif { [string match sky130_fd_sc_hd__sdf* $master] } {
     incr scan_flops
   } elseif { [regexp {__e?df[a-z]+_[0-9]+$} $master] } {
     incr plain_flops
@@ -364,6 +385,11 @@ foreach inst [$block getInsts] {
 if { $plain_flops > 0 } {
   miss "$plain_flops flops without scan"
 }
+set spare_text {}
+dict for { kind count } $spare_flops {
+  lappend spare_text "$count $kind"
+}
+pass "spare flops set aside: [expr { $spare_text eq "" ? 0 : [join $spare_text {, }] }]"
 
 set lengths {}
 set in_chains 0

@@ -8,12 +8,13 @@ here=$repo/scripts/scan_shift
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 
-usage="usage: $0 --netlist FILE [--flow-chains FILE] [--seed N] [--work DIR] [--bad]"
+usage="usage: $0 --netlist FILE [--flow-chains FILE] [--seed N] [--work DIR] [--bad | --bad-spare]"
 netlist=""
 flow_chains=""
 seed=1
 checks=$repo/build/checks/scan_shift
 bad=0
+bad_spare=0
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$(realpath -m "$2"); shift 2 ;;
@@ -21,6 +22,7 @@ while [ $# -gt 0 ]; do
     --seed) seed=$2; shift 2 ;;
     --work) checks=$(realpath -m "$2"); shift 2 ;;
     --bad) bad=1; shift ;;
+    --bad-spare) bad_spare=1; shift ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
 done
@@ -33,12 +35,36 @@ fail() {
 [ -n "$netlist" ] || fail "no netlist given; $usage"
 [ -f "$netlist" ] || fail "missing netlist $netlist"
 [ -z "$flow_chains" ] || [ -f "$flow_chains" ] || fail "missing chain report $flow_chains"
-work=$checks/$([ $bad -eq 1 ] && echo bad || echo run)
+[ $bad -eq 0 ] || [ $bad_spare -eq 0 ] || fail "--bad and --bad-spare go in separate runs"
+work=$checks/run
+[ $bad -eq 1 ] && work=$checks/bad
+[ $bad_spare -eq 1 ] && work=$checks/bad_spare
 rm -rf "$work"
 mkdir -p "$work"
 
+# The spare bad input is a copy of the netlist in which one spare flop has
+# lost its prefix, so that the chains no longer hold every scan flop.
+traced=$netlist
+if [ $bad_spare -eq 1 ]; then
+  traced=$work/rxdsp_bad_spare.v
+  python3 - "$netlist" "$traced" <<'EOF' || fail "the bad input could not be made"
+import re
+import sys
+
+source, target = sys.argv[1:]
+text = open(source).read()
+pattern = re.compile(r"(\bsky130_fd_sc_hd__sdf\w+\s+)\\?spare_(\S+)")
+match = pattern.search(text)
+if not match:
+    sys.exit("no spare scan flop in the netlist")
+text = text[:match.start()] + match.group(1) + match.group(2) + text[match.end():]
+open(target, "w").write(text)
+print(f"bad input: spare_{match.group(2)} renamed {match.group(2)}")
+EOF
+fi
+
 # chain lengths from the netlist
-python3 "$here/scan_chains.py" "$netlist" "$work/chains.txt" ${flow_chains:+--flow-chains "$flow_chains"} \
+python3 "$here/scan_chains.py" "$traced" "$work/chains.txt" ${flow_chains:+--flow-chains "$flow_chains"} \
   > "$work/chains.log" 2>&1
 status=$?
 cat "$work/chains.log"

@@ -12,6 +12,8 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+(?:\s*\[\s*\d+\s*\])?)?\
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s;]+)\s*;", re.M)
 
 SCAN_FLOP = re.compile(r"__s(edf|df)")
+FLOP = re.compile(r"__(s?e?df\w+)$")
+SPARE = re.compile(r"\\?spare_")
 LATCH = re.compile(r"__dl(x|r)")
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_")
 INVERTER = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_")
@@ -162,9 +164,20 @@ def main():
     try:
         with open(args.netlist) as handle:
             netlist = Netlist(handle.read())
+        # Spare flops are scan flops in no chain, so they are counted apart.
+        spares = {}
+        for name, cell in netlist.cells.items():
+            match = FLOP.search(cell)
+            if match and SPARE.match(name):
+                spares[match.group(1)] = spares.get(match.group(1), 0) + 1
+        kinds = ", ".join(f"{count} {kind}" for kind, count in sorted(spares.items()))
+        print(f"scan_chains: spare flops set aside: {kinds or 0}")
+
         test_mode = netlist.copies("test_mode")
         chains = [trace(netlist, chain, test_mode) for chain in range(CHAINS)]
-        scan_flops = sum(1 for cell in netlist.cells.values() if SCAN_FLOP.search(cell))
+        scan_flops = sum(
+            1 for name, cell in netlist.cells.items() if SCAN_FLOP.search(cell) and not SPARE.match(name)
+        )
         stitched = sum(chain["length"] for chain in chains)
         if stitched != scan_flops:
             raise ChainError(f"the chains hold {stitched} of {scan_flops} scan flops")
