@@ -36,8 +36,22 @@ CLOCK_SKEW_MODES := func_a100 func_b
 SAMPLE_A_PERIOD := 10.0
 # release 1.0's bounding square in um, kept whatever this netlist's area
 OUTLINE_SIDE := 2815.20
+else ifeq ($(SIGNOFF_NAME),rxdsp-eco1)
+BUILD := $(REPO)/build/flow-eco1
+REPORTS := $(REPO)/build/reports-eco1
+CHECKS := $(REPO)/build/checks-eco1
+EQ_WORK := $(REPO)/build/eq-eco1
+SDC ?= $(REPO)/constraints/rxdsp.sdc
+MODES ?= $(patsubst $(REPO)/constraints/%.sdc,%,$(wildcard \
+	$(REPO)/constraints/func_a.sdc $(REPO)/constraints/func_b.sdc \
+	$(REPO)/constraints/scan_shift.sdc))
+CLOCK_SKEW_MODES := func_a func_b
+SAMPLE_A_PERIOD := 11.111
+OUTLINE_SIDE :=
+# the patched copy of the RTL
+RTL_FILES := $(patsubst $(REPO)/rtl/%,$(REPO)/build/eco1/source/rtl/%,$(RTL_FILES))
 else
-$(error SIGNOFF_NAME must be rxdsp or rxdsp-100)
+$(error SIGNOFF_NAME must be rxdsp, rxdsp-100 or rxdsp-eco1)
 endif
 mode_sdc = $(if $(filter rxdsp,$(1)),$(SDC),$(REPO)/constraints/$(1).sdc)
 
@@ -50,6 +64,23 @@ SRAM_VIEWS := $(SRAM_LEFS) $(SRAM_LIBS)
 include tools/flow.mk
 include tools/equivalence.mk
 
+# rxdsp-eco1's RTL and testbench: the released files with the patches of
+# eco/ applied in a copy
+ECO_SOURCE := $(REPO)/build/eco1/source
+ECO_SOURCE_STAMP := $(ECO_SOURCE)/patched.txt
+$(ECO_SOURCE_STAMP): $(wildcard $(REPO)/rtl/*.sv) $(REPO)/tb/rxdsp_tb.sv $(REPO)/eco/rtl.patch $(REPO)/eco/tb.patch
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(REPO)/rtl $(REPO)/tb $(ECO_SOURCE)/
+	cd $(ECO_SOURCE) && patch -p1 -F0 --no-backup-if-mismatch < $(REPO)/eco/rtl.patch \
+	&& patch -p1 -F0 --no-backup-if-mismatch < $(REPO)/eco/tb.patch
+	echo "$(REPO)/eco/rtl.patch $(REPO)/eco/tb.patch" > $@
+
+$(filter $(ECO_SOURCE)/%,$(RTL_FILES)): $(ECO_SOURCE_STAMP) ;
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE_STAMP)
+
 .PHONY: synth floorplan place cts grt route finish gds picture routed-picture readme-picture \
 	check-floorplan check-floorplan-bad clean versions signoff signoff-run scan-shift \
 	reset-check switchover clock-skew clock-gates views views-bad signoff-design
@@ -61,19 +92,21 @@ $(SRAM_VIEWS) &: $(FLOW_DIR)/macro_views.py
 synth: $(NETLIST)
 
 # outline from the synthesized area, or a fixed side with the utilization
-# that it gives
+# that it gives; rxdsp-eco1 takes its base's
+ifneq ($(SIGNOFF_NAME),rxdsp-eco1)
 $(BUILD)/outline.mk: $(NETLIST) $(REPO)/scripts/outline.tcl $(FLOW_DIR)/scan_map.tcl
 	REPO=$(REPO) OUTLINE_DIR=$(BUILD) DESIGN_NAME=$(DESIGN) NETLIST=$(NETLIST) OUTLINE_SIDE=$(OUTLINE_SIDE) \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
 	openroad -exit -no_init $(REPO)/scripts/outline.tcl > $(BUILD)/outline.log 2>&1
 	cat $(BUILD)/outline.txt
+endif
 
 # the team's hooks and settings of each stage
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,config.mk clock_hold.tcl floorplan.tcl geometry.tcl scan_swap.tcl \
 	scan_map.tcl macros.tcl pins.tcl tapcell.tcl buffer_bands.tcl clock_cells.tcl pdn.tcl power_pins.tcl \
 	fastroute.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_DIR)/,first_placement.tcl read_registers.tcl read_buffers.tcl \
-	macro_inputs.tcl scan_stitch.tcl clock_trees.tcl padding.tcl)
+	macro_inputs.tcl scan_stitch.tcl clock_trees.tcl padding.tcl spares.tcl)
 CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,cts.mk clock_arms.tcl padding.tcl post_cts.tcl clock_trees.tcl)
 GRT_SCRIPTS := $(addprefix $(FLOW_DIR)/,route.mk global_route.tcl antennas.tcl clock_trees.tcl)
 ROUTE_SCRIPTS := $(FLOW_DIR)/route.mk
@@ -101,9 +134,61 @@ $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb $(ROUTE_SCRIPTS)
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
 	$(ORFS_MAKE) route
 
+ifneq ($(SIGNOFF_NAME),rxdsp-eco1)
 $(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_route.odb $(FINISH_SCRIPTS)
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS_MAKE) $(ORFS_LOGS)/6_report.log $(ORFS_RESULTS)/6_final.sdc
+GDS_STEP := gds
+else
+# rxdsp-eco1: a metal-only change on rxdsp's routed base. The change list
+# names nets of that base, so it is found again from the base and must equal
+# the committed one. The change is applied to the base's DEF, the changed
+# nets are routed on met1 to met3 while every other net is held as special
+# wiring, and their routes are spliced back. The flow's final step then
+# writes the database, netlist and GDS from it, as for a routed design.
+ECO1_BASE := $(REPO)/build/flow
+ECO1_BASE_RESULTS := $(ECO1_BASE)/orfs/results/sky130hd/$(DESIGN)/base
+ECO1_WORK := $(BUILD)/eco
+ECO1_CHANGES := $(REPO)/eco/rxdsp-eco1.changes
+ECO1_LEFS = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)"
+
+$(ECO1_BASE)/def/6_final.def $(ECO1_BASE_RESULTS)/6_final.v $(ECO1_BASE_RESULTS)/6_1_fill.sdc \
+	$(ECO1_BASE_RESULTS)/5_route.sdc &:
+	$(MAKE) --no-print-directory SIGNOFF_NAME=rxdsp finish gds
+
+$(BUILD)/outline.mk: $(ECO1_BASE)/def/6_final.def
+	mkdir -p $(@D)
+	cp $(ECO1_BASE)/outline.mk $@
+
+$(ECO1_WORK)/changes.txt: $(ECO1_BASE)/def/6_final.def $(ECO1_BASE_RESULTS)/6_final.v $(FLOW_DIR)/eco_change_list.py
+	mkdir -p $(@D)
+	python3 $(FLOW_DIR)/eco_change_list.py $(ECO1_BASE_RESULTS)/6_final.v $(ECO1_BASE)/def/6_final.def $(PDK_ROOT) \
+	$@ --base-name "rxdsp's routed base"
+	diff $(ECO1_CHANGES) $@ || { echo "eco: $(ECO1_CHANGES) is not the change list of this base"; exit 1; }
+
+$(ECO1_WORK)/patched.def $(ECO1_WORK)/changed.txt &: $(ECO1_BASE)/def/6_final.def $(ECO1_WORK)/changes.txt \
+	$(FLOW_DIR)/eco_connect.tcl $(SRAM_LEFS)
+	$(ECO1_LEFS) BASE_DEF=$(ECO1_BASE)/def/6_final.def CHANGE_LIST=$(ECO1_CHANGES) \
+	CHANGED_NETS=$(ECO1_WORK)/changed.txt PATCHED_DEF=$(ECO1_WORK)/patched.def \
+	openroad -exit -no_init $(FLOW_DIR)/eco_connect.tcl > $(ECO1_WORK)/connect.log 2>&1 \
+	|| (tail -20 $(ECO1_WORK)/connect.log; exit 1)
+	grep '^eco connect' $(ECO1_WORK)/connect.log
+
+$(ECO1_WORK)/scratch.def: $(ECO1_WORK)/patched.def $(ECO1_WORK)/changed.txt $(FLOW_DIR)/eco_def.py
+	python3 $(FLOW_DIR)/eco_def.py hold $(ECO1_WORK)/patched.def $(ECO1_WORK)/changed.txt $@
+
+$(ECO1_WORK)/eco.def: $(ECO1_WORK)/patched.def $(ECO1_WORK)/routed_scratch.def $(ECO1_WORK)/changed.txt $(FLOW_DIR)/eco_def.py
+	python3 $(FLOW_DIR)/eco_def.py splice $(ECO1_WORK)/patched.def $(ECO1_WORK)/routed_scratch.def \
+	$(ECO1_WORK)/changed.txt $@
+
+# routing of the changed nets, and the routed ECO as the flow's filled
+# database (tools/eco.mk), then the flow's final step
+include tools/eco.mk
+
+$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/6_1_fill.odb $(FINISH_SCRIPTS) $(BUILD)/outline.mk
+	$(ORFS_MAKE) do-6_report do-6_final.sdc
+GDS_STEP := do-gds
+endif
 
 # Run-time copy of the platform's KLayout technology for the merge, which
 # then draws no placement or routing blockages, the notch's among them, into
@@ -120,7 +205,7 @@ $(KLAYOUT_TECH): $(PLATFORM_DIR)/sky130hd.lyt
 # would draw as the outline over the notch.
 $(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.odb $(FINISH_SCRIPTS) $(KLAYOUT_TECH) \
 	$(FLOW_DIR)/gds_outline.py $(FLOW_DIR)/outline_geometry.py
-	$(ORFS_MAKE) gds
+	$(ORFS_MAKE) $(GDS_STEP)
 	$(PYTHON_EXE) $(FLOW_DIR)/gds_outline.py $@ $(ORFS_RESULTS)/6_final.def
 
 floorplan: $(BUILD)/def/2_floorplan.def
@@ -167,18 +252,64 @@ doc/figures/$(SIGNOFF_NAME)_routed.png: $(BUILD)/picture/rxdsp_routed.png
 
 readme-picture: doc/figures/$(SIGNOFF_NAME)_placed.png doc/figures/$(SIGNOFF_NAME)_routed.png
 
-# floorplan checks on the placed design, and once on a broken copy
-CHECK_FLOORPLAN = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
-	DEF_FILE=$(BUILD)/def/3_place.def openroad -exit -no_init $(REPO)/scripts/check_floorplan.tcl
+# the placed design with a yellow ring round each spare cluster
+$(BUILD)/picture/rxdsp_spares.png: $(BUILD)/def/3_place.def $(FLOW_DIR)/spare_picture.tcl
+	mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
+	DEF_FILE=$< IMAGE=$(BUILD)/picture/spares_plain.png MARKS=$(BUILD)/picture/spare_marks.txt \
+	openroad -exit -no_init $(FLOW_DIR)/spare_picture.tcl > $(BUILD)/picture/spare_picture.log 2>&1
+	convert $(BUILD)/picture/spares_plain.png -fill none -stroke yellow -strokewidth 4 \
+	-draw "$$(awk '{ printf "circle %d,%d %d,%d ", $$2, $$3, $$2 + 12, $$3 }' $(BUILD)/picture/spare_marks.txt)" $@
 
-check-floorplan: $(BUILD)/def/3_place.def
+doc/figures/$(SIGNOFF_NAME)_spares.png: $(BUILD)/picture/rxdsp_spares.png
+	convert $< -resize 800x800 -colors 64 $@
+
+spare-picture: doc/figures/$(SIGNOFF_NAME)_spares.png
+
+# floorplan checks on the placed design, and once on a broken copy;
+# rxdsp-eco1 has the base's placement, checked on its routed DEF
+PLACED_DEF := $(if $(filter rxdsp-eco1,$(SIGNOFF_NAME)),$(BUILD)/def/6_final.def,$(BUILD)/def/3_place.def)
+CHECK_FLOORPLAN = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
+	DEF_FILE=$(PLACED_DEF) openroad -exit -no_init $(REPO)/scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN)
 
 # It must fail by its checks, not by an error of its own.
-check-floorplan-bad: $(BUILD)/def/3_place.def
-	BREAK=halo,orient,pin,chain $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_bad.log 2>&1; \
+check-floorplan-bad: $(PLACED_DEF)
+	BREAK=halo,orient,pin,chain,spare $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_bad.log 2>&1; \
 	status=$$?; grep -E '^(break|MISS|check_floorplan)' $(BUILD)/check_floorplan_bad.log; \
 	test $$status -ne 0 && grep -q '^check_floorplan: [0-9]* misses' $(BUILD)/check_floorplan_bad.log
+
+# Spare cells of the final layout: on the placed and routed base, and on
+# rxdsp-eco1 with its change list. Each break must fail by the check's own
+# misses.
+CHECK_SPARES = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
+	openroad -exit -no_init $(REPO)/scripts/check_spares.tcl
+SPARE_CHANGES := $(if $(filter rxdsp-eco1,$(SIGNOFF_NAME)),CHANGE_LIST=$(REPO)/eco/rxdsp-eco1.changes)
+
+check-spares: $(PLACED_DEF) $(BUILD)/def/6_final.def
+	$(if $(SPARE_CHANGES),,DEF_FILE=$(BUILD)/def/3_place.def $(CHECK_SPARES) &&) \
+	$(SPARE_CHANGES) DEF_FILE=$(BUILD)/def/6_final.def $(CHECK_SPARES)
+
+check-spares-placed: $(BUILD)/def/3_place.def
+	DEF_FILE=$(BUILD)/def/3_place.def $(CHECK_SPARES)
+
+check-spares-bad: $(BUILD)/def/6_final.def
+	for fault in prefix open reach; do \
+	  BREAK=$$fault $(SPARE_CHANGES) DEF_FILE=$(BUILD)/def/6_final.def $(CHECK_SPARES) \
+	  > $(BUILD)/check_spares_bad_$$fault.log 2>&1; status=$$?; \
+	  grep -E '^(break|MISS|check_spares)' $(BUILD)/check_spares_bad_$$fault.log; \
+	  test $$status -ne 0 && grep -q '^check_spares: FAIL, [0-9]* misses' $(BUILD)/check_spares_bad_$$fault.log \
+	  || { echo "check-spares-bad: the $$fault break was not caught"; exit 1; }; \
+	done
+
+# map of the spare cells for later ECOs, from the routed base
+doc/spare_map.rst: build/flow/def/6_final.def $(REPO)/scripts/spare_map.tcl
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" DEF_FILE=build/flow/def/6_final.def \
+	MAP_FILE=$(REPO)/$@ openroad -exit -no_init $(REPO)/scripts/spare_map.tcl
+
+.PHONY: check-spares check-spares-placed check-spares-bad scan-shift-bad-spare spare-picture
 
 # sign-off and the project's own checks on the routed design
 SIGNOFF_PARASITICS := $(REPO)/build/signoff/$(SIGNOFF_NAME)/parasitics
@@ -191,12 +322,20 @@ $(REPORTS)/rxdsp_%.sdf: $(FINAL_NETLIST) $(REPO)/scripts/switchover/write_sdf.tc
 	CORNER=$* NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_PARASITICS)/$*.spef \
 	SDF=$@ REPO=$(REPO) sta -exit $(REPO)/scripts/switchover/write_sdf.tcl > $(REPORTS)/sdf_$*.log 2>&1
 
-signoff-run: gds finish
+signoff-run: gds finish $(NETLIST)
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_ARGS)
+
+SCAN_CHAIN_REPORT := $(if $(filter rxdsp-eco1,$(SIGNOFF_NAME)),$(ECO1_BASE)/orfs,$(ORFS_WORK))/reports/sky130hd/$(DESIGN)/base/scan_chains.txt
 
 scan-shift: finish
 	scripts/scan_shift/run.sh --netlist $(FINAL_NETLIST) --work $(CHECKS)/scan_shift \
-	--flow-chains $(ORFS_WORK)/reports/sky130hd/$(DESIGN)/base/scan_chains.txt
+	--flow-chains $(SCAN_CHAIN_REPORT)
+
+# A spare flop renamed without its prefix must fail the chain count.
+scan-shift-bad-spare: finish
+	scripts/scan_shift/run.sh --netlist $(FINAL_NETLIST) --work $(CHECKS)/scan_shift --bad-spare \
+	> $(CHECKS)/scan_shift_bad_spare.log 2>&1; status=$$?; cat $(CHECKS)/scan_shift_bad_spare.log; \
+	test $$status -ne 0 && grep -q '^scan_chains: the chains hold [0-9]* of [0-9]* scan flops' $(CHECKS)/scan_shift_bad_spare.log
 
 reset-check: finish
 	scripts/reset_check/run.sh --netlist $(FINAL_NETLIST) --work $(CHECKS)/reset_check
@@ -397,11 +536,11 @@ check-gds-notch-bad: $(VIEWS_WORK)/rxdsp_notch_shape.gds $(FINAL_DEF) $(FLOW_DIR
 
 .PHONY: views-lef check-lef-notch check-lef-notch-bad check-gds-notch check-gds-notch-bad
 
-# Both designs, one after the other. Every check runs, and the target fails
-# if any of them failed.
+# The three designs, one after the other, rxdsp-eco1 after its base. Every
+# check runs, and the target fails if any of them failed.
 signoff:
 	status=0; \
-	for name in rxdsp rxdsp-100; do \
+	for name in rxdsp rxdsp-100 rxdsp-eco1; do \
 	  $(MAKE) --no-print-directory SIGNOFF_NAME=$$name signoff-design || status=1; \
 	done; \
 	exit $$status
@@ -409,7 +548,8 @@ signoff:
 signoff-design: gds finish
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	for check in check-floorplan scan-shift reset-check switchover clock-skew clock-gates equivalence-registers check-gds-notch; do \
+	for check in check-floorplan check-spares scan-shift reset-check switchover clock-skew clock-gates equivalence-registers \
+	  check-gds-notch; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+"""The change list of rxdsp-eco1 for a routed base: which spare pins join which nets.
+
+The base's nets are found by their function. Every net of the routed netlist
+is simulated on 256 random states of the registers, with the address
+registers drawn near the addresses that matter, and a net is taken when its
+values equal those of the wanted function of the registers. Among equal
+nets, the one nearest the cluster that uses it is taken. The equivalence
+check of rxdsp-eco1 proves the result; this only finds the nets.
+"""
+
+import argparse
+import random
+import re
+import sys
+
+LIBERTY = "sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
+SAMPLES = 256
+ALL = (1 << SAMPLES) - 1
+
+INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[\s*\d+\s*\])?)?\s*\)")
+SEQUENTIAL = re.compile(r"^(s?dfr|s?dfs|s?dfx|s?dfb|s?edf|dlx|dlr|sdlclkp|dlclkp|conb)")
+ADDRESS = re.compile(r"^(u_core_regs\.cmd_addr_q|u_host\.addr_q)\[(\d+)\]")
+
+
+def plain(name):
+    return name.strip().lstrip("\\").replace("\\", "")
+
+
+def cell_functions(path):
+    text = open(path).read()
+    functions = {}
+    for cell in re.finditer(r'cell \("sky130_fd_sc_hd__(\w+)"\)', text):
+        end = text.find('cell ("', cell.end())
+        body = text[cell.end() : end if end > 0 else len(text)]
+        for pin in re.finditer(r'pin \("(\w+)"\)\s*\{', body):
+            rest = body[pin.end() :]
+            stop = rest.find('pin ("')
+            function = re.search(r'function\s*:\s*"([^"]+)"', rest[: stop if stop > 0 else len(rest)])
+            if function:
+                expression = function.group(1).replace("!", "~ ")
+                expression = re.sub(r"\b([A-Z][A-Z0-9_]*)\b", r'v["\1"]', expression)
+                functions.setdefault(cell.group(1), {})[pin.group(1)] = compile(expression, "f", "eval")
+    return functions
+
+
+class Netlist:
+    def __init__(self, path, functions, seed):
+        self.cells = {}
+        for master, name, body in INSTANCE.findall(open(path).read()):
+            pins = {pin: net.strip() for pin, net in CONNECTION.findall(body) if net}
+            self.cells[plain(name)] = (master.replace("sky130_fd_sc_hd__", ""), pins)
+        self.functions = functions
+        self.values = {"1'b0": 0, "1'b1": ALL}
+        self.drivers = {}
+        self.loads = {}
+        draw = random.Random(seed)
+        addresses = []
+        for _ in range(SAMPLES):
+            address = draw.choice([0x104, 0x100, 0x001, 0x004, 0x105, 0x003])
+            for _ in range(draw.choice([0, 0, 1, 1, 2])):
+                address ^= 1 << draw.randrange(12)
+            addresses.append(address)
+        for name, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                self.loads.setdefault(net, []).append((name, pin))
+            address = ADDRESS.match(name)
+            if master.startswith("conb"):
+                self.values[pins.get("HI", "")] = ALL
+                self.values[pins.get("LO", "")] = 0
+            elif master not in functions or SEQUENTIAL.match(master):
+                for pin, net in pins.items():
+                    if pin in ("Q", "Q_N", "GCLK") or pin.startswith("dout"):
+                        if address and pin == "Q":
+                            bit = int(address.group(2))
+                            self.values[net] = sum(((a >> bit) & 1) << k for k, a in enumerate(addresses))
+                        else:
+                            self.values[net] = draw.getrandbits(SAMPLES)
+            else:
+                for pin in functions[master]:
+                    if pin in pins:
+                        self.drivers[pins[pin]] = (master, pins, pin)
+        self.draw = draw
+        sys.setrecursionlimit(200000)
+        for net in list(self.drivers):
+            self.value(net)
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        if net not in self.drivers:
+            self.values[net] = self.draw.getrandbits(SAMPLES)
+            return self.values[net]
+        master, pins, output = self.drivers[net]
+        inputs = {pin: self.value(other) for pin, other in pins.items()
+                  if pin != output and pin not in self.functions[master]}
+
+        class Inputs(dict):
+            def __missing__(self, key):
+                return 0
+
+        self.values[net] = eval(self.functions[master][output], {}, {"v": Inputs(inputs)}) & ALL
+        return self.values[net]
+
+    def register(self, prefix, pin="Q"):
+        found = [name for name in self.cells if name.startswith(prefix) and pin in self.cells[name][1]
+                 and self.cells[name][0].startswith(("df", "sdf", "edf", "sedf"))]
+        if len(found) != 1:
+            sys.exit(f"{len(found)} registers match {prefix}")
+        return found[0]
+
+    def q(self, prefix):
+        return self.values[self.cells[self.register(prefix)][1]["Q"]]
+
+    def d_net(self, prefix):
+        return self.cells[self.register(prefix)][1]["D"]
+
+    def equal(self, signature):
+        return sorted(net for net, value in self.values.items()
+                      if value == signature and net in self.drivers and not net.startswith("spare_"))
+
+
+def upper_metal_nets(path):
+    """Nets of the DEF whose wiring uses met4 or via3, which the ECO holds."""
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S).group(1)
+    found = set()
+    for name, body in re.findall(r"^\s*- (\S+)(.*?;)\s*$", section, re.M | re.S):
+        if re.search(r"\bmet4\b|M3M4", body):
+            found.add(name)
+    return found
+
+
+def locations(path):
+    places = {}
+    text = open(path).read()
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for name, x, y in re.findall(r"^\s*- (\S+) \S+.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section, re.M):
+        places[plain(name)] = (int(x), int(y))
+    return places
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("defn", metavar="def")
+    parser.add_argument("pdk_root")
+    parser.add_argument("output")
+    parser.add_argument("--base-name", default="the base")
+    args = parser.parse_args()
+
+    netlist = Netlist(args.netlist, cell_functions(f"{args.pdk_root}/{LIBERTY}"), seed=1)
+    places = locations(args.defn)
+    held = upper_metal_nets(args.defn)
+
+    # A net that gains a pin is routed again on li1 to met3, so one that runs
+    # on met4 would change a held mask: only nets without met4 are taken.
+    def nearest_net(nets, spot, what):
+        nets = [net for net in nets if net not in held]
+        if not nets:
+            sys.exit(f"no net of the base without met4 computes {what}")
+
+        def distance(net):
+            pins = [places[name] for name, _ in netlist.loads.get(net, []) if name in places]
+            return min(abs(x - spot[0]) + abs(y - spot[1]) for x, y in pins)
+
+        return min(nets, key=distance)
+
+    # clusters: the host registers' cluster, the core registers' and the
+    # sequencer's, each the nearest with a flop on its domain
+    clusters = {}
+    for name in places:
+        match = re.match(r"spare_(c\d+)_flop0$", name)
+        if match:
+            clusters[match.group(1)] = places[name]
+
+    def nearest_cluster(register, exclude=()):
+        spot = places[netlist.register(register)]
+        return min((c for c in clusters if c not in exclude),
+                   key=lambda c: abs(clusters[c][0] - spot[0]) + abs(clusters[c][1] - spot[1]))
+
+    host = nearest_cluster("u_host.ack_q")
+    core = nearest_cluster("u_core_regs.run_q", exclude=(host,))
+    sequencer = nearest_cluster("u_sequencer.read_first", exclude=(host, core))
+
+    # functions of the registers
+    def bits(prefix, width):
+        return [netlist.q(f"{prefix}[{index}]") for index in range(width)]
+
+    def is_address(vector, constant):
+        result = ALL
+        for index, bit in enumerate(vector):
+            result &= bit if (constant >> index) & 1 else ~bit & ALL
+        return result
+
+    command = bits("u_core_regs.cmd_addr_q", 12)
+    table = is_address(command[10:12], 1) | is_address(command[8:12], 8)
+    access = netlist.q("u_core_regs.perform_q") & ~table & ALL
+    control_write = access & netlist.q("u_core_regs.cmd_write_q") & is_address(command, 0x100)
+    point_open = netlist.q("u_sequencer.point_open")
+    read_en = netlist.q("u_sequencer.read_en")
+    read_last = netlist.q("u_sequencer.read_last")
+    pass_due = point_open & ((~read_en & ALL) | read_last)
+
+    # pass_start is read off read_en's next state: it loads 1 on a start and
+    # holds otherwise, and no pass is due while a read runs to its end.
+    running = read_en & ~read_last & ALL
+    pass_start = netlist.value(netlist.d_net("u_sequencer.read_en")) & ~running & ALL
+    if pass_start & ~pass_due & ALL:
+        sys.exit("pass_start as found is not within pass_due")
+    host_address = bits("u_host.addr_q", 12)
+    idle = (netlist.q("u_host.req_q") & ~netlist.q("u_host.ack_q") & ~netlist.q("u_host.request_q")
+            & ~netlist.q("u_host.u_sync_core_ack.stage2_q") & ALL)
+
+    spot = {c: clusters[c] for c in (host, core, sequencer)}
+    pick = {
+        "pass_due_n": nearest_net(netlist.equal(~pass_due & ALL), spot[sequencer], "pass_due inverted"),
+        "pass_start": nearest_net(netlist.equal(pass_start), spot[sequencer], "pass_start"),
+        "control_write": nearest_net(netlist.equal(control_write), spot[core], "a CONTROL write"),
+        "status_read": nearest_net(netlist.equal(access & is_address(command, 0x104)), spot[core],
+                                   "a register access of CORE_STATUS"),
+        "idle": nearest_net(netlist.equal(idle), spot[host], "the host port idle"),
+        "config": nearest_net(netlist.equal(is_address(host_address, 0x001)), spot[host], "CONFIG's address"),
+    }
+    rdata12 = netlist.register("u_core_regs.rdata_q[12]")
+    rdata8 = netlist.register("u_host.rdata_q[8]")
+    pick["rdata12_d"] = netlist.d_net("u_core_regs.rdata_q[12]")
+    pick["rdata8_d"] = netlist.d_net("u_host.rdata_q[8]")
+    for name in ("rdata12_d", "rdata8_d"):
+        if pick[name] in held:
+            sys.exit(f"{pick[name]}, which loses a pin, runs on met4")
+
+    s, c, h = sequencer, core, host
+    groups = [
+        ("wait term, in the sequencer's cluster: the inverted pass_due xor pass_start\n"
+         "# is 1 unless a pass is due and cannot start; buf_4 drives it to the core\n# registers", [
+            (f"spare_{s}_xor0", "A", pick["pass_due_n"]),
+            (f"spare_{s}_xor0", "B", pick["pass_start"]),
+            (f"spare_{s}_xor0", "X", "eco1_wait_n_local"),
+            (f"spare_{s}_buf0", "A", "eco1_wait_n_local"),
+            (f"spare_{s}_buf0", "X", "eco1_wait_n"),
+        ]),
+        ("stalled register beside the core registers: next state is the wait term,\n"
+         "# or the register itself unless CONTROL is written", [
+            (f"spare_{c}_flop0", "Q", "eco1_stalled"),
+            (f"spare_{c}_inv0", "A", "eco1_stalled"),
+            (f"spare_{c}_inv0", "Y", "eco1_stalled_n"),
+            (f"spare_{c}_oai0", "A1", "eco1_stalled_n"),
+            (f"spare_{c}_oai0", "A2", pick["control_write"]),
+            (f"spare_{c}_oai0", "B1", "eco1_wait_n"),
+            (f"spare_{c}_oai0", "Y", "eco1_stalled_d"),
+            (f"spare_{c}_flop0", "D", "eco1_stalled_d"),
+        ]),
+        ("CORE_STATUS[12]: the register, under a register access of CORE_STATUS, is\n"
+         "# added into the read data register's next state", [
+            (f"spare_{c}_aoi0", "A1", "eco1_stalled"),
+            (f"spare_{c}_aoi0", "A2", pick["status_read"]),
+            (f"spare_{c}_aoi0", "B1", pick["rdata12_d"]),
+            (f"spare_{c}_aoi0", "Y", "eco1_rdata12_n"),
+            (f"spare_{c}_inv1", "A", "eco1_rdata12_n"),
+            (f"spare_{c}_inv1", "Y", "eco1_rdata12"),
+            (rdata12, "D", "eco1_rdata12"),
+        ]),
+        ("CONFIG[8]: a local answer at CONFIG's address is added into the host read\n"
+         "# data register's next state", [
+            (f"spare_{h}_nand0", "A", pick["idle"]),
+            (f"spare_{h}_nand0", "B", pick["config"]),
+            (f"spare_{h}_nand0", "Y", "eco1_config_read_n"),
+            (f"spare_{h}_inv0", "A", pick["rdata8_d"]),
+            (f"spare_{h}_inv0", "Y", "eco1_rdata8_n"),
+            (f"spare_{h}_nand1", "A", "eco1_rdata8_n"),
+            (f"spare_{h}_nand1", "B", "eco1_config_read_n"),
+            (f"spare_{h}_nand1", "Y", "eco1_rdata8"),
+            (rdata8, "D", "eco1_rdata8"),
+        ]),
+    ]
+    nets = sorted({net for _, lines in groups for _, _, net in lines})
+    ties = " ".join(f"spare_{cluster}_tie_lo" for cluster in sorted((s, c, h)))
+    for cluster in (s, c, h):
+        if f"spare_{cluster}_tie_lo" in held:
+            sys.exit(f"spare_{cluster}_tie_lo runs on met4")
+    with open(args.output, "w") as handle:
+        handle.write("# rxdsp-eco1: CORE_STATUS[12] (stalled) and CONFIG[11:8] = 1, from spare cells\n")
+        handle.write(f"# on rxdsp's routed base. Generated by flow/eco_change_list.py from {args.base_name}.\n")
+        handle.write("# Each line connects a pin to a net, which takes the pin off its old net (a\n")
+        handle.write("# spare input off its cluster's tie). Nets named eco1_* are new; the others\n")
+        handle.write("# are nets of the base, found by their function.\n")
+        handle.write(f"# nets connected: {len(nets)}\n")
+        handle.write(f"# tie nets changed: {ties}\n")
+        for comment, lines in groups:
+            handle.write(f"\n# {comment}\n")
+            for inst, pin, net in lines:
+                handle.write(f"connect {inst} {pin} {net}\n")
+    print(f"eco change list: clusters {s} (sequencer), {c} (core registers), {h} (host registers), "
+          f"{len(nets)} nets connected")
+
+
+if __name__ == "__main__":
+    main()
