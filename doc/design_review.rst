@@ -15,8 +15,10 @@ found T1 to T3, which change the clock mux and the hand-off. They were added
 in the same way. A reading of the plan for the 100 MHz speed grade
 ``rxdsp-100`` against the specification found G1 to G5, which concern the
 grade's outline, the choice of its starting layout, its design file, its
-release and the lock of the testbench. Bench runs are named by their
-``+test`` argument.
+release and the lock of the testbench. A reading of the plan of the spare
+cells and the metal-only change ``rxdsp-eco1`` (release 1.2) against the
+requirements and the released project found H1 to H6. Bench runs are named
+by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +266,60 @@ release and the lock of the testbench. Bench runs are named by their
        testbench, 46 while it is out of the lock to mend its reset race.
      - CI's lock step, run with ``-v``, which checks the count named in
        ``.ci/run``
+   * - H1
+     - The scan-shift and floorplan checks count every sdf* cell as a scan
+       flop and fail unless all are stitched, so 35 to 40 spare sdfrtp_1 in
+       no chain make both checks fail on both bases and on rxdsp-eco1.
+     - serious
+     - Both checks set aside cells named spare_* and report them on a line
+       of their own. The spares stay scan flops.
+     - ``make check-floorplan`` and ``make scan-shift`` on each design;
+       ``make check-floorplan-bad`` (BREAK=spare) and ``make
+       scan-shift-bad-spare``, where one spare flop renamed without the
+       prefix fails the chain count; ``make check-spares-bad``
+   * - H2
+     - Joining a spare flop's CLK to a clk_core leaf in the ECO changes that
+       leaf's pins, so it is routed again, on met4 and via3 or not at all,
+       and its delay moves. RESET_B on the core reset net has the same
+       problem.
+     - serious
+     - In both bases each spare flop's CLK and RESET_B join the ungated
+       clock and the synchronized reset of its domain before the tree is
+       built. The ECO changes no clock or reset net.
+     - ``make check-spares`` on each base (clock and reset roots of each
+       flop); rxdsp-eco1's frozen check with clock_tree kept; ``make
+       SIGNOFF_NAME=rxdsp-eco1 clock-skew``
+   * - H3
+     - The set term comes from the sequencer and the status read mux sits
+       with the core registers. Only a buf_4 among the spares can drive a
+       net of that length within its maximum capacitance.
+     - moderate
+     - The wait term is formed in the sequencer's cluster and driven by that
+       cluster's buf_4 to the stalled register in the core registers'
+       cluster.
+     - rxdsp-eco1's sign-off run: slew, capacitance and setup in every mode
+   * - H4
+     - A target that counts only the nets the change list connects misses
+       the tie nets, which are routed again when a spare input leaves them.
+     - minor
+     - nets_rerouted is bounded by the nets connected plus the tie net of
+       each cluster used, 18 + 3 = 21, stated in the change list's header.
+     - the frozen check's figures and the nets_rerouted goal in rxdsp-eco1's
+       sign-off run
+   * - H5
+     - Every own check as in release 1.1 cannot mean a passing switchover
+       check, which misses by 3.0 to 5.5 ps in release 1.1, and spares do
+       not touch the clock mux chain.
+     - minor
+     - The switchover row stays in the pending list, with figures no worse
+       than release 1.1's.
+     - ``make signoff``; the pending row against release 1.1's
+   * - H6
+     - Software cannot tell whether CORE_STATUS[12] exists, since ID and
+       CONFIG read the same on all three designs.
+     - minor
+     - CONFIG[11:8] is the design revision: 0 on the bases, 1 on
+       rxdsp-eco1, changed in the same metal patch.
+     - patched testbench (regs, scan, backpressure and the stalled sequence
+       check CONFIG and the bit on rxdsp-eco1); the locked testbench reads
+       CONFIG on the bases

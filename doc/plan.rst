@@ -563,3 +563,108 @@ flops. With the macros' 2,182,482 um2 the formula of the floorplan would
 give S = 2,817.8 um, one row more than the fixed side, and the fixed outline
 gives a starting utilization of 45.1%. After placement the floorplan check
 of layout run r31 measures 46.7% over the L's 5.90 mm2 core.
+
+Spare cells
+-----------
+
+A fault found after tape-out should cost metal masks only, so both bases
+carry clusters of spare cells in their base layers. ``flow/spares.tcl``
+places them once the placement stage has legalized the design and before the
+clock tree is built. Each cluster holds the cells below, and one
+``conb_1`` whose LO output ties every spare input low. Outputs stay open.
+
+========  ==========  =====  ==============================================
+Kind      Cell        Count  Connections in the base
+========  ==========  =====  ==============================================
+inv       inv_2       2      A tied low
+nand      nand2_2     2      A, B tied low
+nor       nor2_2      2      A, B tied low
+aoi       a21oi_2     1      A1, A2, B1 tied low
+oai       o21ai_2     1      A1, A2, B1 tied low
+mux       mux2_2      1      A0, A1, S tied low
+xor       xor2_2      1      A, B tied low
+buf       buf_4       1      A tied low, drives a long net in an ECO
+flop      sdfrtp_1    1      D, SCD, SCE tied low; CLK and RESET_B on the
+                             ungated clock and synchronized reset of the
+                             domain around it
+========  ==========  =====  ==============================================
+
+Cells are named ``spare_<cluster>_<kind><index>`` and the tie
+``spare_<cluster>_tie``. The flop of the cluster beside the host registers
+is on the host clock and the host reset, and every other flop on clk_core
+and the core reset, both joined before the tree is built so that the tree
+balances them and an ECO changes no clock or reset net. Gates are
+dont_touch. Flops are left free, since a dont_touch flop stops the tree
+builder, and the spare check counts them in the final layout. Spare flops are
+in no scan chain, so the six chains keep their order and length.
+
+Every logic cell must lie within 250 um (Manhattan) of a cluster, and no
+spare may lie in a macro halo, a placement blockage or the notch. The
+script first puts a cluster beside each named unit (host registers, core
+registers, result FIFO, sequencer, lane band, error-term stage, phase stage)
+and beside each capture buffer's read registers. It then counts the logic
+cells and the rows in bins of 25 um and, while a bin lies farther than
+225 um from every cluster, puts a cluster at the free spot within reach of
+the first such bin that covers the most uncovered bins. Rows count as well
+as cells, because repair and the clock tree later add cells in rows that are
+empty at placement. A spot is free when no keep-out lies within 30 um by
+15 um of it and the rows there have 150 um of room. Both bases get 50
+clusters and 648 cells, about 1.3% of the standard cells, more than the 35 to
+40 first planned, because the logic of the channels and bands round the eight
+SRAMs needs clusters of its own.
+
+Two cases needed changes to the floorplan:
+
+- The read buffers of the table stack's outer faces sit in buffer bands
+  beyond the clock's reach, where no other row lies within 250 um of the
+  bands' far ends. ``flow/buffer_bands.tcl`` keeps two short rows behind
+  each such band as a spare slot. Its soft blockage keeps the placer out
+  until the cluster arrives. These two clusters lie beyond the 1.8 mm that
+  clk_core reaches from the mux, so they hold no flop. The read buffers are
+  the only logic within their reach, and a patch there needs gates alone.
+- The macro step fills the channel between the two error tables, which ends
+  at the core's west edge, with two soft strips, yet the placer puts some
+  400 of the tables' read registers and buffers there. The script cuts a hole
+  in the strips round each cluster that it puts in the channel, so that the
+  cluster lies in no blockage.
+
+rxdsp-eco1
+----------
+
+``rxdsp-eco1`` is the first functional change, made in metal only on
+rxdsp's base: CORE_STATUS[12] (stalled) and CONFIG[11:8] = 1, as the
+interface specification gives them. The RTL, the constraints and the locked
+testbench stay as released. The change is one register and four gates in
+the core registers' cluster, two gates in the sequencer's cluster and three
+in the host read path.
+
+==================  ==================================================================
+Item                Implementation
+==================  ==================================================================
+RTL and testbench   ``eco/rtl.patch`` and ``eco/tb.patch``, applied by make to a copy
+                    in ``build/eco1/source``
+reference netlist   the patched RTL synthesized, for the equivalence check
+change list         ``eco/rxdsp-eco1.changes``: spare instance, pin and net, generated
+                    from the routed base by ``flow/eco_change_list.py`` and checked
+                    against it by make
+wait term           inverted pass_due xor pass_start in the sequencer's cluster,
+                    driven by its buf_4 to the core registers' cluster
+stalled register    the core registers' cluster's flop, already on clk_core and the
+                    core reset
+reads               CORE_STATUS[12] and CONFIG[8] joined into the next state of the
+                    read data registers
+routing             the changed nets on li1 to met3; every other net held as special
+                    wiring; met4, via3, met5 and via4 are the base's
+sign-off            ``signoff/rxdsp-eco1.toml``: the locked limits, func_a, func_b and
+                    scan_shift, [frozen] from rxdsp's base, cells_added and
+                    cells_removed 0, nets_rerouted at most 21
+==================  ==================================================================
+
+The base's nets are found by their function rather than their name. The
+change list generator simulates every net of the routed netlist over random
+register states and takes the net whose values equal the wanted function of
+the registers, the nearest one to the cluster where copies exist. A net
+that runs on met4 in the base is never taken, since it would be routed again
+below met4. The equivalence check then proves the result against the patched
+RTL's synthesis. The stalled register is a spare flop in no scan chain, so the new
+bit is covered by functional tests only.
