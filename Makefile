@@ -267,8 +267,9 @@ doc/figures/$(SIGNOFF_NAME)_spares.png: $(BUILD)/picture/rxdsp_spares.png
 spare-picture: doc/figures/$(SIGNOFF_NAME)_spares.png
 
 # floorplan checks on the placed design, and once on a broken copy;
-# rxdsp-eco1 has the base's placement, checked on its routed DEF
-PLACED_DEF := $(if $(filter rxdsp-eco1,$(SIGNOFF_NAME)),$(BUILD)/def/6_final.def,$(BUILD)/def/3_place.def)
+# rxdsp-eco1's placement is its base's, which the frozen check holds to, so
+# its floorplan check reads the base's placed DEF
+PLACED_DEF := $(if $(filter rxdsp-eco1,$(SIGNOFF_NAME)),$(REPO)/build/flow/def/3_place.def,$(BUILD)/def/3_place.def)
 CHECK_FLOORPLAN = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
 	DEF_FILE=$(PLACED_DEF) openroad -exit -no_init $(REPO)/scripts/check_floorplan.tcl
 
@@ -288,7 +289,7 @@ CHECK_SPARES = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
 	openroad -exit -no_init $(REPO)/scripts/check_spares.tcl
 SPARE_CHANGES := $(if $(filter rxdsp-eco1,$(SIGNOFF_NAME)),CHANGE_LIST=$(REPO)/eco/rxdsp-eco1.changes)
 
-check-spares: $(PLACED_DEF) $(BUILD)/def/6_final.def
+check-spares: $(BUILD)/def/6_final.def
 	$(if $(SPARE_CHANGES),,DEF_FILE=$(BUILD)/def/3_place.def $(CHECK_SPARES) &&) \
 	$(SPARE_CHANGES) DEF_FILE=$(BUILD)/def/6_final.def $(CHECK_SPARES)
 
