@@ -156,10 +156,14 @@ def main():
 
     # A net that gains a pin is routed again on li1 to met3, so one that runs
     # on met4 would change a held mask: only nets without met4 are taken.
+    # A net whose driver is of the smallest drive (_0, _1) takes a spare
+    # input and a wire to the cluster only if no stronger copy exists.
     def nearest_net(nets, spot, what):
         nets = [net for net in nets if net not in held]
         if not nets:
             sys.exit(f"no net of the base without met4 computes {what}")
+        strong = [net for net in nets if not re.search(r"_[01]$", netlist.drivers[net][0])]
+        nets = strong or nets
 
         def distance(net):
             pins = [places[name] for name, _ in netlist.loads.get(net, []) if name in places]
@@ -224,10 +228,16 @@ def main():
         "config": nearest_net(netlist.equal(is_address(host_address, 0x001)), spot[host], "CONFIG's address"),
     }
     rdata12 = netlist.register("u_core_regs.rdata_q[12]")
-    rdata8 = netlist.register("u_host.rdata_q[8]")
     pick["rdata12_d"] = netlist.d_net("u_core_regs.rdata_q[12]")
-    pick["rdata8_d"] = netlist.d_net("u_host.rdata_q[8]")
-    for name in ("rdata12_d", "rdata8_d"):
+
+    # CONFIG[8] is added at the B1 input of the o21ai that gives the host read
+    # data register's next state, whose own drive is too small for a longer net.
+    rdata8_driver = netlist.drivers[netlist.d_net("u_host.rdata_q[8]")]
+    if not rdata8_driver[0].startswith("o21ai") or rdata8_driver[2] != "Y":
+        sys.exit(f"u_host.rdata_q[8] is driven by {rdata8_driver[0]}, not an o21ai")
+    rdata8_gate = next(name for name, (master, pins) in netlist.cells.items() if pins is rdata8_driver[1])
+    pick["rdata8_b1"] = rdata8_driver[1]["B1"]
+    for name in ("rdata12_d", "rdata8_b1"):
         if pick[name] in held:
             sys.exit(f"{pick[name]}, which loses a pin, runs on met4")
 
@@ -262,17 +272,18 @@ def main():
             (f"spare_{c}_inv1", "Y", "eco1_rdata12"),
             (rdata12, "D", "eco1_rdata12"),
         ]),
-        ("CONFIG[8]: a local answer at CONFIG's address is added into the host read\n"
-         "# data register's next state", [
+        ("CONFIG[8]: a local answer at CONFIG's address takes away the B1 term of\n"
+         "# the o21ai that gives the host read data register's next state, which\n"
+         "# then reads 1", [
             (f"spare_{h}_nand0", "A", pick["idle"]),
             (f"spare_{h}_nand0", "B", pick["config"]),
             (f"spare_{h}_nand0", "Y", "eco1_config_read_n"),
-            (f"spare_{h}_inv0", "A", pick["rdata8_d"]),
-            (f"spare_{h}_inv0", "Y", "eco1_rdata8_n"),
-            (f"spare_{h}_nand1", "A", "eco1_rdata8_n"),
+            (f"spare_{h}_nand1", "A", pick["rdata8_b1"]),
             (f"spare_{h}_nand1", "B", "eco1_config_read_n"),
-            (f"spare_{h}_nand1", "Y", "eco1_rdata8"),
-            (rdata8, "D", "eco1_rdata8"),
+            (f"spare_{h}_nand1", "Y", "eco1_rdata8_term_n"),
+            (f"spare_{h}_inv0", "A", "eco1_rdata8_term_n"),
+            (f"spare_{h}_inv0", "Y", "eco1_rdata8_term"),
+            (rdata8_gate, "B1", "eco1_rdata8_term"),
         ]),
     ]
     nets = sorted({net for _, lines in groups for _, _, net in lines})

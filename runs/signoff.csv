@@ -17,7 +17,7 @@ rxdsp-100,bench_point_cycles,4096
 rxdsp-100,cell_area_um2,557351
 rxdsp-100,core_area_um2,6.54424e+06
 rxdsp-100,die_area_um2,7.92535e+06
-rxdsp-100,excepted_endpoints,946
+rxdsp-100,excepted_endpoints,952
 rxdsp-100,exceptions,34
 rxdsp-100,hold_slack_ns,0.125338
 rxdsp-100,max_delays_ns,21.111
