@@ -537,6 +537,33 @@ check-gds-notch-bad: $(VIEWS_WORK)/rxdsp_notch_shape.gds $(FINAL_DEF) $(FLOW_DIR
 
 .PHONY: views-lef check-lef-notch check-lef-notch-bad check-gds-notch check-gds-notch-bad
 
+# rxdsp-eco1's abstract against its base's: the outline, every pin and the
+# obstructions of the layers that the ECO holds must be the same, and any
+# other difference is printed. A copy with one pin moved must fail.
+BASE_VIEWS_LEF := $(REPO)/build/flow/views_out/rxdsp.lef
+LEF_COMPARE := $(VIEWS_DIR)/lef_compare.txt
+
+ifeq ($(SIGNOFF_NAME),rxdsp-eco1)
+views: compare-lef
+endif
+
+compare-lef: $(VIEWS_DIR)/rxdsp.lef scripts/compare_lef.py
+	$(MAKE) --no-print-directory SIGNOFF_NAME=rxdsp views-lef
+	python3 scripts/compare_lef.py $(BASE_VIEWS_LEF) $(VIEWS_DIR)/rxdsp.lef > $(LEF_COMPARE) 2>&1; \
+	status=$$?; cat $(LEF_COMPARE); exit $$status
+
+compare-lef-bad: $(VIEWS_DIR)/rxdsp.lef scripts/compare_lef.py
+	$(MAKE) --no-print-directory SIGNOFF_NAME=rxdsp views-lef
+	mkdir -p $(VIEWS_WORK)/bad
+	awk '/^ *PIN / && !pin { pin = 1 } pin == 1 && /^ *RECT / { $$2 = $$2 + 1; $$4 = $$4 + 1; pin = 2 } { print }' \
+	  $(VIEWS_DIR)/rxdsp.lef > $(VIEWS_WORK)/bad/rxdsp.lef
+	python3 scripts/compare_lef.py $(BASE_VIEWS_LEF) $(VIEWS_WORK)/bad/rxdsp.lef > $(VIEWS_WORK)/bad/lef_compare.txt 2>&1; \
+	status=$$?; cat $(VIEWS_WORK)/bad/lef_compare.txt; \
+	test $$status -ne 0 && grep -q '^DIFF  pin .*: shapes' $(VIEWS_WORK)/bad/lef_compare.txt \
+	&& grep -q '^compare_lef: FAIL' $(VIEWS_WORK)/bad/lef_compare.txt
+
+.PHONY: compare-lef compare-lef-bad
+
 # The three designs, one after the other, rxdsp-eco1 after its base. Every
 # check runs, and the target fails if any of them failed.
 signoff:
@@ -546,11 +573,28 @@ signoff:
 	done; \
 	exit $$status
 
+# rxdsp-eco1's patched bench on its planted faults, run after its sign-off
+SIGNOFF_EXTRA_CHECKS := $(if $(filter rxdsp-eco1,$(SIGNOFF_NAME)),eco-faults)
+
+# The patched bench passes on the patched RTL and fails on each fault of
+# eco/faults and on the released RTL; with a comment-only "fault" added, the
+# check must fail.
+eco-faults: eco-source
+	scripts/eco_faults/run.sh --jobs 3 --report $(REPO)/build/reports-eco1/eco_faults.rpt
+
+eco-faults-bad: eco-source
+	mkdir -p $(REPO)/build/checks-eco1
+	scripts/eco_faults/run.sh --bad --jobs 4 > $(REPO)/build/checks-eco1/eco_faults_bad.log 2>&1; status=$$?; \
+	cat $(REPO)/build/checks-eco1/eco_faults_bad.log; \
+	test $$status -ne 0 && grep -q '^comment_only  *FAIL (not caught)' $(REPO)/build/checks-eco1/eco_faults_bad.log
+
+.PHONY: eco-faults eco-faults-bad
+
 signoff-design: gds finish
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	for check in check-floorplan check-spares scan-shift reset-check switchover clock-skew clock-gates equivalence-registers \
-	  check-gds-notch; do \
+	  check-gds-notch $(SIGNOFF_EXTRA_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -36,6 +36,12 @@ c02, host regs    nand0, nand1, inv0        a local answer at CONFIG's address t
                                             u_host.rdata_q[8]'s next state
 ================  ========================  ==========================================
 
+The change list's generator, ``flow/eco_change_list.py``, takes for each
+unit the cluster nearest one of its registers: ``u_host.ack_q`` gives c02,
+``u_core_regs.run_q`` c03 and ``u_sequencer.read_first`` c38. The spare map
+names beside each cluster the unit of the nearest named cell, which for c03
+is the sequencer and for c38 the lane band.
+
 ``eco/rxdsp-eco1.changes`` lists 29 pins on 18 nets, 10 of them new
 (``eco1_*``), and the tie nets of the three clusters; its header gives both
 counts. ``flow/eco_change_list.py`` writes it from the routed base: it
