@@ -1,29 +1,43 @@
 name,figure,value
 rxdsp,bench_point_cycles,4096
-rxdsp,cell_area_um2,563504
+rxdsp,cell_area_um2,564499
 rxdsp,core_area_um2,6.54424e+06
 rxdsp,die_area_um2,7.92535e+06
 rxdsp,excepted_endpoints,630
 rxdsp,exceptions,34
-rxdsp,hold_slack_ns,0.135943
+rxdsp,hold_slack_ns,0.130138
 rxdsp,max_delays_ns,11.111
 rxdsp,period_ns,11.111
-rxdsp,power_mw,155.375
-rxdsp,setup_slack_ns,0.730314
+rxdsp,power_mw,156.242
+rxdsp,setup_slack_ns,0.944842
 rxdsp,synth_cells,45543
-rxdsp,timed_endpoints,56943
-rxdsp,wire_length_um,2.64094e+06
+rxdsp,timed_endpoints,57039
+rxdsp,wire_length_um,2.66403e+06
 rxdsp-100,bench_point_cycles,4096
-rxdsp-100,cell_area_um2,557351
+rxdsp-100,cell_area_um2,562935
 rxdsp-100,core_area_um2,6.54424e+06
 rxdsp-100,die_area_um2,7.92535e+06
 rxdsp-100,excepted_endpoints,952
 rxdsp-100,exceptions,34
-rxdsp-100,hold_slack_ns,0.125338
+rxdsp-100,hold_slack_ns,0.128773
 rxdsp-100,max_delays_ns,21.111
 rxdsp-100,period_ns,10
-rxdsp-100,power_mw,164.741
-rxdsp-100,setup_slack_ns,0.358285
+rxdsp-100,power_mw,165.278
+rxdsp-100,setup_slack_ns,0.194537
 rxdsp-100,synth_cells,47210
-rxdsp-100,timed_endpoints,73552
-rxdsp-100,wire_length_um,2.60743e+06
+rxdsp-100,timed_endpoints,73699
+rxdsp-100,wire_length_um,2.63319e+06
+rxdsp-eco1,bench_point_cycles,4096
+rxdsp-eco1,cell_area_um2,564499
+rxdsp-eco1,core_area_um2,6.54424e+06
+rxdsp-eco1,die_area_um2,7.92535e+06
+rxdsp-eco1,excepted_endpoints,630
+rxdsp-eco1,exceptions,34
+rxdsp-eco1,hold_slack_ns,0.129907
+rxdsp-eco1,max_delays_ns,11.111
+rxdsp-eco1,period_ns,11.111
+rxdsp-eco1,power_mw,156.243
+rxdsp-eco1,setup_slack_ns,0.944668
+rxdsp-eco1,synth_cells,45729
+rxdsp-eco1,timed_endpoints,57042
+rxdsp-eco1,wire_length_um,2.66542e+06
