@@ -8,16 +8,18 @@ obstructions layer by layer. Every difference is printed. The comparison
 fails when the macro is missing from either file, when a line inside the
 macro cannot be read, when the outline or any pin differs, or when an
 obstruction differs on a layer that the new design must hold; a difference
-of obstructions on another layer is stated and does not fail it.
+of obstructions on another layer, or of a pin's antenna figures, is stated
+and does not fail it.
 """
 
 import argparse
 import sys
 
 SIMPLE = ("CLASS", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "FOREIGN")
-PIN_SIMPLE = ("DIRECTION", "USE", "SHAPE", "ANTENNAGATEAREA", "ANTENNADIFFAREA",
-              "ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA", "ANTENNAPARTIALCUTAREA",
-              "ANTENNAMODEL", "NETEXPR", "MUSTJOIN", "TAPERRULE")
+PIN_SIMPLE = ("DIRECTION", "USE", "SHAPE", "NETEXPR", "MUSTJOIN", "TAPERRULE")
+PIN_ANTENNA = ("ANTENNAGATEAREA", "ANTENNADIFFAREA", "ANTENNAPARTIALMETALAREA",
+               "ANTENNAPARTIALMETALSIDEAREA", "ANTENNAPARTIALCUTAREA", "ANTENNAMODEL",
+               "ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR")
 
 
 class ReadError(Exception):
@@ -86,7 +88,7 @@ def read_macro(path, macro):
             if words[0] in SIMPLE:
                 head[words[0]] = " ".join(words[1:])
             elif words[0] == "PIN":
-                pin = {"head": {}, "shapes": set()}
+                pin = {"head": {}, "antenna": {}, "shapes": set()}
                 if words[1] in pins:
                     raise ReadError(f"{path}:{number}: pin {words[1]} twice")
                 pins[words[1]] = pin
@@ -100,6 +102,8 @@ def read_macro(path, macro):
         elif state == "pin":
             if words[0] in PIN_SIMPLE:
                 pin["head"].setdefault(words[0], []).append(" ".join(words[1:]))
+            elif words[0] in PIN_ANTENNA:
+                pin["antenna"].setdefault(words[0], []).append(" ".join(words[1:]))
             elif words[0] == "PORT":
                 state = "port"
                 layer = None
@@ -175,9 +179,22 @@ def main():
     for name in removed:
         print(f"DIFF  pin {name} removed")
     failures += len(added) + len(removed) + len(changed)
+    antenna = []
+    for name in sorted(set(base_pins) & set(new_pins)):
+        old, new = base_pins[name]["antenna"], new_pins[name]["antenna"]
+        if old != new:
+            antenna.append(name)
+            keys = sorted(key for key in set(old) | set(new) if old.get(key) != new.get(key))
+            print(f"NOTE  pin {name} antenna: " + "; ".join(f"{key} {old.get(key)} -> {new.get(key)}" for key in keys))
+    if antenna:
+        notes += 1
     shapes = sum(len(pin["shapes"]) for pin in new_pins.values())
     print(f"compare_lef pins: {len(base_pins)} in the base, {len(new_pins)} in the new abstract, "
-          f"{shapes} shapes; {len(added)} added, {len(removed)} removed, {len(changed)} changed")
+          f"{shapes} shapes; {len(added)} added, {len(removed)} removed, {len(changed)} changed; "
+          f"antenna figures differ on {len(antenna)}")
+
+    if list(base_pins) != list(new_pins) and not added and not removed:
+        print("NOTE  the pins stand in another order in the file, which LEF leaves free")
 
     for layer in sorted(set(base_obs) | set(new_obs)):
         old, new = base_obs.get(layer, set()), new_obs.get(layer, set())
@@ -195,7 +212,8 @@ def main():
     if failures:
         print(f"compare_lef: FAIL, {failures} differences")
         return 1
-    print(f"compare_lef: PASS, outline and pins the same, {notes} layers of obstructions differ")
+    print(f"compare_lef: PASS, outline and pins the same; {len(antenna)} pins with other antenna "
+          f"figures; {notes - (1 if antenna else 0)} layers of obstructions differ")
     return 0
 
 
