@@ -313,7 +313,9 @@ by their ``+test`` argument.
      - minor
      - The switchover row stays in the pending list, with figures no worse
        than release 1.1's.
-     - ``make signoff``; the pending row against release 1.1's
+     - ``make signoff``; the pending row against release 1.1's. Release
+       1.2 meets it for rxdsp and rxdsp-eco1 and misses it for rxdsp-100,
+       1.0 and 0.6 ps worse (listed miss, record "Release 1.2")
    * - H6
      - Software cannot tell whether CORE_STATUS[12] exists, since ID and
        CONFIG read the same on all three designs.
@@ -322,4 +324,4 @@ by their ``+test`` argument.
        rxdsp-eco1, changed in the same metal patch.
      - patched testbench (regs, scan, backpressure and the stalled sequence
        check CONFIG and the bit on rxdsp-eco1); the locked testbench reads
-       CONFIG on the bases
+       CONFIG on the bases; ``make eco-faults`` (fault revision_wrong)

@@ -658,6 +658,11 @@ routing             the changed nets on li1 to met3; every other net held as spe
 sign-off            ``signoff/rxdsp-eco1.toml``: the locked limits, func_a, func_b and
                     scan_shift, [frozen] from rxdsp's base, cells_added and
                     cells_removed 0, nets_rerouted at most 21
+planted faults      ``eco/faults``: four faults of the new logic, each of which the
+                    patched bench must fail, as it must on the released RTL
+                    (``make eco-faults``, in ``make signoff`` and CI)
+hand-off            ``make SIGNOFF_NAME=rxdsp-eco1 views``, whose LEF is compared with
+                    rxdsp's (``lef_compare.txt``)
 ==================  ==================================================================
 
 The base's nets are found by their function rather than their name. The

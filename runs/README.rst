@@ -73,6 +73,45 @@ r35  r25's flow, clean rebuild for sign-off s14    final        0.655      0.000
 
 n/r: not recorded before the build folder was cleared.
 
+Runs of release 1.2
+-------------------
+
+Release 1.2 added spare cells to both bases and made rxdsp-eco1 from
+rxdsp's. The flow's own figures of r37 to r43 were not recorded before the
+machine's build folders were lost, so this table gives the sign-off run's
+figures: setup slack at ss in the main mode (func_a100 for rxdsp-100,
+func_a otherwise), hold at ff over all modes, DRC markers and the cell area
+of the final layout.
+
+===  ==========  =============================================  =========  ========  ======  ======  =====  =========
+Run  Design      Change                                         Stage      Sign-off  Setup   Hold    DRC    Cell area
+===  ==========  =============================================  =========  ========  ======  ======  =====  =========
+r37  rxdsp       47 spare clusters, hook before the clock tree  final      s18       n/r     n/r     n/r    n/r
+r38  rxdsp       met1 obstructions over open spare outputs      routed     -         -       -       1,372  -
+r39  rxdsp       50 clusters, spare slots, holes in the strips  final      s19       +0.945  +0.130  0      564,499
+r40  rxdsp-100   r39's spare placement at 10 ns                 final      s20       +0.195  +0.129  0      562,935
+r41  rxdsp-eco1  first routes of the change, other router       eco route  -         -       -       3, 2   -
+r42  rxdsp-eco1  the layout tool's router, all 21 nets          final      s21       n/r     n/r     n/r    n/r
+r43  rxdsp-eco1  no net on met4, no weak driver, CONFIG[8]      final      trial     n/r     n/r     n/r    n/r
+                 on the o21ai's B1
+r44  rxdsp       r39's flow, clean rebuild for release 1.2      final      s22       +0.945  +0.130  0      564,499
+r45  rxdsp-100   r40's flow, clean rebuild for release 1.2      final      s23       +0.195  +0.129  0      562,935
+r46  rxdsp-eco1  r43's change on r44, clean rebuild             final      s24       +0.945  +0.130  0      564,499
+===  ==========  =============================================  =========  ========  ======  ======  =====  =========
+
+s18 was stopped after its antenna check failed on one SRAM input (record
+"Spare cells in both bases"). r38's router violations are those of the
+detailed router at its end, and the obstructions were dropped. r41 is the
+first routing of the change, with OpenROAD's detailed router in the scratch
+copy, on met1 to met3 (3 violations) and then li1 to met3 (2). r42's trial
+sign-off runs, s21 and a second after the change list's generator changed,
+failed the frozen check on met4 and via3 and then the electrical check on
+slew, and r43's trial with ``--only structure,equiv,electrical,slack,frozen``
+passed (record "rxdsp-eco1"). r44 to r46 are the build of release 1.2 from a clean checkout
+of commit ``00882d8`` with ``make signoff`` (record "Release 1.2"). r44's
+routed DEF is r39's byte for byte; r45 gives the same figures as r40, and
+r46 the same frozen figures as r43. rxdsp-eco1's cell area is its base's, since it adds no cell.
+
 Runs of rxdsp-100
 -----------------
 
@@ -151,7 +190,9 @@ insertion delay" (r13 to r18), "Hold repair and func_a setup" (r19), "Sign-off r
 "Hand-off views" (r19, r30), "Release 1.0" (s5, s6), "clk_core's duty cycle and the chain
 ahead of the tree" (r20 to r28), "Closure of rxdsp-100 at 10 ns" (r31, r32,
 s7, s8), "The testbench's reset race at 10 ns" (s13) and "Release 1.1"
-(r33 to r36, s9 to s17).
+(r33 to r36, s9 to s17), "Spare cells in both bases" (r37 to r40, s18 to
+s20), "rxdsp-eco1" (r41 to r43) and "Release 1.2" (r44 to r46, s22 to
+s27).
 
 The sign-off's mutant check of the bench ran as m1 to m5, and the record
 "Mutant check of the bench" gives each survivor and the test that covers it.

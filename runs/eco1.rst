@@ -120,9 +120,13 @@ met5 and via4. The trial run reported::
 Faults planted in the patched RTL
 ---------------------------------
 
-Each of ``eco/faults`` applies on top of the patched RTL. The patched bench
-was run on each with the project's simulator, the twelve runs of the
-design file:
+Each of ``eco/faults`` applies on top of the patched RTL. ``make
+eco-faults`` (``scripts/eco_faults/run.sh``) builds the patched bench with
+Verilator on the patched RTL, on each fault and on the released RTL, and
+plays the twelve runs of the design file on each; the patched RTL must pass
+them all, and every other copy must fail one. With a "fault" that adds a
+comment only (``make eco-faults-bad``) it fails, ``comment_only FAIL (not
+caught)``. In the release build (record "Release 1.2") and in CI it gave:
 
 =======================  ==========================================================
 Fault                    Failing runs
@@ -133,8 +137,10 @@ stalled_wrong_bit        backpressure (10), reset_host (1), scan (9)
 revision_wrong           regs (1), backpressure (1), scan (2)
 =======================  ==========================================================
 
-On the released RTL the regs, backpressure, reset_host and scan runs fail,
-and the other eight pass. The twelve runs took 9.5 s together in Verilator.
+On the released RTL the regs (1 error), backpressure (11), reset_host (1)
+and scan (11) runs fail, and the other eight pass. The check takes about
+five minutes with three copies built side by side; the benches use the
+behavioural kit cells and SRAM models of the clock gate check.
 The read of CORE_STATUS in the cycle in which a pass first waits cannot be
 placed on that cycle from the ports, since both sides pass synchronizers,
 so the bench checks only that the reads across the first wait give 0 and

@@ -185,3 +185,27 @@ lines (993 of 1,023) and 97.22% of branches (524 of 539), as at 11.111 ns.
 The planted copies were built and run outside the repository, and no
 gate-level run of the new part was made before the whole sign-off runs of
 release 1.1 (record "Release 1.1").
+
+rxdsp-eco1 (sign-off run s24)
+-----------------------------
+
+rxdsp-eco1's draw comes from its patched RTL, so it differs from the bases'
+in the host port and the core registers. s24 caught 27 of 30 of the "all"
+group (2 proved equivalent) and 14 of 20 of the control group (1 proved
+equivalent). Its survivors are those of the bases, and one more::
+
+  1,all,survived,,".../rxdsp_host_port.sv:150: u_host.addr_q[6] stuck at 0 in
+    'ADDR_POINT_COUNT: local_rdata[15:0] = point_count_q;', in the logic of
+    u_host.local_rdata (...)"
+
+The mutation sits on input bit 6 of an equality compare.
+
+The mutated netlist of s24 decodes address 0x004 with two compares, and the
+mutated one selects only bits 15:12 of the read data (the other gives bits
+11:0). With the fault, a read of 0x044 returns POINT_COUNT's bits 15:12,
+which stay 0 until 4,096 points have completed, some 17 million core
+cycles, far beyond any bench run. The regs run reads 0x044 after three
+points and gets 0 either way. An RTL copy in which the whole decode of
+0x004 ignores address bit 6, built and run outside the repository with the
+patched bench, fails the regs run: 0x044 reads 0x00000003. No test was
+added for the survivor; a test would need the point count above 4,095.
