@@ -9,13 +9,21 @@ interface, the host's register port and result stream, and the scan pins.
 The ports and registers are in the interface specification (rxdsp
 interface).
 
-The block comes in two designs, and the top can take either. ``rxdsp`` is
-release 1.0, with sample clock A at 90 MHz. ``rxdsp-100`` is the same block
-with sample clock A at 100 MHz, built from the same RTL. The two share the
-outline, the pins, the supply points and the names of the hand-off files,
-and each has its own hand-off folder and manifest. The figures of rxdsp come
-from layout run r30 and sign-off run s5, the build of release 1.0, and those
-of rxdsp-100 from layout run r31 and sign-off run s7.
+The block comes in three designs, and the top can take any of them.
+``rxdsp`` is the release at 90 MHz on sample clock A. ``rxdsp-100`` is the
+same block with sample clock A at 100 MHz, built from the same RTL.
+``rxdsp-eco1`` is rxdsp's routed layout changed in metal only: it adds the
+stalled bit CORE_STATUS[12] and reads revision 1 at CONFIG[11:8] (section
+"Revisions and spare cells"). The three share the outline, the pins, the
+supply points and the names of the hand-off files, and each has its own
+hand-off folder and manifest.
+
+Since release 1.2, rxdsp and rxdsp-100 carry spare cells in their base
+layers, so their layouts are not those of releases 1.0 and 1.1. Each figure
+below names the run that made it. Those of release 1.2 come from layout runs
+r44 (rxdsp), r45 (rxdsp-100) and r46 (rxdsp-eco1) and sign-off runs s22 to
+s24. Figures that name r30, r31, s5 or s7 were measured on the layouts of
+releases 1.0 and 1.1 and were not measured again on release 1.2's.
 
 Outline
 -------
@@ -173,43 +181,51 @@ analysis and time scan_en as an input on clk_scan. Every port then has a
 budget of 10 ns on clk_scan.
 
 For rxdsp-100, setup binds in func_a100 at every corner and hold binds at
-ff, where all four modes share one worst path. Sign-off run s7 gives, in ns:
+ff, where all four modes share one worst path. Sign-off run s23 (release
+1.2, layout r45) gives, in ns:
 
 ==========  ========  ========  ========  ========  ========  ========
 Mode        Setup ss  Setup tt  Setup ff  Hold ss   Hold tt   Hold ff
 ==========  ========  ========  ========  ========  ========  ========
-func_a100   0.358     3.246     3.713     0.365     0.232     0.125
-func_a      1.436     3.768     4.235     0.365     0.232     0.125
-func_b      4.437     4.783     4.929     0.365     0.232     0.125
-scan_shift  20.749    22.026    22.512    0.252     0.232     0.125
+func_a100   0.195     3.128     3.547     0.314     0.224     0.129
+func_a      1.272     3.650     4.070     0.314     0.224     0.129
+func_b      4.416     4.763     4.913     0.314     0.224     0.129
+scan_shift  20.938    21.926    22.342    0.205     0.224     0.129
 ==========  ========  ========  ========  ========  ========  ========
 
-The worst setup path at ss runs in a lane's correlator, from its negated
-sine register to the low partial product of Q (u_lane[1]). func_a has the
-same worst path with 1.078 ns more. For rxdsp, sign-off run s5 gives setup
-slacks at ss of 0.730 ns in func_a, 4.478 ns in func_b and 21.165 ns in
-scan_shift, and hold slacks of 0.136 ns at ff and 0.320 ns at ss.
+The worst setup path at ss runs in the error-term stage, from a step
+register to the sum of port 0's multiplier
+(``u_error.stage_step[1][0]`` to ``u_error.g_port[0].u_multiplier.sum_i[41]``);
+func_a has the same worst path with 1.078 ns more. In release 1.1 (s7) the
+worst path ran in a lane's correlator with 0.358 ns. For rxdsp, sign-off run
+s22 (layout r44) gives setup slacks at ss of 0.945 ns in func_a, 4.387 ns in
+func_b and 21.412 ns in scan_shift, and hold slacks of 0.130 ns at ff and
+0.273 ns at ss. rxdsp-eco1's are given under "Revisions and spare cells".
 
 The timing models carry the block's clock insertion as the clock tree path
 of each clock pin, from the pin to the registers. The top's clock trees
 should allow for it, and the top must time the block with propagated
 clocks, since with ideal clocks OpenSTA takes this insertion back off every
-arc of the model. Figures at zero slew on the pin, from the shortest to the
-longest clock tree path of each model, for rxdsp from run r30 and for
-rxdsp-100 from run r31 (the rising edge):
+arc of the model. The shortest and longest clock tree path that each model
+gives for the rising edge, for rxdsp from run r44 and for rxdsp-100 from run
+r45 (release 1.2), without the block's on-chip variation:
 
 =========  ========  ==========  =======================  =======================
 Design     Clock     Model       ss_100C_1v60 (ns)        ff_n40C_1v95 (ns)
 =========  ========  ==========  =======================  =======================
-rxdsp      clk_sa    func_a      2.905 to 3.198           1.041 to 1.185
-rxdsp      clk_sb    func_b      2.914 to 3.207           1.062 to 1.191
-rxdsp      clk_host  func_a      1.750 to 1.816           0.652 to 0.689
-rxdsp      clk_scan  scan_shift  3.997 to 4.420           1.426 to 1.615
-rxdsp-100  clk_sa    func_a100   2.860 to 3.135           1.002 to 1.166
-rxdsp-100  clk_sb    func_b      2.874 to 3.149           1.066 to 1.174
-rxdsp-100  clk_host  func_a100   1.616 to 1.659           0.620 to 0.645
-rxdsp-100  clk_scan  scan_shift  3.693 to 3.962           1.298 to 1.459
+rxdsp      clk_sa    func_a      2.727 to 3.075           0.988 to 1.141
+rxdsp      clk_sb    func_b      2.735 to 3.083           1.011 to 1.147
+rxdsp      clk_host  func_a      1.479 to 1.588           0.567 to 0.608
+rxdsp      clk_scan  scan_shift  3.490 to 3.832           1.265 to 1.416
+rxdsp-100  clk_sa    func_a100   2.777 to 3.082           0.978 to 1.126
+rxdsp-100  clk_sb    func_b      2.792 to 3.094           1.031 to 1.134
+rxdsp-100  clk_host  func_a100   1.486 to 1.519           0.574 to 0.601
+rxdsp-100  clk_scan  scan_shift  3.595 to 3.892           1.272 to 1.418
 =========  ========  ==========  =======================  =======================
+
+rxdsp-eco1's models (run r46) give rxdsp's paths to within 1 ps, since
+its clock tree is rxdsp's: clk_sa in func_a 2.727 to 3.076 ns at ss, clk_scan
+3.490 to 3.833 ns at ss.
 
 Switching the sample clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,13 +252,25 @@ CORE_STATUS      3     running side as the core sees it, 0 for A, 1 for B
 A switch completes within 8 cycles of the slower clock. clk_core's pulses
 follow each source's own to within a few picoseconds. clk_sa's low pulse at
 clk_core is narrower than at the pin, with or without a switch, which is the
-one target of the block that stays open. In rxdsp (run r30) it is 3.0 ps
-short of 5.5555 ns at ss and 4.3 ps at ff. In rxdsp-100 (run r31, with the
-parasitics of s7) it is 4.9945 ns at ss and 4.9969 ns at ff, 5.5 and 3.1 ps
-short of 5.000 ns. Its slowest switch takes 5.80 cycles of clk_sb on the
-RTL and 5.43 on the routed netlist.
-``switchover_rtl.rpt``, ``switchover_ss.rpt`` and ``switchover_ff.rpt`` in
-each hand-off folder give the measured figures.
+one target of the block that stays open (own check after sign-off runs s22
+to s24):
+
+==========  =======  ======================  ======================  ==========
+Design      Run      ss_100C_1v60 (ns)       ff_n40C_1v95 (ns)       Target
+==========  =======  ======================  ======================  ==========
+rxdsp       r44      5.5525                  5.5531                  5.5555
+rxdsp-eco1  r46      5.5525                  5.5531                  5.5555
+rxdsp-100   r45      4.9935                  4.9963                  5.000
+==========  =======  ======================  ======================  ==========
+
+rxdsp's and rxdsp-eco1's are no worse than release 1.1's (5.5525 and
+5.5512 ns); rxdsp-100's are 1.0 and 0.6 ps worse than release 1.1's
+(4.9945 and 4.9969 ns), since the spare placement changed the routes
+between the chain's fixed cells. The slowest switch takes 6.06 cycles of
+clk_sb on the RTL and 5.71 on the routed netlist in rxdsp and rxdsp-eco1,
+and 5.80 and 5.43 in rxdsp-100. ``switchover_rtl.rpt``,
+``switchover_ss.rpt`` and ``switchover_ff.rpt`` in each hand-off folder
+give the measured figures.
 
 Resets
 ~~~~~~
@@ -290,12 +318,15 @@ Hold at the block's outputs
 A model's early and late delays of an arc are the same, since it leaves out
 the block's on-chip variation, so its clock-to-output lies above the block's
 own early-derated arrival. The check of the views compares the two at every
-output at the fast corner. In run r30 the fast models lie above by at most
-0.075 ns in func_a and func_b (on result_data[34], 1.492 ns against
-1.417 ns) and 0.136 ns in scan_shift (on scan_out[1]). In run r31 of
-rxdsp-100 they lie above by at most 0.071 ns in func_a100, func_a and func_b
-(on result_data[30], 1.404 ns against 1.333 ns) and 0.119 ns in scan_shift
-(on scan_out[2], 2.358 ns against 2.238 ns). For either design the top must
+output at the fast corner. In run r44 of rxdsp the fast models lie above
+by at most 0.075 ns in func_a and func_b (on reg_rdata[2], 1.489 ns against
+1.415 ns) and 0.128 ns in scan_shift (on scan_out[0], 2.527 ns against
+2.399 ns). In run r45 of rxdsp-100 they lie above by at most 0.068 ns in
+func_a100, func_a and func_b (on result_data[35], 1.358 ns against
+1.290 ns) and 0.121 ns in scan_shift (on scan_out[5], 2.392 ns against
+2.271 ns). In run r46 of rxdsp-eco1 they lie above by the same 0.075 ns
+in func_a and func_b and 0.128 ns in scan_shift (2.528 ns against
+2.399 ns). For any design the top must
 therefore keep a hold margin of 0.08 ns on every path that starts at a
 functional output of the block, and 0.14 ns in scan shift, or apply the block's own derates (0.95
 early, 1.05 late) to the model's arcs, which closes the same gap and covers
@@ -311,57 +342,119 @@ therefore estimates. No port of the block reaches a macro without a
 register between them, so the models' arcs at the pins do not rest on the
 macros' view.
 
+Revisions and spare cells
+-------------------------
+
+CONFIG[11:8] gives the revision of the layout, and software should read it
+before it uses CORE_STATUS[12] (interface specification, section "Design
+revisions"):
+
+===========  ========  ================  ==========================================
+Design       Revision  CORE_STATUS[12]   Layout
+===========  ========  ================  ==========================================
+rxdsp        0         always 0          release 1.2 base, 90 MHz
+rxdsp-100    0         always 0          release 1.2 base, 100 MHz
+rxdsp-eco1   1         stalled           rxdsp's base layers, metals changed
+===========  ========  ================  ==========================================
+
+CORE_STATUS[12] reads 1 once a pass has had to wait for room in the result
+FIFO, and a core reset or any write of CONTROL clears it; the host reset
+leaves it alone. Its register is the spare flop ``spare_c03_flop0``, which keeps
+its name in rxdsp-eco1's netlist and stands for the RTL's
+``u_core_regs.stalled_q``, on clk_core and the synchronized core reset. **It is in no scan chain.** The six chains of
+rxdsp-eco1 are rxdsp's, flop for flop, so a scan pattern set of rxdsp
+applies unchanged, and the stalled register neither loads nor unloads in
+scan shift. Its value after scan is not defined until the next core reset
+or CONTROL write, and ATPG should treat it as an uncontrolled, unobserved
+register.
+
+rxdsp-eco1 has rxdsp's pins, outline, supplies and clock tree. Its cells,
+placement and every layer up to the first metal are rxdsp's, and met4,
+via3, met5 and via4 are unchanged, so the masks that differ are li1 to met3
+and the vias between them. Its hand-off LEF is compared with rxdsp's by
+``make SIGNOFF_NAME=rxdsp-eco1 views`` (file ``lef_compare.txt`` in its
+folder): the macro's class and size, all
+214 pins with their directions, uses, shapes and antenna figures, and the
+obstructions of every layer are the same. The one difference in the file is
+the order of the pins: the supply pins VGND and VPWR stand first in
+rxdsp-eco1's abstract and last in rxdsp's, which LEF leaves free.
+
+Spare cells
+~~~~~~~~~~~
+
+Both bases hold 50 clusters of spare cells, 648 cells, for later metal-only
+changes. Each cluster has two inverters, two NAND2, two NOR2, an a21oi, an
+o21ai, a mux2, an xor2 and a buf_4, all of drive 2 or more, a conb_1 whose
+low output ties every spare input, and, except for the two clusters c00 and
+c01 behind the outer buffer bands, one sdfrtp_1 flop on its domain's
+ungated clock and synchronized reset (clk_host for c02, clk_core for the
+others). Every logic cell lies within 250 um of a cluster. Spare flops are
+in no scan chain. rxdsp-eco1 uses ten cells of c02, c03 and c38, which the
+spare map of rxdsp-eco1 would list as connected; the map below is the
+bases'.
+
+The spare map (document "Spare cell map") lists every cluster of rxdsp's
+routed layout with its position, the unit beside it and its clock, and
+every cell with its placement. ``make doc/spare_map.rst`` writes it with
+``scripts/spare_map.tcl`` from the routed DEF and names the DEF's checksum
+in its header, so a later ECO writes it again from the layout that it
+changes and compares the checksum first. rxdsp-100 has 50 clusters of the
+same contents in places of its own; the same script writes its map from
+``build/flow-100/def/6_final.def`` (environment ``DEF_FILE`` and
+``MAP_FILE``), which the repository does not hold.
+
 Hand-off files
 --------------
 
 ``make views`` builds the files below into one folder, with a manifest
 (``manifest.txt``) that gives each file's size, checksum and contents and
-the runs that made them. Both designs use the same file names, so the top
-reads either folder the same way:
+the runs that made them. All three designs use the same file names, so the
+top reads any folder the same way:
 
-=========  ===============================  ======================================
-Design     Command                          Folder
-=========  ===============================  ======================================
-rxdsp      ``make views``                   ``build/flow/views_out``
-rxdsp-100  ``make SIGNOFF_NAME=rxdsp-100    ``build/flow-100/views_out``
-           views``
-=========  ===============================  ======================================
+==========  ===============================  ======================================
+Design      Command                          Folder
+==========  ===============================  ======================================
+rxdsp       ``make views``                   ``build/flow/views_out``
+rxdsp-100   ``make SIGNOFF_NAME=rxdsp-100    ``build/flow-100/views_out``
+            views``
+rxdsp-eco1  ``make SIGNOFF_NAME=rxdsp-eco1   ``build/flow-eco1/views_out``
+            views``
+==========  ===============================  ======================================
 
-The files of release 1.0 come from layout run r30 and sign-off run s5, and
-those of rxdsp-100 from layout run r31 and sign-off run s7. Release 1.1 built both
-folders again from a clean checkout (layout runs r33 and r34, sign-off runs
-s9 and s10), whose routed layouts equal r30 and r31 byte for byte, and
-built them once more from commit ``b0e386a`` (layout runs r35 and r36,
-sign-off runs s14 and s15), with the same layouts and a mended testbench. rxdsp-100's
-folder holds a model and a constraints file of func_a100 besides those of
-the other three modes.
+rxdsp-eco1's folder also holds ``lef_compare.txt``, the comparison of its
+abstract with rxdsp's. Release 1.2's files come from commit ``daa6157``:
+rxdsp's from layout run r44 and sign-off run s22, rxdsp-100's from r45 and
+s23, and rxdsp-eco1's from r46 and s24. rxdsp-100's folder holds a model and
+a constraints file of func_a100 besides those of the other three modes.
 
-==================================  ==============================================  ===============  ===============
-File                                Contents                                        rxdsp            rxdsp-100
-==================================  ==============================================  ===============  ===============
-rxdsp.gds                           layout, standard cells and SRAMs merged         r30              r31
-rxdsp.lef                           abstract: L outline, pins, obstructions         r30              r31
-rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r30, s5          r31, s7
+==================================  ==============================================  ==========  ==========  ==========
+File                                Contents                                        rxdsp       rxdsp-100   rxdsp-eco1
+==================================  ==============================================  ==========  ==========  ==========
+rxdsp.gds                           layout, standard cells and SRAMs merged         r44         r45         r46
+rxdsp.lef                           abstract: L outline, pins, obstructions         r44         r45         r46
+rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r44, s22    r45, s23    r46, s24
                                     func_a and func_b at ss, ff and tt, and of
                                     scan_shift at ss and ff
-rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r30, s5          r31, s7
-rxdsp.v                             netlist without supply pins or physical cells   r30              r31
-rxdsp_pg.v                          netlist with supply pins and every cell         r30              r31
-rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s5               s7
-rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s5               s7
-rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s5               s7
-switchover_rtl.rpt                  clock switchover on the RTL                     make switchover  make switchover
-switchover_ss.rpt                   clock switchover on the routed netlist at ss    r30              r31, s7
-switchover_ff.rpt                   clock switchover on the routed netlist at ff    r30              r31, s7
-check.txt                           verdicts of the views' own checks               r30, s5          r31, s7
-==================================  ==============================================  ===============  ===============
+rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r44, s22    r45, s23    r46, s24
+rxdsp.v                             netlist without supply pins or physical cells   r44         r45         r46
+rxdsp_pg.v                          netlist with supply pins and every cell         r44         r45         r46
+rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s22         s23         s24
+rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s22         s23         s24
+rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s22         s23         s24
+switchover_rtl.rpt                  clock switchover on the RTL                     RTL         RTL         patched RTL
+switchover_ss.rpt                   clock switchover on the routed netlist at ss    r44, s22    r45, s23    r46, s24
+switchover_ff.rpt                   clock switchover on the routed netlist at ff    r44, s22    r45, s23    r46, s24
+check.txt                           verdicts of the views' own checks               r44, s22    r45, s23    r46, s24
+lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r46, r44
+==================================  ==============================================  ==========  ==========  ==========
 
-Every check of rxdsp-100's views passed on r31: the LEF's size, 214 pins
-and supplies, all twelve models against the block's 214 pins, the four
-constraints files on the routed netlist, and the hold comparison above. The
-L checks found the LEF's OVERLAP equal to the L's 5,945,927.6 um2 with the
-73 notch-edge pins reachable, and no GDS shape in the notch. Each check
-refused its broken copy, as for rxdsp.
+Every check of the three folders passed on release 1.2's build: the LEF's
+size, 214 pins and supplies, every model against the block's 214 pins, each
+constraints file on the routed netlist, and the hold comparison above. The
+L checks found the 73 notch-edge pins reachable in each LEF and no GDS shape
+in the notch. ``make views-bad``, ``make check-lef-notch-bad``,
+``make check-gds-notch-bad`` and, for rxdsp-eco1, ``make compare-lef-bad``
+saw each check refuse its broken copy in each design.
 
 The models and constraints of each design rest on its own layout and
 extraction. The SPEF names the antenna diodes, fill and taps that ``rxdsp.v``

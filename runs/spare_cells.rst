@@ -25,8 +25,9 @@ reads::
   spare host domain: clock _000513_ from u_host_test_mux.u_output, reset _001059_ from _041970_
   spare clusters: 50, 648 cells; farthest logic cell input609 at 219.5 um
 
-The picture shows r39's placed layout with a yellow ring round each of the
-50 clusters (``make spare-picture``).
+The picture shows the placed layout of r44, the release build, whose routed
+DEF is r39's byte for byte, with a yellow ring round each of the 50
+clusters (``make spare-picture``).
 
 .. image:: ../doc/figures/rxdsp_spares.png
    :width: 600
