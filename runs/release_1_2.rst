@@ -8,9 +8,8 @@ It rests on a clean checkout of commit ``00882d8``. ``make signoff
 SIGNOFF_ARGS=--record`` laid out and judged rxdsp (layout run r44, whole
 sign-off run s22, then the own checks), rxdsp-100 (r45, s23) and rxdsp-eco1
 (r46, s24, on r44's routed base) in 92 minutes, and recorded their
-figures in ``runs/signoff.csv``, committed as ``daa6157`` with the release's pulse widths in
-``signoff/pending``. ``make views``
-then built each design's hand-off with its manifest, and ``signoff run
+figures in ``runs/signoff.csv``, committed as ``daa6157`` with the
+release's pulse widths in ``signoff/pending``. ``make views`` then built each design's hand-off with its manifest, and ``signoff run
 --release`` judged each once more with the release bars, as s25, s26 and
 s27, each into a folder of its own (``build/release/NAME``), from commit
 ``daa6157`` on the same build. ``daa6157`` changes nothing but those two
@@ -21,11 +20,11 @@ rxdsp's sign-off run to take in the two own checks of ``00882d8``; nothing
 of it is used.
 
 The layouts are those of the trial runs. r44's routed DEF is r39's byte for
-byte (the spare map's checksum, ``86851fc139f5fbcb``), r45 gives the figures of r40 (the same cell area, wire length, slack
-and power), and r46 the frozen figures of the trial ECO r43 (21 nets routed
-again, no change on a held layer).
-Their DEFs were not compared byte for byte with the trial runs', whose
-build folders were lost with the machine.
+byte (the spare map's checksum, ``86851fc139f5fbcb``). r45 gives the
+figures of r40 (the same cell area, wire length, slack and power), and r46
+the frozen figures of the trial ECO r43 (21 nets routed again, no change on
+a held layer). Their DEFs were not compared byte for byte with the trial
+runs', whose build folders were lost with the machine.
 
 Sign-off runs
 -------------
@@ -42,8 +41,8 @@ check only wrote the figures, so it stands as not applicable::
   rxdsp-eco1  pass goals: cells_added 0 (at most 0), cells_removed 0 (at most 0),
               nets_rerouted 21 (at most 21)
 
-The whole runs took their longest checks as in release 1.1: drc 1,143 s,
-1,061 s and 1,233 s, mutants 475 s, 449 s and 504 s.
+The longest checks were drc (1,143 s, 1,061 s and 1,233 s) and mutants
+(475 s, 449 s and 504 s).
 
 ==================================  ======================  ======================  ======================
 Figure                              rxdsp (s22)             rxdsp-100 (s23)         rxdsp-eco1 (s24)
@@ -155,7 +154,9 @@ CI ran on commit ``00882d8`` in a clone of its own with an empty HOME,
 beside the build, and passed 17 of 17 in 22 minutes: the lock with 47
 files, rxdsp's and rxdsp-100's bench, coverage and mutants, placement with
 the floorplan and spare checks, the placed equivalence, the early checks,
-rxdsp-eco1's patched bench on the patched RTL and its planted faults.
+rxdsp-eco1's patched bench on the patched RTL and its planted faults. It
+ran again on commit ``87283ac``, which lands these records, alone on the
+machine, and passed 17 of 17 in 18 minutes.
 
 Not run on this build: ``make hold-cost`` and ``make eco-start``, which
 belong to earlier records, and ``make equivalence`` on the placed netlists,
