@@ -361,6 +361,30 @@ clock-skew: finish
 clock-gates:
 	scripts/clock_gates/run.sh --report $(REPORTS)/clock_gates.rpt
 
+# Sign-off power by class of cell and by unit, beside a second design's run.
+# POWER_COMPARE_RUN= (empty) prints the first run alone.
+POWER_RUN ?= $(REPO)/build/signoff/$(SIGNOFF_NAME)
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_COMPARE_RUN ?= $(REPO)/build/signoff/rxdsp-100
+POWER_COMPARE_NETLIST ?= $(REPO)/build/flow-100/orfs/results/sky130hd/$(DESIGN)/base/6_final.v
+POWER_REPORT := $(REPORTS)/power_breakdown.rpt
+
+power-breakdown:
+	mkdir -p $(REPORTS)
+	python3 scripts/power_breakdown.py $(POWER_RUN) $(POWER_NETLIST) --label $(notdir $(POWER_RUN)) \
+	  $(if $(POWER_COMPARE_RUN),--compare $(POWER_COMPARE_RUN) $(POWER_COMPARE_NETLIST) \
+	  --label2 $(notdir $(POWER_COMPARE_RUN))) > $(POWER_REPORT) 2>&1; \
+	status=$$?; cat $(POWER_REPORT); exit $$status
+
+# A copy of the instance table with one cell of no class must fail by that cell.
+power-breakdown-bad:
+	mkdir -p $(REPORTS)
+	python3 scripts/power_breakdown.py $(POWER_RUN) $(POWER_NETLIST) --bad \
+	  > $(REPORTS)/power_breakdown_bad.log 2>&1; status=$$?; cat $(REPORTS)/power_breakdown_bad.log; \
+	test $$status -ne 0 && grep -q '_frob, in the netlist) fits no class$$' $(REPORTS)/power_breakdown_bad.log
+
+.PHONY: power-breakdown power-breakdown-bad
+
 # hand-off views for the receiver ASIC's top level
 VIEWS_DIR := $(BUILD)/views_out
 VIEWS_WORK := $(BUILD)/views_work
