@@ -17,8 +17,11 @@ in the same way. A reading of the plan for the 100 MHz speed grade
 grade's outline, the choice of its starting layout, its design file, its
 release and the lock of the testbench. A reading of the plan of the spare
 cells and the metal-only change ``rxdsp-eco1`` (release 1.2) against the
-requirements and the released project found H1 to H6. Bench runs are named
-by their ``+test`` argument.
+requirements and the released project found H1 to H6. The first plan of
+release 1.3, a layout-only power variant of rxdsp, was read against cases
+that found P1 to P5, and the plan that replaced it, revision 2
+``rxdsp-r2``, was read again and found Q1 to Q5. Bench runs are named by
+their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +328,86 @@ by their ``+test`` argument.
      - patched testbench (regs, scan, backpressure and the stalled sequence
        check CONFIG and the bit on rxdsp-eco1); the locked testbench reads
        CONFIG on the bases; ``make eco-faults`` (fault revision_wrong)
+   * - P1
+     - A layout-only goal of 85% of the cells' power cannot be met: the
+       7,741 flops' clock pins alone take about 33 mW at 0.048 pJ a cycle,
+       so 15% would need a third to a half of the tree, buffers and logic.
+     - serious
+     - Revision 2 gates the tables' SRAM clocks in RTL. The layout's own
+       goal is 95% of the cells' power, and flops are one class in the
+       breakdown.
+     - record "Power of rxdsp at release 1.2" (s28); rxdsp-r2's sign-off
+       goals and breakdown beside rxdsp's
+   * - P2
+     - The flow repairs on its own parasitics, and sign-off extracts more
+       load at ss: a net repaired to exactly its capacitance limit fails
+       there, and a hold path left at 0 ps at ff reads about -7 ps.
+     - serious
+     - Repairs stop at 90% of the slew and capacitance limits, hold is
+       repaired as in rxdsp, and power recovery keeps 0.40 ns of setup
+       slack on the global routes.
+     - rxdsp-r2's whole sign-off run: slew, capacitance, hold at ff and
+       func_a at least +0.20 ns
+   * - P3
+     - Placing every cell again moves the routes between the clock mux
+       chain's fixed cells; in release 1.2 this alone made rxdsp-100's
+       pulse 1.0 ps (ss) and 0.6 ps (ff) narrower.
+     - moderate
+     - The chain's cells and the three arm buffers keep rxdsp's positions
+       and sizes, and the table gates sit clear of the chain.
+     - ``make SIGNOFF_NAME=rxdsp-r2 switchover`` beside rxdsp's figures
+   * - P4
+     - A bench test for rxdsp-eco1's surviving mutant (POINT_COUNT bits
+       15:12) reopens that release and needs at least 2,097,152 core
+       cycles.
+     - moderate
+     - Not in this release; the survivor stays listed with its cause.
+     - none; the listed weakness in the README
+   * - P5
+     - The power bound stands in the project's own configuration, outside
+       the lock, where a changed factor or baseline would pass unnoticed.
+     - minor
+     - Not adopted, since a late change's targets stay out of the locked
+       limits. Each goal carries its derivation and the run it comes from.
+     - the record "Release 1.3": goals, derivation and s22's figures
+   * - Q1
+     - The gates' credit was overstated: the 1 KB phase table charges
+       9.59 pJ an edge, so the six pins give 13.4 mW, about 13.3 mW after
+       the tables' own reads, against the 15.6 mW that 90% needs.
+     - serious
+     - Figures corrected; the layout's share, about 2.3 mW, has a goal of
+       its own (95% of the cells' power); the hold lever is dropped.
+     - record "Power of rxdsp at release 1.2"; rxdsp-r2's power by class
+       beside rxdsp's
+   * - Q2
+     - The SRAMs' Liberty view charges an idle edge as much as an access, so
+       most of the saving rests on a typical-only estimate, and power_mw
+       could pass while silicon saves less.
+     - serious
+     - power_mw is marked an estimate, the gates' credit is given on its
+       own, and the cells' goal does not rest on the SRAM view.
+     - README and the record "Release 1.3": power by class, the SRAM share
+       marked as an estimate
+   * - Q3
+     - An insertion aim of 3.30 ns leaves 0.14 ns over rxdsp, while a gate
+       in series before the farthest sinks costs 0.30 to 0.42 ns at ss.
+     - serious
+     - The gates sit at the mux, and a gate whose SRAM pin comes late
+       takes the place of its leaf buffer; each attempt is judged after the
+       tree against 3.30 ns; the bar stays 3.5 ns.
+     - ``make SIGNOFF_NAME=rxdsp-r2 clock-skew`` at three corners
+   * - Q4
+     - "Reported and listed" set no bound on the switchover pulse.
+     - moderate
+     - The pulse is barred at rxdsp's 5.5525 ns (ss) and 5.5531 ns (ff) and
+       listed as in rxdsp.
+     - ``make SIGNOFF_NAME=rxdsp-r2 switchover``
+   * - Q5
+     - The interface specification had CORE_STATUS[12] on revision 1 only
+       and in no scan chain, so a bench written from it would expect 0 on
+       revision 2.
+     - moderate
+     - The revisions table has revision 2, the bit exists on revision 1 and
+       later, and its scan behaviour is given for each revision.
+     - rxdsp-r2's patched bench (CONFIG reads 2, the stalled bit as on
+       revision 1); ``make r2-faults`` (fault revision_wrong)

@@ -87,7 +87,7 @@ CORE_STATUS holds [0] run, [1] busy (a point is being processed or its
 results are still in post-processing), [2] capturing, [3] the running side as
 the core sees it (0 for A, 1 for B), [7:4] the commit sequence number of the
 committed set, [11:8] the sequence number of the last point started, and
-[12] stalled, on revision 1 only.
+[12] stalled, on revision 1 and later.
 
 CORE_STATUS[12] reads 1 once a pass has had to wait for room in the result
 FIFO, which happens only when the host does not take results as fast as
@@ -109,11 +109,18 @@ Design       Revision  CORE_STATUS[12]   Notes
 rxdsp        0         always 0          release at 90 MHz
 rxdsp-100    0         always 0          100 MHz speed grade of the same RTL
 rxdsp-eco1   1         stalled           rxdsp's base layers with a metal-only change
+rxdsp-r2     2         stalled           full-mask revision with the tables' SRAM clocks gated
 ===========  ========  ================  ===============================================
 
 On revision 0 a point stretched by a slow reader cannot be told from one
-that was not. The stalled bit is held in a spare register that is in no scan
-chain.
+that was not. Revisions 1 and 2 behave the same at the ports and registers.
+They differ in test: on revision 1 the stalled bit is held in a spare
+register that is in no scan chain, and on revision 2 it is an ordinary
+register in one of the six chains (see Test mode).
+
+Revision 2 stops the clock of each table SRAM port in every cycle in which
+that port is not accessed, which software cannot see. A table word reads
+back as written, and every point uses the table words as on revision 0.
 
 The shadow and committed settings, CONTROL, the commit sequence number and
 PSI are cleared by the core reset. The tables are not cleared by any reset.
@@ -208,8 +215,8 @@ CLK_SEL write while a switch is under way     held until the switch is complete,
 settings commit as a capture starts           the record takes the whole old set or the whole new set
 stop while a record is full                   the record is discarded; a new one is captured after start
 clock switch while running                    the record being captured is discarded
-FIFO full                                     passes wait; results are never dropped; CORE_STATUS[12] is set on revision 1
-CONTROL write as a pass waits (revision 1)    CORE_STATUS[12] reads 1 afterwards, because the wait sets it and the set wins over the clear
+FIFO full                                     passes wait; results are never dropped; CORE_STATUS[12] is set on revision 1 and later
+CONTROL write as a pass waits (revision 1+)   CORE_STATUS[12] reads 1 afterwards, because the wait sets it and the set wins over the clear
 CORE_STATUS read as a pass first waits        the read returns the bit as it was before that cycle, and the next read returns 1
 core reset while CORE_STATUS[12] is 1         cleared
 host reset while CORE_STATUS[12] is 1         kept
@@ -242,3 +249,8 @@ register is in no scan chain, so scan shift neither loads nor unloads it,
 and it keeps capturing from the logic around it while the chains shift. Its
 value after a shift is therefore not defined until the next core reset or
 CONTROL write.
+
+On revision 2 the stalled register is in a scan chain like every other
+register. Scan shift loads and unloads it, and in capture it is set and
+cleared as in functional operation. The clock gates of the table SRAM ports
+are held open while scan_en is high, as are the lanes' and stages' gates.
