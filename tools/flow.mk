@@ -60,6 +60,8 @@ ORFS_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # kept in a file that changes only with them, so that the tree is built again
 # when they change.
 CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 0.3
+# A design may set the slew that the tree's leaves aim at, in ns.
+CTS_ARGS += $(if $(CTS_MAX_SLEW),-max_slew $(CTS_MAX_SLEW))
 CTS_OPTIONS := $(BUILD)/cts_options.txt
 $(CTS_OPTIONS): FORCE
 	mkdir -p $(dir $@)
