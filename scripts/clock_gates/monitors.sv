@@ -39,5 +39,64 @@ module lane_gate_monitor (
     $display("CHECK %m: %0d gated edges", edges);
 endmodule
 
+// A table port's clock rises at exactly the clk edges where the port's select
+// is low or scan_en is high. We count each port clock from a clk rise to the
+// next fall, because it rises in the same time step as clk and the simulator
+// may order the two either way.
+module table_gate_monitor (
+  input logic clk,
+  input logic scan_en,
+  input logic csb0,
+  input logic csb1,
+  input logic clk0,
+  input logic clk1
+);
+  logic due0 = 1'b0;
+  logic due1 = 1'b0;
+  int   seen0 = 0;
+  int   seen1 = 0;
+  int   edges0 = 0;
+  int   edges1 = 0;
+
+  always @(posedge clk) begin
+    due0 <= !csb0 || scan_en;
+    due1 <= !csb1 || scan_en;
+  end
+
+  always @(posedge clk0) begin
+    seen0++;
+    edges0++;
+  end
+
+  always @(posedge clk1) begin
+    seen1++;
+    edges1++;
+  end
+
+  always @(negedge clk) begin
+    if (due0 && seen0 != 1)
+      $error("port 0 clock rose %0d times, not once, in a cycle that selects the port", seen0);
+    if (!due0 && seen0 != 0)
+      $error("port 0 clock rose in a cycle that leaves the port idle");
+    if (due1 && seen1 != 1)
+      $error("port 1 clock rose %0d times, not once, in a cycle that selects the port", seen1);
+    if (!due1 && seen1 != 0)
+      $error("port 1 clock rose in a cycle that leaves the port idle");
+    seen0 = 0;
+    seen1 = 0;
+  end
+
+  final begin
+    $display("CHECK %m: port 0, %0d gated edges", edges0);
+    $display("CHECK %m: port 1, %0d gated edges", edges1);
+  end
+endmodule
+
 bind rxdsp_clock_gate gate_phase_monitor u_phase_monitor (.clk(clk), .gated_clock(gated_clock));
 bind rxdsp_lane lane_gate_monitor u_lane_monitor (.*);
+
+// only in designs with the gated table wrappers
+`ifdef TABLE_GATES
+bind rxdsp_sram_512_gated table_gate_monitor u_table_monitor (.*);
+bind rxdsp_sram_256_gated table_gate_monitor u_table_monitor (.*);
+`endif

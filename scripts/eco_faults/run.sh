@@ -1,23 +1,26 @@
 #!/usr/bin/env bash
-# rxdsp-eco1's patched bench against its planted faults
+# A revision's patched bench against its planted faults
 #
 # Builds the patched bench on the patched RTL, on the patched RTL with each
-# fault of eco/faults applied, and on the released RTL, and plays the twelve
-# runs of designs/rxdsp-eco1.json on each. The patched RTL must pass every
-# run; each fault and the released RTL must fail at least one run. With
-# --bad, the one case is a "fault" that changes a comment only, which the
-# bench cannot catch, so the check must fail.
+# planted fault applied, and on the RTL of the revision before (the released
+# RTL for rxdsp-eco1, revision 1's for rxdsp-r2), and plays the twelve runs of
+# the design's description on each. The patched RTL must pass every run; each
+# fault and the earlier RTL must fail at least one run. With --bad, the one
+# case is a "fault" that changes a comment only, which the bench cannot
+# catch, so the check must fail.
 
 set -uo pipefail
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 
-usage="usage: $0 [--bad] [--jobs N] [--report FILE]"
+usage="usage: $0 [--design rxdsp-eco1|rxdsp-r2] [--bad] [--jobs N] [--report FILE]"
+design=rxdsp-eco1
 bad=0
 jobs=4
 report=""
 while [ $# -gt 0 ]; do
   case $1 in
+    --design) design=$2; shift 2 ;;
     --bad) bad=1; shift ;;
     --jobs) jobs=$2; shift 2 ;;
     --report) report=$(realpath -m "$2"); shift 2 ;;
@@ -25,37 +28,62 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-work=$repo/build/checks-eco1/eco_faults/$([ $bad -eq 1 ] && echo bad || echo run)
+# The RTL of the revision before is built with its own list of files, since
+# revision 2 adds files that revision 1 does not have.
+case $design in
+  rxdsp-eco1)
+    source_root=$repo/build/eco1/source
+    source_target=eco-source
+    fault_dir=$repo/eco/faults
+    checks=$repo/build/checks-eco1
+    compare=released
+    compare_text="the released RTL"
+    compare_design=$repo/design.json
+    ;;
+  rxdsp-r2)
+    source_root=$repo/build/r2/source
+    source_target=r2-source
+    fault_dir=$repo/revision2/faults
+    checks=$repo/build/checks-r2
+    compare=revision1
+    compare_text="revision 1's RTL"
+    compare_design=$repo/designs/rxdsp-eco1.json
+    ;;
+  *) echo "$usage" >&2; exit 2 ;;
+esac
+
+work=$checks/eco_faults/$([ $bad -eq 1 ] && echo bad || echo run)
 report=${report:-$work/eco_faults.rpt}
 rm -rf "$work"
 mkdir -p "$work" "$(dirname "$report")"
 
 # A run that stops early leaves a failing report, never an old one.
 fail() {
-  printf 'Planted faults of rxdsp-eco1\n\nProblem: %s\nVerdict: FAIL\n' "$*" > "$report"
+  printf 'Planted faults of %s\n\nProblem: %s\nVerdict: FAIL\n' "$design" "$*" > "$report"
   echo "eco_faults: FAIL, $*"
   exit 1
 }
 
-source_root=$repo/build/eco1/source
-[ -f "$source_root/patched.txt" ] || fail "no patched source in $source_root (make eco-source)"
-design=$repo/designs/rxdsp-eco1.json
-rtl_files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") \
-  || fail "cannot read the RTL list of $design"
+[ -f "$source_root/patched.txt" ] || fail "no patched source in $source_root (make $source_target)"
+description=$repo/designs/$design.json
+rtl_files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$description") \
+  || fail "cannot read the RTL list of $description"
+compare_files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$compare_design") \
+  || fail "cannot read the RTL list of $compare_design"
 mapfile -t runs < <(python3 -c "
 import json, sys
 for run in json.load(open(sys.argv[1]))['bench']['plusargs']:
-    print(run)" "$design") || fail "cannot read the runs of $design"
-[ "${#runs[@]}" -eq 12 ] || fail "designs/rxdsp-eco1.json names ${#runs[@]} runs, not 12"
+    print(run)" "$description") || fail "cannot read the runs of $description"
+[ "${#runs[@]}" -eq 12 ] || fail "designs/$design.json names ${#runs[@]} runs, not 12"
 
 # cases: name, then the patch applied on top of the patched RTL ("" for
-# none, "released" for the RTL without rtl.patch)
+# none, $compare for the RTL of the revision before)
 cases=("patched|")
-for patch in "$repo"/eco/faults/*.patch; do
-  [ -f "$patch" ] || fail "no fault in eco/faults"
+for patch in "$fault_dir"/*.patch; do
+  [ -f "$patch" ] || fail "no fault in ${fault_dir#"$repo"/}"
   cases+=("$(basename "$patch" .patch)|$patch")
 done
-cases+=("released|released")
+cases+=("$compare|$compare")
 if [ $bad -eq 1 ]; then
   cat > "$work/comment_only.patch" <<'EOF'
 not a fault: a comment added to the core registers (bad input)
@@ -75,10 +103,12 @@ fi
 run_case() {
   local name=$1 patch=$2
   local dir=$work/$name
+  local files=$rtl_files
   mkdir -p "$dir/rtl"
-  if [ "$patch" = released ]; then
-    for file in $rtl_files; do
-      cp "$repo/rtl/$(basename "$file")" "$dir/rtl/" || { echo "$name|ERROR missing rtl/$(basename "$file")" > "$dir/result"; return; }
+  if [ "$patch" = "$compare" ]; then
+    files=$compare_files
+    for file in $files; do
+      cp "$repo/$file" "$dir/rtl/" || { echo "$name|ERROR missing $file" > "$dir/result"; return; }
     done
   else
     cp "$source_root"/rtl/*.sv "$dir/rtl/"
@@ -89,7 +119,7 @@ run_case() {
   fi
   # behavioural kit cells and SRAMs of the clock gate check
   local sources=("$repo/scripts/clock_gates/models.sv")
-  for file in $rtl_files; do
+  for file in $files; do
     sources+=("$dir/rtl/$(basename "$file")")
   done
   sources+=("$source_root/tb/rxdsp_tb.sv")
@@ -147,9 +177,9 @@ for entry in "${cases[@]}"; do
 done
 
 {
-  printf 'Planted faults of rxdsp-eco1\n\n'
+  printf 'Planted faults of %s\n\n' "$design"
   printf 'The patched bench on the patched RTL must pass all twelve runs; on each\n'
-  printf 'fault of eco/faults and on the released RTL it must fail at least one.\n\n'
+  printf 'fault of %s and on %s it must fail at least one.\n\n' "${fault_dir#"$repo"/}" "$compare_text"
   printf '%s\n' "$lines"
   [ $status -eq 0 ] && printf 'Verdict: PASS\n' || printf 'Verdict: FAIL\n'
 } > "$report"
