@@ -50,8 +50,48 @@ SAMPLE_A_PERIOD := 11.111
 OUTLINE_SIDE :=
 # the patched copy of the RTL
 RTL_FILES := $(patsubst $(REPO)/rtl/%,$(REPO)/build/eco1/source/rtl/%,$(RTL_FILES))
+else ifeq ($(SIGNOFF_NAME),rxdsp-r2)
+BUILD := $(REPO)/build/flow-r2
+REPORTS := $(REPO)/build/reports-r2
+CHECKS := $(REPO)/build/checks-r2
+EQ_WORK := $(REPO)/build/eq-r2
+SDC ?= $(REPO)/constraints/rxdsp.sdc
+MODES ?= $(patsubst $(REPO)/constraints/%.sdc,%,$(wildcard \
+	$(REPO)/constraints/func_a.sdc $(REPO)/constraints/func_b.sdc \
+	$(REPO)/constraints/scan_shift.sdc))
+CLOCK_SKEW_MODES := func_a func_b
+SAMPLE_A_PERIOD := 11.111
+# rxdsp's bounding square in um, kept whatever this netlist's area
+OUTLINE_SIDE := 2815.20
+# the revision's copy of the RTL, with its two gated SRAM wrappers
+RTL_FILES := $(patsubst $(REPO)/rtl/%,$(REPO)/build/r2/source/rtl/%,$(RTL_FILES)) \
+	$(REPO)/build/r2/source/rtl/rxdsp_sram_256_gated.sv $(REPO)/build/r2/source/rtl/rxdsp_sram_512_gated.sv
+# the clock gate check on the revision's own RTL list and bench
+CLOCK_GATES_ARGS := --design rxdsp-r2
+CLOCK_GATES_SOURCE := r2-source
+# the six table SRAM clock gates at the head of the body arm (flow/clock_cells.tcl)
+export TABLE_GATES := near_mux
+# setup slack kept in hand when cells are sized down for power (flow/global_route.tcl)
+export POWER_RECOVERY_MARGIN := 0.40
+# Repairs stop at 90% of each slew and capacitance limit, since sign-off's
+# extraction at the slow corner reads up to 9% more load than the flow's.
+export SLEW_MARGIN := 10
+export CAP_MARGIN := 10
+# The timing-driven placement weights nets by slack but keeps none of the
+# buffers of its trial repairs, which made 8,000 of rxdsp's cells and a
+# tenth of its cell power; the repair behind the tree buffers what the
+# propagated clocks still need.
+export GPL_KEEP_OVERFLOW := 0
+# Leaves of the tree aim at 0.200 ns at ss, where rxdsp's aimed at 0.163,
+# so that fewer and smaller leaf buffers drive the registers. rxdsp's
+# worst clock slew read 111 ps at tt against 164 at ss, so 0.200 ns at ss
+# is about 135 ps at tt, 90% of the specification's 150 ps.
+CTS_MAX_SLEW := 0.200
+# rxdsp's first stage of the tree, which sets the load of the mux's OR and
+# so the narrowest clk_core pulse (flow/first_stage.tcl)
+export CLOCK_FIRST_STAGE := rxdsp
 else
-$(error SIGNOFF_NAME must be rxdsp, rxdsp-100 or rxdsp-eco1)
+$(error SIGNOFF_NAME must be rxdsp, rxdsp-100, rxdsp-eco1 or rxdsp-r2)
 endif
 mode_sdc = $(if $(filter rxdsp,$(1)),$(SDC),$(REPO)/constraints/$(1).sdc)
 
@@ -81,6 +121,36 @@ $(filter $(ECO_SOURCE)/%,$(RTL_FILES)): $(ECO_SOURCE_STAMP) ;
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE_STAMP)
 
+# rxdsp-r2's RTL and testbench: revision 1's, with the patches of
+# revision2/ applied on top in a copy
+R2_SOURCE := $(REPO)/build/r2/source
+R2_SOURCE_STAMP := $(R2_SOURCE)/patched.txt
+R2_PATCHES := $(REPO)/eco/rtl.patch $(REPO)/eco/tb.patch $(REPO)/revision2/rtl.patch $(REPO)/revision2/tb.patch
+# The copy is made afresh beside the old one, and only files whose content
+# has changed are replaced, so that the netlist is built again only then.
+$(R2_SOURCE_STAMP): $(wildcard $(REPO)/rtl/*.sv) $(REPO)/tb/rxdsp_tb.sv $(R2_PATCHES)
+	rm -rf $(R2_SOURCE).new
+	mkdir -p $(R2_SOURCE).new $(R2_SOURCE)
+	cp -r $(REPO)/rtl $(REPO)/tb $(R2_SOURCE).new/
+	cd $(R2_SOURCE).new && for patch in $(R2_PATCHES); do \
+	  patch -p1 -F0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	mkdir -p $(R2_SOURCE)/rtl $(R2_SOURCE)/tb
+	for file in $(R2_SOURCE)/rtl/*.sv $(R2_SOURCE)/tb/*.sv; do \
+	  [ -f "$$file" ] || continue; \
+	  [ -f $(R2_SOURCE).new/$${file#$(R2_SOURCE)/} ] || rm $$file; \
+	done
+	cd $(R2_SOURCE).new && for file in rtl/*.sv tb/*.sv; do \
+	  cmp -s $$file $(R2_SOURCE)/$$file || cp $$file $(R2_SOURCE)/$$file; \
+	done
+	rm -rf $(R2_SOURCE).new
+	echo "$(R2_PATCHES)" > $@
+
+$(filter $(R2_SOURCE)/%,$(RTL_FILES)): $(R2_SOURCE_STAMP) ;
+
+.PHONY: r2-source
+r2-source: $(R2_SOURCE_STAMP)
+
 .PHONY: synth floorplan place cts grt route finish gds picture routed-picture readme-picture \
 	check-floorplan check-floorplan-bad clean versions signoff signoff-run scan-shift \
 	reset-check switchover clock-skew clock-gates views views-bad signoff-design
@@ -107,7 +177,8 @@ FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,config.mk clock_hold.tcl floorplan
 	fastroute.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_DIR)/,first_placement.tcl read_registers.tcl read_buffers.tcl \
 	macro_inputs.tcl scan_stitch.tcl clock_trees.tcl padding.tcl spares.tcl)
-CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,cts.mk clock_arms.tcl padding.tcl post_cts.tcl clock_trees.tcl)
+CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,cts.mk clock_arms.tcl padding.tcl post_cts.tcl clock_trees.tcl \
+	table_gate_levels.tcl first_stage.tcl or_load.tcl)
 GRT_SCRIPTS := $(addprefix $(FLOW_DIR)/,route.mk global_route.tcl antennas.tcl clock_trees.tcl)
 ROUTE_SCRIPTS := $(FLOW_DIR)/route.mk
 FINISH_SCRIPTS := $(FLOW_DIR)/finish.mk
@@ -358,8 +429,27 @@ clock-skew: finish
 	--work $(BUILD)/skew --report $(REPORTS)/clock_skew.rpt --jobs 3
 
 # clock gates on the RTL, with monitors that the bench itself may not bind
-clock-gates:
-	scripts/clock_gates/run.sh --report $(REPORTS)/clock_gates.rpt
+CLOCK_GATES_ARGS ?=
+CLOCK_GATES_SOURCE ?=
+
+clock-gates: $(CLOCK_GATES_SOURCE)
+	scripts/clock_gates/run.sh $(CLOCK_GATES_ARGS) --report $(REPORTS)/clock_gates.rpt
+
+# Each planted fault must fail every run, caught by the monitor meant for it.
+CLOCK_GATES_BAD := inverted:u_phase_monitor open:u_lane_monitor \
+	$(if $(filter rxdsp-r2,$(SIGNOFF_NAME)),table_open:u_table_monitor)
+
+clock-gates-bad: $(CLOCK_GATES_SOURCE)
+	mkdir -p $(CHECKS)
+	for case in $(CLOCK_GATES_BAD); do \
+	  bad=$${case%%:*}; monitor=$${case#*:}; log=$(CHECKS)/clock_gates_bad_$$bad.log; \
+	  scripts/clock_gates/run.sh $(CLOCK_GATES_ARGS) --bad $$bad > $$log 2>&1; status=$$?; \
+	  runs=$$(grep -E '^(workload|scan|regs) ' $$log); echo "$$runs" | cut -c1-160; \
+	  test $$status -eq 1 && test -n "$$runs" && ! echo "$$runs" | grep -v -q "FAIL, .*\.$$monitor: " \
+	  || { echo "clock-gates-bad: the $$bad fault was not caught by $$monitor"; exit 1; }; \
+	done
+
+.PHONY: clock-gates-bad
 
 # Sign-off power by class of cell and by unit, beside a second design's run.
 # POWER_COMPARE_RUN= (empty) prints the first run alone.
@@ -588,17 +678,19 @@ compare-lef-bad: $(VIEWS_DIR)/rxdsp.lef scripts/compare_lef.py
 
 .PHONY: compare-lef compare-lef-bad
 
-# The three designs, one after the other, rxdsp-eco1 after its base. Every
+# The four designs, one after the other, rxdsp-eco1 after its base. Every
 # check runs, and the target fails if any of them failed.
 signoff:
 	status=0; \
-	for name in rxdsp rxdsp-100 rxdsp-eco1; do \
+	for name in rxdsp rxdsp-100 rxdsp-eco1 rxdsp-r2; do \
 	  $(MAKE) --no-print-directory SIGNOFF_NAME=$$name signoff-design || status=1; \
 	done; \
 	exit $$status
 
-# rxdsp-eco1's patched bench on its planted faults, run after its sign-off
-SIGNOFF_EXTRA_CHECKS := $(if $(filter rxdsp-eco1,$(SIGNOFF_NAME)),eco-faults)
+# rxdsp-eco1's and rxdsp-r2's patched benches on their planted faults, run
+# after their sign-off
+SIGNOFF_EXTRA_CHECKS := $(if $(filter rxdsp-eco1,$(SIGNOFF_NAME)),eco-faults) \
+	$(if $(filter rxdsp-r2,$(SIGNOFF_NAME)),r2-faults)
 
 # The patched bench passes on the patched RTL and fails on each fault of
 # eco/faults and on the released RTL; with a comment-only "fault" added, the
@@ -613,6 +705,20 @@ eco-faults-bad: eco-source
 	test $$status -ne 0 && grep -q '^comment_only  *FAIL (not caught)' $(REPO)/build/checks-eco1/eco_faults_bad.log
 
 .PHONY: eco-faults eco-faults-bad
+
+# rxdsp-r2's patched bench passes on its RTL and fails on each fault of
+# revision2/faults and on revision 1's RTL; with a comment-only "fault" added,
+# the check must fail.
+r2-faults: r2-source eco-source
+	scripts/eco_faults/run.sh --design rxdsp-r2 --jobs 3 --report $(REPO)/build/reports-r2/r2_faults.rpt
+
+r2-faults-bad: r2-source
+	mkdir -p $(REPO)/build/checks-r2
+	scripts/eco_faults/run.sh --design rxdsp-r2 --bad --jobs 4 > $(REPO)/build/checks-r2/r2_faults_bad.log 2>&1; status=$$?; \
+	cat $(REPO)/build/checks-r2/r2_faults_bad.log; \
+	test $$status -ne 0 && grep -q '^comment_only  *FAIL (not caught)' $(REPO)/build/checks-r2/r2_faults_bad.log
+
+.PHONY: r2-faults r2-faults-bad
 
 signoff-design: gds finish
 	status=0; \

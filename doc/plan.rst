@@ -673,3 +673,99 @@ that runs on met4 in the base is never taken, since it would be routed again
 below met4. The equivalence check then proves the result against the patched
 RTL's synthesis. The stalled register is a spare flop in no scan chain, so the new
 bit is covered by functional tests only.
+
+rxdsp-r2
+--------
+
+``rxdsp-r2`` is revision 2, a full-mask revision of rxdsp for lower power.
+It carries rxdsp-eco1's function as RTL, so CORE_STATUS[12] is an ordinary
+register in a scan chain, and CONFIG[11:8] reads 2. It stops the clocks of
+the three tables' SRAM ports whenever a port is not accessed. Outline, pins,
+supply points, power grid, macro placement, constraints and the spare plan
+are rxdsp's. rtl/, eco/ and the locked testbench stay as released.
+
+==================  ==================================================================
+Item                Implementation
+==================  ==================================================================
+RTL                 ``eco/rtl.patch`` then ``revision2/rtl.patch``, applied by make to
+                    a copy in ``build/r2/source``
+testbench           the locked testbench with ``eco/tb.patch`` then
+                    ``revision2/tb.patch``, which expects revision 2; every table
+                    test runs unchanged
+table clock gates   ``rxdsp_sram_512_gated`` and ``rxdsp_sram_256_gated`` put clk0
+                    and clk1 of each table through an ``rxdsp_clock_gate``
+                    (sdlclkp_2), enabled by the inverse of the port's csb and test
+                    enabled by scan_en; the capture buffers keep the plain wrapper
+planted faults      ``revision2/faults``: a gate enabled a cycle late, a read-back
+                    gate never enabled, and the wrong revision, each of which the
+                    revision bench must fail, as it must on revision 1's RTL
+                    (``make r2-faults``)
+sign-off            ``signoff/rxdsp-r2.toml``: the locked limits, func_a, func_b and
+                    scan_shift, and the two power goals below
+==================  ==================================================================
+
+Each table port's csb comes straight from a register of the table port
+(``select0`` and ``select1``), so its gate, whose latch is open while the
+clock is low, passes exactly the edges at which the port is selected. A
+macro whose clock has stopped keeps its read data, and the table port takes
+the data in the cycle after the access as before. In scan shift every gate
+is held open by scan_en, so the macros see clk_scan as on rxdsp.
+
+Power targets
+~~~~~~~~~~~~~
+
+rxdsp's sign-off run s22 at release 1.2 gives 156.242 mW in the sustained
+workload, 102.539 mW of it in the SRAMs and 53.703 mW in the standard cells
+(record "Power of rxdsp at release 1.2"). Revision 2 must reach 90% of the
+total and 95% of the cells' share:
+
+==============================  ==============================  ============
+Goal                            Derivation                      Bound
+==============================  ==============================  ============
+power_mw                        0.90 x 156.242 mW               140.6 mW
+power_mw - macro_power_mw       0.95 x 53.703 mW, rounded down  51.01 mW
+==============================  ==============================  ============
+
+The SRAMs' Liberty view charges every edge the same, so the six gated ports
+(4 x 4.97 mW + 2 x 1.72 mW a port pair, 13.43 mW in all) lose almost all
+of their clock power, about 13.3 mW after the tables' own accesses. That
+credit rests on the typical-only view, which charges an idle edge as an
+access, so on silicon the saving is smaller and the block figure is an
+estimate. The cells' goal does not rest on the SRAM view. The gates leave
+about 2.3 mW for the layout to find, and the cells' goal 2.7 mW.
+
+Layout
+~~~~~~
+
+The layout starts from rxdsp's flow, with these settings of its own (record
+"rxdsp-r2 layout for power" gives the attempts behind them):
+
+==========================  ==================================================================
+Setting                     Reason
+==========================  ==================================================================
+table gates at the mux      ``flow/clock_cells.tcl`` fixes the six gates in a row 45 um
+                            south of the notch's corner, clear of the mux chain, so that the
+                            tree builder hangs them high in the body arm and buffers each
+                            gated branch out to its table
+gates one level up          ``flow/table_gate_levels.tcl`` moves a gate whose SRAM pin
+                            arrives over 20 ps after the latest register onto the net
+                            ahead of its leaf buffer, so that the gate takes that
+                            buffer's place
+no kept placement buffers   the timing-driven placement weights nets but keeps none of its
+                            trial buffers, which were 8,000 of rxdsp's cells
+leaf slew 0.200 ns          the tree's leaves aim at 0.200 ns at ss, about 135 ps at tt or
+                            90% of the specification's clock slew limit, with fewer and
+                            smaller leaf buffers
+rxdsp's first stage         ``flow/first_stage.tcl`` and ``flow/or_load.tcl`` give the OR
+                            and each test mux rxdsp's loads, with rxdsp's cells, sizes and
+                            places, since those loads set the narrowest clk_core pulse
+repair margins              slew and capacitance repaired to 90% of their limits, since
+                            sign-off reads up to 9% more load than the flow
+power recovery              cells sized down on the global routes wherever every mode
+                            keeps 0.40 ns of setup slack
+==========================  ==================================================================
+
+Every attempt is judged after the tree by its clk_core insertion, corrected
+by the 0.099 ns that r44's tree stage read under the routed figure of the
+project's check, against an aim of 3.30 ns, and after routing by sign-off's
+power.

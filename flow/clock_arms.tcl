@@ -58,3 +58,8 @@ foreach arm {north east body} {
     [expr { [um $notch_x] + $dx }] [expr { [um $notch_y] + $dy }]]
 }
 global_connect
+
+# rxdsp-r2 keeps rxdsp's first stage (CLOCK_FIRST_STAGE=rxdsp)
+if { [info exists ::env(CLOCK_FIRST_STAGE)] && $::env(CLOCK_FIRST_STAGE) eq "rxdsp" } {
+  source $::env(FLOW_DIR)/first_stage.tcl
+}

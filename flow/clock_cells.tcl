@@ -99,3 +99,28 @@ foreach inst [concat $side_a $side_b [list $or_cell]] {
   lassign [$inst getLocation] x y
   puts [format "clock cell %-36s %9.2f %9.2f" [$inst getName] [um $x] [um $y]]
 }
+
+# Table SRAM clock gates (rxdsp-r2 only, TABLE_GATES=near_mux): a row south
+# of the mux, west of the body arm's buffer, so that each gate takes the
+# place of a buffer stage at the head of its branch rather than adding its
+# delay next to the far tables. The row keeps clear of both sides' cells.
+if { [info exists ::env(TABLE_GATES)] && $::env(TABLE_GATES) eq "near_mux" } {
+  set gates {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if { [regexp {^u_(error_table\[[01]\]\.u_buffer|phase_table)\.u_gate[01]\.u_cell$} $name] } {
+      lappend gates $inst
+    }
+  }
+  if { [llength $gates] != 6 } {
+    error "[llength $gates] table clock gates found, not 6"
+  }
+  set x [expr { $notch_x - [dbu 60] }]
+  foreach inst [lsort -command { apply { {a b} { string compare [$a getName] [$b getName] } } } $gates] {
+    set x [expr { $x - [[$inst getMaster] getWidth] }]
+    fix_cell $inst $x [expr { $notch_y - [dbu 45] }] -1
+    set x [expr { [[$inst getBBox] xMin] - $gap }]
+    lassign [$inst getLocation] gate_x gate_y
+    puts [format "table gate %-40s %9.2f %9.2f" [$inst getName] [um $gate_x] [um $gate_y]]
+  }
+}

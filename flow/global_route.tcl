@@ -30,3 +30,21 @@ proc drop_rules { net } {
 drop_rules [[[ord::get_db_block] findBTerm clk_scan] getNet]
 
 source $::env(FLOW_DIR)/padding.tcl
+
+# Power recovery (rxdsp-r2 only, POWER_RECOVERY_MARGIN in ns): the flow calls
+# this between its incremental global routes. Cells that timing repair made
+# larger are sized down again wherever every mode keeps this much setup
+# slack on the global routes, which read within about 0.1 ns of the routed
+# design. The flow's own step would give away all the slack, and paths
+# through the SRAMs rest on a typical-only view.
+if { [info exists ::env(POWER_RECOVERY_MARGIN)] && $::env(POWER_RECOVERY_MARGIN) ne "" } {
+  proc ::recover_power_helper { } {
+    estimate_parasitics -global_routing
+    report_wns
+    repair_timing -recover_power 100 -setup_margin $::env(POWER_RECOVERY_MARGIN) -verbose
+    detailed_placement
+    estimate_parasitics -global_routing
+    report_wns
+    report_worst_slack -min
+  }
+}

@@ -24,6 +24,14 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+if { [info exists ::env(CLOCK_FIRST_STAGE)] && $::env(CLOCK_FIRST_STAGE) eq "rxdsp" } {
+  source $::env(FLOW_DIR)/or_load.tcl
+  estimate_parasitics -placement
+}
+if { [info exists ::env(TABLE_GATES)] && $::env(TABLE_GATES) eq "near_mux" } {
+  source $::env(FLOW_DIR)/table_gate_levels.tcl
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

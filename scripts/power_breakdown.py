@@ -32,6 +32,7 @@ HOLD_NAME = re.compile(r"hold\d+$")
 REPAIR_NAME = re.compile(
     r"(rebuffer|split|wire|max_length|load_slew|max_cap|input|output|antload|antbuf|"
     r"read_buffer|macro_input)\d*$")
+ANTENNA_LOAD_NAME = re.compile(r"antload\d+$")
 RESTRUCTURED_NAME = re.compile(r"(remap|clone)\d+$")
 SCAN_NAME = re.compile(r"scan_(lockup|out_gate)_[\d_]+$")
 
@@ -285,7 +286,8 @@ def clock_tree(netlist, liberty, chain):
             tree.add(name)
 
     # Drop every candidate with a load other than a clock pin, a clock mux
-    # input or another candidate, until none is left to drop.
+    # input, another candidate or an antenna load, until none is left to drop.
+    # Antenna repair hangs unconnected buffers (antload) on clock nets too.
     changed = True
     while changed:
         changed = False
@@ -296,7 +298,8 @@ def clock_tree(netlist, liberty, chain):
                 for load, pin in netlist["loads"][net] or [(None, None)]:
                     if load is None:
                         good = False
-                    elif not (load in tree or load in chain or pin in liberty[cells[load]]["clocks"]):
+                    elif not (load in tree or load in chain or pin in liberty[cells[load]]["clocks"]
+                              or ANTENNA_LOAD_NAME.match(load)):
                         good = False
             if not good:
                 tree.discard(name)

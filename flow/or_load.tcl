@@ -1,0 +1,107 @@
+# The mux's OR and test muxes back on rxdsp's loads
+
+# The tree builder delays the north arm by buffers that it puts on the OR's
+# own net, which changes the OR's load and so the width of clk_core's low
+# pulse. The chain of buffers goes behind the north arm's buffer instead,
+# where it delays the arm by about as much, and the OR again drives only
+# the north arm's buffer and the buf_12 of flow/first_stage.tcl.
+source $::env(FLOW_DIR)/clock_trees.tcl
+
+set block [ord::get_db_block]
+set core_net [[[$block findInst u_clock_mux.u_or] findITerm Y] getNet]
+set north [$block findInst clk_core_north_buffer]
+set root [$block findInst clk_core_root_buffer]
+
+# the chain from the OR's net to the north arm's buffer
+set chain {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if { [$iterm getIoType] ne "INPUT" || $inst eq $root || $inst eq $north } {
+    continue
+  }
+  while { 1 } {
+    if { [buffer_output $inst] ne "X" } {
+      error "[$inst getName] on the OR's net is no buffer"
+    }
+    lappend chain $inst
+    set loads {}
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if { [$load getIoType] eq "INPUT" } {
+        lappend loads $load
+      }
+    }
+    if { [llength $loads] != 1 } {
+      error "[$inst getName] drives [llength $loads] pins, not the north arm's buffer alone"
+    }
+    set next [[lindex $loads 0] getInst]
+    if { $next eq $north } {
+      break
+    }
+    set inst $next
+  }
+}
+
+if { [llength $chain] > 0 } {
+  set first [lindex $chain 0]
+  set last [lindex $chain end]
+  set last_net [[$last findITerm X] getNet]
+  set north_net [[$north findITerm X] getNet]
+
+  # OR -> north buffer -> chain -> the arm's tree
+  $north setDoNotTouch 0
+  [$north findITerm A] disconnect
+  [$north findITerm A] connect $core_net
+  [$first findITerm A] disconnect
+  foreach load [$north_net getITerms] {
+    if { [$load getIoType] eq "INPUT" } {
+      set inst [$load getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $load disconnect
+      $load connect $last_net
+      $inst setDoNotTouch $held
+    }
+  }
+  [$first findITerm A] connect $north_net
+  $north setDoNotTouch 1
+  puts "OR load: [llength $chain] buffers moved behind clk_core_north_buffer, [join [lmap inst $chain { $inst getName }] { }]"
+}
+
+set loads {}
+foreach iterm [$core_net getITerms] {
+  if { [$iterm getIoType] eq "INPUT" } {
+    lappend loads [[$iterm getInst] getName]
+  }
+}
+puts "OR load: [lsort $loads]"
+if { [lsort $loads] ne [list clk_core_north_buffer clk_core_root_buffer] } {
+  error "the OR drives [llength $loads] pins, not rxdsp's two"
+}
+
+# Each test mux's output also drives the first buffer of its own source's
+# short tree (the mux's synchronizers), whose size and place set the side's
+# pulse ahead of the OR. They take rxdsp's cells and places (offsets in um
+# from the notch's inner corner).
+source $::env(FLOW_DIR)/geometry.tcl
+lassign [notch_box] notch_x notch_y
+foreach {side master_name dx dy orient} {a sky130_fd_sc_hd__bufbuf_8 -18.40 -2.72 MX b sky130_fd_sc_hd__clkbuf_4 12.88 -10.88 R0} {
+  set mux_net [[[$block findInst u_clock_mux.u_test_mux_$side.u_output] findITerm Y] getNet]
+  set buffers {}
+  foreach iterm [$mux_net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm getIoType] eq "INPUT" && [buffer_output $inst] eq "X" } {
+      lappend buffers $inst
+    }
+  }
+  if { [llength $buffers] != 1 } {
+    error "[llength $buffers] tree buffers on test mux $side's output, not one"
+  }
+  set buffer [lindex $buffers 0]
+  $buffer swapMaster [[ord::get_db] findMaster $master_name]
+  $buffer setOrient $orient
+  $buffer setLocation [expr { $notch_x + [dbu $dx] }] [expr { $notch_y + [dbu $dy] }]
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+  lassign [$buffer getLocation] x y
+  puts [format "test mux %s load: %s %s at %.3f %.3f" $side [$buffer getName] $master_name [um $x] [um $y]]
+}
