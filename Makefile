@@ -90,6 +90,8 @@ CTS_MAX_SLEW := 0.200
 # rxdsp's first stage of the tree, which sets the load of the mux's OR and
 # so the narrowest clk_core pulse (flow/first_stage.tcl)
 export CLOCK_FIRST_STAGE := rxdsp
+# spare gates and ties held where the tree stage left them (flow/post_cts.tcl)
+export SPARES_FIRM := 1
 else
 $(error SIGNOFF_NAME must be rxdsp, rxdsp-100, rxdsp-eco1 or rxdsp-r2)
 endif

@@ -24,6 +24,17 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# With SPARES_FIRM=1 (rxdsp-r2) the spare gates and ties stay where the
+# tree stage left them, since later legalization once moved two of them
+# into a soft blockage. The flops stay free.
+if { [info exists ::env(SPARES_FIRM)] && $::env(SPARES_FIRM) eq "1" } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential] } {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
 if { [info exists ::env(CLOCK_FIRST_STAGE)] && $::env(CLOCK_FIRST_STAGE) eq "rxdsp" } {
   source $::env(FLOW_DIR)/or_load.tcl
   estimate_parasitics -placement
