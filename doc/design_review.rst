@@ -347,7 +347,8 @@ their ``+test`` argument.
        repaired as in rxdsp, and power recovery keeps 0.40 ns of setup
        slack on the global routes.
      - rxdsp-r2's whole sign-off run: slew, capacitance, hold at ff and
-       func_a at least +0.20 ns
+       func_a at least +0.20 ns. s41 passes electrical, hold +0.128 ns at ff
+       and func_a +0.347 ns
    * - P3
      - Placing every cell again moves the routes between the clock mux
        chain's fixed cells; in release 1.2 this alone made rxdsp-100's
@@ -355,7 +356,9 @@ their ``+test`` argument.
      - moderate
      - The chain's cells and the three arm buffers keep rxdsp's positions
        and sizes, and the table gates sit clear of the chain.
-     - ``make SIGNOFF_NAME=rxdsp-r2 switchover`` beside rxdsp's figures
+     - ``make SIGNOFF_NAME=rxdsp-r2 switchover`` beside rxdsp's figures:
+       5.5495 and 5.5530 ns against 5.5525 and 5.5531 ns after s41, 3.0 and
+       0.1 ps narrower (listed miss, record "rxdsp-r2 layout for power")
    * - P4
      - A bench test for rxdsp-eco1's surviving mutant (POINT_COUNT bits
        15:12) reopens that release and needs at least 2,097,152 core
@@ -395,13 +398,15 @@ their ``+test`` argument.
      - The gates sit at the mux, and a gate whose SRAM pin comes late
        takes the place of its leaf buffer; each attempt is judged after the
        tree against 3.30 ns; the bar stays 3.5 ns.
-     - ``make SIGNOFF_NAME=rxdsp-r2 clock-skew`` at three corners
+     - ``make SIGNOFF_NAME=rxdsp-r2 clock-skew`` at three corners: 3.247 ns
+       from clk_sa at ss after s41, within the aim
    * - Q4
      - "Reported and listed" set no bound on the switchover pulse.
      - moderate
      - The pulse is barred at rxdsp's 5.5525 ns (ss) and 5.5531 ns (ff) and
        listed as in rxdsp.
-     - ``make SIGNOFF_NAME=rxdsp-r2 switchover``
+     - ``make SIGNOFF_NAME=rxdsp-r2 switchover``: missed at ss by 3.0 ps
+       and at ff by 0.1 ps, listed in the pending list
    * - Q5
      - The interface specification had CORE_STATUS[12] on revision 1 only
        and in no scan chain, so a bench written from it would expect 0 on

@@ -9,20 +9,23 @@ interface, the host's register port and result stream, and the scan pins.
 The ports and registers are in the interface specification (rxdsp
 interface).
 
-The block comes in three designs, and the top can take any of them.
+The block comes in four designs, and the top can take any of them.
 ``rxdsp`` is the release at 90 MHz on sample clock A. ``rxdsp-100`` is the
 same block with sample clock A at 100 MHz, built from the same RTL.
 ``rxdsp-eco1`` is rxdsp's routed layout changed in metal only: it adds the
 stalled bit CORE_STATUS[12] and reads revision 1 at CONFIG[11:8] (section
-"Revisions and spare cells"). The three share the outline, the pins, the
-supply points and the names of the hand-off files, and each has its own
-hand-off folder and manifest.
+"Revisions and spare cells"). ``rxdsp-r2`` is revision 2, a full-mask
+revision with rxdsp-eco1's function in RTL, the clocks of the tables' SRAM
+ports gated, and a layout of its own for lower power. The four share the
+outline, the pins, the supply points and the names of the hand-off files,
+and each has its own hand-off folder and manifest.
 
 Since release 1.2, rxdsp and rxdsp-100 carry spare cells in their base
 layers, so their layouts are not those of releases 1.0 and 1.1. Each figure
 below names the run that made it. Those of release 1.2 come from layout runs
 r44 (rxdsp), r45 (rxdsp-100) and r46 (rxdsp-eco1) and sign-off runs s22 to
-s24. Figures that name r30, r31, s5 or s7 were measured on the layouts of
+s24, and those of release 1.3 from r57 to r60 and s38 to s41 (rxdsp-r2 is
+r60 and s41). Figures that name r30, r31, s5 or s7 were measured on the layouts of
 releases 1.0 and 1.1 and were not measured again on release 1.2's.
 
 Outline
@@ -355,6 +358,7 @@ Design       Revision  CORE_STATUS[12]   Layout
 rxdsp        0         always 0          release 1.2 base, 90 MHz
 rxdsp-100    0         always 0          release 1.2 base, 100 MHz
 rxdsp-eco1   1         stalled           rxdsp's base layers, metals changed
+rxdsp-r2     2         stalled           full-mask revision, 90 MHz
 ===========  ========  ================  ==========================================
 
 CORE_STATUS[12] reads 1 once a pass has had to wait for room in the result
@@ -378,6 +382,15 @@ folder): the macro's class and size, all
 obstructions of every layer are the same. The one difference in the file is
 the order of the pins: the supply pins VGND and VPWR stand first in
 rxdsp-eco1's abstract and last in rxdsp's, which LEF leaves free.
+
+On rxdsp-r2 CORE_STATUS[12] is the RTL's ``u_core_regs.stalled_q``, an
+ordinary scan flop in one of the six chains, so a scan pattern set must be
+generated for rxdsp-r2's own netlist; rxdsp's does not apply. Its chains
+hold one more flop than rxdsp's and are ordered by rxdsp-r2's placement.
+The clock of each table SRAM port passes a clock gate that opens only in a
+cycle that accesses the port and is held open by scan_en, which software
+cannot see. rxdsp-r2 has rxdsp's outline, pins and supply points, and
+carries 51 spare clusters of its own.
 
 Spare cells
 ~~~~~~~~~~~
@@ -408,7 +421,7 @@ Hand-off files
 
 ``make views`` builds the files below into one folder, with a manifest
 (``manifest.txt``) that gives each file's size, checksum and contents and
-the runs that made them. All three designs use the same file names, so the
+the runs that made them. All four designs use the same file names, so the
 top reads any folder the same way:
 
 ==========  ===============================  ======================================
@@ -418,6 +431,8 @@ rxdsp       ``make views``                   ``build/flow/views_out``
 rxdsp-100   ``make SIGNOFF_NAME=rxdsp-100    ``build/flow-100/views_out``
             views``
 rxdsp-eco1  ``make SIGNOFF_NAME=rxdsp-eco1   ``build/flow-eco1/views_out``
+            views``
+rxdsp-r2    ``make SIGNOFF_NAME=rxdsp-r2     ``build/flow-r2/views_out``
             views``
 ==========  ===============================  ======================================
 

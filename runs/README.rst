@@ -112,6 +112,40 @@ of commit ``00882d8`` with ``make signoff`` (record "Release 1.2"). r44's
 routed DEF is r39's byte for byte; r45 gives the same figures as r40, and
 r46 the same frozen figures as r43. rxdsp-eco1's cell area is its base's, since it adds no cell.
 
+Runs of release 1.3
+-------------------
+
+Release 1.3 adds revision 2, ``rxdsp-r2``, laid out for power. Each attempt
+r47 to r56 ran the flow at four threads in ``build/flow-r2``; setup is the
+flow's own figure at ss in func_a on the routed layout (its extraction),
+hold the flow's worst at ff, and insertion the flow's clk_core figure from
+clk_sa at ss on the routed layout, which r44 read 0.122 ns under the
+project's clock check. Power is sign-off's power check alone on that
+layout (s29 to s37), and cell power is power_mw less macro_power_mw. The
+goals are 140.6 mW and 51.01 mW.
+
+===  =============================================  =========  ======  ======  ==========  =======  ======  ========
+Run  Change                                         Stage      Setup   Hold    Insertion   Power    Cells   Sign-off
+===  =============================================  =========  ======  ======  ==========  =======  ======  ========
+r47  gates at the mux, one level up where late      final      +1.014  +0.138  3.111       142.685  53.483  s29
+r48  power recovery keeping 0.40 ns                 final      +0.474  +0.134  3.137       142.467  53.265  s30
+r49  no kept placement buffers, 90% repair margins  final      +0.307  +0.129  3.095       141.643  52.436  s31
+r50  leaf slew 0.200 ns                             final      +0.390  +0.105  2.853       140.293  51.088  s32
+r51  setup repaired to -0.30 ns behind the tree     final      +0.614  +0.107  2.849       140.351  51.146  s33
+r52  rxdsp's first stage, buf_12 only               final      +0.460  +0.119  3.108       140.538  51.333  s34
+r53  the OR back on rxdsp's two loads               final      +0.272  +0.135  3.125       140.193  50.988  s35
+r54  rxdsp's loads on both test muxes               final      +0.235  +0.126  3.137       140.182  50.976  s36
+r55  spare gates FIRM from the placement            final      +0.799  +0.123  3.290       -        -       -
+r56  spare gates FIRM from behind the tree          final      +0.290  +0.122  3.133       140.207  51.003  s37
+===  =============================================  =========  ======  ======  ==========  =======  ======  ========
+
+r51 was dropped (the recovery then found less to do), and r52 first kept
+rxdsp's buf_6 in front of the body arm, whose tree stage read 3.258 ns of
+insertion, over the aim once corrected, and was not routed. r55's tree came
+0.16 ns later with the same settings as r56 and was not judged further. The
+record "rxdsp-r2 layout for power" gives the causes and the figures by
+class.
+
 Runs of rxdsp-100
 -----------------
 
@@ -191,8 +225,9 @@ insertion delay" (r13 to r18), "Hold repair and func_a setup" (r19), "Sign-off r
 ahead of the tree" (r20 to r28), "Closure of rxdsp-100 at 10 ns" (r31, r32,
 s7, s8), "The testbench's reset race at 10 ns" (s13) and "Release 1.1"
 (r33 to r36, s9 to s17), "Spare cells in both bases" (r37 to r40, s18 to
-s20), "rxdsp-eco1" (r41 to r43) and "Release 1.2" (r44 to r46, s22 to
-s27).
+s20), "rxdsp-eco1" (r41 to r43), "Release 1.2" (r44 to r46, s22 to
+s27), "Power of rxdsp at release 1.2" (s28), "rxdsp-r2 layout for power"
+(r47 to r56, s29 to s37) and "Release 1.3".
 
 The sign-off's mutant check of the bench ran as m1 to m5, and the record
 "Mutant check of the bench" gives each survivor and the test that covers it.

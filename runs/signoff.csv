@@ -41,3 +41,18 @@ rxdsp-eco1,setup_slack_ns,0.944668
 rxdsp-eco1,synth_cells,45729
 rxdsp-eco1,timed_endpoints,57042
 rxdsp-eco1,wire_length_um,2.66542e+06
+rxdsp-r2,bench_point_cycles,4096
+rxdsp-r2,cell_area_um2,557471
+rxdsp-r2,cell_power_mw,51.0026
+rxdsp-r2,core_area_um2,6.54424e+06
+rxdsp-r2,die_area_um2,7.92535e+06
+rxdsp-r2,excepted_endpoints,634
+rxdsp-r2,exceptions,34
+rxdsp-r2,hold_slack_ns,0.127816
+rxdsp-r2,max_delays_ns,11.111
+rxdsp-r2,period_ns,11.111
+rxdsp-r2,power_mw,140.207
+rxdsp-r2,setup_slack_ns,0.347252
+rxdsp-r2,synth_cells,45877
+rxdsp-r2,timed_endpoints,57076
+rxdsp-r2,wire_length_um,2.58824e+06
