@@ -329,9 +329,12 @@ func_a100, func_a and func_b (on result_data[35], 1.358 ns against
 1.290 ns) and 0.121 ns in scan_shift (on scan_out[5], 2.392 ns against
 2.271 ns). In run r46 of rxdsp-eco1 they lie above by the same 0.075 ns
 in func_a and func_b and 0.128 ns in scan_shift (2.528 ns against
-2.399 ns). For any design the top must
-therefore keep a hold margin of 0.08 ns on every path that starts at a
-functional output of the block, and 0.14 ns in scan shift, or apply the block's own derates (0.95
+2.399 ns). In run r60 of rxdsp-r2 they lie above by at most 0.086 ns in
+func_a and func_b (on result_data[14], 1.710 ns against 1.624 ns) and
+0.125 ns in scan_shift (on scan_out[4], 2.459 ns against 2.335 ns). For
+any design the top must therefore keep a hold margin of 0.09 ns on every
+path that starts at a functional output of the block, and 0.14 ns in scan
+shift, or apply the block's own derates (0.95
 early, 1.05 late) to the model's arcs, which closes the same gap and covers
 the late side as well.
 
@@ -439,37 +442,40 @@ rxdsp-r2    ``make SIGNOFF_NAME=rxdsp-r2     ``build/flow-r2/views_out``
 rxdsp-eco1's folder also holds ``lef_compare.txt``, the comparison of its
 abstract with rxdsp's. Release 1.2's files come from commit ``daa6157``:
 rxdsp's from layout run r44 and sign-off run s22, rxdsp-100's from r45 and
-s23, and rxdsp-eco1's from r46 and s24. rxdsp-100's folder holds a model and
+s23, and rxdsp-eco1's from r46 and s24. Release 1.3 rebuilt those three
+layouts byte for byte and built rxdsp-r2's folder from commit ``f79470f``,
+layout run r60 and sign-off run s41. rxdsp-100's folder holds a model and
 a constraints file of func_a100 besides those of the other three modes.
 
-==================================  ==============================================  ==========  ==========  ==========
-File                                Contents                                        rxdsp       rxdsp-100   rxdsp-eco1
-==================================  ==============================================  ==========  ==========  ==========
-rxdsp.gds                           layout, standard cells and SRAMs merged         r44         r45         r46
-rxdsp.lef                           abstract: L outline, pins, obstructions         r44         r45         r46
-rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r44, s22    r45, s23    r46, s24
+==================================  ==============================================  ==========  ==========  ============  ==========
+File                                Contents                                        rxdsp       rxdsp-100   rxdsp-eco1    rxdsp-r2
+==================================  ==============================================  ==========  ==========  ============  ==========
+rxdsp.gds                           layout, standard cells and SRAMs merged         r44         r45         r46           r60
+rxdsp.lef                           abstract: L outline, pins, obstructions         r44         r45         r46           r60
+rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r44, s22    r45, s23    r46, s24      r60, s41
                                     func_a and func_b at ss, ff and tt, and of
                                     scan_shift at ss and ff
-rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r44, s22    r45, s23    r46, s24
-rxdsp.v                             netlist without supply pins or physical cells   r44         r45         r46
-rxdsp_pg.v                          netlist with supply pins and every cell         r44         r45         r46
-rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s22         s23         s24
-rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s22         s23         s24
-rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s22         s23         s24
-switchover_rtl.rpt                  clock switchover on the RTL                     RTL         RTL         patched RTL
-switchover_ss.rpt                   clock switchover on the routed netlist at ss    r44, s22    r45, s23    r46, s24
-switchover_ff.rpt                   clock switchover on the routed netlist at ff    r44, s22    r45, s23    r46, s24
-check.txt                           verdicts of the views' own checks               r44, s22    r45, s23    r46, s24
-lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r46, r44
-==================================  ==============================================  ==========  ==========  ==========
+rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r44, s22    r45, s23    r46, s24      r60, s41
+rxdsp.v                             netlist without supply pins or physical cells   r44         r45         r46           r60
+rxdsp_pg.v                          netlist with supply pins and every cell         r44         r45         r46           r60
+rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s22         s23         s24           s41
+rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s22         s23         s24           s41
+rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s22         s23         s24           s41
+switchover_rtl.rpt                  clock switchover on the RTL                     RTL         RTL         patched RTL   RTL
+switchover_ss.rpt                   clock switchover on the routed netlist at ss    r44, s22    r45, s23    r46, s24      r60, s41
+switchover_ff.rpt                   clock switchover on the routed netlist at ff    r44, s22    r45, s23    r46, s24      r60, s41
+check.txt                           verdicts of the views' own checks               r44, s22    r45, s23    r46, s24      r60, s41
+lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r46, r44      -
+==================================  ==============================================  ==========  ==========  ============  ==========
 
-Every check of the three folders passed on release 1.2's build: the LEF's
+Every check of the three folders passed on release 1.2's build, and of
+rxdsp-r2's on release 1.3's: the LEF's
 size, 214 pins and supplies, every model against the block's 214 pins, each
 constraints file on the routed netlist, and the hold comparison above. The
 L checks found the 73 notch-edge pins reachable in each LEF and no GDS shape
 in the notch. ``make views-bad``, ``make check-lef-notch-bad``,
 ``make check-gds-notch-bad`` and, for rxdsp-eco1, ``make compare-lef-bad``
-saw each check refuse its broken copy in each design.
+saw each check refuse its broken copy in each design, rxdsp-r2's included.
 
 The models and constraints of each design rest on its own layout and
 extraction. The SPEF names the antenna diodes, fill and taps that ``rxdsp.v``
