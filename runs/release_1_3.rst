@@ -14,9 +14,13 @@ committed as ``f79470f`` with the release's pulse widths in
 ``signoff/pending``. ``make SIGNOFF_NAME=rxdsp-r2 views`` then built the
 revision's hand-off, and ``signoff run --release`` judged each design once
 more with the release bars, each into a folder of its own (``build/release/NAME``), from commit
-``f79470f`` on the same build: s42 (rxdsp) and s43 (rxdsp-100) gave
-SIGNOFF PASS with 31 checks passed each; s44 (rxdsp-eco1) and s45
-(rxdsp-r2) were still running when this record was written.
+``f79470f`` on the same build. All four gave SIGNOFF PASS, with the record
+check holding each to ``runs/signoff.csv``::
+
+  s42  SIGNOFF PASS rxdsp: 31 passed; not applicable: frozen, rebuilt, levels
+  s43  SIGNOFF PASS rxdsp-100: 31 passed; not applicable: frozen, rebuilt, levels
+  s44  SIGNOFF PASS rxdsp-eco1: 32 passed; not applicable: rebuilt, levels
+  s45  SIGNOFF PASS rxdsp-r2: 31 passed; not applicable: frozen, rebuilt, levels
 
 A first start of this build, from commit ``94eb99f``, was stopped during
 rxdsp's floorplan to take in the spare fix of ``df15569`` (r56); nothing of
