@@ -11,7 +11,7 @@ source $::env(FLOW_DIR)/geometry.tcl
 # it. An exclusive region stopped the timing-driven placer, and a hard
 # blockage fails the row check of the taps and buffers under it.
 set block [ord::get_db_block]
-set halo [dbu 60]
+set halo [macro_halo]
 set band [dbu 60]
 set margin [dbu 10]
 set slot_width [dbu 80]

@@ -42,14 +42,25 @@ proc overlaps { x1 y1 x2 y2 } {
 
 # Puts a cell with its lower left corner near x y, on the row there, and
 # steps away from the notch (by step sites) until the spot is free.
+# A row that holds x is taken before any other row at that height, since a
+# macro can split the rows there.
 proc fix_cell { inst x y step } {
   set block [ord::get_db_block]
   set master [$inst getMaster]
+  set found {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     if { $y < [$box yMin] || $y >= [$box yMax] } {
       continue
     }
+    if { $x >= [$box xMin] && $x < [$box xMax] } {
+      set found [linsert $found 0 $row]
+      break
+    }
+    lappend found $row
+  }
+  foreach row [lrange $found 0 0] {
+    set box [$row getBBox]
     set site_width [[$row getSite] getWidth]
     set x [expr { [$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width }]
     set x [expr { min($x, [$box xMax] - [$master getWidth]) }]

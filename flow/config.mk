@@ -29,8 +29,11 @@ include $(FLOW_BUILD)/outline.mk
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/clock_hold.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export MACRO_PLACE_HALO = 60 60
+# macro script and halo in um; rxdsp-compact sets its own in the Makefile
+export MACRO_SCRIPT ?= macros.tcl
+export MACRO_HALO ?= 60
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/$(MACRO_SCRIPT)
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/power_pins.tcl

@@ -30,6 +30,15 @@ proc core_box { } {
     [expr { [$die xMax] - $margin_x }] [expr { [$die yMax] - $margin_y }]]
 }
 
+# Halo round each SRAM, from the design's MACRO_HALO in um; rxdsp's is 60
+proc macro_halo { } {
+  set halo 60
+  if { [info exists ::env(MACRO_HALO)] && $::env(MACRO_HALO) ne "" } {
+    set halo $::env(MACRO_HALO)
+  }
+  return [dbu $halo]
+}
+
 proc um { dbu_value } {
   return [ord::dbu_to_microns $dbu_value]
 }

@@ -10,7 +10,7 @@ lassign [notch_box] notch_x notch_y
 set ::pin_pitch [dbu 4.0]
 set ::pin_length [dbu 2.0]
 set ::gcell [dbu 6.9]
-set ::macro_halo [dbu 60.0]
+set ::macro_halo [macro_halo]
 
 proc port_names { args } {
   set block [ord::get_db_block]
@@ -167,6 +167,15 @@ place_edge_pins [port_names clk_sb sample_a2* sample_b2* sample_comb*] \
 place_edge_pins [port_names clk_host rst_host_n rst_core_n reg_* result_*] \
   met3 y [$die xMin] 1 [$die yMin] [$die yMax] $notch_y
 
-# south edge: test pins below the elbow
+# south edge: test pins below the elbow, or in rxdsp-compact from the comb's
+# east halo, since the comb's buffer lies under the notch there
+set test_start $notch_x
+if { [info exists ::env(TEST_PINS_FROM)] && $::env(TEST_PINS_FROM) eq "comb_east" } {
+  set comb [[ord::get_db_block] findInst {u_capture\[4\].u_buffer.u_macro}]
+  if { $comb eq "NULL" } {
+    error "no comb buffer for the test pins"
+  }
+  set test_start [expr { [[$comb getBBox] xMax] + $::macro_halo }]
+}
 place_edge_pins [port_names clk_scan test_mode scan_en scan_in* scan_out*] \
-  met2 x [$die yMin] 1 [$die xMin] [$die xMax] $notch_x
+  met2 x [$die yMin] 1 [$die xMin] [$die xMax] $test_start

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/geometry.tcl
 
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-set halo [dbu 60]
+set halo [macro_halo]
 set band [dbu 60]
 
 # band rows and what is already fixed in them

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/geometry.tcl
 source $::env(FLOW_DIR)/clock_trees.tcl
 
 set block [ord::get_db_block]
-set halo [dbu 60]
+set halo [macro_halo]
 set band [dbu 60]
 
 # The macros give read data after the falling edge, so each dout pin's
@@ -72,6 +72,14 @@ proc free_spot { y x width } {
   return ""
 }
 
+# Steps along the face, in register widths. rxdsp-compact's error table 1
+# has half its lower face beyond the clock's reach, in front of a buffer band
+# alone, and adds longer steps to reach the rows inside it.
+set shifts {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16}
+if { [info exists ::env(READ_REGISTER_STEPS)] } {
+  lappend shifts {*}$::env(READ_REGISTER_STEPS)
+}
+
 set placed 0
 set missed 0
 foreach macro [$block getInsts] {
@@ -109,7 +117,7 @@ foreach macro [$block getInsts] {
       set width [[$register getMaster] getWidth]
       set spot ""
       foreach y $face_rows {
-        foreach shift {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16} {
+        foreach shift $shifts {
           set spot [free_spot $y [expr { $pin_x + $shift * $width }] $width]
           if { $spot ne "" } {
             break

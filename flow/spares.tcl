@@ -79,11 +79,16 @@ dict for {band boxes} $slots {
 # Keep-outs: macro halos, the buffer bands, the channel mouths and the notch,
 # widened by the cluster's own size. The flow sources this file inside a
 # procedure, so what the procedures below share is global.
-set halo [dbu 60]
+set halo [macro_halo]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set mouth_width [dbu 80]
 set ::clearance_x [dbu 30]
+# A cluster takes two rows upward from its site. rxdsp-compact's channels
+# keep 20 to 34 um of rows, so it asks for less room above and below.
 set ::clearance_y [dbu 15]
+if { [info exists ::env(SPARE_CLEARANCE_Y)] && $::env(SPARE_CLEARANCE_Y) ne "" } {
+  set ::clearance_y [dbu $::env(SPARE_CLEARANCE_Y)]
+}
 set ::least_row_length [dbu 150]
 set ::keep_outs {}
 foreach inst [$block getInsts] {
@@ -123,6 +128,17 @@ foreach blockage [$block getBlockages] {
   }
 }
 set ::core [core_box]
+
+# rxdsp-compact's elbow is tight enough that the cover once put a cluster
+# 20 um from the notch's corner, where the tree's arm buffers and first stage
+# arrive later and one was moved onto a spare held there. It keeps clusters
+# SPARE_MUX_KEEPOUT um clear of the corner.
+if { [info exists ::env(SPARE_MUX_KEEPOUT)] && $::env(SPARE_MUX_KEEPOUT) ne "" } {
+  lassign [notch_box] corner_x corner_y
+  set keep [dbu $::env(SPARE_MUX_KEEPOUT)]
+  lappend ::keep_outs [list [expr { $corner_x - $keep }] [expr { $corner_y - $keep }] \
+    [expr { $corner_x + $keep }] [expr { $corner_y + $keep }]]
+}
 
 # rows by their lower edge, without the buffer bands
 set ::row_height $row_height

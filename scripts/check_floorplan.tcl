@@ -16,7 +16,7 @@ set tech [ord::get_db_tech]
 set die [$block getDieArea]
 lassign [core_box] core_x1 core_y1 core_x2 core_y2
 lassign [notch_box] notch_x notch_y
-set halo [dbu 60]
+set halo [macro_halo]
 set misses 0
 
 proc miss { text } {
@@ -116,6 +116,18 @@ if { "spare" in $faults } {
   if { !$renamed } {
     error "no spare flop to rename"
   }
+}
+
+if { "util" in $faults } {
+  set removed 0
+  set index 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] eq "CORE" && [incr index] % 2 == 0 } {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "break: $removed standard cells removed"
 }
 
 # utilization over the L's core

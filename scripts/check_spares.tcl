@@ -111,7 +111,7 @@ read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 lassign [notch_box] notch_x1 notch_y1 notch_x2 notch_y2
 set reach [dbu 250]
-set halo [dbu 60]
+set halo [macro_halo]
 
 # keep-outs: macro halos, placement blockages and the notch
 set keep_outs {}
