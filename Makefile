@@ -92,8 +92,50 @@ CTS_MAX_SLEW := 0.200
 export CLOCK_FIRST_STAGE := rxdsp
 # spare gates and ties held where the tree stage left them (flow/post_cts.tcl)
 export SPARES_FIRM := 1
+else ifeq ($(SIGNOFF_NAME),rxdsp-compact)
+BUILD := $(REPO)/build/flow-compact
+REPORTS := $(REPO)/build/reports-compact
+CHECKS := $(REPO)/build/checks-compact
+EQ_WORK := $(REPO)/build/eq-compact
+SDC ?= $(REPO)/constraints/rxdsp.sdc
+MODES ?= $(patsubst $(REPO)/constraints/%.sdc,%,$(wildcard \
+	$(REPO)/constraints/func_a.sdc $(REPO)/constraints/func_b.sdc \
+	$(REPO)/constraints/scan_shift.sdc))
+CLOCK_SKEW_MODES := func_a func_b
+SAMPLE_A_PERIOD := 11.111
+# the cost-down slot: 40 x 62.56 um, whole rows and sites as rxdsp's 45 x 62.56
+OUTLINE_SIDE := 2502.40
+# rxdsp-r2's copy of the RTL, unchanged
+RTL_FILES := $(patsubst $(REPO)/rtl/%,$(REPO)/build/r2/source/rtl/%,$(RTL_FILES)) \
+	$(REPO)/build/r2/source/rtl/rxdsp_sram_256_gated.sv $(REPO)/build/r2/source/rtl/rxdsp_sram_512_gated.sv
+CLOCK_GATES_ARGS := --design rxdsp-r2
+CLOCK_GATES_SOURCE := r2-source
+# its own macro placement, with 30 um halos (doc/plan.rst, rxdsp-compact)
+export MACRO_SCRIPT := macros_compact.tcl
+export MACRO_HALO := 30
+# spare clusters kept this far, in um, from the notch's corner (flow/spares.tcl)
+export SPARE_MUX_KEEPOUT := 40
+# longer steps along a read face for its registers (flow/read_registers.tcl)
+export READ_REGISTER_STEPS := 24 -24 32 -32 40 -40 48 -48
+# room for a spare cluster above and below its site, in um (flow/spares.tcl)
+export SPARE_CLEARANCE_Y := 9
+# test pins from the comb buffer's east halo
+export TEST_PINS_FROM := comb_east
+# Utilization over the L starts at 57.4% in this slot and grew 1.8 points in
+# rxdsp's placement, so the placed design must lie between the starting
+# figure and twice that growth above it.
+CHECK_FLOORPLAN_RANGE := UTIL_MIN=57.4 UTIL_MAX=61.0
+# rxdsp-r2's settings for power and the tree (see rxdsp-r2 above)
+export TABLE_GATES := near_mux
+export POWER_RECOVERY_MARGIN := 0.40
+export SLEW_MARGIN := 10
+export CAP_MARGIN := 10
+export GPL_KEEP_OVERFLOW := 0
+CTS_MAX_SLEW := 0.200
+export CLOCK_FIRST_STAGE := rxdsp
+export SPARES_FIRM := 1
 else
-$(error SIGNOFF_NAME must be rxdsp, rxdsp-100, rxdsp-eco1 or rxdsp-r2)
+$(error SIGNOFF_NAME must be rxdsp, rxdsp-100, rxdsp-eco1, rxdsp-r2 or rxdsp-compact)
 endif
 mode_sdc = $(if $(filter rxdsp,$(1)),$(SDC),$(REPO)/constraints/$(1).sdc)
 
@@ -175,7 +217,7 @@ endif
 
 # the team's hooks and settings of each stage
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,config.mk clock_hold.tcl floorplan.tcl geometry.tcl scan_swap.tcl \
-	scan_map.tcl macros.tcl pins.tcl tapcell.tcl buffer_bands.tcl clock_cells.tcl pdn.tcl power_pins.tcl \
+	scan_map.tcl macros.tcl macros_compact.tcl macro_procs.tcl pins.tcl tapcell.tcl buffer_bands.tcl clock_cells.tcl pdn.tcl power_pins.tcl \
 	fastroute.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_DIR)/,first_placement.tcl read_registers.tcl read_buffers.tcl \
 	macro_inputs.tcl scan_stitch.tcl clock_trees.tcl padding.tcl spares.tcl)
@@ -307,6 +349,20 @@ $(BUILD)/picture/rxdsp_placed.png: $(BUILD)/def/3_place.def $(FLOW_DIR)/picture.
 
 picture: $(BUILD)/picture/rxdsp_placed.png
 
+# picture of the floorplan alone, macros, rows and pins
+$(BUILD)/picture/rxdsp_floorplan.png: $(BUILD)/def/2_floorplan.def $(FLOW_DIR)/picture.tcl
+	mkdir -p $(BUILD)/picture
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
+	DEF_FILE=$< IMAGE=$@ openroad -exit -no_init $(FLOW_DIR)/picture.tcl \
+	> $(BUILD)/picture/floorplan_picture.log 2>&1
+
+doc/figures/$(SIGNOFF_NAME)_floorplan.png: $(BUILD)/picture/rxdsp_floorplan.png
+	convert $< -resize 800x800 -colors 64 $@
+
+floorplan-picture: doc/figures/$(SIGNOFF_NAME)_floorplan.png
+
+.PHONY: floorplan-picture
+
 # picture of the routed design
 $(BUILD)/picture/rxdsp_routed.png: $(BUILD)/def/6_final.def $(FLOW_DIR)/picture.tcl
 	mkdir -p $(BUILD)/picture
@@ -343,17 +399,46 @@ spare-picture: doc/figures/$(SIGNOFF_NAME)_spares.png
 # rxdsp-eco1's placement is its base's, which the frozen check holds to, so
 # its floorplan check reads the base's placed DEF
 PLACED_DEF := $(if $(filter rxdsp-eco1,$(SIGNOFF_NAME)),$(REPO)/build/flow/def/3_place.def,$(BUILD)/def/3_place.def)
-CHECK_FLOORPLAN = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
+CHECK_FLOORPLAN_RANGE ?=
+CHECK_FLOORPLAN = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" $(CHECK_FLOORPLAN_RANGE) \
 	DEF_FILE=$(PLACED_DEF) openroad -exit -no_init $(REPO)/scripts/check_floorplan.tcl
 
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN)
 
 # It must fail by its checks, not by an error of its own.
+# rxdsp-compact also removes half its cells, which must fail its range.
+comma := ,
+CHECK_FLOORPLAN_BREAKS := halo,orient,pin,chain,spare$(if $(filter rxdsp-compact,$(SIGNOFF_NAME)),$(comma)util)
+
 check-floorplan-bad: $(PLACED_DEF)
-	BREAK=halo,orient,pin,chain,spare $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_bad.log 2>&1; \
+	BREAK=$(CHECK_FLOORPLAN_BREAKS) $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_bad.log 2>&1; \
 	status=$$?; grep -E '^(break|MISS|check_floorplan)' $(BUILD)/check_floorplan_bad.log; \
-	test $$status -ne 0 && grep -q '^check_floorplan: [0-9]* misses' $(BUILD)/check_floorplan_bad.log
+	test $$status -ne 0 && grep -q '^check_floorplan: [0-9]* misses' $(BUILD)/check_floorplan_bad.log \
+	$(if $(filter rxdsp-compact,$(SIGNOFF_NAME)),&& grep -q '^MISS  utilization' $(BUILD)/check_floorplan_bad.log)
+
+# The floorplan alone, before placement: each macro's box, the channels, the
+# rows by region, each used read face's distance to its rows, each SRAM clock
+# pin's distance from the mux and the pins by edge. Each break must fail by
+# the check's own miss: error table 1 moved into the corner on its clock pin,
+# rows taken from before a read face on that face.
+CHECK_MACROS = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
+	DEF_FILE=$(BUILD)/def/2_floorplan.def openroad -exit -no_init $(REPO)/scripts/check_macros.tcl
+
+check-macros: $(BUILD)/def/2_floorplan.def
+	mkdir -p $(REPORTS)
+	$(CHECK_MACROS) > $(REPORTS)/check_macros.rpt 2>&1; status=$$?; cat $(REPORTS)/check_macros.rpt; exit $$status
+
+check-macros-bad: $(BUILD)/def/2_floorplan.def
+	mkdir -p $(CHECKS)
+	for case in "corner:MISS  clock pin u_error_table.1..u_buffer.u_macro" "face:MISS  read face u_error_table.0..u_buffer.u_macro"; do \
+	  fault=$${case%%:*}; expected=$${case#*:}; log=$(CHECKS)/check_macros_bad_$$fault.log; \
+	  BREAK=$$fault $(CHECK_MACROS) > $$log 2>&1; status=$$?; grep -E '^(break|MISS|check_macros)' $$log; \
+	  test $$status -ne 0 && grep -q '^check_macros: [0-9]* misses' $$log && grep -q "^$$expected" $$log \
+	  || { echo "check-macros-bad: the $$fault break was not caught"; exit 1; }; \
+	done
+
+.PHONY: check-macros check-macros-bad
 
 # Spare cells of the final layout: on the placed and routed base, and on
 # rxdsp-eco1 with its change list. Each break must fail by the check's own
