@@ -20,8 +20,11 @@ cells and the metal-only change ``rxdsp-eco1`` (release 1.2) against the
 requirements and the released project found H1 to H6. The first plan of
 release 1.3, a layout-only power variant of rxdsp, was read against cases
 that found P1 to P5, and the plan that replaced it, revision 2
-``rxdsp-r2``, was read again and found Q1 to Q5. Bench runs are named by
-their ``+test`` argument.
+``rxdsp-r2``, was read again and found Q1 to Q5. The plan of the compact
+derivative ``rxdsp-compact`` (release 1.4) was read with the released
+floorplan script, records and the SRAMs' views, and cases worked through
+the smaller outline found C1 to C3. Bench runs are named by their ``+test``
+argument.
 
 .. list-table::
    :header-rows: 1
@@ -416,3 +419,39 @@ their ``+test`` argument.
        later, and its scan behaviour is given for each revision.
      - rxdsp-r2's patched bench (CONFIG reads 2, the stalled bit as on
        revision 1); ``make r2-faults`` (fault revision_wrong)
+   * - C1
+     - Every released insertion figure already includes the mux chain
+       (rxdsp 3.156 ns, rxdsp-r2 3.247 ns at ss, farthest sink 1,777 um from
+       the mux). Error table 1 in the south-west corner puts its clk1 at
+       1,987 um, 3.36 to 3.47 ns at 0.55 to 1.1 ns a mm, over the 3.30 ns
+       aim, and rows out to the north arm's corner would take FIFO flops
+       to where rxdsp's attempts read 3.59 to 3.93 ns.
+     - serious
+     - The reach stays rxdsp's: rows end 1.75 mm from the mux, every SRAM
+       clock pin within 1,777 um, error table 1 260 um from the west core
+       edge.
+     - ``make SIGNOFF_NAME=rxdsp-compact check-macros`` (r62: farthest
+       clock pin 1,739 um) and its bad copy with error table 1 in the
+       corner (1,949 um, fails); the clock check on the routed design
+       against 3.30 ns
+   * - C2
+     - Both faces of every table read. With 30 um halos a 60 um channel has
+       no rows, and error table 1's lower face would run 172 to 560 um to
+       a row, 34 to 110 fF a pin against the view's 27.56 fF.
+     - serious
+     - Every used read face has a row within 100 um beyond its halo, or a
+       buffer band beyond the reach; channels are two halos plus 20 to
+       34 um of rows, sized in the plan.
+     - ``make SIGNOFF_NAME=rxdsp-compact check-macros`` (r62: every face
+       within 5 um) and its bad copy without rows under error table 0
+       (fails); sign-off's capacitance and slew on the read data; the read
+       paths' slack in the run record
+   * - C3
+     - The specification's 45% is rxdsp's; the slot starts at 57.4% and
+       grows about 1.8 points in placement, 0.7 points under the check's
+       60% ceiling, and the plan did not say that the figure differs.
+     - serious
+     - The plan states 57.4% as the derivative's own starting figure, and
+       the check holds it to 57.4 to 61.0%.
+     - ``make SIGNOFF_NAME=rxdsp-compact check-floorplan`` in CI (r61:
+       58.6%) and its bad copy

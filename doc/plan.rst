@@ -769,3 +769,209 @@ Every attempt is judged after the tree by its clk_core insertion, corrected
 by the 0.099 ns that r44's tree stage read under the routed figure of the
 project's check, against an aim of 3.30 ns, and after routing by sign-off's
 power.
+
+rxdsp-compact
+-------------
+
+``rxdsp-compact`` is the derivative for the cost-down receiver ASIC, which
+gives the block a slot a fifth smaller than rxdsp's. It is revision 2's
+function: rxdsp-r2's patched RTL and patched testbench, unchanged, so
+CONFIG[11:8] reads 2. Pins (names, edges and order), constraints, supply
+scheme, power grid, clock structure, scan and spare plan are rxdsp-r2's.
+The outline and the macro placement are its own, in
+``flow/macros_compact.tcl``.
+
+Outline
+~~~~~~~
+
+rxdsp's side of 2,815.2 um is 45 times 62.56 um, the least length that is
+both whole rows (23 x 2.72 um) and whole sites (136 x 0.46 um). The slot
+takes 40 of those steps:
+
+==========================  ==========================================
+Item                        rxdsp-compact
+==========================  ==========================================
+side S                      40 x 62.56 um = 2,502.4 um
+notch                       S / 2 = 1,251.2 um, at the northeast corner
+die area                    6,262,006 um2, 79.0% of rxdsp's 7,925,351
+core                        the die less two rows on every side
+core's L                    2,491.36 x 2,491.52 um less the notch's
+                            1,245.68 x 1,245.76 um, 4.655 mm2
+==========================  ==========================================
+
+The outline is set by the slot, not by the specification's 45%, so the
+derivative starts at its own utilization. The eight SRAMs take 2,182,482 um2
+and the netlist 489,796 um2 once its flops are scan flops, which is 57.4% of
+the core's L at the start. rxdsp grew by 1.8 points in placement (taps,
+spares, read buffers and repair), so ``make check-floorplan`` holds the
+placed rxdsp-compact to 57.4 to 61.0%: never below its starting figure,
+and at most twice rxdsp's growth above it. rxdsp's 40 to 60% stays as it
+is.
+
+Macros
+~~~~~~
+
+An arm is 1,251.2 um wide, so it takes one column of 2 KB macros, and the
+five macros of the west side share the full core height. The arrangement
+follows the data flow:
+
+- a1 and b1 stand in a column against the notch's west edge, where their
+  samples enter. b1 is at the far end in R180 and a1 below it in R0, so both
+  read faces look into one channel, and b1's clk1 comes to its lower left.
+- The three tables are stacked up the west side in MY, error table 1 at the
+  bottom, error table 0 above it and the phase table flush with their west
+  edge, so that the channel under it opens into the rows east of it. MY puts the prefetch port's controls and clk0 on the east face,
+  towards the error-term and phase stages, and the read-back port's controls
+  on the west face, towards the host port by the west pins.
+- a2 and b2 stand in a column at the east arm's far end, a2 in MX under the
+  notch and b2 in R0 below it, so both read faces look into one channel that
+  opens west to the lanes. The column keeps 258 um off the south-east
+  corner, where b2's clk1 would lie beyond the clock's reach.
+- The comb buffer sits on the south edge, two halos east of error table 1,
+  in R0 with its read face north to the lanes.
+- The elbow, between the tables, the comb, the east column and the notch,
+  holds the clock mux at the corner, the sequencer, the lanes and the
+  error-term and phase stages, some 0.6 mm2 of rows.
+
+.. image:: figures/rxdsp-compact_floorplan.png
+   :width: 500
+
+The floorplan check (``make check-macros``, run r62) places them at:
+
+=================================  ======  ====================================
+Instance                           Orient  Box (um)
+=================================  ======  ====================================
+u_capture[1].u_buffer (b1)         R180    537.74 2,047.56 to 1,220.84 2,464.10
+u_capture[0].u_buffer (a1)         R0      537.74 1,536.96 to 1,220.84 1,953.50
+u_phase_table                      MY      265.88 1,059.20 to 745.66 1,456.70
+u_error_table[0].u_buffer          MY      265.88 557.16 to 948.98 973.70
+u_error_table[1].u_buffer          MY      265.88 53.46 to 948.98 470.00
+u_capture[4].u_buffer (comb)       R0      1,009.24 39.66 to 1,692.34 456.20
+u_capture[2].u_buffer (a2)         MX      1,783.42 798.66 to 2,466.52 1,215.20
+u_capture[3].u_buffer (b2)         R0      1,783.42 288.06 to 2,466.52 704.60
+=================================  ======  ====================================
+
+Halos and channels
+~~~~~~~~~~~~~~~~~~
+
+Every face keeps a 30 um halo, the core edges and the notch included, since
+every face of the 2 KB macro has signal pins. The router reaches a face's
+met3 and met4 pins from the halo, and 30 um holds 44 met3 and 88 met1
+tracks along the face, against the 45 or so pins of one port on one face.
+rxdsp's 60 um halos and 180 um channels were sized for a larger L.
+
+A channel between two read faces is two halos and rows for the read
+registers, which the flow fixes in front of their pins since read data
+comes after the falling edge. The west column's 2,491.5 um of core height
+holds 2,063.7 um of macros, 60 um of halos at the two core edges and 240 um
+at the four channels, and leaves 128 um of rows, less what the macros' top
+edges lose on the router's 6.9 um grid. It is shared as follows:
+
+======================================  ========  =======  =================================================
+Channel                                 Width     Rows     Holds
+======================================  ========  =======  =================================================
+b1 over a1                              94.1 um   34.1 um  56 capture read registers and a spare cluster
+a1 over the phase table                 80.3 um   20.3 um  32 read-back registers; a1's write face opposite
+phase table over error table 0          85.5 um   25.5 um  64 read registers of two table faces
+error table 0 over error table 1        87.2 um   27.2 um  64 read registers of two table faces
+under error table 1                     53.5 um   23.5 um  a buffer band for its prefetch read data
+a2 over b2                              94.1 um   34.1 um  56 capture read registers and a spare cluster
+comb beside error table 1               60.3 um   none     two halos
+comb beside b2                          91.1 um   31.1 um  rows that join the pocket under b2
+======================================  ========  =======  =================================================
+
+Sixty-four registers with their buffers take about 2,500 um2, a tenth of a
+table channel's rows. A spare cluster needs two rows and some room above
+and below, so the spare script keeps 9 um clear above and below a cluster's
+site here, not rxdsp's 15 um, which no channel could give.
+
+Error table 1's lower face reads too, and the rows under it lie beyond the
+clock's reach west of x = 741 um. It stands five rows above its halo's
+reach to the core edge, because the tap step drops any strip of rows under
+its 14 um least width between a halo and a core edge. The flow puts a
+buffer band there, as on rxdsp's outer faces, with a spare slot behind it,
+and the face's registers sit in the rows within reach further east (the
+read register script takes longer steps along the face for this). a2's top
+edge lands 6 um under the notch's halo line, and the one row in that sliver
+ends at a2's halo.
+
+Pins
+~~~~
+
+The pins keep rxdsp's names, edges and order at a 4 um pitch, placed by
+query from the new edges:
+
+============  ====  =============  ===========  ===================================================
+Edge          Pins  Span           Edge length  Placement
+============  ====  =============  ===========  ===================================================
+notch west    30    116.3 um       1,251.2 um   clk_sa at the corner, sample_valid, sample_a1, sample_b1
+notch south   43    167.9 um       1,251.2 um   clk_sb at the corner, sample_a2, sample_b2, sample_comb
+west          124   492.3 um       2,502.4 um   from the notch's height, beside the host port
+south         15    56.1 um        2,502.4 um   clk_scan and the test pins, from the comb's east halo
+============  ====  =============  ===========  ===================================================
+
+rxdsp puts the test pins under the comb buffer. Here they start at the
+comb's east halo, where the rows under b2 take their wires, so that no group
+of pins is walled off behind a macro.
+
+Supply, rows and reach
+~~~~~~~~~~~~~~~~~~~~~~
+
+VPWR and VGND enter on met5 at the outer edges as on rxdsp: every 27.2 um
+along the west edge and the east arm's east end, and every 271.4 um along
+the south edge and the north arm's north end, never on the notch edges. The
+sign-off configuration lists them as printed by ``flow/power_sources.py``
+from the floorplan.
+
+Rows end 1.75 mm (Manhattan) from the notch's corner, as on rxdsp, because
+every released insertion figure already includes the mux chain and 200 um
+more would use up the 3.30 ns aim (design review, C1). Beyond that line
+only buffer bands and their spare slots have rows. Every SRAM clock pin
+lies within 1,777 um of the mux: the farthest are b2's clk1 at 1,739 um and
+error table 1's clk1 at 1,717 um (r62).
+
+=============  ==========  =========================================================
+Region         Rows        Holds
+=============  ==========  =========================================================
+north arm      0.462 mm2   the b1 and a1 channel, and the strip west of them with the
+                           host port, the FIFO's read side and the crossings by the
+                           west pins
+body           0.838 mm2   the elbow (mux, sequencer, lanes, error-term and phase
+                           stages), the table channels and the strip west of the tables
+east arm       0.046 mm2   the a2 and b2 channel and the pocket under b2
+buffer band    870 um2     error table 1's prefetch read buffers, and the slot behind it
+=============  ==========  =========================================================
+
+The floorplan check, ``make check-macros``, prints each macro's box and
+halo, the channels, the rows by region, each used read face's farthest pin
+to a row and each SRAM clock pin's distance from the mux, and the pins by
+edge. It fails on a clock pin beyond 1,777 um or a used read face whose
+farthest pin has no row within 100 um beyond its halo. ``make
+check-macros-bad`` moves error table 1 against the west core edge (its clk1
+then lies 1,949 um out) and removes the rows under error table 0, and must
+fail by those two misses.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+The layout starts from rxdsp-r2's flow and keeps every setting of its own
+(table gates at the mux, leaf slew, first stage, repair margins, power
+recovery). The settings that differ from rxdsp's scripts' defaults are
+these:
+
+=======================  ================================================================
+Setting                  Value and reason
+=======================  ================================================================
+MACRO_SCRIPT             ``macros_compact.tcl``, the arrangement above
+MACRO_HALO               30 um on every face, read by the pins, taps, buffer bands, read
+                         registers, spares and the checks
+TEST_PINS_FROM           ``comb_east``: test pins from the comb's east halo
+SPARE_CLEARANCE_Y        9 um above and below a spare cluster's site
+SPARE_MUX_KEEPOUT        clusters 40 um clear of the notch's corner, where the tree's arm
+                         buffers and first stage arrive after the spares
+READ_REGISTER_STEPS      longer steps along a read face, for error table 1's lower face
+check-floorplan range    57.4 to 61.0% utilization over the L
+=======================  ================================================================
+
+Every shared script reads these with rxdsp's value as its default, so the
+released designs build as before.
