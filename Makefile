@@ -117,6 +117,16 @@ export MACRO_HALO := 30
 export SPARE_MUX_KEEPOUT := 40
 # longer steps along a read face for its registers (flow/read_registers.tcl)
 export READ_REGISTER_STEPS := 24 -24 32 -32 40 -40 48 -48
+# setup repair behind the tree and on the global routes changes the cells
+# of failing paths alone (flow/few_cells.tcl)
+export REPAIR_FEW_CELLS := 1
+# after detailed routing, the drivers of nets over 0.65 ns of slew with the
+# kit's maximum-RC rules, as sign-off reads the slow corner, one size
+# larger, and rounds of repair on the extracted layout keeping 0.3 ns of
+# setup slack (flow/route_repair.tcl)
+export ROUTE_REPAIR_SLEW := 0.65
+export ROUTE_REPAIR_SETUP := 0.3
+export ROUTE_REPAIR_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 # room for a spare cluster above and below its site, in um (flow/spares.tcl)
 export SPARE_CLEARANCE_Y := 9
 # test pins from the comb buffer's east halo
@@ -221,10 +231,10 @@ FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,config.mk clock_hold.tcl floorplan
 	fastroute.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_DIR)/,first_placement.tcl read_registers.tcl read_buffers.tcl \
 	macro_inputs.tcl scan_stitch.tcl clock_trees.tcl padding.tcl spares.tcl)
-CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,cts.mk clock_arms.tcl padding.tcl post_cts.tcl clock_trees.tcl \
+CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,cts.mk clock_arms.tcl padding.tcl post_cts.tcl few_cells.tcl clock_trees.tcl \
 	table_gate_levels.tcl first_stage.tcl or_load.tcl)
-GRT_SCRIPTS := $(addprefix $(FLOW_DIR)/,route.mk global_route.tcl antennas.tcl clock_trees.tcl)
-ROUTE_SCRIPTS := $(FLOW_DIR)/route.mk
+GRT_SCRIPTS := $(addprefix $(FLOW_DIR)/,route.mk global_route.tcl few_cells.tcl antennas.tcl clock_trees.tcl)
+ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,route.mk route_repair.tcl)
 FINISH_SCRIPTS := $(FLOW_DIR)/finish.mk
 
 # Each stage starts afresh, and clears the stages after it, when its inputs
@@ -765,19 +775,20 @@ compare-lef-bad: $(VIEWS_DIR)/rxdsp.lef scripts/compare_lef.py
 
 .PHONY: compare-lef compare-lef-bad
 
-# The four designs, one after the other, rxdsp-eco1 after its base. Every
+# The five designs, one after the other, rxdsp-eco1 after its base. Every
 # check runs, and the target fails if any of them failed.
 signoff:
 	status=0; \
-	for name in rxdsp rxdsp-100 rxdsp-eco1 rxdsp-r2; do \
+	for name in rxdsp rxdsp-100 rxdsp-eco1 rxdsp-r2 rxdsp-compact; do \
 	  $(MAKE) --no-print-directory SIGNOFF_NAME=$$name signoff-design || status=1; \
 	done; \
 	exit $$status
 
-# rxdsp-eco1's and rxdsp-r2's patched benches on their planted faults, run
-# after their sign-off
+# rxdsp-eco1's and rxdsp-r2's patched benches on their planted faults, and
+# rxdsp-compact's floorplan-only check, run after their sign-off
 SIGNOFF_EXTRA_CHECKS := $(if $(filter rxdsp-eco1,$(SIGNOFF_NAME)),eco-faults) \
-	$(if $(filter rxdsp-r2,$(SIGNOFF_NAME)),r2-faults)
+	$(if $(filter rxdsp-r2,$(SIGNOFF_NAME)),r2-faults) \
+	$(if $(filter rxdsp-compact,$(SIGNOFF_NAME)),check-macros)
 
 # The patched bench passes on the patched RTL and fails on each fault of
 # eco/faults and on the released RTL; with a comment-only "fault" added, the

@@ -971,7 +971,19 @@ SPARE_MUX_KEEPOUT        clusters 40 um clear of the notch's corner, where the t
                          buffers and first stage arrive after the spares
 READ_REGISTER_STEPS      longer steps along a read face, for error table 1's lower face
 check-floorplan range    57.4 to 61.0% utilization over the L
+REPAIR_FEW_CELLS         1: setup repair behind the tree and on the global routes changes
+                         the cells of failing paths alone, where the flow's repair sized
+                         11,100 cells up for 226 failing endpoints (r73); the cells'
+                         power fell 0.89 mW (r77, s54p)
+ROUTE_REPAIR_SLEW,       0.65 ns, 0.3 ns and the kit's maximum-RC rules: after detailed
+ROUTE_REPAIR_SETUP,      routing, the drivers of nets over 0.65 ns with sign-off's
+ROUTE_REPAIR_RULES       slow-corner rules one size larger, then rounds of repair on the
+                         extracted wires that keep 0.3 ns of setup slack (r73 to r81)
 =======================  ================================================================
+
+The channel mouths' soft blockages in ``flow/macros_compact.tcl`` are 40 um
+wide each way from a mouth, not 20: the spare script read 20 um strips as
+rows and put a cluster in one (r62's spare check).
 
 Every shared script reads these with rxdsp's value as its default, so the
 released designs build as before.

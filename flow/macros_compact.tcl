@@ -114,6 +114,6 @@ report_macros [list $a1 $b1 $a2 $b2 $comb $error0 $error1 $phase]
 # halos clear of each other, the core edges and the notch
 set boxes [list $b1_box $a1_box $a2_box $b2_box $comb_box $error0_box $error1_box $phase_box]
 check_spacing $boxes $halo [expr { 2 * $halo }] [list $core_x1 $core_y1 $core_x2 $core_y2] $notch_x $notch_y
-channel_mouths $boxes $halo [dbu 110] [dbu 20]
+channel_mouths $boxes $halo [dbu 110] [dbu 40]
 
 source $::env(FLOW_DIR)/pins.tcl
