@@ -152,3 +152,15 @@ $(BUILD)/timing/eco_start/%.rpt: $(ECO_RESULTS)/4_cts_repaired.odb $(FLOW_DIR)/r
 	LIBS="$(CORNER_LIB_$(subst .,,$(suffix $*))) $(SRAM_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@ \
 	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(FLOW_DIR)/report_timing.tcl \
 	> $(@:.rpt=.log) 2>&1 || (tail -20 $(@:.rpt=.log); exit 1)
+
+# Each SRAM's worst read path at ss in func_a, on the sign-off run's
+# parasitics and effective constraints (design review, C2).
+read-paths:
+	mkdir -p $(REPORTS)
+	LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" DATABASE=$(ORFS_RESULTS)/6_final.odb \
+	SDC=$(REPO)/build/signoff/$(SIGNOFF_NAME)/timing/func_a/ss_100C_1v60/effective.sdc \
+	SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef \
+	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) scripts/read_path_slack.tcl > $(REPORTS)/read_paths.rpt 2>&1; \
+	status=$$?; grep '^read_path_slack' $(REPORTS)/read_paths.rpt; exit $$status
+
+.PHONY: read-paths
