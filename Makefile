@@ -391,6 +391,17 @@ doc/figures/$(SIGNOFF_NAME)_routed.png: $(BUILD)/picture/rxdsp_routed.png
 
 readme-picture: doc/figures/$(SIGNOFF_NAME)_placed.png doc/figures/$(SIGNOFF_NAME)_routed.png
 
+# rxdsp-compact's routed layout beside rxdsp's, both at 0.142 px a um
+# (rxdsp's 2,815.2 um in 400 px, rxdsp-compact's 2,502.4 um in 356 px)
+doc/figures/rxdsp-compact_beside_rxdsp.png: doc/figures/rxdsp_routed.png doc/figures/rxdsp-compact_routed.png
+	convert \( doc/figures/rxdsp_routed.png -resize 400x400 \) -size 12x400 xc:white \
+	  \( doc/figures/rxdsp-compact_routed.png -resize 356x356 \) \
+	  -background white -gravity south +append -colors 64 $@
+
+beside-picture: doc/figures/rxdsp-compact_beside_rxdsp.png
+
+.PHONY: beside-picture
+
 # the placed design with a yellow ring round each spare cluster
 $(BUILD)/picture/rxdsp_spares.png: $(BUILD)/def/3_place.def $(FLOW_DIR)/spare_picture.tcl
 	mkdir -p $(BUILD)/picture
