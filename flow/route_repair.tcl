@@ -11,7 +11,7 @@
 #
 # ROUTE_REPAIR_RULES names the extraction rules: sign-off reads the slow
 # corner with the kit's maximum-RC rules. Its timer still read 0.759 ns on
-# a net that this session read at 0.674 ns with those rules (runs r78 and
+# a net that this stage's timer read at 0.674 ns with those rules (runs r78 and
 # s55), and the rounds repair only limits that are broken. A tighter
 # limit for the rounds (0.60 ns, r80) put 8,764 pins over it and every
 # round was undone. So the drivers of nets read over ROUTE_REPAIR_SLEW (ns)
