@@ -433,7 +433,10 @@ argument.
      - ``make SIGNOFF_NAME=rxdsp-compact check-macros`` (r62: farthest
        clock pin 1,739 um) and its bad copy with error table 1 in the
        corner (1,949 um, fails); the clock check on the routed design
-       against 3.30 ns
+       against 3.30 ns: r81's flow read 3.235 ns from clk_sa at ss, and
+       ``make SIGNOFF_NAME=rxdsp-compact clock-skew`` after s57 read
+       3.364 ns from clk_sa and 3.379 ns from clk_sb at ss (within
+       3.5 ns, 0.079 ns over the aim; skew 0.316 ns)
    * - C2
      - Both faces of every table read. With 30 um halos a 60 um channel has
        no rows, and error table 1's lower face would run 172 to 560 um to
@@ -444,8 +447,11 @@ argument.
        34 um of rows, sized in the plan.
      - ``make SIGNOFF_NAME=rxdsp-compact check-macros`` (r62: every face
        within 5 um) and its bad copy without rows under error table 0
-       (fails); sign-off's capacitance and slew on the read data; the read
-       paths' slack in the run record
+       (fails); sign-off's capacitance and slew on the read data (s57:
+       electrical passes, worst read data load 24.47 fF at the phase
+       table's dout1[8] against 27.56 fF); the read paths' slack at ss in
+       func_a, ``make read-paths`` after s57: 2.866 ns (phase table) to
+       4.024 ns (capture 3), an estimate on the typical-only view
    * - C3
      - The specification's 45% is rxdsp's; the slot starts at 57.4% and
        grows about 1.8 points in placement, 0.7 points under the check's
@@ -454,4 +460,4 @@ argument.
      - The plan states 57.4% as the derivative's own starting figure, and
        the check holds it to 57.4 to 61.0%.
      - ``make SIGNOFF_NAME=rxdsp-compact check-floorplan`` in CI (r61:
-       58.6%) and its bad copy
+       58.6%) and its bad copy; r81 placed at 58.6% (passes)

@@ -146,6 +146,52 @@ insertion, over the aim once corrected, and was not routed. r55's tree came
 record "rxdsp-r2 layout for power" gives the causes and the figures by
 class.
 
+Runs of release 1.4
+-------------------
+
+Release 1.4 adds ``rxdsp-compact``, revision 2 on the smaller L. Each
+attempt ran the flow at four threads in ``build/flow-compact``, with the
+columns of release 1.3's runs: setup the flow's own figure at ss in func_a
+on the routed layout, hold its worst at ff, insertion its clk_core figure
+from clk_sa at ss, and power and cell power (power_mw less macro_power_mw)
+from sign-off's power check. Runs r61 and r62 are the floorplan's (record
+"rxdsp-compact floorplan"); the record "rxdsp-compact layout" gives the
+causes and the figures of the rest. The goals are 140.6 mW and 51.01 mW.
+
+===  =============================================  =========  ======  ======  ==========  =======  ======  ========
+Run  Change                                         Stage      Setup   Hold    Insertion   Power    Cells   Sign-off
+===  =============================================  =========  ======  ======  ==========  =======  ======  ========
+r62  the arrangement that stands                    final      +0.742  +0.145  3.338       140.45   51.284  s46
+r63  power recovery keeping 0.25 ns                 final      n/r     n/r     n/r         140.45   n/r     s47
+r64  as r63, slew margin 20%                        final      n/r     n/r     3.311       140.63   n/r     -
+r65  mouths 40 um, r64's margins, skew 0.15 ns      final      n/r     n/r     3.528       -        -       -
+r66  as r65, skew bound 0.20 ns                     final      n/r     n/r     3.528       -        -       -
+r67  rows to 1.50 mm from the mux                   placed     -       -       -           -        -       -
+r68  rows to 1.60 mm                                global rt  -       -       -           -        -       -
+r69  rows to 1.40 mm                                final      n/r     n/r     n/r         -        -       -
+r70  mouths 40 um, r62's margins                    final      +0.354  n/r     3.223       140.56   51.40   s49
+r71  r70, repair on the routed wires at 80%         final      n/r     n/r     n/r         140.56   n/r     s50p
+r72  as r71, wires over 400 um buffered             final      -1.763  +0.120  3.255       -        -       -
+r73  rounds of repair on the extracted layout       final      +0.060  +0.118  3.227       140.590  51.428  s52p
+r74  r73 keeping 0.3 ns of setup                    final      +0.322  +0.118  3.225       -        -       -
+r75  r74, margin 30%                                final      +0.309  +0.118  3.223       140.57   n/r     s53p
+r76  r75 with every gain routed                     final      +0.336  +0.118  3.223       -        -       -
+r77  r75, setup repair on failing paths' cells      final      +0.338  +0.118  3.235       139.696  50.538  s54p
+r78  r77, extraction with the kit's max-RC rules    final      +0.477  +0.131  3.236       n/r      n/r      s55     
+r79  r78, margin 30%                                final      +0.477  +0.131  3.236       -        -       -
+r80  r78, rounds on a 0.60 ns slew limit            final      n/r     n/r     n/r         -        -       -
+r81  r78, drivers over 0.65 ns sized up first       final      +0.401  +0.133  3.235       139.724  50.568  s56p,s57
+===  =============================================  =========  ======  ======  ==========  =======  ======  ========
+
+r63 to r71 ran in the previous build folders and were judged by power
+runs alone (s47 to s50p); their figures that were not written down are
+n/r. r67 failed the spare check, r68 stopped in global routing (GRT-0232)
+and r69's tree had 0.835 ns of skew. r72 to r81 are this release's second
+round, on the same placement and tree from r73 on, except r77 to r81, whose
+tree stage repairs only failing paths. r79's routed DEF is r78's byte for
+byte. A run named with a "p" was a sign-off run of some checks alone
+(``--only power,electrical`` and the like).
+
 Runs of rxdsp-100
 -----------------
 

@@ -27,6 +27,21 @@ rxdsp-100,setup_slack_ns,0.194537
 rxdsp-100,synth_cells,47210
 rxdsp-100,timed_endpoints,73699
 rxdsp-100,wire_length_um,2.63319e+06
+rxdsp-compact,bench_point_cycles,4096
+rxdsp-compact,cell_area_um2,539492
+rxdsp-compact,cell_power_mw,50.5676
+rxdsp-compact,core_area_um2,5.57028e+06
+rxdsp-compact,die_area_um2,6.26201e+06
+rxdsp-compact,excepted_endpoints,630
+rxdsp-compact,exceptions,34
+rxdsp-compact,hold_slack_ns,0.121391
+rxdsp-compact,max_delays_ns,11.111
+rxdsp-compact,period_ns,11.111
+rxdsp-compact,power_mw,139.724
+rxdsp-compact,setup_slack_ns,0.424452
+rxdsp-compact,synth_cells,45877
+rxdsp-compact,timed_endpoints,57076
+rxdsp-compact,wire_length_um,2.82092e+06
 rxdsp-eco1,bench_point_cycles,4096
 rxdsp-eco1,cell_area_um2,564499
 rxdsp-eco1,core_area_um2,6.54424e+06
