@@ -482,3 +482,48 @@ extraction. The SPEF names the antenna diodes, fill and taps that ``rxdsp.v``
 leaves out, so a timer reading the two together warns about those cells.
 ``rxdsp_pg.v`` holds them, and OpenSTA reads it with the SPEF without a
 warning (the fill and tap cells become black boxes).
+
+rxdsp-compact (release 1.4, trial layout)
+-----------------------------------------
+
+``rxdsp-compact`` is revision 2 (rxdsp-r2's function, registers and scan)
+on a smaller L for the cost-down receiver ASIC. Its figures come from
+layout run r81 and sign-off run s57, a trial build from commit ``cbcc8e8``'s
+flow that gave SIGNOFF PASS; release 1.4's clean build has not been made
+yet, so they may still move.
+
+Slot and notch: the bounding square is 2,502.4 um on a side (40 x
+62.56 um), 6,262,006 um2, 79.0% of rxdsp's, with the origin at the
+southwest corner. The notch for the ADC interface is the northeast square
+from (1,251.2, 1,251.2) to (2,502.4, 2,502.4), so the corners of the L are
+(0, 0), (2,502.4, 0), (2,502.4, 1,251.2), (1,251.2, 1,251.2),
+(1,251.2, 2,502.4) and (0, 2,502.4). The GDS has no shape in the notch
+(``make SIGNOFF_NAME=rxdsp-compact check-gds-notch`` after s57).
+
+Pins, with rxdsp's names, order and 4 um pitch, from r81's routed DEF
+(centres, in um):
+
+=============  ====  ==============================================================
+Edge           Pins  Positions
+=============  ====  ==============================================================
+notch west     30    x = 1,248.4; y from 1,254.94 (clk_sa) to 1,371.22 (sample_b1[13]):
+                     clk_sa, sample_valid, sample_a1, sample_b1
+notch south    43    y = 1,248.4; x from 1,255.11 (clk_sb) to 1,423.01
+                     (sample_comb[13]): clk_sb, sample_a2, sample_b2, sample_comb
+west           124   x = 1.0; y from 1,254.94 (clk_host) to 1,747.26 (result_valid):
+                     the host port, the result stream and the resets
+south          15    y = 1.0; x from 1,662.21 (scan_out[5]) to 1,718.33 (clk_scan):
+                     the scan and test pins, from the comb buffer's east halo
+=============  ====  ==============================================================
+
+Supply: VPWR and VGND enter on met5 at the outer edges only, as on rxdsp:
+every 27.2 um along the west edge and the east arm's east end, and every
+271.4 um along the south edge and the north arm's north end; none on the
+notch edges. The sign-off configuration ``signoff/rxdsp-compact.toml``
+lists every point, as ``flow/power_sources.py`` prints them from the
+floorplan. s57 read 0.36% of static drop on VGND and 0.35% on VPWR at
+139.7 mW (an estimate, on the SRAMs' typical-only view).
+
+Hand-off folder: ``make SIGNOFF_NAME=rxdsp-compact views`` is to build it in
+``build/flow-compact/views_out``, as for the other designs. It has not been
+built or checked for this trial layout.
