@@ -163,4 +163,19 @@ read-paths:
 	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) scripts/read_path_slack.tcl > $(REPORTS)/read_paths.rpt 2>&1; \
 	status=$$?; grep '^read_path_slack' $(REPORTS)/read_paths.rpt; exit $$status
 
-.PHONY: read-paths
+# The same report on a copy of the constraints that makes every path
+# through the phase table's read data false: it must fail on that SRAM.
+READ_PATHS_BAD_SDC := $(REPO)/build/checks-read-paths/$(SIGNOFF_NAME)/func_a_bad.sdc
+
+read-paths-bad:
+	mkdir -p $(dir $(READ_PATHS_BAD_SDC))
+	(cat $(REPO)/build/signoff/$(SIGNOFF_NAME)/timing/func_a/ss_100C_1v60/effective.sdc; \
+	  echo 'set_false_path -through [get_pins {u_phase_table.u_macro/dout*}]') > $(READ_PATHS_BAD_SDC)
+	LIBS="$(SLOW_CELL_LIB) $(SRAM_LIBS)" DATABASE=$(ORFS_RESULTS)/6_final.odb SDC=$(READ_PATHS_BAD_SDC) \
+	SPEF=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef \
+	$(LAYPNR) -exit -no_init -threads $(NUM_CORES) scripts/read_path_slack.tcl > $(dir $(READ_PATHS_BAD_SDC))read_paths_bad.rpt 2>&1; \
+	status=$$?; grep '^read_path_slack' $(dir $(READ_PATHS_BAD_SDC))read_paths_bad.rpt; \
+	test $$status -ne 0 && grep -q '^read_path_slack: FAIL, no timed read path from u_phase_table.u_macro' \
+	  $(dir $(READ_PATHS_BAD_SDC))read_paths_bad.rpt
+
+.PHONY: read-paths read-paths-bad
