@@ -436,7 +436,8 @@ argument.
        against 3.30 ns: r81's flow read 3.235 ns from clk_sa at ss, and
        ``make SIGNOFF_NAME=rxdsp-compact clock-skew`` after s57 read
        3.364 ns from clk_sa and 3.379 ns from clk_sb at ss (within
-       3.5 ns, 0.079 ns over the aim; skew 0.316 ns)
+       3.5 ns, 0.079 ns over the aim; skew 0.316 ns), the same after
+       release 1.4's s62 on the same layout (r86)
    * - C2
      - Both faces of every table read. With 30 um halos a 60 um channel has
        no rows, and error table 1's lower face would run 172 to 560 um to
@@ -450,8 +451,10 @@ argument.
        (fails); sign-off's capacitance and slew on the read data (s57:
        electrical passes, worst read data load 24.47 fF at the phase
        table's dout1[8] against 27.56 fF); the read paths' slack at ss in
-       func_a, ``make read-paths`` after s57: 2.866 ns (phase table) to
-       4.024 ns (capture 3), an estimate on the typical-only view
+       func_a, ``make read-paths`` after s57 and again after s62:
+       2.866 ns (phase table) to 4.024 ns (capture 3), an estimate on the
+       typical-only view; ``make read-paths-bad`` with the phase table's
+       read data false (fails)
    * - C3
      - The specification's 45% is rxdsp's; the slot starts at 57.4% and
        grows about 1.8 points in placement, 0.7 points under the check's
@@ -460,4 +463,5 @@ argument.
      - The plan states 57.4% as the derivative's own starting figure, and
        the check holds it to 57.4 to 61.0%.
      - ``make SIGNOFF_NAME=rxdsp-compact check-floorplan`` in CI (r61:
-       58.6%) and its bad copy; r81 placed at 58.6% (passes)
+       58.6%) and its bad copy; r81 placed at 58.6% (passes), and r86 in
+       release 1.4's ``make signoff`` (passes)

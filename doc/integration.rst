@@ -424,58 +424,60 @@ Hand-off files
 
 ``make views`` builds the files below into one folder, with a manifest
 (``manifest.txt``) that gives each file's size, checksum and contents and
-the runs that made them. All four designs use the same file names, so the
+the runs that made them. All five designs use the same file names, so the
 top reads any folder the same way:
 
-==========  ===============================  ======================================
-Design      Command                          Folder
-==========  ===============================  ======================================
-rxdsp       ``make views``                   ``build/flow/views_out``
-rxdsp-100   ``make SIGNOFF_NAME=rxdsp-100    ``build/flow-100/views_out``
-            views``
-rxdsp-eco1  ``make SIGNOFF_NAME=rxdsp-eco1   ``build/flow-eco1/views_out``
-            views``
-rxdsp-r2    ``make SIGNOFF_NAME=rxdsp-r2     ``build/flow-r2/views_out``
-            views``
-==========  ===============================  ======================================
+=============  ==========================================  ================================
+Design         Command                                     Folder
+=============  ==========================================  ================================
+rxdsp          ``make views``                              ``build/flow/views_out``
+rxdsp-100      ``make SIGNOFF_NAME=rxdsp-100 views``       ``build/flow-100/views_out``
+rxdsp-eco1     ``make SIGNOFF_NAME=rxdsp-eco1 views``      ``build/flow-eco1/views_out``
+rxdsp-r2       ``make SIGNOFF_NAME=rxdsp-r2 views``        ``build/flow-r2/views_out``
+rxdsp-compact  ``make SIGNOFF_NAME=rxdsp-compact views``   ``build/flow-compact/views_out``
+=============  ==========================================  ================================
 
 rxdsp-eco1's folder also holds ``lef_compare.txt``, the comparison of its
 abstract with rxdsp's. Release 1.2's files come from commit ``daa6157``:
 rxdsp's from layout run r44 and sign-off run s22, rxdsp-100's from r45 and
 s23, and rxdsp-eco1's from r46 and s24. Release 1.3 rebuilt those three
 layouts byte for byte and built rxdsp-r2's folder from commit ``f79470f``,
-layout run r60 and sign-off run s41. rxdsp-100's folder holds a model and
+layout run r60 and sign-off run s41. Release 1.4 rebuilt all four layouts
+byte for byte and built rxdsp-compact's folder from commit ``8c09cdd``,
+layout run r86 and sign-off run s62 (section "rxdsp-compact (release
+1.4)"). rxdsp-100's folder holds a model and
 a constraints file of func_a100 besides those of the other three modes.
 
-==================================  ==============================================  ==========  ==========  ============  ==========
-File                                Contents                                        rxdsp       rxdsp-100   rxdsp-eco1    rxdsp-r2
-==================================  ==============================================  ==========  ==========  ============  ==========
-rxdsp.gds                           layout, standard cells and SRAMs merged         r44         r45         r46           r60
-rxdsp.lef                           abstract: L outline, pins, obstructions         r44         r45         r46           r60
-rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r44, s22    r45, s23    r46, s24      r60, s41
+==================================  ==============================================  ==========  ==========  ============  ==========  =============
+File                                Contents                                        rxdsp       rxdsp-100   rxdsp-eco1    rxdsp-r2    rxdsp-compact
+==================================  ==============================================  ==========  ==========  ============  ==========  =============
+rxdsp.gds                           layout, standard cells and SRAMs merged         r44         r45         r46           r60         r86
+rxdsp.lef                           abstract: L outline, pins, obstructions         r44         r45         r46           r60         r86
+rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r44, s22    r45, s23    r46, s24      r60, s41    r86, s62
                                     func_a and func_b at ss, ff and tt, and of
                                     scan_shift at ss and ff
-rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r44, s22    r45, s23    r46, s24      r60, s41
-rxdsp.v                             netlist without supply pins or physical cells   r44         r45         r46           r60
-rxdsp_pg.v                          netlist with supply pins and every cell         r44         r45         r46           r60
-rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s22         s23         s24           s41
-rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s22         s23         s24           s41
-rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s22         s23         s24           s41
-switchover_rtl.rpt                  clock switchover on the RTL                     RTL         RTL         patched RTL   RTL
-switchover_ss.rpt                   clock switchover on the routed netlist at ss    r44, s22    r45, s23    r46, s24      r60, s41
-switchover_ff.rpt                   clock switchover on the routed netlist at ff    r44, s22    r45, s23    r46, s24      r60, s41
-check.txt                           verdicts of the views' own checks               r44, s22    r45, s23    r46, s24      r60, s41
-lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r46, r44      -
-==================================  ==============================================  ==========  ==========  ============  ==========
+rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r44, s22    r45, s23    r46, s24      r60, s41    r86, s62
+rxdsp.v                             netlist without supply pins or physical cells   r44         r45         r46           r60         r86
+rxdsp_pg.v                          netlist with supply pins and every cell         r44         r45         r46           r60         r86
+rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s22         s23         s24           s41         s62
+rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s22         s23         s24           s41         s62
+rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s22         s23         s24           s41         s62
+switchover_rtl.rpt                  clock switchover on the RTL                     RTL         RTL         patched RTL   RTL         RTL
+switchover_ss.rpt                   clock switchover on the routed netlist at ss    r44, s22    r45, s23    r46, s24      r60, s41    r86, s62
+switchover_ff.rpt                   clock switchover on the routed netlist at ff    r44, s22    r45, s23    r46, s24      r60, s41    r86, s62
+check.txt                           verdicts of the views' own checks               r44, s22    r45, s23    r46, s24      r60, s41    r86, s62
+lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r46, r44      -           -
+==================================  ==============================================  ==========  ==========  ============  ==========  =============
 
-Every check of the three folders passed on release 1.2's build, and of
-rxdsp-r2's on release 1.3's: the LEF's
+Every check of the three folders passed on release 1.2's build, of
+rxdsp-r2's on release 1.3's and of rxdsp-compact's on release 1.4's: the LEF's
 size, 214 pins and supplies, every model against the block's 214 pins, each
 constraints file on the routed netlist, and the hold comparison above. The
 L checks found the 73 notch-edge pins reachable in each LEF and no GDS shape
 in the notch. ``make views-bad``, ``make check-lef-notch-bad``,
 ``make check-gds-notch-bad`` and, for rxdsp-eco1, ``make compare-lef-bad``
-saw each check refuse its broken copy in each design, rxdsp-r2's included.
+saw each check refuse its broken copy in each design, rxdsp-r2's and
+rxdsp-compact's included.
 
 The models and constraints of each design rest on its own layout and
 extraction. The SPEF names the antenna diodes, fill and taps that ``rxdsp.v``
@@ -483,14 +485,15 @@ leaves out, so a timer reading the two together warns about those cells.
 ``rxdsp_pg.v`` holds them, and OpenSTA reads it with the SPEF without a
 warning (the fill and tap cells become black boxes).
 
-rxdsp-compact (release 1.4, trial layout)
------------------------------------------
+rxdsp-compact (release 1.4)
+---------------------------
 
 ``rxdsp-compact`` is revision 2 (rxdsp-r2's function, registers and scan)
 on a smaller L for the cost-down receiver ASIC. Its figures come from
-layout run r81 and sign-off run s57, a trial build from commit ``cbcc8e8``'s
-flow that gave SIGNOFF PASS; release 1.4's clean build has not been made
-yet, so they may still move.
+layout run r81 and sign-off run s57, the trial build from commit
+``cbcc8e8``'s flow. Release 1.4's clean build of commit ``8c09cdd`` gave
+the same routed DEF byte for byte (layout run r86) and SIGNOFF PASS with
+the release bars and the same figures (s62).
 
 Slot and notch: the bounding square is 2,502.4 um on a side (40 x
 62.56 um), 6,262,006 um2, 79.0% of rxdsp's, with the origin at the
@@ -498,7 +501,8 @@ southwest corner. The notch for the ADC interface is the northeast square
 from (1,251.2, 1,251.2) to (2,502.4, 2,502.4), so the corners of the L are
 (0, 0), (2,502.4, 0), (2,502.4, 1,251.2), (1,251.2, 1,251.2),
 (1,251.2, 2,502.4) and (0, 2,502.4). The GDS has no shape in the notch
-(``make SIGNOFF_NAME=rxdsp-compact check-gds-notch`` after s57).
+(``make SIGNOFF_NAME=rxdsp-compact check-gds-notch`` after s57 and after
+s62).
 
 Pins, with rxdsp's names, order and 4 um pitch, from r81's routed DEF
 (centres, in um):
@@ -524,6 +528,20 @@ lists every point, as ``flow/power_sources.py`` prints them from the
 floorplan. s57 read 0.36% of static drop on VGND and 0.35% on VPWR at
 139.7 mW (an estimate, on the SRAMs' typical-only view).
 
-Hand-off folder: ``make SIGNOFF_NAME=rxdsp-compact views`` is to build it in
-``build/flow-compact/views_out``, as for the other designs. It has not been
-built or checked for this trial layout.
+Hand-off folder: ``make SIGNOFF_NAME=rxdsp-compact views`` builds it in
+``build/flow-compact/views_out``, with the file names and checks of the
+other designs (table above), from layout run r86 and sign-off run s62. Its
+abstract states the smaller L: ``SIZE 2502.4 BY 2502.4`` and an
+``OVERLAP`` polygon on the six corners above; the obstructions cover the L
+only. On release 1.4's build every view check passed (``check.txt``: the
+LEF's size, its 214 pins shape for shape against the routed DEF and its
+two supplies; the eight timing models' pins; the three stand-alone
+constraint files; the models' hold arrivals within 0.053 ns in func_a and
+func_b and 0.132 ns in scan_shift of the block's own). The notch check of
+the LEF passed (size, outline, obstructions, no pin in the notch, the 73
+notch pins on its edges and reachable, routing layers open inside the L),
+and the GDS notch check found no shape in the notch. ``views-bad``,
+``check-lef-notch-bad`` and ``check-gds-notch-bad`` refused their broken
+copies on the same build (a renamed pin in a model, the square abstract
+with 3 failures, a shape drawn in the notch). rxdsp-compact's abstract is
+not compared with rxdsp's, since its outline differs.

@@ -192,6 +192,24 @@ tree stage repairs only failing paths. r79's routed DEF is r78's byte for
 byte. A run named with a "p" was a sign-off run of some checks alone
 (``--only power,electrical`` and the like).
 
+r82 to r86 are the build of release 1.4 from a clean checkout of commit
+``8c09cdd`` with ``make signoff SIGNOFF_ARGS=--release``, one design after
+the other at four threads (record "Release 1.4"). Setup and hold are
+sign-off's, at ss in func_a and the worst at ff. Each routed DEF equals
+the reference's byte for byte.
+
+===  =============  ======================================  =========  ========  ======  ======  =========
+Run  Design         Change                                  Reference  Sign-off  Setup   Hold    Cell area
+===  =============  ======================================  =========  ========  ======  ======  =========
+r82  rxdsp          clean rebuild for release 1.4           r57        s58       +0.945  +0.130  564,499
+r83  rxdsp-100      clean rebuild for release 1.4           r58        s59       +0.195  +0.129  562,935
+r84  rxdsp-eco1     clean rebuild, on r82's base            r59        s60       +0.945  +0.130  564,499
+r85  rxdsp-r2       clean rebuild for release 1.4           r60        s61       +0.347  +0.128  557,471
+r86  rxdsp-compact  clean rebuild of r81's flow             r81        s62       +0.424  +0.121  539,492
+===  =============  ======================================  =========  ========  ======  ======  =========
+
+rxdsp-100's setup is func_a100's (10 ns).
+
 Runs of rxdsp-100
 -----------------
 
@@ -273,7 +291,9 @@ s7, s8), "The testbench's reset race at 10 ns" (s13) and "Release 1.1"
 (r33 to r36, s9 to s17), "Spare cells in both bases" (r37 to r40, s18 to
 s20), "rxdsp-eco1" (r41 to r43), "Release 1.2" (r44 to r46, s22 to
 s27), "Power of rxdsp at release 1.2" (s28), "rxdsp-r2 layout for power"
-(r47 to r56, s29 to s37) and "Release 1.3".
+(r47 to r56, s29 to s37), "Release 1.3", "rxdsp-compact floorplan"
+(r61, r62), "rxdsp-compact layout" (r62 to r81, s46 to s57) and "Release
+1.4" (r82 to r86, s58 to s62).
 
 The sign-off's mutant check of the bench ran as m1 to m5, and the record
 "Mutant check of the bench" gives each survivor and the test that covers it.
