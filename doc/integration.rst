@@ -25,7 +25,8 @@ layers, so their layouts are not those of releases 1.0 and 1.1. Each figure
 below names the run that made it. Those of release 1.2 come from layout runs
 r44 (rxdsp), r45 (rxdsp-100) and r46 (rxdsp-eco1) and sign-off runs s22 to
 s24, and those of release 1.3 from r57 to r60 and s38 to s41 (rxdsp-r2 is
-r60 and s41). Figures that name r30, r31, s5 or s7 were measured on the layouts of
+r60 and s41). Release 1.4's rebuilds r82 to r85 (s58 to s61) equal those
+layouts byte for byte, and its hand-off folders come from them. Figures that name r30, r31, s5 or s7 were measured on the layouts of
 releases 1.0 and 1.1 and were not measured again on release 1.2's.
 
 Outline
@@ -321,15 +322,15 @@ Hold at the block's outputs
 A model's early and late delays of an arc are the same, since it leaves out
 the block's on-chip variation, so its clock-to-output lies above the block's
 own early-derated arrival. The check of the views compares the two at every
-output at the fast corner. In run r44 of rxdsp the fast models lie above
+output at the fast corner. In run r44 of rxdsp (and its rebuild r82) the fast models lie above
 by at most 0.075 ns in func_a and func_b (on reg_rdata[2], 1.489 ns against
 1.415 ns) and 0.128 ns in scan_shift (on scan_out[0], 2.527 ns against
-2.399 ns). In run r45 of rxdsp-100 they lie above by at most 0.068 ns in
+2.399 ns). In run r45 of rxdsp-100 (and r83) they lie above by at most 0.068 ns in
 func_a100, func_a and func_b (on result_data[35], 1.358 ns against
 1.290 ns) and 0.121 ns in scan_shift (on scan_out[5], 2.392 ns against
-2.271 ns). In run r46 of rxdsp-eco1 they lie above by the same 0.075 ns
+2.271 ns). In run r46 of rxdsp-eco1 (and r84) they lie above by the same 0.075 ns
 in func_a and func_b and 0.128 ns in scan_shift (2.528 ns against
-2.399 ns). In run r60 of rxdsp-r2 they lie above by at most 0.086 ns in
+2.399 ns). In run r60 of rxdsp-r2 (and r85) they lie above by at most 0.086 ns in
 func_a and func_b (on result_data[14], 1.710 ns against 1.624 ns) and
 0.125 ns in scan_shift (on scan_out[4], 2.459 ns against 2.335 ns). For
 any design the top must therefore keep a hold margin of 0.09 ns on every
@@ -443,34 +444,38 @@ rxdsp's from layout run r44 and sign-off run s22, rxdsp-100's from r45 and
 s23, and rxdsp-eco1's from r46 and s24. Release 1.3 rebuilt those three
 layouts byte for byte and built rxdsp-r2's folder from commit ``f79470f``,
 layout run r60 and sign-off run s41. Release 1.4 rebuilt all four layouts
-byte for byte and built rxdsp-compact's folder from commit ``8c09cdd``,
-layout run r86 and sign-off run s62 (section "rxdsp-compact (release
-1.4)"). rxdsp-100's folder holds a model and
+byte for byte and built all five folders from commit ``8c09cdd``:
+rxdsp's from layout run r82 and sign-off run s58, rxdsp-100's from r83
+and s59, rxdsp-eco1's from r84 and s60, rxdsp-r2's from r85 and s61, and
+rxdsp-compact's from r86 and s62 (section "rxdsp-compact (release
+1.4)"). r82 to r85 equal r44, r45, r46 and r60 byte for byte, and their
+folders' checks give the figures of release 1.2's and 1.3's folders; the
+table below names release 1.4's runs. rxdsp-100's folder holds a model and
 a constraints file of func_a100 besides those of the other three modes.
 
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============
 File                                Contents                                        rxdsp       rxdsp-100   rxdsp-eco1    rxdsp-r2    rxdsp-compact
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============
-rxdsp.gds                           layout, standard cells and SRAMs merged         r44         r45         r46           r60         r86
-rxdsp.lef                           abstract: L outline, pins, obstructions         r44         r45         r46           r60         r86
-rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r44, s22    r45, s23    r46, s24      r60, s41    r86, s62
+rxdsp.gds                           layout, standard cells and SRAMs merged         r82         r83         r84           r85         r86
+rxdsp.lef                           abstract: L outline, pins, obstructions         r82         r83         r84           r85         r86
+rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r82, s58    r83, s59    r84, s60      r85, s61    r86, s62
                                     func_a and func_b at ss, ff and tt, and of
                                     scan_shift at ss and ff
-rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r44, s22    r45, s23    r46, s24      r60, s41    r86, s62
-rxdsp.v                             netlist without supply pins or physical cells   r44         r45         r46           r60         r86
-rxdsp_pg.v                          netlist with supply pins and every cell         r44         r45         r46           r60         r86
-rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s22         s23         s24           s41         s62
-rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s22         s23         s24           s41         s62
-rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s22         s23         s24           s41         s62
+rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r82, s58    r83, s59    r84, s60      r85, s61    r86, s62
+rxdsp.v                             netlist without supply pins or physical cells   r82         r83         r84           r85         r86
+rxdsp_pg.v                          netlist with supply pins and every cell         r82         r83         r84           r85         r86
+rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s58         s59         s60           s61         s62
+rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s58         s59         s60           s61         s62
+rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s58         s59         s60           s61         s62
 switchover_rtl.rpt                  clock switchover on the RTL                     RTL         RTL         patched RTL   RTL         RTL
-switchover_ss.rpt                   clock switchover on the routed netlist at ss    r44, s22    r45, s23    r46, s24      r60, s41    r86, s62
-switchover_ff.rpt                   clock switchover on the routed netlist at ff    r44, s22    r45, s23    r46, s24      r60, s41    r86, s62
-check.txt                           verdicts of the views' own checks               r44, s22    r45, s23    r46, s24      r60, s41    r86, s62
-lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r46, r44      -           -
+switchover_ss.rpt                   clock switchover on the routed netlist at ss    r82, s58    r83, s59    r84, s60      r85, s61    r86, s62
+switchover_ff.rpt                   clock switchover on the routed netlist at ff    r82, s58    r83, s59    r84, s60      r85, s61    r86, s62
+check.txt                           verdicts of the views' own checks               r82, s58    r83, s59    r84, s60      r85, s61    r86, s62
+lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r84, r82      -           -
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============
 
 Every check of the three folders passed on release 1.2's build, of
-rxdsp-r2's on release 1.3's and of rxdsp-compact's on release 1.4's: the LEF's
+rxdsp-r2's on release 1.3's, and of all five on release 1.4's: the LEF's
 size, 214 pins and supplies, every model against the block's 214 pins, each
 constraints file on the routed netlist, and the hold comparison above. The
 L checks found the 73 notch-edge pins reachable in each LEF and no GDS shape

@@ -156,6 +156,72 @@ read-paths-bad``, added after the build (commit ``2ce2922``, run on the
 same build), saw it fail on a copy of the constraints with the phase
 table's read data false.
 
+Hand-off views of the four released designs
+-------------------------------------------
+
+After this record was first written, ``make SIGNOFF_NAME=<design> views
+LAYOUT_RUN=<run> SIGNOFF_RUN=<run> NUM_CORES=4`` built the hand-off
+folders of rxdsp (r82, s58), rxdsp-100 (r83, s59), rxdsp-eco1 (r84, s60)
+and rxdsp-r2 (r85, s61) on the same build of ``8c09cdd``, two designs at a
+time at four threads each: rxdsp in 4 min 35 s beside rxdsp-r2 in 4 min
+40 s, then rxdsp-100 in 6 min 30 s beside rxdsp-eco1 in 4 min 36 s. Between
+``8c09cdd`` and this record's commit, ``git diff`` of the Makefile and of
+the flow, scripts, tools, constraints, designs and signoff folders shows
+only the pending row's text and the ``read-paths-bad`` target, so the
+views were built by the released flow. The views
+step reads the routed DEFs and wrote none of them again (its logs hold no
+DEF export); the SHA-256 of all five routed DEFs, taken before and after,
+did not change.
+
+Every check of the four folders passed (each folder's ``check.txt``): the
+LEF's size (2815.2 by 2815.2 um), its 214 pins against the DEF's, the
+supplies (VPWR 169 ports, VGND 170), every model against the block's 214
+pins, each constraints file read back on the routed netlist (2,038
+constraints in func_a and func_a100, 2,035 in func_b, 638 in scan_shift),
+and the L checks (OVERLAP 5,945,927.6 um2 against the L's, no obstruction
+outside the L on eight layers, 73 notch-edge pins reached, none of 51 GDS
+layers with a shape in the notch). The fast models lie above the block's
+own early arrival by the figures that the integration notes give for
+r44, r45, r46 and r60, to the picosecond::
+
+  rxdsp       func_a, func_b  0.075 ns at reg_rdata[2]     scan_shift 0.128 ns at scan_out[0]
+  rxdsp-100   func_a100, a, b 0.068 ns at result_data[35]  scan_shift 0.121 ns at scan_out[5]
+  rxdsp-eco1  func_a, func_b  0.075 ns at reg_rdata[2]     scan_shift 0.128 ns at scan_out[0]
+  rxdsp-r2    func_a, func_b  0.086 ns at result_data[14]  scan_shift 0.125 ns at scan_out[4]
+
+rxdsp-eco1's abstract against rxdsp's (``lef_compare.txt``)::
+
+  compare_lef pins: 214 in the base, 214 in the new abstract, 551 shapes; 0 added, 0 removed, 0 changed; antenna figures differ on 0
+  compare_lef: PASS, outline and pins the same; 0 pins with other antenna figures; 0 layers of obstructions differ
+
+The switchover reports in the folders give clk_sa's low pulse as the
+pending row does: 5.5525 and 5.5531 ns (rxdsp, rxdsp-eco1), 4.9935 and
+4.9963 ns (rxdsp-100), 5.5495 and 5.5530 ns (rxdsp-r2), at ss and ff. On
+the same build ``views-bad``, ``check-lef-notch-bad`` (3 failures) and
+``check-gds-notch-bad`` saw each check refuse its broken copy in all four
+designs, and ``SIGNOFF_NAME=rxdsp-eco1 compare-lef-bad`` saw the
+comparison fail on the moved pin (1 difference).
+
+The manifests (written by ``flow/views_manifest.py``) give these SHA-256
+prefixes, the first 16 hex digits, for the files that the top's layout
+reads:
+
+=============  ======  ================  ================  ================  ================
+Design         Layout  rxdsp.gds         rxdsp.lef         rxdsp.v           rxdsp_pg.v
+=============  ======  ================  ================  ================  ================
+rxdsp          r82     672b30b56dfb57a0  c656c6e1adbade3d  80aad76a3da0e8ce  f064fdd607d7debd
+rxdsp-100      r83     2ee21585867a8a73  97869db695289eaa  c800084781083e62  be36e69cc412f679
+rxdsp-eco1     r84     8017952999827d91  d2b4711afe8e09c4  8f3e1ed287710087  5bf00b77a0eba4e4
+rxdsp-r2       r85     8c13e52101f6d0c9  7d7fa029de4368c6  d5521b359a26ec2e  e88fd4b469bf4037
+rxdsp-compact  r86     64617b3310fb0549  c77266868c85bb62  9a3428e8fcc18835  66e8a1f38636228f
+=============  ======  ================  ================  ================  ================
+
+rxdsp-eco1's abstract holds the same lines as rxdsp's, sorted alike,
+in another order: its pins stand in another order, as the comparison
+above notes. The manifests of release 1.2's
+and 1.3's folders were not kept, so these folders were compared with
+theirs by the checks' figures above, not byte for byte.
+
 CI
 --
 
@@ -169,6 +235,7 @@ Not checked
 -----------
 
 The switchover check reads the pulse with sign-off's parasitics in a gate
-simulation, not in a circuit simulation of the chain. rxdsp-r2's hand-off
-was not built again in this release; release 1.3 built it from the same
-layout.
+simulation, not in a circuit simulation of the chain. The four released
+designs' hand-offs were built again after the record was first written
+(section "Hand-off views of the four released designs"), not by ``make
+signoff`` itself.
