@@ -706,9 +706,13 @@ POWER_COMPARE_RUN ?= $(REPO)/build/signoff/rxdsp-100
 POWER_COMPARE_NETLIST ?= $(REPO)/build/flow-100/orfs/results/sky130hd/$(DESIGN)/base/6_final.v
 POWER_REPORT := $(REPORTS)/power_breakdown.rpt
 
+# rxdsp-grid64's power check stops after it has written its instance table
+# (signoff/pending), so its report holds no power figures to compare with.
+POWER_TABLE_ONLY := $(if $(filter rxdsp-grid64,$(SIGNOFF_NAME)),--table-only)
+
 power-breakdown:
 	mkdir -p $(REPORTS)
-	python3 scripts/power_breakdown.py $(POWER_RUN) $(POWER_NETLIST) --label $(notdir $(POWER_RUN)) \
+	python3 scripts/power_breakdown.py $(POWER_RUN) $(POWER_NETLIST) $(POWER_TABLE_ONLY) --label $(notdir $(POWER_RUN)) \
 	  $(if $(POWER_COMPARE_RUN),--compare $(POWER_COMPARE_RUN) $(POWER_COMPARE_NETLIST) \
 	  --label2 $(notdir $(POWER_COMPARE_RUN))) > $(POWER_REPORT) 2>&1; \
 	status=$$?; cat $(POWER_REPORT); exit $$status
@@ -716,7 +720,7 @@ power-breakdown:
 # A copy of the instance table with one cell of no class must fail by that cell.
 power-breakdown-bad:
 	mkdir -p $(REPORTS)
-	python3 scripts/power_breakdown.py $(POWER_RUN) $(POWER_NETLIST) --bad \
+	python3 scripts/power_breakdown.py $(POWER_RUN) $(POWER_NETLIST) $(POWER_TABLE_ONLY) --bad \
 	  > $(REPORTS)/power_breakdown_bad.log 2>&1; status=$$?; cat $(REPORTS)/power_breakdown_bad.log; \
 	test $$status -ne 0 && grep -q '_frob, in the netlist) fits no class$$' $(REPORTS)/power_breakdown_bad.log
 

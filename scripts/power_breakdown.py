@@ -535,16 +535,23 @@ def macro_allowance(config):
     return allowance
 
 
-def analyse(run, netlist_path, label, config, table_path=None):
+POWER_FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
+                 "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw")
+
+
+def analyse(run, netlist_path, label, config, table_path=None, table_only=False):
     report_path = os.path.join(run, "report.json")
     if not os.path.isfile(report_path):
         raise Failure(f"no {report_path}")
     report = json.load(open(report_path))
     figures = report.get("figures", {})
-    for key in ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
-                "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw"):
-        if not isinstance(figures.get(key), (int, float)):
-            raise Failure(f"{report_path} has no figure {key}")
+    present = [key for key in POWER_FIGURES if isinstance(figures.get(key), (int, float))]
+    if table_only and present:
+        raise Failure(f"{report_path} has power figures, so --table-only does not apply")
+    if not table_only:
+        for key in POWER_FIGURES:
+            if key not in present:
+                raise Failure(f"{report_path} has no figure {key}")
     config = config or os.path.join(REPO, "signoff", f"{report.get('name', 'rxdsp')}.toml")
     allowance = macro_allowance(config)
 
@@ -624,8 +631,20 @@ def analyse(run, netlist_path, label, config, table_path=None):
                  for name, cell, internal, switching, leakage, total in rows if classes[name] == "SRAMs"}
     ties = collections.Counter(units[name] for name, cell, *_ in rows
                                if classes[name] == "physical" and TIE_CELL.search(cell))
+    # A run whose power check stopped after writing its instance table has
+    # no power figures, so the table's own sums with the allowance stand in.
+    if table_only:
+        figures = dict(figures)
+        sram_liberty = by_class["SRAMs"][4]
+        column_sums = [sum(row[index] for row in rows) * 1e3 for index in (2, 3, 4)]
+        figures["power_mw"] = sum(row[5] for row in rows) * 1e3 + allowance_mw
+        figures["internal_power_mw"], figures["switching_power_mw"], figures["leakage_power_mw"] = column_sums
+        for key in ("clock", "sequential", "combinational"):
+            figures[key + "_power_mw"] = groups[key]
+        figures["macro_power_mw"] = sram_liberty + allowance_mw
     return {
         "label": label, "run": run, "netlist": netlist_path, "config": config, "figures": figures,
+        "table_only": table_only,
         "rows": len(rows), "by_class": by_class, "by_unit": by_unit, "unit_class": unit_class,
         "allowance": allowance_mw, "allowance_each": {cell: allowance[cell] for name, cell in srams},
         "unit_allowance": unit_allowance, "sram_count": len(srams),
@@ -649,13 +668,12 @@ def checks(result):
     pairs = [
         ("classes against the instance table", class_sum, result["table_sum"]),
         ("units against the instance table", unit_sum, result["table_sum"]),
-        ("classes and allowance against power_mw", class_sum + result["allowance"], figures["power_mw"]),
-        ("internal against internal_power_mw", result["column_sums"][0], figures["internal_power_mw"]),
-        ("switching against switching_power_mw", result["column_sums"][1], figures["switching_power_mw"]),
-        ("leakage against leakage_power_mw", result["column_sums"][2], figures["leakage_power_mw"]),
-        ("SRAMs and allowance against macro_power_mw", sram_liberty + result["allowance"],
-         figures["macro_power_mw"]),
     ]
+    if result["table_only"]:
+        lines.append("  note  report.json holds no power figures, so the groups and the total are the "
+                     "instance table's sums with the allowance, compared with no sign-off figure")
+    else:
+        pairs += sign_off_pairs(result, class_sum, sram_liberty)
     for text, value, reference in pairs:
         difference = value - reference
         relative = abs(difference) / reference if reference else abs(difference)
@@ -663,6 +681,8 @@ def checks(result):
         failed |= status == "FAIL"
         lines.append(f"  {status:4}  {text}: {value:.4f} against {reference:.4f} mW, "
                      f"difference {difference:+.2e} mW ({relative * 100:.5f} %)")
+    if result["table_only"]:
+        return lines, failed
 
     # The sign-off draws the line between clock and combinational cells a
     # little differently (an idle side gate of the mux), so these only inform.
@@ -672,6 +692,18 @@ def checks(result):
         lines.append(f"  info  classes as {key}: {value:.4f} against {key}_power_mw {reference:.4f} mW, "
                      f"difference {value - reference:+.4f} mW")
     return lines, failed
+
+
+def sign_off_pairs(result, class_sum, sram_liberty):
+    figures = result["figures"]
+    return [
+        ("classes and allowance against power_mw", class_sum + result["allowance"], figures["power_mw"]),
+        ("internal against internal_power_mw", result["column_sums"][0], figures["internal_power_mw"]),
+        ("switching against switching_power_mw", result["column_sums"][1], figures["switching_power_mw"]),
+        ("leakage against leakage_power_mw", result["column_sums"][2], figures["leakage_power_mw"]),
+        ("SRAMs and allowance against macro_power_mw", sram_liberty + result["allowance"],
+         figures["macro_power_mw"]),
+    ]
 
 
 # printing
@@ -725,10 +757,12 @@ def print_single(result):
     power = figures["power_mw"]
     print(f"{result['label']}: {result['run']}")
     print(f"  netlist {result['netlist']}")
-    print(f"  workload {figures.get('workload_ns', 0):.1f} ns, {result['rows']} instances")
+    workload = f"{figures['workload_ns']:.1f} ns" if "workload_ns" in figures else "not in report.json"
+    print(f"  workload {workload}, {result['rows']} instances")
     print()
 
-    print(f"{'Sign-off group (report.json)':{LABEL}}{'mW':>10}")
+    title = "Group (instance table and allowance)" if result["table_only"] else "Sign-off group (report.json)"
+    print(f"{title:{LABEL}}{'mW':>10}")
     for key in ("internal", "switching", "leakage", "clock", "sequential", "combinational", "macro"):
         mark = " *" if key == "macro" else ""
         print(f"  {key:{LABEL - 2}}{number(figures[key + '_power_mw'])}{mark}")
@@ -817,13 +851,17 @@ def print_compare(first, second):
             text += f"{count_a:9d}{count_b:9d}{count_b - count_a:+7d}"
         print(text + mark)
 
-    print(f"{'Sign-off group, mW':{LABEL}}{head}")
+    table_only = [result["label"] for result in (first, second) if result["table_only"]]
+    if table_only:
+        print(f"{' and '.join(table_only)}: groups and total are the instance table's sums with the allowance")
+    print(f"{'Group, mW' if table_only else 'Sign-off group, mW':{LABEL}}{head}")
     for key in ("internal", "switching", "leakage", "clock", "sequential", "combinational", "macro"):
         line(key, first["figures"][key + "_power_mw"], second["figures"][key + "_power_mw"],
              mark=" *" if key == "macro" else "")
     line("total (power_mw)", *power)
-    print(f"  {'workload ns':{LABEL - 2}}{first['figures'].get('workload_ns', 0):{width}.1f}"
-          f"{second['figures'].get('workload_ns', 0):{width}.1f}")
+    workloads = [f"{result['figures']['workload_ns']:{width}.1f}" if "workload_ns" in result["figures"]
+                 else f"{'n/r':>{width}}" for result in (first, second)]
+    print(f"  {'workload ns':{LABEL - 2}}{''.join(workloads)}")
     print()
 
     print(f"{'Class, mW':{LABEL}}{head}{counts}")
@@ -892,6 +930,8 @@ def main():
     parser.add_argument("--compare", nargs=2, metavar=("RUN2", "NETLIST2"))
     parser.add_argument("--label2", default=None)
     parser.add_argument("--config2", default=None)
+    parser.add_argument("--table-only", action="store_true",
+                        help="the first run's power check stopped after its instance table")
     parser.add_argument("--bad", action="store_true",
                         help="run on a copy of the instance table holding a cell of no class; must fail")
     args = parser.parse_args()
@@ -903,7 +943,7 @@ def main():
             work = tempfile.mkdtemp(prefix="power_breakdown_")
             table = doctored_table(args.run, work)
         label = args.label or os.path.basename(os.path.normpath(args.run))
-        first = analyse(args.run, args.netlist, label, args.config, table)
+        first = analyse(args.run, args.netlist, label, args.config, table, args.table_only)
         lines, failed = checks(first)
         if args.compare:
             label2 = args.label2 or os.path.basename(os.path.normpath(args.compare[0]))
