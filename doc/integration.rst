@@ -28,8 +28,9 @@ layers, so their layouts are not those of releases 1.0 and 1.1. Each figure
 below names the run that made it. Those of release 1.2 come from layout runs
 r44 (rxdsp), r45 (rxdsp-100) and r46 (rxdsp-eco1) and sign-off runs s22 to
 s24, and those of release 1.3 from r57 to r60 and s38 to s41 (rxdsp-r2 is
-r60 and s41). Release 1.4's rebuilds r82 to r85 (s58 to s61) equal those
-layouts byte for byte, and its hand-off folders come from them. Figures that name r30, r31, s5 or s7 were measured on the layouts of
+r60 and s41). Release 1.4's rebuilds r82 to r85 (s58 to s61) and release
+1.5's r108 to r111 (s66 to s69) equal those layouts byte for byte, and
+release 1.5's hand-off folders come from the latter. Figures that name r30, r31, s5 or s7 were measured on the layouts of
 releases 1.0 and 1.1 and were not measured again on release 1.2's.
 
 Outline
@@ -454,40 +455,46 @@ rxdsp's from layout run r82 and sign-off run s58, rxdsp-100's from r83
 and s59, rxdsp-eco1's from r84 and s60, rxdsp-r2's from r85 and s61, and
 rxdsp-compact's from r86 and s62 (section "rxdsp-compact (release
 1.4)"). r82 to r85 equal r44, r45, r46 and r60 byte for byte, and their
-folders' checks give the figures of release 1.2's and 1.3's folders; the
-table below names release 1.4's runs. rxdsp-100's folder holds a model and
+folders' checks give the figures of release 1.2's and 1.3's folders.
+Release 1.5 rebuilt all five layouts byte for byte and built all six
+folders from commit ``01e0fa2``, from layout runs r108 to r113 and
+sign-off runs s66 to s71 in the order of the table below, which names
+these runs. The five released designs' abstracts and netlists equal
+release 1.4's byte for byte, and their GDS files differ from release
+1.4's only in the dates in their records. rxdsp-100's folder holds a model and
 a constraints file of func_a100 besides those of the other three modes.
 
-==================================  ==============================================  ==========  ==========  ============  ==========  =============
-File                                Contents                                        rxdsp       rxdsp-100   rxdsp-eco1    rxdsp-r2    rxdsp-compact
-==================================  ==============================================  ==========  ==========  ============  ==========  =============
-rxdsp.gds                           layout, standard cells and SRAMs merged         r82         r83         r84           r85         r86
-rxdsp.lef                           abstract: L outline, pins, obstructions         r82         r83         r84           r85         r86
-rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r82, s58    r83, s59    r84, s60      r85, s61    r86, s62
+==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
+File                                Contents                                        rxdsp       rxdsp-100   rxdsp-eco1    rxdsp-r2    rxdsp-compact  rxdsp-grid64
+==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
+rxdsp.gds                           layout, standard cells and SRAMs merged         r108        r109        r110          r111        r112           r113
+rxdsp.lef                           abstract: L outline, pins, obstructions         r108        r109        r110          r111        r112           r113
+rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r108, s66   r109, s67   r110, s68     r111, s69   r112, s70      r113, s71
                                     func_a and func_b at ss, ff and tt, and of
                                     scan_shift at ss and ff
-rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r82, s58    r83, s59    r84, s60      r85, s61    r86, s62
-rxdsp.v                             netlist without supply pins or physical cells   r82         r83         r84           r85         r86
-rxdsp_pg.v                          netlist with supply pins and every cell         r82         r83         r84           r85         r86
-rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s58         s59         s60           s61         s62
-rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s58         s59         s60           s61         s62
-rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s58         s59         s60           s61         s62
-switchover_rtl.rpt                  clock switchover on the RTL                     RTL         RTL         patched RTL   RTL         RTL
-switchover_ss.rpt                   clock switchover on the routed netlist at ss    r82, s58    r83, s59    r84, s60      r85, s61    r86, s62
-switchover_ff.rpt                   clock switchover on the routed netlist at ff    r82, s58    r83, s59    r84, s60      r85, s61    r86, s62
-check.txt                           verdicts of the views' own checks               r82, s58    r83, s59    r84, s60      r85, s61    r86, s62
-lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r84, r82      -           -
-==================================  ==============================================  ==========  ==========  ============  ==========  =============
+rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r108, s66   r109, s67   r110, s68     r111, s69   r112, s70      r113, s71
+rxdsp.v                             netlist without supply pins or physical cells   r108        r109        r110          r111        r112           r113
+rxdsp_pg.v                          netlist with supply pins and every cell         r108        r109        r110          r111        r112           r113
+rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s66         s67         s68           s69         s70            s71
+rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s66         s67         s68           s69         s70            s71
+rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s66         s67         s68           s69         s70            s71
+switchover_rtl.rpt                  clock switchover on the RTL                     RTL         RTL         patched RTL   RTL         RTL            patched RTL
+switchover_ss.rpt                   clock switchover on the routed netlist at ss    r108, s66   r109, s67   r110, s68     r111, s69   r112, s70      r113, s71
+switchover_ff.rpt                   clock switchover on the routed netlist at ff    r108, s66   r109, s67   r110, s68     r111, s69   r112, s70      r113, s71
+check.txt                           verdicts of the views' own checks               r108, s66   r109, s67   r110, s68     r111, s69   r112, s70      r113, s71
+lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r110, r108    -           -              -
+==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
 
 Every check of the three folders passed on release 1.2's build, of
-rxdsp-r2's on release 1.3's, and of all five on release 1.4's: the LEF's
+rxdsp-r2's on release 1.3's, of all five on release 1.4's and of all six
+on release 1.5's: the LEF's
 size, 214 pins and supplies, every model against the block's 214 pins, each
 constraints file on the routed netlist, and the hold comparison above. The
 L checks found the 73 notch-edge pins reachable in each LEF and no GDS shape
 in the notch. ``make views-bad``, ``make check-lef-notch-bad``,
 ``make check-gds-notch-bad`` and, for rxdsp-eco1, ``make compare-lef-bad``
 saw each check refuse its broken copy in each design, rxdsp-r2's and
-rxdsp-compact's included.
+rxdsp-compact's included, and in release 1.5's build in rxdsp-grid64.
 
 The models and constraints of each design rest on its own layout and
 extraction. The SPEF names the antenna diodes, fill and taps that ``rxdsp.v``
@@ -566,7 +573,8 @@ seven, on rxdsp's outline with rxdsp's pins and supply points, so the
 tables of the sections above on outline, pins, supplies, clocks and resets
 hold for it unchanged. Its figures come from layout run r106 and sign-off
 run s65 (SIGNOFF OPEN, with power and IR drop judged by the project's own
-check; record "rxdsp-grid64 layout").
+check; record "rxdsp-grid64 layout"), and release 1.5's build gave them
+again (r113 with the same routed DEF, s71).
 
 Registers and revisions: CONFIG[11:8] reads 3 and CONFIG[12] reads 1, which
 tells software that the phase table holds 64 grid settings. The grid
@@ -614,14 +622,15 @@ top sees only the block's abstract.
 
 Hand-off folder: ``make SIGNOFF_NAME=rxdsp-grid64 views`` builds it in
 ``build/flow-grid64/views_out`` with the file names of the other designs
-(table in section "Hand-off files"). Built on r106 and s65's extraction,
-every views check passed: the LEF's size (2,815.2 um square, with the L),
-its 214 pins against the routed DEF and its two supplies, the eight timing
-models' pins, the three stand-alone constraint files, and the models' hold
-arrivals within 0.063 ns in func_a and func_b and 0.113 ns in scan_shift of
-the block's own. The LEF notch check passed with the 73 notch pins
+(table in section "Hand-off files"). Release 1.5's build made it from
+layout run r113 and sign-off run s71 (commit ``01e0fa2``), and every views
+check passed: the LEF's size (2,815.2 um square, with the L), its 214 pins
+against the routed DEF and its two supplies, the eight timing models'
+pins, the three stand-alone constraint files, and the models' hold
+arrivals within 0.063 ns in func_a and func_b and 0.113 ns in scan_shift
+of the block's own. The LEF notch check passed with the 73 notch pins
 reachable, and the GDS has no shape in the notch. ``views-bad``,
 ``check-lef-notch-bad`` and ``check-gds-notch-bad`` refused their broken
-copies. This folder was built in the working tree ahead of the release
-build, so its manifest names no release commit; release 1.5's clean build
-is still to make it again.
+copies. s71 ended SIGNOFF FAIL on its power and IR drop checks and power
+goals alone, which the sign-off command cannot judge on this derivative,
+so this hand-off is not signed off.

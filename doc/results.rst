@@ -1,9 +1,9 @@
 Results
 =======
 
-rxdsp, the harmonic receiver back end, is released in five designs. The
-first four share one outline, pins and supply points, and the fifth keeps
-the pins and supply scheme on a smaller L:
+rxdsp, the harmonic receiver back end, comes in six designs. All but
+rxdsp-compact share one outline, pins and supply points, and rxdsp-compact
+keeps the pins and supply scheme on a smaller L:
 
 * ``rxdsp``, clocked at 90 MHz from sample clock A or 64 MHz from sample
   clock B, 45,543 standard cells as synthesized, with 50 clusters of
@@ -29,11 +29,14 @@ the pins and supply scheme on a smaller L:
   rxdsp-100's is rxdsp's, so rxdsp-100's and rxdsp-r2's placements run in
   ``make signoff`` and no longer in CI.
 
-A sixth design, ``rxdsp-grid64``, is in progress for release 1.5 and has no
-figures yet.
+* ``rxdsp-grid64``, revision 3 (release 1.5): rxdsp-r2's function with a
+  phase table of 64 grid settings in a 2 KB SRAM, each table on one SRAM
+  port, on rxdsp's outline. It is built and judged like the others, but
+  the sign-off command cannot judge its power and IR drop (section
+  "rxdsp-grid64"), so it does not pass the release bars.
 
 rxdsp's targets against its measured figures, the status of the release
-and the open items are in the README. Here we give the other four designs'
+and the open items are in the README. Here we give the other five designs'
 figures, the weaknesses that break no target, the project's own checks and
 the hand-off views. Every figure names the run that made it.
 
@@ -379,11 +382,12 @@ The routed layout beside rxdsp's, at the same scale (0.142 px a um):
 rxdsp-grid64
 ------------
 
-rxdsp-grid64 is revision 3, not yet released: its figures come from layout
-run r106 (flow of commit ``262e751``, four threads), its whole
-sign-off run s65 and the own checks run after s65 in the same build, which
-gave the figures of r99 with s64 (record "rxdsp-grid64 layout"). s65 ended
-SIGNOFF OPEN, because the
+rxdsp-grid64's figures come from layout run r106 (flow of commit
+``262e751``, four threads), its whole sign-off run s65 and the own checks
+run after s65 in the same build, which gave the figures of r99 with s64
+(record "rxdsp-grid64 layout"). Release 1.5's clean build gave them again
+(r113, s71, record "Release 1.5"). s65 ended SIGNOFF OPEN, and s71, with
+the release bars, SIGNOFF FAIL, because the
 sign-off command stops its power and IR drop checks on this derivative (the
 locked limits give the 1 KB SRAM, which it no longer has, 8 mW); those rows
 stand in ``signoff/pending`` with 'tool:' reasons, and the project's own
@@ -457,8 +461,13 @@ section "rxdsp-grid64").
        incremental route
      - the flow's global route (r106, r99)
 
-The power by class from sign-off's per-instance table was not made, since
-sign-off's power check does not run on this derivative.
+Sign-off's power check stops after it has written its per-instance table,
+and that table, classed by ``make SIGNOFF_NAME=rxdsp-grid64
+power-breakdown`` beside rxdsp-r2's s69, sums to 139.480 mW with the
+limits' 8 mW per SRAM and 50.310 mW in the cells (s71, estimates, not a
+sign-off figure). Against rxdsp-r2, the tree draws 0.42 mW less, the flops
+0.41 mW less and the repair buffers 0.34 mW less, and the logic 0.48 mW
+more (record "Release 1.5", section "Power by class of rxdsp-grid64").
 
 Estimates and weaknesses
 ------------------------
@@ -652,10 +661,9 @@ Hand-off views
 
 ``make views``, after ``make signoff``, builds rxdsp's hand-off for the
 receiver ASIC's top level into ``build/flow/views_out``. With
-``SIGNOFF_NAME=rxdsp-100``, ``rxdsp-eco1``, ``rxdsp-r2`` or
-``rxdsp-compact`` it builds that design's into ``build/flow-100/views_out``,
-``build/flow-eco1/views_out``, ``build/flow-r2/views_out`` or
-``build/flow-compact/views_out``, each with a manifest of its own: the GDS,
+``SIGNOFF_NAME=rxdsp-100``, ``rxdsp-eco1``, ``rxdsp-r2``, ``rxdsp-compact``
+or ``rxdsp-grid64`` it builds that design's into the ``views_out`` folder
+of its flow folder (``build/flow-100`` and so on), each with a manifest of its own: the GDS,
 the LEF abstract with the design's L as its OVERLAP shape and obstructions
 over the L only, timing models of each functional mode at ss, ff and tt (func_a100 too
 for rxdsp-100) and of scan_shift at ss and ff, each written by a timing run
@@ -666,7 +674,7 @@ with rxdsp's. Each view is read back and checked, and ``make views-bad``,
 ``make check-lef-notch-bad``, ``make check-gds-notch-bad`` and ``make
 SIGNOFF_NAME=rxdsp-eco1 compare-lef-bad`` see the checks refuse broken
 copies. The integration notes list each file with the run that made it, for
-the five designs, and give the revision field, the stalled register's scan
+the six designs, and give the revision field, the stalled register's scan
 on each revision and the spare cell map.
 
 In release 1.4, ``make SIGNOFF_NAME=<design> views`` built the hand-off of
@@ -674,3 +682,12 @@ each of the five designs on the build of ``8c09cdd``, rxdsp-compact's first
 and the four released designs' after the record was first written (record
 "Release 1.4", section "Hand-off views of the four released designs").
 Every check of each folder passed.
+
+In release 1.5 the same target built all six on the release build of
+``01e0fa2`` (r108 to r113, s66 to s71), and every check of each folder
+passed. The five released designs' abstracts and netlists are byte-equal
+to release 1.4's, and their GDS files differ only in the dates of their
+records (``strmcmp`` finds no difference, and fails on two different
+designs). ``views-bad``, ``check-lef-notch-bad`` and
+``check-gds-notch-bad`` refused rxdsp-grid64's broken copies (record
+"Release 1.5", section "Hand-off views").
