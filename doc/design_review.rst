@@ -519,8 +519,10 @@ argument.
        'tool:' row), so the project's ``make SIGNOFF_NAME=rxdsp-grid64
        power-ir`` stands in: 50.25 mW in the cells against 51.01 mW and
        139.27 mW in all after s65 (estimates), where the same check reads
-       50.90 and 139.91 mW on rxdsp-r2's release layout. The breakdown by
-       class was not run, since it reads sign-off's power tables
+       50.90 and 139.91 mW on rxdsp-r2's release layout. The stopped
+       check's instance table, classed with ``--table-only`` beside
+       rxdsp-r2's s69, gives 50.31 mW in the cells and 0.41 mW less in the
+       flops, with 90 fewer (s71, record "Release 1.5")
    * - D4
      - The plan left the lanes, sequencer and stages about 0.56 mm2 at the
        elbow, where they need about 0.9 mm2 at the placement density.

@@ -310,6 +310,31 @@ r89's TNS and hold and the placed cell areas were not written down, the
 insertion of the runs that were not stopped for it was not recorded, and
 r92's and r98's databases were overwritten before their area was read.
 
+r100 to r105 and r107 are clean rebuilds through GDS ahead of the release
+build, whose routed DEFs equal their references' (record "Release 1.5").
+r108 to r113 are the build of release 1.5 from a clean checkout of commit
+``01e0fa2``, the layouts first, three at a time, then ``make signoff
+SIGNOFF_ARGS=--release``, one design after the other at four threads.
+WNS, TNS and hold are sign-off's, at ss in the main mode and the worst at
+ff, and so are the DRC markers and the cell area. Each routed DEF equals
+the reference's byte for byte.
+
+====  =============  ===============================  =========  ========  =====  ======  =====  ======  ========  ===  =========
+Run   Design         Change                           Reference  Sign-off  Stage  WNS     TNS    Hold    Overflow  DRC  Cell area
+====  =============  ===============================  =========  ========  =====  ======  =====  ======  ========  ===  =========
+r108  rxdsp          clean rebuild for release 1.5    r82        s66       final  +0.945  0.000  +0.130  n/r       0    564,499
+r109  rxdsp-100      clean rebuild for release 1.5    r83        s67       final  +0.195  0.000  +0.129  n/r       0    562,935
+r110  rxdsp-eco1     clean rebuild, on r108's base    r84        s68       final  +0.945  0.000  +0.130  n/r       0    564,499
+r111  rxdsp-r2       clean rebuild for release 1.5    r85        s69       final  +0.347  0.000  +0.128  n/r       0    557,471
+r112  rxdsp-compact  clean rebuild for release 1.5    r86        s70       final  +0.424  0.000  +0.121  n/r       0    539,492
+r113  rxdsp-grid64   clean rebuild of r106's flow     r106       s71       final  +0.529  0.000  +0.112  0         0    556,276
+====  =============  ===============================  =========  ========  =====  ======  =====  ======  ========  ===  =========
+
+rxdsp-100's WNS is func_a100's (10 ns). n/r: the released designs' global
+route figures were not read, since their DEFs equal release 1.4's. s71
+ended SIGNOFF FAIL on rxdsp-grid64's power and IR drop items, which stand
+in ``signoff/pending`` as 'tool:' rows; the others ended SIGNOFF PASS.
+
 Runs of rxdsp-100
 -----------------
 

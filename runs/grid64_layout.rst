@@ -392,7 +392,10 @@ Not checked
 -----------
 
 - Power and IR drop by the sign-off command, which stops on the locked
-  limits' 1 KB SRAM entry (above); the project's own check stands in.
+  limits' 1 KB SRAM entry (above); the project's own check stands in. The
+  stopped check's instance table was classed by unit and cell class later,
+  on release 1.5's build (record "Release 1.5").
 - rxdsp, rxdsp-100, rxdsp-eco1 and rxdsp-r2 were not rebuilt against the
   changed scripts in this work, nor rxdsp-compact's stages after the global
-  route. A clean ``make signoff`` of the six designs is still to run.
+  route. Release 1.5's clean build later rebuilt and judged all six
+  (record "Release 1.5").
