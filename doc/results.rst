@@ -573,14 +573,15 @@ These weaknesses do not break a target:
   error tables' read-back port is exercised by one bench
   run (regs) alone, and a gate of that port held closed fails only that
   run.
-* CI at commit ``9627ac0``, with rxdsp-grid64 added (four lanes side by
-  side after the model, lock and patched sources), passed 32 of 32 steps in
-  767 s (12.8 minutes), run alone from a fresh clone with an empty HOME and
+* CI at commit ``1f4df32``, with rxdsp-grid64 (four lanes side by side
+  after the model, lock and patched sources), passed 32 of 32 steps in
+  637 s (10.6 minutes), run alone from a fresh clone with an empty HOME and
   nothing else running, within the aim of 20 minutes (met). The lanes ended
-  after 5.6 (rxdsp-grid64's placement), 12.3 (rxdsp's and rxdsp-compact's
-  flow), 12.4 (the benches of rxdsp, rxdsp-100, rxdsp-eco1 and
-  rxdsp-grid64) and 12.7 minutes (clock gates, rxdsp-eco1's faults,
-  rxdsp-r2's bench). At ``27a1ca7`` the same steps took 731 s. Before: 23 of 23 in 642 s at ``fc0f420``; 33.4 minutes
+  after 3.4 (rxdsp-grid64's placement), 6.8 (rxdsp's and rxdsp-compact's
+  flow), 10.0 (clock gates, rxdsp-eco1's faults, rxdsp-r2's bench) and
+  10.6 minutes (the benches of rxdsp, rxdsp-100, rxdsp-eco1 and
+  rxdsp-grid64). At ``27a1ca7`` and ``9627ac0`` the same steps took 731
+  and 767 s, also alone. Before: 23 of 23 in 642 s at ``fc0f420``; 33.4 minutes
   at ``e78a608`` with the same steps one after the other, alone; 24.6 minutes at ``94eb99f`` and 33.8 at ``f79470f``,
   both beside builds.
 * rxdsp-eco1's surviving mutant (POINT_COUNT bits 15:12) stays without a

@@ -10,8 +10,8 @@ finish NUM_CORES=4`` first built the six layouts, three at a time (rxdsp,
 rxdsp-100 and rxdsp-r2, then rxdsp-eco1 on rxdsp's base, rxdsp-compact and
 rxdsp-grid64), in 9 min. ``make signoff SIGNOFF_ARGS=--release`` then
 found every layout up to date and judged the six designs in turn, each
-sign-off run followed by the own checks, from 04:33 to 07:27 (2 h 54 min) on one
-machine, one sign-off run at a time. Each sign-off run was thus the
+sign-off run followed by the own checks, from 04:33 to 07:27 (2 h 54
+min) on one machine, one sign-off run at a time. Each sign-off run was thus the
 release run itself: ``--release`` applies the release bars, with nothing
 open, and the record check holds each design's figures to
 ``runs/signoff.csv``, which was not rewritten.
@@ -105,8 +105,8 @@ table is byte-equal to s65's. ``scripts/power_breakdown.py --table-only``
 (``make SIGNOFF_NAME=rxdsp-grid64 power-breakdown``) classes it beside
 s69, rxdsp-r2's run of this build. On s69 the table's sums with the
 limits' 8 mW per SRAM equal sign-off's power_mw and macro_power_mw
-exactly, so the same sums on s71 are what the power check would have
-reported, but they are not a sign-off figure::
+exactly, so the same sums on s71 are taken as sign-off takes its
+figures. They are still not a sign-off figure::
 
   Group, mW                                           s71        s69  difference
     clock                                          12.651     13.086      +0.435
@@ -167,7 +167,7 @@ Hand-off views
 
 After the sign-off run of each design, ``make SIGNOFF_NAME=<design> views
 LAYOUT_RUN=<run> SIGNOFF_RUN=<run> NUM_CORES=4`` built its hand-off folder
-on the same build while the next design's run went on, one folder at a
+on the same build while the later designs were judged, one folder at a
 time, in 214 to 317 s each. Every check of all six folders passed
 (``check.txt``), with release 1.4's figures for the five released designs
 and r106's for rxdsp-grid64. The manifests give these SHA-256 prefixes:
@@ -184,10 +184,10 @@ rxdsp-grid64   r113    da199db73a112508  d3be0a0e049514a2  df19391fce3a1ea8  471
 =============  ======  ================  ================  ================  ================
 
 The five released designs' abstracts and netlists equal release 1.4's byte
-for byte. Their GDS files differ from release 1.4's only in the dates that
-each library and structure record carries: KLayout's ``strmcmp`` finds no
-difference between each pair and exits with 0, and it fails on rxdsp's GDS
-against rxdsp-100's. rxdsp-grid64's abstract and netlists equal those of
+for byte. Their GDS files are not byte-equal to release 1.4's, since a GDS
+library and each of its structures carry the date of writing, but
+KLayout's ``strmcmp`` finds no difference in any pair (exit 0), and it
+fails on rxdsp's GDS against rxdsp-100's. rxdsp-grid64's abstract and netlists equal those of
 the folder built on r106 ahead of the release build, and its GDS compares
 equal with ``strmcmp``. rxdsp-eco1's abstract compared PASS with rxdsp's.
 The fast models' hold margins are release 1.4's (0.075 and 0.128 ns for
@@ -236,7 +236,15 @@ r106's.
 CI
 --
 
-@@CI@@
+``bash .ci/run`` ran alone from a fresh clone of commit ``1f4df32``, which
+holds this record's first version, with an empty HOME and nothing else
+running on the machine: 32 of 32 steps passed in 637 s, with 47 locked
+files, within the aim of 20 minutes. Its four lanes ended 3.4 (rxdsp-grid64's
+placement), 6.8 (rxdsp's and rxdsp-compact's flow), 10.0 (clock gates,
+rxdsp-eco1's faults, rxdsp-r2's bench) and 10.6 minutes (the benches of
+rxdsp, rxdsp-100, rxdsp-eco1 and rxdsp-grid64) after the start. Earlier in
+this release the same steps took 731 s at ``27a1ca7`` and 767 s at
+``9627ac0``, also alone; the cause of the spread was not looked into.
 
 Not checked
 -----------
