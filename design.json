@@ -17,6 +17,7 @@
     "rtl/rxdsp_host_port.sv",
     "rtl/rxdsp_lane.sv",
     "rtl/rxdsp_phase_stage.sv",
+    "rtl/rxdsp_reset_edge.sv",
     "rtl/rxdsp_reset_sync.sv",
     "rtl/rxdsp_result_fifo.sv",
     "rtl/rxdsp_sequencer.sv",

@@ -123,9 +123,11 @@ if {$functional} {
   set crossing_delay $sample_a_period
 
   # resets
-  # Both reset pins are asynchronous, and in functional mode each reaches only
-  # the first two flops of its reset synchronizers. In the implementation the
-  # same bound also covers the test bypass to every register.
+  # Both reset pins are asynchronous. In functional mode each reaches only
+  # the first two flops of its reset synchronizers, at their clear pins where
+  # they assert at once and at the first flop's data pin where they assert
+  # on a clock edge. In the implementation the same bound also covers the
+  # test bypass to every register.
   set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_host_n}]
   set_false_path -hold -from [get_ports {rst_core_n rst_host_n}]
 

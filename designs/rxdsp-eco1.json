@@ -17,6 +17,7 @@
     "build/eco1/source/rtl/rxdsp_host_port.sv",
     "build/eco1/source/rtl/rxdsp_lane.sv",
     "build/eco1/source/rtl/rxdsp_phase_stage.sv",
+    "build/eco1/source/rtl/rxdsp_reset_edge.sv",
     "build/eco1/source/rtl/rxdsp_reset_sync.sv",
     "build/eco1/source/rtl/rxdsp_result_fifo.sv",
     "build/eco1/source/rtl/rxdsp_sequencer.sv",

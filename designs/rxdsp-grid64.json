@@ -17,6 +17,7 @@
     "build/grid64/source/rtl/rxdsp_host_port.sv",
     "build/grid64/source/rtl/rxdsp_lane.sv",
     "build/grid64/source/rtl/rxdsp_phase_stage.sv",
+    "build/grid64/source/rtl/rxdsp_reset_edge.sv",
     "build/grid64/source/rtl/rxdsp_reset_sync.sv",
     "build/grid64/source/rtl/rxdsp_result_fifo.sv",
     "build/grid64/source/rtl/rxdsp_sequencer.sv",

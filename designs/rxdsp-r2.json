@@ -17,6 +17,7 @@
     "build/r2/source/rtl/rxdsp_host_port.sv",
     "build/r2/source/rtl/rxdsp_lane.sv",
     "build/r2/source/rtl/rxdsp_phase_stage.sv",
+    "build/r2/source/rtl/rxdsp_reset_edge.sv",
     "build/r2/source/rtl/rxdsp_reset_sync.sv",
     "build/r2/source/rtl/rxdsp_result_fifo.sv",
     "build/r2/source/rtl/rxdsp_sequencer.sv",

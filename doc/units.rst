@@ -270,13 +270,18 @@ rxdsp_host_port
 
 clk_host domain. Pin registers for reg_*, host registers, CLK_SEL (cleared by
 the core reset as the host domain sees it), host side of the register
-handshake, POINT_COUNT from the point-done toggle. Outputs clk_sel to the
-clock mux.
+handshake, POINT_COUNT from the point-done toggle through a three-stage
+synchronizer. Outputs clk_sel to the clock mux. Every reset input but
+rst_host_port_n and rst_core_port_n asserts on a clk_host edge. Those two
+assert at once and hold reg_ack low: the host reset always, the core reset for
+core and CLK_SEL accesses, which are answered again after the core reset if
+it falls just as they are answered.
 
 rxdsp_result_fifo
 -----------------
 
 Write side on clk_core (write pulse, 40-bit data, fifo_used[5:0]), read side
 on clk_host (result_valid, result_ready, result_data), six-bit Gray pointers
-through two-stage synchronizers. Reset on each side by the crossing reset of
-that side. Writes while the core side is in reset are dropped.
+through synchronizers, in three stages into clk_host and in two into clk_core.
+Reset on each side by the crossing reset of that side. Writes while the core
+side is in reset are dropped.

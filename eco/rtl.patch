@@ -1,7 +1,7 @@
-diff -ru a/rtl/rxdsp.sv b/rtl/rxdsp.sv
+diff -ruN a/rtl/rxdsp.sv b/rtl/rxdsp.sv
 --- a/rtl/rxdsp.sv
 +++ b/rtl/rxdsp.sv
-@@ -198,6 +198,7 @@
+@@ -227,6 +227,7 @@
    logic [3:0]  last_point_sequence;
    logic [15:0] first_point_of_sequence;
    logic        busy;
@@ -9,7 +9,7 @@ diff -ru a/rtl/rxdsp.sv b/rtl/rxdsp.sv
  
    rxdsp_sequencer #(
      .LANES(LANES)
-@@ -225,7 +226,8 @@
+@@ -254,7 +255,8 @@
      .point_number(point_number),
      .last_point_sequence(last_point_sequence),
      .first_point_of_sequence(first_point_of_sequence),
@@ -19,7 +19,7 @@ diff -ru a/rtl/rxdsp.sv b/rtl/rxdsp.sv
    );
  
    // lanes
-@@ -454,6 +456,7 @@
+@@ -483,6 +485,7 @@
      .point_number(point_number),
      .last_point_sequence(last_point_sequence),
      .first_point_of_sequence(first_point_of_sequence),
@@ -27,7 +27,7 @@ diff -ru a/rtl/rxdsp.sv b/rtl/rxdsp.sv
      .psi_valid(psi_valid),
      .psi_harmonic_m1(psi_harmonic_m1),
      .psi_value(psi_value),
-diff -ru a/rtl/rxdsp_core_regs.sv b/rtl/rxdsp_core_regs.sv
+diff -ruN a/rtl/rxdsp_core_regs.sv b/rtl/rxdsp_core_regs.sv
 --- a/rtl/rxdsp_core_regs.sv
 +++ b/rtl/rxdsp_core_regs.sv
 @@ -35,6 +35,7 @@
@@ -78,10 +78,10 @@ diff -ru a/rtl/rxdsp_core_regs.sv b/rtl/rxdsp_core_regs.sv
    // committed settings
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-diff -ru a/rtl/rxdsp_host_port.sv b/rtl/rxdsp_host_port.sv
+diff -ruN a/rtl/rxdsp_host_port.sv b/rtl/rxdsp_host_port.sv
 --- a/rtl/rxdsp_host_port.sv
 +++ b/rtl/rxdsp_host_port.sv
-@@ -141,7 +141,10 @@
+@@ -157,7 +157,10 @@
      local_rdata = '0;
      case (addr_q)
        ADDR_ID: local_rdata = ID_VALUE;
@@ -93,7 +93,7 @@ diff -ru a/rtl/rxdsp_host_port.sv b/rtl/rxdsp_host_port.sv
        ADDR_CLK_SEL: local_rdata[0] = clk_sel_q;
        ADDR_HOST_STATUS: local_rdata[2:0] = {gate_b_synced, gate_a_synced, core_in_reset};
        ADDR_POINT_COUNT: local_rdata[15:0] = point_count_q;
-diff -ru a/rtl/rxdsp_pkg.sv b/rtl/rxdsp_pkg.sv
+diff -ruN a/rtl/rxdsp_pkg.sv b/rtl/rxdsp_pkg.sv
 --- a/rtl/rxdsp_pkg.sv
 +++ b/rtl/rxdsp_pkg.sv
 @@ -54,4 +54,7 @@
@@ -104,7 +104,7 @@ diff -ru a/rtl/rxdsp_pkg.sv b/rtl/rxdsp_pkg.sv
 +  localparam logic [3:0] REVISION = 4'd1;
 +
  endpackage
-diff -ru a/rtl/rxdsp_sequencer.sv b/rtl/rxdsp_sequencer.sv
+diff -ruN a/rtl/rxdsp_sequencer.sv b/rtl/rxdsp_sequencer.sv
 --- a/rtl/rxdsp_sequencer.sv
 +++ b/rtl/rxdsp_sequencer.sv
 @@ -35,7 +35,8 @@

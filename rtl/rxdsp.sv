@@ -65,12 +65,18 @@ module rxdsp
   );
 
   // resets
+  // The core's own reset asserts at once, since clk_core stops while
+  // rst_core_n is low. Every other reset asserts on an edge of the clock of
+  // the domain that it clears, so that a reset never changes a flop of a
+  // running domain between that domain's clock edges.
   logic core_rst_n;
   logic host_rst_n;
   logic core_rst_host_n;
   logic host_rst_core_n;
   logic cross_core_rst_n;
   logic cross_host_rst_n;
+  logic host_port_rst_n;
+  logic core_port_rst_n;
 
   rxdsp_reset_sync u_core_reset (
     .clk(clk_core),
@@ -79,25 +85,48 @@ module rxdsp
     .rst_out_n(core_rst_n)
   );
 
-  rxdsp_reset_sync u_host_reset (
+  rxdsp_reset_edge u_host_reset (
     .clk(host_clock),
+    .clear_n(1'b1),
     .rst_in_n(rst_host_n),
     .test_mode(test_mode),
     .rst_out_n(host_rst_n)
   );
 
-  rxdsp_reset_sync u_core_reset_host (
+  rxdsp_reset_edge u_core_reset_host (
     .clk(host_clock),
+    .clear_n(1'b1),
     .rst_in_n(rst_core_n),
     .test_mode(test_mode),
     .rst_out_n(core_rst_host_n)
   );
 
-  rxdsp_reset_sync u_host_reset_core (
+  rxdsp_reset_edge #(
+    .ASYNC_CLEAR(1'b1)
+  ) u_host_reset_core (
     .clk(clk_core),
+    .clear_n(rst_core_n),
     .rst_in_n(rst_host_n),
     .test_mode(test_mode),
     .rst_out_n(host_rst_core_n)
+  );
+
+  // Both resets hold reg_ack and result_valid low at once, through
+  // synchronizers of their own that assert at once. These have no test
+  // bypass, which would join the pins to the ports, since they reset no
+  // register.
+  rxdsp_sync u_host_reset_port (
+    .clk(host_clock),
+    .rst_n(rst_host_n),
+    .data_in(1'b1),
+    .data_out(host_port_rst_n)
+  );
+
+  rxdsp_sync u_core_reset_port (
+    .clk(host_clock),
+    .rst_n(rst_core_n),
+    .data_in(1'b1),
+    .data_out(core_port_rst_n)
   );
 
   assign cross_core_rst_n = core_rst_n && host_rst_core_n;
@@ -469,6 +498,8 @@ module rxdsp
     .rst_n(host_rst_n),
     .rst_core_host_n(core_rst_host_n),
     .cross_rst_n(cross_host_rst_n),
+    .rst_host_port_n(host_port_rst_n),
+    .rst_core_port_n(core_port_rst_n),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -488,6 +519,11 @@ module rxdsp
   );
 
   // result FIFO
+  // result_valid is held low at once by either reset, as the read side is
+  // cleared on clk_host edges; a result taken inside the FIFO in the
+  // meantime is one that the reset discards.
+  logic fifo_valid;
+
   rxdsp_result_fifo u_result_fifo (
     .write_clk(clk_core),
     .write_rst_n(cross_core_rst_n),
@@ -496,9 +532,12 @@ module rxdsp
     .fifo_used(fifo_used),
     .read_clk(host_clock),
     .read_rst_n(cross_host_rst_n),
-    .result_valid(result_valid),
+    .result_valid(fifo_valid),
     .result_ready(result_ready),
     .result_data(result_data)
   );
+
+  assign result_valid = fifo_valid && host_port_rst_n && core_port_rst_n;
+
 
 endmodule

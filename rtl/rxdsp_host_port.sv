@@ -5,6 +5,15 @@
 // wait without reg_ack while the core is in reset, and a core access cut off by
 // a reset is issued again once the reset ends, since the host keeps reg_req
 // high.
+//
+// Both resets reach this domain through synchronizers that assert on clk_host
+// edges. At the port, reg_ack is held low at once besides: always by the host
+// reset, and by the core reset for core and CLK_SEL accesses. Such an access
+// answered just as the core reset falls, before it reaches this domain, is
+// answered again after it, so that it takes effect in the fresh core. The
+// point-done toggle crosses in three stages, so that when the core reset
+// clears it at once, the clear here takes the synchronizer before the change
+// is counted.
 module rxdsp_host_port
   import rxdsp_pkg::*;
 #(
@@ -14,6 +23,8 @@ module rxdsp_host_port
   input  logic        rst_n,
   input  logic        rst_core_host_n,
   input  logic        cross_rst_n,
+  input  logic        rst_host_port_n,
+  input  logic        rst_core_port_n,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -41,6 +52,7 @@ module rxdsp_host_port
   logic [11:0] addr_q;
   logic [31:0] wdata_q;
   logic        ack_q;
+  logic        ack_core_q;
   logic [31:0] rdata_q;
   logic        core_ack_synced;
   logic        gate_a_synced;
@@ -59,6 +71,7 @@ module rxdsp_host_port
   logic        clk_sel_held;
   logic        core_space;
   logic        clk_sel_space;
+  logic        held_space;
   logic        waiting;
   logic        idle;
   logic        answer_local;
@@ -97,7 +110,9 @@ module rxdsp_host_port
   );
 
   // point counter
-  rxdsp_sync u_sync_point_done (
+  rxdsp_sync #(
+    .STAGES(3)
+  ) u_sync_point_done (
     .clk(clk),
     .rst_n(cross_rst_n),
     .data_in(point_done_toggle),
@@ -124,6 +139,7 @@ module rxdsp_host_port
   assign core_in_reset = !rst_core_host_n;
   assign core_space = addr_q[11:8] != 4'd0;
   assign clk_sel_space = addr_q == ADDR_CLK_SEL;
+  assign held_space = core_space || clk_sel_space;
   assign waiting = request_q || core_ack_synced;
   assign idle = req_q && !ack_q && !waiting;
   // A CLK_SEL write waits until the clock mux has settled on the side that
@@ -199,10 +215,20 @@ module rxdsp_host_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_q <= 1'b0;
+    end else if (core_in_reset && ack_core_q) begin
+      ack_q <= 1'b0;
     end else if (answer_local || finish_core) begin
       ack_q <= 1'b1;
     end else if (!req_q) begin
       ack_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_core_q <= 1'b0;
+    end else if (answer_local || finish_core) begin
+      ack_core_q <= held_space;
     end
   end
 
@@ -214,7 +240,7 @@ module rxdsp_host_port
     end
   end
 
-  assign reg_ack = ack_q;
+  assign reg_ack = ack_q && rst_host_port_n && (rst_core_port_n || !ack_core_q);
   assign reg_rdata = rdata_q;
   assign clk_sel = clk_sel_q;
   assign host_request = request_q;

@@ -2,7 +2,10 @@
 // pointers through two-stage synchronizers. The read side keeps the head of the
 // queue in an output register, and result_ready acts on it directly, so when
 // result_valid and result_ready meet at a clk_host edge the next entry is
-// loaded, or result_valid falls if there is none.
+// loaded, or result_valid falls if there is none. The write pointer crosses in
+// three stages: when the core reset clears it at once, the read side's reset,
+// which asserts on a clk_host edge, then takes the synchronizers before the
+// change can pop an entry.
 module rxdsp_result_fifo
   import rxdsp_pkg::*;
 (
@@ -85,7 +88,9 @@ module rxdsp_result_fifo
 
   // write pointer into the read side
   for (genvar b = 0; b < 6; b++) begin : g_write_sync
-    rxdsp_sync u_sync (
+    rxdsp_sync #(
+      .STAGES(3)
+    ) u_sync (
       .clk(read_clk),
       .rst_n(read_rst_n),
       .data_in(write_gray_q[b]),

@@ -1,6 +1,7 @@
-// Two-stage synchronizer of one bit
+// Synchronizer of one bit, in two stages or three
 module rxdsp_sync #(
-  parameter logic RESET_VALUE = 1'b0
+  parameter logic RESET_VALUE = 1'b0,
+  parameter int   STAGES = 2
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -10,6 +11,7 @@ module rxdsp_sync #(
 
   logic stage1_q;
   logic stage2_q;
+  logic stage3_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -21,6 +23,18 @@ module rxdsp_sync #(
     end
   end
 
-  assign data_out = stage2_q;
+  if (STAGES == 3) begin : g_third
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage3_q <= RESET_VALUE;
+      end else begin
+        stage3_q <= stage2_q;
+      end
+    end
+  end else begin : g_two
+    assign stage3_q = stage2_q;
+  end
+
+  assign data_out = stage3_q;
 
 endmodule

@@ -59,6 +59,8 @@ UNIT_OF_TOP = {
     "u_host_reset": "resets",
     "u_core_reset_host": "resets",
     "u_host_reset_core": "resets",
+    "u_host_reset_port": "resets",
+    "u_core_reset_port": "resets",
 }
 UNIT_OF_ARRAY = {"u_lane": None, "u_capture": "capture", "u_error_table": "tables"}
 

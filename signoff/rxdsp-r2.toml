@@ -56,7 +56,7 @@ reason = "the SRAMs' Liberty sets 0.04 ns on address and mask pins, which no cel
 scheme = "reset"
 from = ["rst_core_n", "rst_host_n"]
 modes = ["func_a", "func_b"]
-reason = "asynchronous reset pins, each released through a two-stage synchronizer in every domain it clears"
+reason = "asynchronous reset pins into two-stage synchronizers in every domain: the core reset clears the core at once, two synchronizers hold reg_ack and result_valid low at once, and every other clear asserts and releases on the clock of the domain that it clears"
 
 [[crossing]]
 scheme = "synchroniser"

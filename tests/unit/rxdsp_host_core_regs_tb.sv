@@ -109,6 +109,8 @@ module rxdsp_host_core_regs_tb;
     .rst_n(rst_host),
     .rst_core_host_n(rst_core_host),
     .cross_rst_n(cross_host),
+    .rst_host_port_n(rst_host),
+    .rst_core_port_n(rst_core_host),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
