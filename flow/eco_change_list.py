@@ -10,6 +10,7 @@ check of rxdsp-eco1 proves the result; this only finds the nets.
 """
 
 import argparse
+import itertools
 import random
 import re
 import sys
@@ -56,12 +57,17 @@ class Netlist:
         self.drivers = {}
         self.loads = {}
         draw = random.Random(seed)
-        addresses = []
-        for _ in range(SAMPLES):
-            address = draw.choice([0x104, 0x100, 0x001, 0x004, 0x105, 0x003])
-            for _ in range(draw.choice([0, 0, 1, 1, 2])):
-                address ^= 1 << draw.randrange(12)
-            addresses.append(address)
+
+        # The core's and the host's address registers are drawn apart, so
+        # that a decode of one is never taken for the other's.
+        addresses = {}
+        for register in ("u_core_regs.cmd_addr_q", "u_host.addr_q"):
+            addresses[register] = []
+            for _ in range(SAMPLES):
+                address = draw.choice([0x104, 0x100, 0x001, 0x004, 0x105, 0x003])
+                for _ in range(draw.choice([0, 0, 1, 1, 2])):
+                    address ^= 1 << draw.randrange(12)
+                addresses[register].append(address)
         for name, (master, pins) in self.cells.items():
             for pin, net in pins.items():
                 self.loads.setdefault(net, []).append((name, pin))
@@ -74,7 +80,8 @@ class Netlist:
                     if pin in ("Q", "Q_N", "GCLK") or pin.startswith("dout"):
                         if address and pin == "Q":
                             bit = int(address.group(2))
-                            self.values[net] = sum(((a >> bit) & 1) << k for k, a in enumerate(addresses))
+                            drawn = addresses[address.group(1)]
+                            self.values[net] = sum(((a >> bit) & 1) << k for k, a in enumerate(drawn))
                         else:
                             self.values[net] = draw.getrandbits(SAMPLES)
             else:
@@ -158,11 +165,13 @@ def main():
     # on met4 would change a held mask: only nets without met4 are taken.
     # A net whose driver is of the smallest drive (_0, _1) takes a spare
     # input and a wire to the cluster only if no stronger copy exists.
-    def nearest_net(nets, spot, what):
+    def nearest_net(nets, spot, what, required=True):
         nets = [net for net in nets if net not in held]
         if not nets:
+            if not required:
+                return None
             sys.exit(f"no net of the base without met4 computes {what}")
-        strong = [net for net in nets if not re.search(r"_[01]$", netlist.drivers[net][0])]
+        strong = [net for net in nets if net in netlist.drivers and not re.search(r"_[01]$", netlist.drivers[net][0])]
         nets = strong or nets
 
         def distance(net):
@@ -219,14 +228,44 @@ def main():
 
     spot = {c: clusters[c] for c in (host, core, sequencer)}
     pick = {
-        "pass_due_n": nearest_net(netlist.equal(~pass_due & ALL), spot[sequencer], "pass_due inverted"),
+        "pass_due_n": nearest_net(netlist.equal(~pass_due & ALL), spot[sequencer], "pass_due inverted",
+                                  required=False),
         "pass_start": nearest_net(netlist.equal(pass_start), spot[sequencer], "pass_start"),
         "control_write": nearest_net(netlist.equal(control_write), spot[core], "a CONTROL write"),
         "status_read": nearest_net(netlist.equal(access & is_address(command, 0x104)), spot[core],
                                    "a register access of CORE_STATUS"),
         "idle": nearest_net(netlist.equal(idle), spot[host], "the host port idle"),
-        "config": nearest_net(netlist.equal(is_address(host_address, 0x001)), spot[host], "CONFIG's address"),
+        "config": nearest_net(netlist.equal(is_address(host_address, 0x001)), spot[host], "CONFIG's address",
+                              required=False),
     }
+
+    # Where no single net decodes CONFIG, the fewest nets (up to four) that
+    # decode adjoining fields of its address are taken, the widest high field
+    # first.
+    config_parts = None
+    if pick["config"] is None:
+        field_nets = {}
+
+        def field_net(start, end):
+            if (start, end) not in field_nets:
+                nets = netlist.equal(is_address(host_address[start:end], 0x001 >> start))
+                if end - start == 1 and (0x001 >> start) & 1:
+                    nets.append(netlist.cells[netlist.register(f"u_host.addr_q[{start}]")][1]["Q"])
+                field_nets[start, end] = nearest_net(nets, spot[host], f"bits {end - 1} to {start} of CONFIG's address",
+                                                     required=False)
+            return field_nets[start, end]
+
+        for count in (2, 3, 4):
+            for cuts in itertools.combinations(range(11, 0, -1), count - 1):
+                bounds = (12,) + cuts + (0,)
+                found = [field_net(bounds[k + 1], bounds[k]) for k in range(count)]
+                if None not in found:
+                    config_parts = found
+                    break
+            if config_parts:
+                break
+        if not config_parts:
+            sys.exit("no four nets of the base without met4 decode CONFIG's address")
     rdata12 = netlist.register("u_core_regs.rdata_q[12]")
     pick["rdata12_d"] = netlist.d_net("u_core_regs.rdata_q[12]")
 
@@ -242,15 +281,82 @@ def main():
             sys.exit(f"{pick[name]}, which loses a pin, runs on met4")
 
     s, c, h = sequencer, core, host
+    if pick["pass_due_n"] is not None:
+        wait_group = ("wait term, in the sequencer's cluster: the inverted pass_due xor pass_start\n"
+                      "# is 1 unless a pass is due and cannot start; buf_4 drives it to the core\n# registers", [
+                          (f"spare_{s}_xor0", "A", pick["pass_due_n"]),
+                          (f"spare_{s}_xor0", "B", pick["pass_start"]),
+                          (f"spare_{s}_xor0", "X", "eco1_wait_n_local"),
+                          (f"spare_{s}_buf0", "A", "eco1_wait_n_local"),
+                          (f"spare_{s}_buf0", "X", "eco1_wait_n"),
+                      ])
+    else:
+        # Where pass_due inverted runs on met4 or nowhere, the term is built
+        # from a point being open, a pass running to its end and pass_start:
+        # not due, or starting, is no point open, or running, or starting.
+        running_net = nearest_net(netlist.equal(running), spot[sequencer], "a pass running to its end")
+        point_open_net = netlist.cells[netlist.register("u_sequencer.point_open")][1]["Q"]
+        if point_open_net in held:
+            sys.exit(f"{point_open_net}, which gains a pin, runs on met4")
+        idle_n = ~(running | pass_start) & ALL
+        if ~(point_open & idle_n) & ALL != ~(pass_due & ~pass_start) & ALL:
+            sys.exit("the wait term built from point_open, the running pass and pass_start is wrong")
+        wait_group = ("wait term, in the sequencer's cluster: a point open with no pass running or\n"
+                      "# starting, inverted, is 1 unless a pass is due and cannot start; buf_4\n"
+                      "# drives it to the core registers", [
+                          (f"spare_{s}_nor0", "A", running_net),
+                          (f"spare_{s}_nor0", "B", pick["pass_start"]),
+                          (f"spare_{s}_nor0", "Y", "eco1_pass_idle_n"),
+                          (f"spare_{s}_nand0", "A", point_open_net),
+                          (f"spare_{s}_nand0", "B", "eco1_pass_idle_n"),
+                          (f"spare_{s}_nand0", "Y", "eco1_wait_n_local"),
+                          (f"spare_{s}_buf0", "A", "eco1_wait_n_local"),
+                          (f"spare_{s}_buf0", "X", "eco1_wait_n"),
+                      ])
+    if config_parts is None:
+        config_read = [
+            (f"spare_{h}_nand0", "A", pick["idle"]),
+            (f"spare_{h}_nand0", "B", pick["config"]),
+            (f"spare_{h}_nand0", "Y", "eco1_config_read_n"),
+        ]
+    else:
+        # The a21oi keeps B1 and the o21ai A2 on the tie, each then a NAND.
+        config_read = [
+            (f"spare_{h}_nand0", "A", pick["idle"]),
+            (f"spare_{h}_nand0", "B", config_parts[0]),
+            (f"spare_{h}_nand0", "Y", "eco1_config_high_n"),
+        ]
+        if len(config_parts) == 2:
+            config_read += [
+                (f"spare_{h}_inv1", "A", "eco1_config_high_n"),
+                (f"spare_{h}_inv1", "Y", "eco1_config_high"),
+                (f"spare_{h}_oai0", "A1", "eco1_config_high"),
+                (f"spare_{h}_oai0", "B1", config_parts[1]),
+                (f"spare_{h}_oai0", "Y", "eco1_config_read_n"),
+            ]
+        else:
+            config_read += [
+                (f"spare_{h}_aoi0", "A1", config_parts[1]),
+                (f"spare_{h}_aoi0", "A2", config_parts[2]),
+                (f"spare_{h}_aoi0", "Y", "eco1_config_middle_n"),
+                (f"spare_{h}_nor0", "A", "eco1_config_high_n"),
+                (f"spare_{h}_nor0", "B", "eco1_config_middle_n"),
+            ]
+            if len(config_parts) == 3:
+                config_read += [
+                    (f"spare_{h}_nor0", "Y", "eco1_config_read"),
+                    (f"spare_{h}_inv1", "A", "eco1_config_read"),
+                    (f"spare_{h}_inv1", "Y", "eco1_config_read_n"),
+                ]
+            else:
+                config_read += [
+                    (f"spare_{h}_nor0", "Y", "eco1_config_upper"),
+                    (f"spare_{h}_oai0", "A1", "eco1_config_upper"),
+                    (f"spare_{h}_oai0", "B1", config_parts[3]),
+                    (f"spare_{h}_oai0", "Y", "eco1_config_read_n"),
+                ]
     groups = [
-        ("wait term, in the sequencer's cluster: the inverted pass_due xor pass_start\n"
-         "# is 1 unless a pass is due and cannot start; buf_4 drives it to the core\n# registers", [
-            (f"spare_{s}_xor0", "A", pick["pass_due_n"]),
-            (f"spare_{s}_xor0", "B", pick["pass_start"]),
-            (f"spare_{s}_xor0", "X", "eco1_wait_n_local"),
-            (f"spare_{s}_buf0", "A", "eco1_wait_n_local"),
-            (f"spare_{s}_buf0", "X", "eco1_wait_n"),
-        ]),
+        wait_group,
         ("stalled register beside the core registers: next state is the wait term,\n"
          "# or the register itself unless CONTROL is written", [
             (f"spare_{c}_flop0", "Q", "eco1_stalled"),
@@ -274,10 +380,7 @@ def main():
         ]),
         ("CONFIG[8]: a local answer at CONFIG's address takes away the B1 term of\n"
          "# the o21ai that gives the host read data register's next state, which\n"
-         "# then reads 1", [
-            (f"spare_{h}_nand0", "A", pick["idle"]),
-            (f"spare_{h}_nand0", "B", pick["config"]),
-            (f"spare_{h}_nand0", "Y", "eco1_config_read_n"),
+         "# then reads 1", config_read + [
             (f"spare_{h}_nand1", "A", pick["rdata8_b1"]),
             (f"spare_{h}_nand1", "B", "eco1_config_read_n"),
             (f"spare_{h}_nand1", "Y", "eco1_rdata8_term_n"),
@@ -302,7 +405,7 @@ def main():
         for comment, lines in groups:
             handle.write(f"\n# {comment}\n")
             for inst, pin, net in lines:
-                handle.write(f"connect {inst} {pin} {net}\n")
+                handle.write(f"connect {inst} {pin} {plain(net)}\n")
     print(f"eco change list: clusters {s} (sequencer), {c} (core registers), {h} (host registers), "
           f"{len(nets)} nets connected")
 

@@ -27,7 +27,7 @@ set touched {}
 foreach change $changes {
   lassign $change inst_name pin_name net_name
 
-  # The database keeps the DEF's escaped brackets in instance names.
+  # The database keeps the DEF's escaped brackets in instance and net names.
   set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $inst_name]]
   if { $inst eq "NULL" } {
     error "no instance $inst_name"
@@ -38,13 +38,13 @@ foreach change $changes {
   }
   set old [$iterm getNet]
   if { $old ne "NULL" } {
-    if { [$old getName] eq $net_name } {
+    if { [string map {\\ ""} [$old getName]] eq $net_name } {
       error "$inst_name/$pin_name is already on $net_name"
     }
     dict set touched [$old getName] 1
     $iterm disconnect
   }
-  set net [$block findNet $net_name]
+  set net [$block findNet [string map [list "\[" "\\\[" "\]" "\\\]"] $net_name]]
   if { $net eq "NULL" } {
     if { ![string match eco1_* $net_name] } {
       error "no net $net_name in the base"
@@ -53,7 +53,7 @@ foreach change $changes {
     $net setSigType SIGNAL
   }
   $iterm connect $net
-  dict set touched $net_name 1
+  dict set touched [$net getName] 1
 }
 
 # The cells are kept exactly as placed: no instance may be added, removed or
