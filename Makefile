@@ -632,6 +632,20 @@ scan-shift-bad-spare: finish
 reset-check: finish
 	scripts/reset_check/run.sh --netlist $(FINAL_NETLIST) --work $(CHECKS)/reset_check
 
+# register port, point and crossing latencies of the RTL against their bounds
+latency:
+	scripts/latency/run.sh --work $(CHECKS)/latency
+
+# The table read's bound at 90 MHz, one cycle tighter, must fail alone.
+latency-bad:
+	mkdir -p $(CHECKS)
+	scripts/latency/run.sh --work $(CHECKS)/latency --bad > $(CHECKS)/latency_bad.log 2>&1; status=$$?; \
+	cat $(CHECKS)/latency_bad.log; \
+	test $$status -ne 0 && grep -q '^latency: FAIL, 1 problem;' $(CHECKS)/latency_bad.log \
+	&& grep -q '^table_read_to_ack  *sa .* EXCEEDS$$' $(CHECKS)/latency_bad.log
+
+.PHONY: latency latency-bad
+
 SWITCHOVER := scripts/switchover/run.sh --period-a $(SAMPLE_A_PERIOD) --work $(CHECKS)/switchover
 
 switchover: finish $(foreach corner,$(SWITCH_CORNERS),$(REPORTS)/rxdsp_$(corner).sdf)

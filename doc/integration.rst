@@ -245,7 +245,10 @@ to the new clock and writes CLK_SEL, waits until HOST_STATUS shows the new
 side running and the old side stopped, and writes CONTROL.run = 1. The old
 clock must keep running until the switch has completed, because the mux
 closes the old side on that clock, and the switch never completes if it has
-stopped. A write of CLK_SEL is acknowledged only once the mux has settled.
+stopped. A write of CLK_SEL is held only until any switch that an earlier
+write started has completed, so its reg_ack comes before the switch that it
+starts is done. That switch has completed once HOST_STATUS shows the new side
+running and the old side stopped, and only then may the old clock stop.
 
 ===============  ====  =====================================================
 Register         Bit   Meaning
@@ -283,13 +286,17 @@ give the measured figures.
 Resets
 ~~~~~~
 
-Both resets are active low and asserted asynchronously, and each must stay
-low for at least 100 ns, which covers three cycles of clk_host (rxdsp
-interface, section "Resets"). rst_core_n clears the core, the clock mux,
-CLK_SEL and both sides of every crossing, and stops clk_core while it is
-low. rst_host_n clears the host domain and both sides of every crossing
-while the core keeps running. After rst_core_n the mux opens side A, so
-clk_sa must run when the core leaves reset.
+Both resets are active low and asynchronous at the pins, and each must stay
+low for at least 100 ns (rxdsp interface, section "Resets"). rst_core_n
+clears the core, the clock mux, CLK_SEL and both sides of every crossing,
+and stops clk_core while it is low. rst_host_n clears the host domain and
+both sides of every crossing while the core keeps running, and reg_req must
+be low while it is low. The core and the clock mux are cleared at once.
+Every other clear takes place on edges of the running clock of the domain
+that it clears, by the third edge after the pin falls, which the 100 ns
+cover. result_valid falls at once with either pin, and reg_ack with
+rst_host_n. After rst_core_n the mux opens side A, so clk_sa must run when
+the core leaves reset.
 
 Timing at the boundary
 ----------------------

@@ -51,9 +51,27 @@ with reg_addr, reg_write and reg_wdata, and holds all of them until reg_ack
 rises. For a read, reg_rdata is valid while reg_ack is high. The host then
 drops reg_req, and the block drops reg_ack one or more cycles later. A new
 request may start once reg_ack is low. The block samples the port in
-registers at the pins, so a host register access takes about four clk_host
-cycles. A core register or table access crosses to clk_core and back and
-takes about ten clk_host cycles at 90 MHz, the release phase included.
+registers at the pins. A host register access is answered on clk_host, and a
+core register or table access crosses to clk_core and back. On idle tables,
+with reg_req dropped as soon as reg_ack is seen, an access takes at most the
+clk_host cycles below, counted from the edge that raises reg_req to the edge
+that sees reg_ack high, and to the edge that sees it low again (make
+latency):
+
+==============  ==================  ==========  ================
+Access          clk_core            To reg_ack  With the release
+==============  ==================  ==========  ================
+host register   clk_sa or clk_sb    3           6
+core register   clk_sa, 90 MHz      8           11
+core register   clk_sb, 64 MHz      9           12
+table read      clk_sa, 90 MHz      11          14
+table read      clk_sb, 64 MHz      13          16
+table write     clk_sa, 90 MHz      10          13
+table write     clk_sb, 64 MHz      12          15
+==============  ==================  ==========  ================
+
+A CLK_SEL write may also wait for an earlier switch (see Changing the sample
+clock), and a table access for the prefetch (see Tables).
 
 Writes to read-only addresses, reads of write-only addresses and accesses to
 unmapped addresses are acknowledged. Such a read returns 0 and such a write
@@ -76,30 +94,37 @@ Address        Name          Access  Domain       Contents
 0x102          SETUP         RW      core         [2:0] harmonics minus 1, [11:8] frequency point, [21:16] grid setting, shadow
 0x103          COMMIT        W       core         any write commits the shadow settings
 0x104          CORE_STATUS   R       core         see below
-0x105          POINT_INFO    R       core         [15:0] last point started, [31:16] first point of the sequence in CORE_STATUS[11:8]
+0x105          POINT_INFO    R       core         [15:0] last point started, [31:16] first point of the sequence in CORE_STATUS[11:8], 0x0000FFFF until the first point after the core reset starts
 0x108-0x10F    PSI           R       core         unwrapped psi(k) of harmonic k = 1 to 8, sign-extended from 20 bits
 0x400-0x5FF    ERROR0        RW      core         error table of port 1
 0x600-0x7FF    ERROR1        RW      core         error table of port 2
 0x800-0x9FF    PHASE         RW      core         phase table, 0x900-0x9FF on revision 3 only
 =============  ============  ======  ===========  ==============================================================
 
+Bits that this section does not name read 0, and writes to them are ignored.
+A write of CONTROL.run = 1 while run is 1 changes nothing but CORE_STATUS[12],
+and the capture and the points go on.
+
 CONFIG[12] reads 1 when the phase table holds 64 grid settings, and 0 on
 revisions 0 to 2. The grid setting is SETUP[21:16] on revision 3. On
 revisions 0 to 2 it is SETUP[20:16], and bit 21 is not stored and reads 0.
 
 CORE_STATUS holds [0] run, [1] busy (a point is being processed or its
-results are still in post-processing), [2] capturing, [3] the running side as
-the core sees it (0 for A, 1 for B), [7:4] the commit sequence number of the
-committed set, [11:8] the sequence number of the last point started, and
-[12] stalled, on revision 1 and later.
+results are still in post-processing), [2] capturing (1 while the sequencer
+runs and the free record is not yet full, whether or not samples are valid,
+and 0 while a full record waits or the sequencer is stopped), [3] the running
+side as the core sees it (0 for A, 1 for B), [7:4] the commit sequence number
+of the committed set, [11:8] the sequence number of the last point started,
+and [12] stalled, on revision 1 and later.
 
 CORE_STATUS[12] reads 1 once a pass has had to wait for room in the result
 FIFO, which happens only when the host does not take results as fast as
 they come. A point then takes longer than the 4,096 cycles given under
 Results. The bit stays 1 through later points until the core reset or a
 write of CONTROL, with any data, clears it. It is read-only, and the host
-reset leaves it alone. Software that reads POINT_INFO once a point is done
-can read CORE_STATUS with it and tell whether that point was stretched.
+reset leaves it alone. It tells whether any pass has waited since the last
+clear, not which point was stretched, since the next point's first pass can
+wait before software reads it.
 
 Design revisions
 ~~~~~~~~~~~~~~~~
@@ -216,16 +241,28 @@ CONTROL.run = 1. Stopping halts the capture at once and discards every record
 whose processing has not begun. A point already being processed completes on
 whichever clock runs. Starting again captures a new record with the settings
 committed by then. If the running side changes while the sequencer runs, the
-capture discards its record and starts a new one. A switch completes within
-8 cycles of the slower clock, and clk_core never has a pulse narrower than
-the narrower pulse of either source. If the old clock has stopped, the switch
-never completes. A write of CLK_SEL is held without reg_ack until the clock
-mux has settled on the side that CLK_SEL names, because a select that turns
-back while a side is still opening could open both sides. After a core
-reset the mux first opens side A, so a CLK_SEL write in the first cycle
-after the reset waits for that. If the new side's clock never runs, later
-CLK_SEL writes wait until a core reset, which selects side A again. Reads of
-CLK_SEL are answered at once.
+capture discards a record that is not yet full and starts a new one. clk_core
+changes side only when the new side opens, so a record filled between the ADC
+interface's switch and that moment would be kept with samples of the other
+clock. While the sequencer runs, sample_valid must therefore stay low from
+the ADC interface's switch until HOST_STATUS shows the new side.
+
+A switch completes within 8 cycles of the slower clock, and clk_core never has
+a pulse narrower than the narrower pulse of either source. The switch has
+completed once HOST_STATUS shows the new side running and the old one stopped,
+and the old clock must run until then. If the old clock has stopped, the
+switch never completes. HOST_STATUS[2:1] show the new side from the third
+clk_host edge after that side opens, and CORE_STATUS[3] from the third
+clk_core edge (make latency).
+
+A write of CLK_SEL is held without reg_ack until any switch that an earlier
+write started has completed, because a select that turns back while a side
+is still opening could open both sides. Its own reg_ack therefore does not
+mark the end of the switch that it starts. After a core reset the mux first
+opens side A, so a CLK_SEL write in the first cycle after the reset waits
+for that. If the new side's clock never runs, later CLK_SEL writes wait until
+a core reset, which selects side A again. Reads of CLK_SEL are answered at
+once.
 
 Results
 -------
@@ -239,7 +276,7 @@ A result is {tag[7:0], Q[15:0], I[15:0]} with tag
 {point[2:0], wave[1:0], harmonic - 1 [2:0]}. Each harmonic gives four
 results, a1, b1, a2 and b2 (wave 0 to 3), and the harmonics of a point come
 in order k = 1 to H. A point is done when its last result enters the FIFO,
-and POINT_COUNT then increments.
+and POINT_COUNT then increments within five clk_host cycles (make latency).
 
 The FIFO holds 32 results, and the output register holds one more. When
 the host stops taking results, passes wait before they start, so no result
@@ -250,25 +287,44 @@ up.
 Resets
 ------
 
-Both resets are asserted asynchronously and are low for at least 100 ns,
-which covers three cycles of the slowest clock (clk_host) that any of their
-synchronizers uses.
+Both reset pins are asynchronous and are low for at least 100 ns. The core
+reset clears the core and the clock mux at once. Every other clear takes
+place on edges of the running domain's clock, through two-stage synchronizers
+of each pin, by the third edge of that clock after the pin falls. That is
+within 60 ns in the host domain, and within 33.3 ns at 90 MHz or 46.9 ns at
+64 MHz on the core's side of the crossings, counted from when clk_core runs.
+The 100 ns cover three cycles of clk_host, the slowest of these clocks. The
+edge counts and times in this section come from make latency.
 
 rst_core_n clears the core, the clock mux, CLK_SEL and both sides of every
-crossing. While it is low clk_core stops, HOST_STATUS[0] reads 1, and an
-access to a core register, a table or CLK_SEL is held without reg_ack. It
-completes after the reset ends, and a write then takes effect in the fresh
-core. Host registers answer at once. Results in the FIFO are discarded. After
-release the selected side of the clock mux opens, and the core leaves reset
-two cycles later on that clock.
+crossing. While it is low clk_core stops, result_valid is low, and an access
+to a core register, a table or CLK_SEL is held without reg_ack. It completes
+after the reset ends, and a write then takes effect in the fresh core. This
+includes an access that the block answered just as the pin fell, since reg_ack
+falls with the pin and the access is answered again after the reset. Host
+registers answer at once. HOST_STATUS[0] reads 1 from the third clk_host edge
+after rst_core_n falls to the second edge after it rises. Results in the FIFO
+and the output register are discarded. After release the selected side of the
+clock mux opens, and the core leaves reset two cycles later on that clock.
+HOST_STATUS[1] reads 1 within six clk_host cycles (120 ns) after rst_core_n
+rises, and CORE_STATUS[3] reads 0.
 
 rst_host_n clears the host domain and both sides of every crossing. While it
-is low reg_ack and result_valid are low. The core keeps running: clk_core,
-CLK_SEL and the capture are untouched, results in the FIFO and results
-written while the reset is asserted are discarded, and results written after
-the core side has left reset are delivered. POINT_COUNT restarts at 0. An
-access in flight when either reset asserts completes with its own address and
-data, or does not happen.
+is low reg_ack and result_valid are low, and reg_req must be low, or a write
+that the core has already performed is performed again after the release.
+The core keeps running, with clk_core, CLK_SEL, CORE_STATUS[3] and the capture
+untouched. Results in the FIFO and the output register and results written
+while the reset is asserted are discarded, and results written after the core
+side has left reset are delivered. POINT_COUNT restarts at 0, and
+HOST_STATUS[2:1] read 0 until the fifth clk_host edge after rst_host_n rises.
+An access in flight when either reset asserts completes with its own address
+and data, or does not happen.
+
+The tag carries the point number modulo 8, and at H = 1 the 32 results that
+a host reset can discard from the FIFO are eight whole points. While points
+run, the point of the first result after a host reset is therefore not
+known. Software that keeps the count stops the sequencer and takes every
+result before a host reset, and the next point is then POINT_INFO[15:0] + 1.
 
 Where requests meet
 -------------------

@@ -195,7 +195,12 @@ is processed. A point starts when the sequencer runs, a record is full and
 the previous point's last pass has ended. The records then swap and the new
 point's passes follow back to back, so eight harmonics on five lanes take
 8 x 512 cycles per point. The bench measures this as
-``FIGURE point_cycles N``.
+``FIGURE point_cycles N``. When a point's passes take less time than the
+next record's fill, the fill sets the pace, and with a sample valid in every
+cycle points at H = 1 follow every 514 cycles. The first record after the
+CONTROL write that sets run begins with the first valid sample once the write
+reaches the core, at most six clk_host cycles after the edge that raises
+reg_req and before reg_ack rises (make latency).
 
 Settings (frequency word, H, frequency point, grid setting) are written into
 shadow registers and take effect together when the host writes COMMIT. The
@@ -206,8 +211,8 @@ own record.
 Stopping the sequencer (CONTROL.run = 0) halts the capture at once and
 discards every record whose processing has not begun. A point already being
 processed completes. Starting again captures a new record with the settings
-committed by then. The capture also discards its record and starts again
-whenever the running side of the clock mux changes.
+committed by then. The capture also discards a record that is not yet full
+and starts again whenever the running side of the clock mux changes.
 
 Result FIFO entries are reserved by credits. A pass starts only if the FIFO
 entries in use (as the core sees the read pointer) plus the entries already
@@ -260,8 +265,9 @@ Module                     Function                                             
 =========================  ===========================================================  ========
 rxdsp                      top level, wiring only                                       all
 rxdsp_clock_mux            test muxes, glitch-free mux of clk_sa and clk_sb             sa, sb
-rxdsp_reset_sync           reset synchronizer with test bypass                          each
-rxdsp_sync                 two-stage bit synchronizer                                   each
+rxdsp_reset_sync           reset synchronizer with test bypass, asserting at once       each
+rxdsp_reset_edge           reset synchronizer with test bypass, asserting on edges      each
+rxdsp_sync                 bit synchronizer of two or three stages                      each
 rxdsp_clock_gate           integrated clock gate with test enable                       core
 rxdsp_sram_512             wrapper of the 512x32 macro                                  core
 rxdsp_sram_256             wrapper of the 256x32 macro                                  core
@@ -298,10 +304,12 @@ corrected waves are ready at about D+8. The phase stage runs the comb through
 the vectoring CORDIC from D, at k = 1 then a1c, computes the rotation angle,
 runs the rotor CORDIC, and multiplies the four waves in one complex
 multiplier, one wave a cycle. The four results reach the FIFO within 64
-cycles of D. In the RTL the corrected waves are ready at D+8, and the last
-result comes at D+59 for the first harmonic, which also vectors a1c, and at
-D+43 for the others. The CORDICs take one iteration per cycle, since two chained
-iterations leave almost nothing at the slow corner.
+cycles of D. Cycle D falls nine cycles after the cycle in which the pass
+reads address 511 (make latency), so a pass's results reach the FIFO within
+73 cycles of its last read. In the RTL the corrected waves are ready at D+8,
+and the last result comes at D+59 for the first harmonic, which also vectors
+a1c, and at D+43 for the others. The CORDICs take one iteration per cycle,
+since two chained iterations leave almost nothing at the slow corner.
 
 With L = 6 two harmonics can complete in one pass. Each post-processing unit
 then takes the second job right behind the first.
@@ -374,10 +382,16 @@ rst_core_n  clk_core domain, both sides of the clock mux, CLK_SEL, and both side
 rst_host_n  clk_host domain and both sides of every crossing
 ==========  ===================================================================================
 
-Each reset is asserted asynchronously and released through a synchronizer in
-each domain that it clears. The clock mux is cleared by rst_core_n alone,
-through its own synchronizers, so a host-only reset never stops clk_core. In
-test mode each reset synchronizer passes its pin straight through.
+Each reset is released through a synchronizer in each domain that it clears.
+rst_core_n is asserted asynchronously in the clk_core domain, whose clock
+stops while it is low, and in the clock mux. Every other clear, of the host
+domain by either reset and of the core's side of the crossings by rst_host_n,
+also asserts on edges of that domain's clock, through a two-stage synchronizer
+of the pin. At the ports, either pin holds result_valid low at once, and
+reg_ack as the interface specification gives it in section "Resets". The clock
+mux is cleared by rst_core_n alone, through its own synchronizers, so a
+host-only reset never stops clk_core. In test mode each reset synchronizer
+passes its pin straight through.
 
 A reset of one domain must never corrupt the other, running domain.
 Registers that hold data across a crossing (address, write data, read data,
