@@ -144,6 +144,10 @@ export GPL_KEEP_OVERFLOW := 0
 CTS_MAX_SLEW := 0.200
 export CLOCK_FIRST_STAGE := rxdsp
 export SPARES_FIRM := 1
+# The global placer aims at 0.60 of local density here, not 0.65: at 0.65 the
+# phase multiplier and its repair buffers crowd north of the phase table,
+# where more nets cross than its tracks carry (record "Release 1.6").
+export GLOBAL_PLACEMENT_ARGS := -density 0.60
 else ifeq ($(SIGNOFF_NAME),rxdsp-grid64)
 BUILD := $(REPO)/build/flow-grid64
 REPORTS := $(REPO)/build/reports-grid64
