@@ -661,6 +661,27 @@ switchover: finish $(foreach corner,$(SWITCH_CORNERS),$(REPORTS)/rxdsp_$(corner)
 	  --corner ff_n40C_1v95 --report $(REPORTS)/switchover_ff.rpt || status=1; \
 	exit $$status
 
+# Each reset asserted across a cycle of the other domain's clock, on the
+# routed netlist with the slow corner's delays
+reset-race: finish $(REPORTS)/rxdsp_ss_100C_1v60.sdf
+	scripts/reset_race/run.sh --netlist $(FINAL_NETLIST) --sdf $(REPORTS)/rxdsp_ss_100C_1v60.sdf \
+	  --corner ss_100C_1v60 --work $(CHECKS)/reset_race --report $(REPORTS)/reset_race_ss.rpt --jobs 4
+
+# A routed netlist whose resets clear the running domain between its clock
+# edges, given with its SDF, must fail on trials and not on a fault of the
+# run. The table, CLK_SEL and count cases show it at a coarse step.
+reset-race-bad:
+	@test -n "$(RACE_BAD_NETLIST)" && test -n "$(RACE_BAD_SDF)" \
+	  || { echo "reset-race-bad: set RACE_BAD_NETLIST and RACE_BAD_SDF"; exit 2; }
+	mkdir -p $(CHECKS)
+	scripts/reset_race/run.sh --netlist $(RACE_BAD_NETLIST) --sdf $(RACE_BAD_SDF) --cases "table clk_sel count" \
+	  --step 0.25 --work $(CHECKS)/reset_race_bad --report $(CHECKS)/reset_race_bad.rpt --jobs 4 \
+	  > $(CHECKS)/reset_race_bad.log 2>&1; status=$$?; \
+	cat $(CHECKS)/reset_race_bad.log; \
+	test $$status -ne 0 && grep -q '^reset_race: FAIL, [0-9]* trials failed' $(CHECKS)/reset_race_bad.log
+
+.PHONY: reset-race reset-race-bad
+
 clock-skew: finish
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) scripts/clock_skew.sh --def $(BUILD)/def/6_final.def \
 	--spef-dir $(SIGNOFF_PARASITICS) --modes "$(CLOCK_SKEW_MODES)" --views $(BUILD)/views \
