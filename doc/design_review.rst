@@ -27,7 +27,9 @@ the smaller outline found C1 to C3. The first plan of release 1.5, which
 doubled the error tables to 32 frequency points with ten macros, was read
 with the released floorplan and the SRAMs' views and found D1 to D4. The
 plan that replaced it, revision 3 ``rxdsp-grid64`` with 64 grid settings,
-was read again and found E1 to E4. Bench runs are named by their ``+test``
+was read again and found E1 to E4. A reading of the released RTL's reset
+synchronizers against the plan's rule that a reset of one domain never
+corrupts the other found F1. Bench runs are named by their ``+test``
 argument.
 
 .. list-table::
@@ -184,8 +186,8 @@ argument.
        in the first host cycles after a core reset, lets each side see the
        other closed and both gates open, which puts a glitch on clk_core.
      - serious
-     - A CLK_SEL write is held without reg_ack until the mux has settled on
-       the side that CLK_SEL names.
+     - A CLK_SEL write is held without reg_ack until any switch that an
+       earlier write started has completed.
      - bench runs reset_core and switch take the held path; no test turns
        the select back within a switch yet (a known weakness, Results document, section "Estimates and weaknesses")
    * - T1
@@ -596,6 +598,31 @@ argument.
        ``grid64-faults-bad``. The fault fails runs ready and cases (the
        RTL's own assertion first, and the testbench's checks with
        assertions off); the comment-only copy is reported not caught
+   * - F1
+     - Every reset synchronizer asserted at once, so the host reset
+       cleared the FIFO pointers and the core registers' handshake in
+       clk_core, and the core reset cleared core_in_reset, the point-done
+       synchronizer and the CLK_SEL write in clk_host, between the running
+       domain's clock edges. These flops feed flops that the same reset
+       leaves alone. An edge inside the reset's spread of arrival times
+       could start a pass without its FIFO credits, load part of a commit
+       or a shadow setting, leave a table request half made so that the
+       register port stops from 0x100 up, answer a CLK_SEL read late, or
+       load part of POINT_COUNT. A zero-delay bench gives every flop the
+       reset at once and cannot see it.
+     - serious
+     - The core's own reset still asserts at once, since clk_core stops
+       while it is low. Every other clear asserts and releases on edges of
+       the cleared domain's clock, through two flops that sample the pin.
+       Two synchronizers that assert at once and reset no register hold
+       reg_ack and result_valid low, and an access answered as the core
+       reset falls is answered again after it. The FIFO's write pointer and
+       the point-done toggle cross into clk_host in three stages.
+     - ``make reset-race``: the routed netlist with SDF at ss, each reset
+       swept in 0.05 ns steps over a cycle of the other clock around five
+       events, 2,132 trials. Release 1.5's netlist failed 246 in all five
+       cases and the mended one none (record "Reset race on the routed
+       netlist"); ``make reset-race-bad`` fails on the old netlist
 
 The second reading also asked for the longest wait of a host table access
 at each lane count. From the table port's schedule it is 4 cycles of

@@ -304,8 +304,10 @@ includes an access that the block answered just as the pin fell, since reg_ack
 falls with the pin and the access is answered again after the reset. Host
 registers answer at once. HOST_STATUS[0] reads 1 from the third clk_host edge
 after rst_core_n falls to the second edge after it rises. Results in the FIFO
-and the output register are discarded. After release the selected side of the
-clock mux opens, and the core leaves reset two cycles later on that clock.
+and the output register are discarded. POINT_COUNT keeps its value, but a
+point done less than five clk_host cycles before rst_core_n falls may not be
+counted. After release the selected side of the clock mux opens, and the
+core leaves reset two cycles later on that clock.
 HOST_STATUS[1] reads 1 within six clk_host cycles (120 ns) after rst_core_n
 rises, and CORE_STATUS[3] reads 0.
 
