@@ -71,6 +71,10 @@ CLOCK_GATES_ARGS := --design rxdsp-r2
 CLOCK_GATES_SOURCE := r2-source
 # the six table SRAM clock gates at the head of the body arm (flow/clock_cells.tcl)
 export TABLE_GATES := near_mux
+# Setup repair behind the tree changes the cells of failing paths alone
+# (tools/few_cells.tcl). Unconfined, it sized some 9,500 cells up to mend
+# the spare flops' reset pins, which the repair on global routes buffers.
+export REPAIR_FEW_CELLS := 1
 # setup slack kept in hand when cells are sized down for power (flow/global_route.tcl)
 export POWER_RECOVERY_MARGIN := 0.40
 # Repairs stop at 90% of each slew and capacitance limit, since sign-off's
