@@ -504,7 +504,10 @@ doc/figures/$(SIGNOFF_NAME)_placed.png: $(BUILD)/picture/rxdsp_placed.png
 doc/figures/$(SIGNOFF_NAME)_routed.png: $(BUILD)/picture/rxdsp_routed.png
 	convert $< -resize 800x800 -colors 64 $@
 
-readme-picture: doc/figures/$(SIGNOFF_NAME)_placed.png doc/figures/$(SIGNOFF_NAME)_routed.png
+# rxdsp-eco1 has no placement of its own: its placed picture would place the
+# patched netlist in its flow folder and clear the routed results there.
+readme-picture: $(if $(filter rxdsp-eco1,$(SIGNOFF_NAME)),,doc/figures/$(SIGNOFF_NAME)_placed.png) \
+	doc/figures/$(SIGNOFF_NAME)_routed.png
 
 # rxdsp-compact's routed layout beside rxdsp's, both at 0.142 px a um
 # (rxdsp's 2,815.2 um in 400 px, rxdsp-compact's 2,502.4 um in 356 px)
