@@ -261,6 +261,7 @@ def main():
                 found = [field_net(bounds[k + 1], bounds[k]) for k in range(count)]
                 if None not in found:
                     config_parts = found
+                    config_bounds = bounds
                     break
             if config_parts:
                 break
@@ -355,6 +356,25 @@ def main():
                     (f"spare_{h}_oai0", "B1", config_parts[3]),
                     (f"spare_{h}_oai0", "Y", "eco1_config_read_n"),
                 ]
+
+                # An inverted address bit that only a weak driver gives would
+                # take a long wire to the cluster: the free inverter makes it
+                # there from the address register itself.
+                for k in range(1, 4):
+                    start, end = config_bounds[k + 1], config_bounds[k]
+                    driver = netlist.drivers.get(config_parts[k], ("",))[0]
+                    if end - start == 1 and not (0x001 >> start) & 1 and re.search(r"_[01]$", driver):
+                        register_q = netlist.cells[netlist.register(f"u_host.addr_q[{start}]")][1]["Q"]
+                        if register_q in held:
+                            continue
+                        local = f"eco1_address{start}_n"
+                        config_read = [(inst, pin, local if net == config_parts[k] else net)
+                                       for inst, pin, net in config_read]
+                        config_read += [
+                            (f"spare_{h}_inv1", "A", register_q),
+                            (f"spare_{h}_inv1", "Y", local),
+                        ]
+                        break
     groups = [
         wait_group,
         ("stalled register beside the core registers: next state is the wait term,\n"
