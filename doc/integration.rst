@@ -23,15 +23,25 @@ revision 2 on a smaller L (section "rxdsp-compact (release 1.4)"), and
 outline, the pins and the supply points. All six share the names of the
 hand-off files, and each has its own hand-off folder and manifest.
 
-Since release 1.2, rxdsp and rxdsp-100 carry spare cells in their base
-layers, so their layouts are not those of releases 1.0 and 1.1. Each figure
-below names the run that made it. Those of release 1.2 come from layout runs
-r44 (rxdsp), r45 (rxdsp-100) and r46 (rxdsp-eco1) and sign-off runs s22 to
-s24, and those of release 1.3 from r57 to r60 and s38 to s41 (rxdsp-r2 is
-r60 and s41). Release 1.4's rebuilds r82 to r85 (s58 to s61) and release
-1.5's r108 to r111 (s66 to s69) equal those layouts byte for byte, and
-release 1.5's hand-off folders come from the latter. Figures that name r30, r31, s5 or s7 were measured on the layouts of
-releases 1.0 and 1.1 and were not measured again on release 1.2's.
+rxdsp and rxdsp-100 carry spare cells in their base layers. Release 1.6
+changed the RTL of all six designs (the reset crossings, design review row
+F1), so every layout was made anew, from a clean checkout of commit
+``d0be509`` (``0d5a19e`` for rxdsp-compact, ``bd64db0`` for rxdsp-r2 and
+the change list of ``1f948f6`` for rxdsp-eco1). Each figure below names the run that made it:
+
+=============  ==========  ============
+Design         Layout run  Sign-off run
+=============  ==========  ============
+rxdsp          r114        s72
+rxdsp-100      r115        s73
+rxdsp-eco1     r125        s80
+rxdsp-r2       r124        s79
+rxdsp-compact  r122        s77
+rxdsp-grid64   r121        s76
+=============  ==========  ============
+
+Figures that name r30 or r31 were measured on the layouts of releases
+1.0 and 1.1 and were not measured again.
 
 Outline
 -------
@@ -142,10 +152,10 @@ north, y 2,809.44 to top    VPWR   5       x = 141.22 to 1,226.82, every 271.4  
 The specification's limit of 3% static IR drop on each rail covers the
 whole way from the chip's supply to the block's cells, so the block's own
 drop and the top's drop to the block's pins add up. For rxdsp, sign-off
-run s5 measured 0.41% (7.4 mV) inside the block on VGND and 0.39% (7.0 mV)
+run s72 measured 0.42% (7.6 mV) inside the block on VGND and 0.41% (7.4 mV)
 on VPWR, as a share of the 1.80 V supply of the typical corner (tt_025C_1v80)
-at which it computed the block's 155.4 mW of the workload. That leaves the
-top 2.59%, or 46 mV at 1.80 V, from its supply to the block's met5 pins on
+at which it computed the block's 155.0 mW of the workload. That leaves the
+top 2.58%, or 46 mV at 1.80 V, from its supply to the block's met5 pins on
 each rail, with the block drawing about 86 mA. The
 power and the drop are estimates, since each SRAM is counted at the 8 mW
 of the specification and at what its typical-only Liberty gives.
@@ -188,52 +198,37 @@ In scan_shift the constraints hold test_mode and both resets by case
 analysis and time scan_en as an input on clk_scan. Every port then has a
 budget of 10 ns on clk_scan.
 
-For rxdsp-100, setup binds in func_a100 at every corner and hold binds at
-ff, where all four modes share one worst path. Sign-off run s23 (release
-1.2, layout r45) gives, in ns:
+For rxdsp-100, setup binds in func_a100 at every corner, and hold binds at
+ff, where the three functional modes share one worst path. Sign-off run s73
+(layout r115) gives, in ns:
 
 ==========  ========  ========  ========  ========  ========  ========
 Mode        Setup ss  Setup tt  Setup ff  Hold ss   Hold tt   Hold ff
 ==========  ========  ========  ========  ========  ========  ========
-func_a100   0.195     3.128     3.547     0.314     0.224     0.129
-func_a      1.272     3.650     4.070     0.314     0.224     0.129
-func_b      4.416     4.763     4.913     0.314     0.224     0.129
-scan_shift  20.938    21.926    22.342    0.205     0.224     0.129
+func_a100   0.609     3.148     3.566     0.382     0.224     0.117
+func_a      1.687     3.671     4.088     0.382     0.224     0.117
+func_b      3.293     4.212     4.563     0.383     0.224     0.117
+scan_shift  20.950    21.910    22.333    0.279     0.246     0.123
 ==========  ========  ========  ========  ========  ========  ========
 
-The worst setup path at ss runs in the error-term stage, from a step
-register to the sum of port 0's multiplier
-(``u_error.stage_step[1][0]`` to ``u_error.g_port[0].u_multiplier.sum_i[41]``);
-func_a has the same worst path with 1.078 ns more. In release 1.1 (s7) the
-worst path ran in a lane's correlator with 0.358 ns. For rxdsp, sign-off run
-s22 (layout r44) gives setup slacks at ss of 0.945 ns in func_a, 4.387 ns in
-func_b and 21.412 ns in scan_shift, and hold slacks of 0.130 ns at ff and
-0.273 ns at ss. rxdsp-eco1's are given under "Revisions and spare cells".
+The worst setup path at ss runs in port 0's multiplier of the error-term
+stage (``u_error.g_port[0].u_multiplier.operand_coefficient_i[3]`` to
+``u_error.g_port[0].u_multiplier.shared_low[32]``); func_a has the same
+worst path with 1.078 ns more. For rxdsp, sign-off run s72 (layout r114)
+gives setup slacks at ss of 1.217 ns in func_a, 4.424 ns in func_b and
+21.300 ns in scan_shift, and hold slacks of 0.120 ns at ff and 0.304 ns at
+ss. rxdsp-eco1's slacks on r125 (s80) are rxdsp's to the digit, and its
+electrical check fails on the change's own wire (Results document, section
+"rxdsp-eco1").
 
 The timing models carry the block's clock insertion as the clock tree path
 of each clock pin, from the pin to the registers. The top's clock trees
 should allow for it, and the top must time the block with propagated
 clocks, since with ideal clocks OpenSTA takes this insertion back off every
-arc of the model. The shortest and longest clock tree path that each model
-gives for the rising edge, for rxdsp from run r44 and for rxdsp-100 from run
-r45 (release 1.2), without the block's on-chip variation:
-
-=========  ========  ==========  =======================  =======================
-Design     Clock     Model       ss_100C_1v60 (ns)        ff_n40C_1v95 (ns)
-=========  ========  ==========  =======================  =======================
-rxdsp      clk_sa    func_a      2.727 to 3.075           0.988 to 1.141
-rxdsp      clk_sb    func_b      2.735 to 3.083           1.011 to 1.147
-rxdsp      clk_host  func_a      1.479 to 1.588           0.567 to 0.608
-rxdsp      clk_scan  scan_shift  3.490 to 3.832           1.265 to 1.416
-rxdsp-100  clk_sa    func_a100   2.777 to 3.082           0.978 to 1.126
-rxdsp-100  clk_sb    func_b      2.792 to 3.094           1.031 to 1.134
-rxdsp-100  clk_host  func_a100   1.486 to 1.519           0.574 to 0.601
-rxdsp-100  clk_scan  scan_shift  3.595 to 3.892           1.272 to 1.418
-=========  ========  ==========  =======================  =======================
-
-rxdsp-eco1's models (run r46) give rxdsp's paths to within 1 ps, since
-its clock tree is rxdsp's: clk_sa in func_a 2.727 to 3.076 ns at ss, clk_scan
-3.490 to 3.833 ns at ss.
+arc of the model. The shortest and longest clock tree paths of release
+1.6's models were not read out. As a guide, the own clock check puts
+clk_core's latest sink at 3.229 ns from clk_sa at ss and 1.212 ns at ff in
+rxdsp (r114), and 3.266 ns from clk_sa at ss in rxdsp-100 (r115).
 
 Switching the sample clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,27 +256,26 @@ CORE_STATUS      3     running side as the core sees it, 0 for A, 1 for B
 ===============  ====  =====================================================
 
 A switch completes within 8 cycles of the slower clock. clk_core's pulses
-follow each source's own to within a few picoseconds. clk_sa's low pulse at
-clk_core is narrower than at the pin, with or without a switch, which is the
-one target of the block that stays open (own check after sign-off runs s22
-to s24):
+follow each source's own to within a few picoseconds. clk_core's narrowest
+pulse, clk_sa's low pulse except in rxdsp-compact at ss, is narrower than
+at the pin, with or without a switch. This target stays open in all six
+designs (own check after each sign-off run):
 
-==========  =======  ======================  ======================  ==========
-Design      Run      ss_100C_1v60 (ns)       ff_n40C_1v95 (ns)       Target
-==========  =======  ======================  ======================  ==========
-rxdsp       r44      5.5525                  5.5531                  5.5555
-rxdsp-eco1  r46      5.5525                  5.5531                  5.5555
-rxdsp-100   r45      4.9935                  4.9963                  5.000
-==========  =======  ======================  ======================  ==========
+=============  =========  ======================  ======================  ==========
+Design         Runs       ss_100C_1v60 (ns)       ff_n40C_1v95 (ns)       Target
+=============  =========  ======================  ======================  ==========
+rxdsp          r114, s72  5.5516                  5.5531                  5.5555
+rxdsp-100      r115, s73  4.9955                  4.9966                  5.000
+rxdsp-eco1     r125, s80  5.5516                  5.5531                  5.5555
+rxdsp-r2       r124, s79  5.5506                  5.5526                  5.5555
+rxdsp-compact  r122, s77  5.5550 (high pulse)     5.5528                  5.5555
+rxdsp-grid64   r121, s76  5.5548                  5.5527                  5.5555
+=============  =========  ======================  ======================  ==========
 
-rxdsp's and rxdsp-eco1's are no worse than release 1.1's (5.5525 and
-5.5512 ns); rxdsp-100's are 1.0 and 0.6 ps worse than release 1.1's
-(4.9945 and 4.9969 ns), since the spare placement changed the routes
-between the chain's fixed cells. The slowest switch takes 6.06 cycles of
-clk_sb on the RTL and 5.71 on the routed netlist in rxdsp and rxdsp-eco1,
-and 5.80 and 5.43 in rxdsp-100. ``switchover_rtl.rpt``,
-``switchover_ss.rpt`` and ``switchover_ff.rpt`` in each hand-off folder
-give the measured figures.
+The slowest switch takes 6.06 cycles of clk_sb on the RTL and 5.70 on the
+routed netlist in rxdsp, and 5.80 and 5.44 in rxdsp-100.
+``switchover_rtl.rpt``, ``switchover_ss.rpt`` and ``switchover_ff.rpt`` in
+each hand-off folder give the measured figures.
 
 Resets
 ~~~~~~
@@ -294,8 +288,9 @@ both sides of every crossing while the core keeps running, and reg_req must
 be low while it is low. The core and the clock mux are cleared at once.
 Every other clear takes place on edges of the running clock of the domain
 that it clears, by the third edge after the pin falls, which the 100 ns
-cover. result_valid falls at once with either pin, and reg_ack with
-rst_host_n. After rst_core_n the mux opens side A, so clk_sa must run when
+cover. result_valid falls at once with either pin, and reg_ack falls at
+once with rst_host_n, and with rst_core_n for an access to the core, which
+is answered again after the reset. After rst_core_n the mux opens side A, so clk_sa must run when
 the core leaves reset.
 
 Timing at the boundary
@@ -333,22 +328,25 @@ Hold at the block's outputs
 A model's early and late delays of an arc are the same, since it leaves out
 the block's on-chip variation, so its clock-to-output lies above the block's
 own early-derated arrival. The check of the views compares the two at every
-output at the fast corner. In run r44 of rxdsp (and its rebuild r82) the fast models lie above
-by at most 0.075 ns in func_a and func_b (on reg_rdata[2], 1.489 ns against
-1.415 ns) and 0.128 ns in scan_shift (on scan_out[0], 2.527 ns against
-2.399 ns). In run r45 of rxdsp-100 (and r83) they lie above by at most 0.068 ns in
-func_a100, func_a and func_b (on result_data[35], 1.358 ns against
-1.290 ns) and 0.121 ns in scan_shift (on scan_out[5], 2.392 ns against
-2.271 ns). In run r46 of rxdsp-eco1 (and r84) they lie above by the same 0.075 ns
-in func_a and func_b and 0.128 ns in scan_shift (2.528 ns against
-2.399 ns). In run r60 of rxdsp-r2 (and r85) they lie above by at most 0.086 ns in
-func_a and func_b (on result_data[14], 1.710 ns against 1.624 ns) and
-0.125 ns in scan_shift (on scan_out[4], 2.459 ns against 2.335 ns). For
-any design the top must therefore keep a hold margin of 0.09 ns on every
-path that starts at a functional output of the block, and 0.14 ns in scan
-shift, or apply the block's own derates (0.95
-early, 1.05 late) to the model's arcs, which closes the same gap and covers
-the late side as well.
+output at the fast corner. The largest gap of each folder, with the model's
+and the block's arrival at that output, in ns:
+
+=============  =========  ======================================  ======================================
+Design         Runs       func_a and func_b (func_a100 too)       scan_shift
+=============  =========  ======================================  ======================================
+rxdsp          r114, s72  0.079, result_data[35], 1.588 / 1.509   0.134, scan_out[3], 2.662 / 2.528
+rxdsp-100      r115, s73  0.072, reg_rdata[17], 1.437 / 1.365     0.119, scan_out[3], 2.355 / 2.236
+rxdsp-eco1     r125, s80  0.079, result_data[35], 1.588 / 1.509   0.134, scan_out[3], 2.662 / 2.528
+rxdsp-r2       r124, s79  0.082, result_data[11], 1.663 / 1.581   0.126, scan_out[5], 2.535 / 2.409
+rxdsp-compact  r122, s77  0.056, result_valid, 1.125 / 1.069      0.150, scan_out[4], 2.989 / 2.839
+rxdsp-grid64   r121, s76  0.060, reg_ack, 1.213 / 1.153           0.130, scan_out[5], 2.555 / 2.425
+=============  =========  ======================================  ======================================
+
+For any design the top must therefore keep a hold margin of 0.09 ns on
+every path that starts at a functional output of the block, and 0.16 ns
+in scan shift, or apply the block's own derates (0.95 early, 1.05 late) to
+the model's arcs, which closes the same gap and covers the late side as
+well.
 
 SRAM estimates
 --------------
@@ -370,8 +368,8 @@ revisions"):
 ============  ========  ================  ==========================================
 Design        Revision  CORE_STATUS[12]   Layout
 ============  ========  ================  ==========================================
-rxdsp         0         always 0          release 1.2 base, 90 MHz
-rxdsp-100     0         always 0          release 1.2 base, 100 MHz
+rxdsp         0         always 0          base with spare cells, 90 MHz
+rxdsp-100     0         always 0          base with spare cells, 100 MHz
 rxdsp-eco1    1         stalled           rxdsp's base layers, metals changed
 rxdsp-r2      2         stalled           full-mask revision, 90 MHz
 rxdsp-grid64  3         stalled           full-mask revision, 64 grid settings
@@ -393,11 +391,12 @@ placement and every layer up to the first metal are rxdsp's, and met4,
 via3, met5 and via4 are unchanged, so the masks that differ are li1 to met3
 and the vias between them. Its hand-off LEF is compared with rxdsp's by
 ``make SIGNOFF_NAME=rxdsp-eco1 views`` (file ``lef_compare.txt`` in its
-folder): the macro's class and size, all
-214 pins with their directions, uses, shapes and antenna figures, and the
-obstructions of every layer are the same. The one difference in the file is
-the order of the pins: the supply pins VGND and VPWR stand first in
-rxdsp-eco1's abstract and last in rxdsp's, which LEF leaves free.
+folder). Up to release 1.5 it found the macro's class and size, all 214
+pins with their directions, uses, shapes and antenna figures, and the
+obstructions of every layer the same, and only the order of the pins
+different: the supply pins VGND and VPWR stand first in rxdsp-eco1's
+abstract and last in rxdsp's, which LEF leaves free. The comparison of
+r125 with r114 after s80 found the same: PASS, the pins in another order.
 
 On rxdsp-r2 CORE_STATUS[12] is the RTL's ``u_core_regs.stalled_q``, an
 ordinary scan flop in one of the six chains, so a scan pattern set must be
@@ -411,16 +410,16 @@ carries 51 spare clusters of its own.
 Spare cells
 ~~~~~~~~~~~
 
-Both bases hold 50 clusters of spare cells, 648 cells, for later metal-only
-changes. Each cluster has two inverters, two NAND2, two NOR2, an a21oi, an
+rxdsp holds 47 clusters of spare cells, 609 cells, and rxdsp-100 50
+clusters, 648 cells, for later metal-only changes (``make check-spares``
+after s72 and s73). Each cluster has two inverters, two NAND2, two NOR2, an a21oi, an
 o21ai, a mux2, an xor2 and a buf_4, all of drive 2 or more, a conb_1 whose
 low output ties every spare input, and, except for the two clusters c00 and
 c01 behind the outer buffer bands, one sdfrtp_1 flop on its domain's
 ungated clock and synchronized reset (clk_host for c02, clk_core for the
 others). Every logic cell lies within 250 um of a cluster. Spare flops are
-in no scan chain. rxdsp-eco1 uses ten cells of c02, c03 and c38, which the
-spare map of rxdsp-eco1 would list as connected; the map below is the
-bases'.
+in no scan chain. rxdsp-eco1 uses 15 cells of c05, c03 and c02, which the
+spare map below, being rxdsp's, shows unconnected.
 
 The spare map (document "Spare cell map") lists every cluster of rxdsp's
 routed layout with its position, the unit beside it and its clock, and
@@ -430,7 +429,10 @@ in its header, so a later ECO writes it again from the layout that it
 changes and compares the checksum first. rxdsp-100 has 50 clusters of the
 same contents in places of its own; the same script writes its map from
 ``build/flow-100/def/6_final.def`` (environment ``DEF_FILE`` and
-``MAP_FILE``), which the repository does not hold.
+``MAP_FILE``), which the repository does not hold. In r115 inverter inv0
+of c01 lies in a soft blockage at (196.4, 2,303.8) um, and
+``make SIGNOFF_NAME=rxdsp-100 check-spares`` fails on that one miss, an
+open item.
 
 Hand-off files
 --------------
@@ -452,56 +454,47 @@ rxdsp-grid64   ``make SIGNOFF_NAME=rxdsp-grid64 views``    ``build/flow-grid64/v
 =============  ==========================================  ================================
 
 rxdsp-eco1's folder also holds ``lef_compare.txt``, the comparison of its
-abstract with rxdsp's. Release 1.2's files come from commit ``daa6157``:
-rxdsp's from layout run r44 and sign-off run s22, rxdsp-100's from r45 and
-s23, and rxdsp-eco1's from r46 and s24. Release 1.3 rebuilt those three
-layouts byte for byte and built rxdsp-r2's folder from commit ``f79470f``,
-layout run r60 and sign-off run s41. Release 1.4 rebuilt all four layouts
-byte for byte and built all five folders from commit ``8c09cdd``:
-rxdsp's from layout run r82 and sign-off run s58, rxdsp-100's from r83
-and s59, rxdsp-eco1's from r84 and s60, rxdsp-r2's from r85 and s61, and
-rxdsp-compact's from r86 and s62 (section "rxdsp-compact (release
-1.4)"). r82 to r85 equal r44, r45, r46 and r60 byte for byte, and their
-folders' checks give the figures of release 1.2's and 1.3's folders.
-Release 1.5 rebuilt all five layouts byte for byte and built all six
-folders from commit ``01e0fa2``, from layout runs r108 to r113 and
-sign-off runs s66 to s71 in the order of the table below, which names
-these runs. The five released designs' abstracts and netlists equal
-release 1.4's byte for byte, and their GDS files differ from release
-1.4's only in the dates in their records. rxdsp-100's folder holds a model and
-a constraints file of func_a100 besides those of the other three modes.
+abstract with rxdsp's, and rxdsp-100's holds a model and a constraints file
+of func_a100 besides those of the other three modes. Release 1.6 built
+each folder with ``make SIGNOFF_NAME=<design> views``, naming the layout
+and sign-off runs (``LAYOUT_RUN`` and ``SIGNOFF_RUN``), after that design's
+sign-off run. The table names the runs. The manifests of rxdsp and
+rxdsp-100 name commit ``85391d7-dirty``, since the working tree held the
+pictures and ``runs/signoff.csv`` that the build was writing, and no source
+differed from that commit. Those of rxdsp-compact and rxdsp-grid64 name
+``bd64db0-dirty``, whose one change to the flow is a setting of rxdsp-r2's.
 
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
 File                                Contents                                        rxdsp       rxdsp-100   rxdsp-eco1    rxdsp-r2    rxdsp-compact  rxdsp-grid64
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
-rxdsp.gds                           layout, standard cells and SRAMs merged         r108        r109        r110          r111        r112           r113
-rxdsp.lef                           abstract: L outline, pins, obstructions         r108        r109        r110          r111        r112           r113
-rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r108, s66   r109, s67   r110, s68     r111, s69   r112, s70      r113, s71
+rxdsp.gds                           layout, standard cells and SRAMs merged         r114        r115        r125          r124        r122           r121
+rxdsp.lef                           abstract: L outline, pins, obstructions         r114        r115        r125          r124        r122           r121
+rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r114, s72   r115, s73   r125, s80     r124, s79   r122, s77      r121, s76
                                     func_a and func_b at ss, ff and tt, and of
                                     scan_shift at ss and ff
-rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r108, s66   r109, s67   r110, s68     r111, s69   r112, s70      r113, s71
-rxdsp.v                             netlist without supply pins or physical cells   r108        r109        r110          r111        r112           r113
-rxdsp_pg.v                          netlist with supply pins and every cell         r108        r109        r110          r111        r112           r113
-rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s66         s67         s68           s69         s70            s71
-rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s66         s67         s68           s69         s70            s71
-rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s66         s67         s68           s69         s70            s71
+rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r114, s72   r115, s73   r125, s80     r124, s79   r122, s77      r121, s76
+rxdsp.v                             netlist without supply pins or physical cells   r114        r115        r125          r124        r122           r121
+rxdsp_pg.v                          netlist with supply pins and every cell         r114        r115        r125          r124        r122           r121
+rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s72         s73         s80           s79         s77            s76
+rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s72         s73         s80           s79         s77            s76
+rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s72         s73         s80           s79         s77            s76
 switchover_rtl.rpt                  clock switchover on the RTL                     RTL         RTL         patched RTL   RTL         RTL            patched RTL
-switchover_ss.rpt                   clock switchover on the routed netlist at ss    r108, s66   r109, s67   r110, s68     r111, s69   r112, s70      r113, s71
-switchover_ff.rpt                   clock switchover on the routed netlist at ff    r108, s66   r109, s67   r110, s68     r111, s69   r112, s70      r113, s71
-check.txt                           verdicts of the views' own checks               r108, s66   r109, s67   r110, s68     r111, s69   r112, s70      r113, s71
-lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r110, r108    -           -              -
+switchover_ss.rpt                   clock switchover on the routed netlist at ss    r114, s72   r115, s73   r125, s80     r124, s79   r122, s77      r121, s76
+switchover_ff.rpt                   clock switchover on the routed netlist at ff    r114, s72   r115, s73   r125, s80     r124, s79   r122, s77      r121, s76
+check.txt                           verdicts of the views' own checks               r114, s72   r115, s73   r125, s80     r124, s79   r122, s77      r121, s76
+lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r125, r114    -           -              -
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
 
-Every check of the three folders passed on release 1.2's build, of
-rxdsp-r2's on release 1.3's, of all five on release 1.4's and of all six
-on release 1.5's: the LEF's
-size, 214 pins and supplies, every model against the block's 214 pins, each
-constraints file on the routed netlist, and the hold comparison above. The
-L checks found the 73 notch-edge pins reachable in each LEF and no GDS shape
-in the notch. ``make views-bad``, ``make check-lef-notch-bad``,
-``make check-gds-notch-bad`` and, for rxdsp-eco1, ``make compare-lef-bad``
-saw each check refuse its broken copy in each design, rxdsp-r2's and
-rxdsp-compact's included, and in release 1.5's build in rxdsp-grid64.
+Every check of the folders of rxdsp, rxdsp-100, rxdsp-compact and
+rxdsp-grid64 passed (``check.txt``, no failure): the LEF's size, 214 pins
+and supplies, every model against the block's 214 pins, each constraints
+file on the routed netlist, and the hold comparison above. The L checks
+found the 73 notch-edge pins reachable in each LEF and no GDS shape in the
+notch. The folders of rxdsp-eco1 (r125, s80) and rxdsp-r2 (r124, s79)
+passed every check as well.
+``make views-bad``, ``make check-lef-notch-bad``, ``make
+check-gds-notch-bad`` and, for rxdsp-eco1, ``make compare-lef-bad`` last
+saw each check refuse its broken copy in release 1.5's build.
 
 The models and constraints of each design rest on its own layout and
 extraction. The SPEF names the antenna diodes, fill and taps that ``rxdsp.v``
@@ -514,10 +507,9 @@ rxdsp-compact (release 1.4)
 
 ``rxdsp-compact`` is revision 2 (rxdsp-r2's function, registers and scan)
 on a smaller L for the cost-down receiver ASIC. Its figures come from
-layout run r81 and sign-off run s57, the trial build from commit
-``cbcc8e8``'s flow. Release 1.4's clean build of commit ``8c09cdd`` gave
-the same routed DEF byte for byte (layout run r86) and SIGNOFF PASS with
-the release bars and the same figures (s62).
+layout run r122 (global placement at 0.60 of local density, commit
+``0d5a19e``) and sign-off run s77, which ended SIGNOFF FAIL on its two
+power goals and its fault check (document "Results", section "rxdsp-compact").
 
 Slot and notch: the bounding square is 2,502.4 um on a side (40 x
 62.56 um), 6,262,006 um2, 79.0% of rxdsp's, with the origin at the
@@ -525,11 +517,10 @@ southwest corner. The notch for the ADC interface is the northeast square
 from (1,251.2, 1,251.2) to (2,502.4, 2,502.4), so the corners of the L are
 (0, 0), (2,502.4, 0), (2,502.4, 1,251.2), (1,251.2, 1,251.2),
 (1,251.2, 2,502.4) and (0, 2,502.4). The GDS has no shape in the notch
-(``make SIGNOFF_NAME=rxdsp-compact check-gds-notch`` after s57 and after
-s62).
+(``make SIGNOFF_NAME=rxdsp-compact check-gds-notch`` after s77).
 
 Pins, with rxdsp's names, order and 4 um pitch, from r81's routed DEF
-(centres, in um):
+(centres, in um, not read again from r122's):
 
 =============  ====  ==============================================================
 Edge           Pins  Positions
@@ -549,26 +540,18 @@ every 27.2 um along the west edge and the east arm's east end, and every
 271.4 um along the south edge and the north arm's north end; none on the
 notch edges. The sign-off configuration ``signoff/rxdsp-compact.toml``
 lists every point, as ``flow/power_sources.py`` prints them from the
-floorplan. s57 read 0.36% of static drop on VGND and 0.35% on VPWR at
-139.7 mW (an estimate, on the SRAMs' typical-only view).
+floorplan. s77 read 0.36% of static drop on VGND and 0.35% on VPWR at
+140.8 mW (an estimate, on the SRAMs' typical-only view).
 
 Hand-off folder: ``make SIGNOFF_NAME=rxdsp-compact views`` builds it in
 ``build/flow-compact/views_out``, with the file names and checks of the
-other designs (table above), from layout run r86 and sign-off run s62. Its
+other designs (table above), from layout run r122 and sign-off run s77. Its
 abstract states the smaller L: ``SIZE 2502.4 BY 2502.4`` and an
 ``OVERLAP`` polygon on the six corners above; the obstructions cover the L
-only. On release 1.4's build every view check passed (``check.txt``: the
-LEF's size, its 214 pins shape for shape against the routed DEF and its
-two supplies; the eight timing models' pins; the three stand-alone
-constraint files; the models' hold arrivals within 0.053 ns in func_a and
-func_b and 0.132 ns in scan_shift of the block's own). The notch check of
-the LEF passed (size, outline, obstructions, no pin in the notch, the 73
-notch pins on its edges and reachable, routing layers open inside the L),
-and the GDS notch check found no shape in the notch. ``views-bad``,
-``check-lef-notch-bad`` and ``check-gds-notch-bad`` refused their broken
-copies on the same build (a renamed pin in a model, the square abstract
-with 3 failures, a shape drawn in the notch). rxdsp-compact's abstract is
-not compared with rxdsp's, since its outline differs.
+only. Every view check of r122's folder passed, with the models' hold
+arrivals within 0.056 ns in func_a and func_b and 0.150 ns in scan_shift
+of the block's own. rxdsp-compact's abstract is not compared with
+rxdsp's, since its outline differs.
 
 rxdsp-grid64 (release 1.5)
 --------------------------
@@ -578,10 +561,9 @@ harmonic phase reference over 64 grid settings. It has rxdsp-r2's function,
 with the phase table doubled to 512 words in the same 2 KB SRAM as the other
 seven, on rxdsp's outline with rxdsp's pins and supply points, so the
 tables of the sections above on outline, pins, supplies, clocks and resets
-hold for it unchanged. Its figures come from layout run r106 and sign-off
-run s65 (SIGNOFF OPEN, with power and IR drop judged by the project's own
-check; record "rxdsp-grid64 layout"), and release 1.5's build gave them
-again (r113 with the same routed DEF, s71).
+hold for it unchanged. Its figures come from layout run r121 and sign-off
+run s76, which ended SIGNOFF OPEN, with power and IR drop judged by the
+project's own check (document "Results", section "rxdsp-grid64").
 
 Registers and revisions: CONFIG[11:8] reads 3 and CONFIG[12] reads 1, which
 tells software that the phase table holds 64 grid settings. The grid
@@ -600,7 +582,8 @@ the prefetch with five lanes, so a table access on the register port takes
 at most about four clk_host cycles longer than on an idle table. Each
 table's port 0 clock passes one clock gate, held open by scan_en.
 
-Macros, in die coordinates (um), from r106's floorplan (that of r88 to r106):
+Macros, in die coordinates (um), from its floorplan, which release 1.6
+left unchanged (r88 to r121):
 
 ==================================  ======  ============================  ========================
 Instance                            Orient  Box                           Content
@@ -629,15 +612,9 @@ top sees only the block's abstract.
 
 Hand-off folder: ``make SIGNOFF_NAME=rxdsp-grid64 views`` builds it in
 ``build/flow-grid64/views_out`` with the file names of the other designs
-(table in section "Hand-off files"). Release 1.5's build made it from
-layout run r113 and sign-off run s71 (commit ``01e0fa2``), and every views
-check passed: the LEF's size (2,815.2 um square, with the L), its 214 pins
-against the routed DEF and its two supplies, the eight timing models'
-pins, the three stand-alone constraint files, and the models' hold
-arrivals within 0.063 ns in func_a and func_b and 0.113 ns in scan_shift
-of the block's own. The LEF notch check passed with the 73 notch pins
-reachable, and the GDS has no shape in the notch. ``views-bad``,
-``check-lef-notch-bad`` and ``check-gds-notch-bad`` refused their broken
-copies. s71 ended SIGNOFF FAIL on its power and IR drop checks and power
-goals alone, which the sign-off command cannot judge on this derivative,
-so this hand-off is not signed off.
+(table in section "Hand-off files"), from layout run r121 and sign-off run
+s76. Every views check passed, with the models' hold arrivals within
+0.060 ns in func_a and func_b and 0.130 ns in scan_shift of the block's
+own. s76 ended SIGNOFF OPEN on its power and IR drop checks
+and power goals alone, which the sign-off command cannot judge on this
+derivative, so this hand-off is not signed off.

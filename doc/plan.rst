@@ -464,8 +464,8 @@ about 3,300 cells, so L is 5. That netlist, from the RTL before the table
 port's registers on the table dout pins, is the one that runs p1 to p10, r1
 and r2 were built from.
 
-The table gives the synthesized netlist of the current RTL, that of runs
-r20 to r30 and of release 1.0, unit by unit. In the flat netlist the
+The table gives the synthesized netlist of the current RTL, that of
+release 1.6's rxdsp (layout run r114), unit by unit. In the flat netlist the
 registers keep their hierarchical names and are counted by them. The other
 cells carry names of the synthesis tool's own, so each is counted with the
 unit whose registers, macro pins or output ports it feeds, and a cell that
@@ -475,18 +475,18 @@ from the netlist.
 ==================================================  =======  =======  =========
 Unit                                                Plan     Cells    Registers
 ==================================================  =======  =======  =========
-capture, five channels                              1,500    812      483
-sequencer                                           600      670      158
-lanes, 5 x 3,349                                    20,500   16,745   1,825
-dump buffer                                         -        1,083    494
-table port                                          -        1,778    873
-error-term stage                                    6,500    10,556   1,120
-phase stage                                         4,000    8,418    893
-result FIFO                                         3,000    3,782    1,375
-host port, core registers, crossings, clock mux     1,900    1,457    511
-cells that feed several units                       -        236      -
-cells that feed output ports only                   -        6        -
-total                                               38,000   45,543   7,732
+capture, five channels                              1,500    813      483
+sequencer                                           600      705      158
+lanes, 5 x 3,327                                    20,500   16,634   1,825
+dump buffer                                         -        1,059    494
+table port                                          -        1,776    873
+error-term stage                                    6,500    10,661   1,120
+phase stage                                         4,000    8,407    893
+result FIFO                                         3,000    3,798    1,381
+host port, core registers, crossings, clock mux     1,900    1,451    517
+cells that feed several units                       -        266      -
+cells that feed output ports only                   -        9        -
+total                                               38,000   45,579   7,744
 ==================================================  =======  =======  =========
 
 The error-term and phase stages exceed their plan because each 24 x 16 bit
@@ -494,12 +494,11 @@ real product costs about 870 cells in this library, even with three real
 products for each complex one.
 
 The cell count appears in three forms. 45,830 is the first synthesis above,
-as the synthesis tool counts it, the eight SRAM macros included. 45,543
+as the synthesis tool counts it, the eight SRAM macros included. 45,579
 counts the standard cells of the current netlist, which is sign-off's
-``synth_cells`` figure in sign-off run s5 (run r30); the netlist of runs r11
-to r19, before the clock mux's NAND cells, had 45,582. 45,136 leaves out
-the buffers and tie cells, and is the figure that sign-off's size check
-holds against the specification's ceiling (45,184 in s3).
+``synth_cells`` figure in sign-off run s72, and 45,292 is its
+``logic_cells`` figure, which its size check holds against the
+specification's ceiling.
 
 Speed grade rxdsp-100
 ---------------------

@@ -6,14 +6,14 @@ rxdsp-compact share one outline, pins and supply points, and rxdsp-compact
 keeps the pins and supply scheme on a smaller L:
 
 * ``rxdsp``, clocked at 90 MHz from sample clock A or 64 MHz from sample
-  clock B, 45,543 standard cells as synthesized, with 50 clusters of
+  clock B, 45,579 standard cells as synthesized (s72), with 47 clusters of
   spare cells for metal-only changes.
 * ``rxdsp-100``, the 100 MHz grade of the same RTL, laid out with sample
   clock A at 100 MHz and judged on its one routed database at both 100 and
-  90 MHz, 47,210 standard cells as synthesized, with its own 50
+  90 MHz, 47,101 standard cells as synthesized (s73), with its own 50
   clusters of spare cells.
 * ``rxdsp-eco1``, revision 1: rxdsp's routed layout changed in metal only,
-  from ten of its spare cells, to add the stalled bit CORE_STATUS[12] and
+  from 15 of its spare cells, to add the stalled bit CORE_STATUS[12] and
   the revision field CONFIG[11:8] = 1. Its cells, its base layers, met4,
   met5 and their vias are rxdsp's. **The stalled register is not scanned.**
   It is a spare flop in no scan chain, so the six chains are rxdsp's and
@@ -43,10 +43,13 @@ the hand-off views. Every figure names the run that made it.
 Sources and pictures
 --------------------
 
-The RTL of rxdsp and rxdsp-100 is frozen at commit ``8b97a8c``. After the
-freeze only the clock mux's cells changed (``68afde6``), for the switchover
-pulse width (review row T1), and the file headers were trimmed
-(``1169a06``), which changed comments only. rxdsp-eco1's RTL is that RTL
+The RTL of rxdsp and rxdsp-100 is that of commit ``ca98a79``, in which
+the host domain's resets and the host reset of the core's side of the
+crossings assert on edges of the clock of the domain that they clear
+(design review row F1). Release 1.6 built the designs from a clean
+checkout of commit ``d0be509``, rxdsp-compact from ``0d5a19e``, which
+changes only its global placement density, rxdsp-r2 from ``bd64db0`` and
+rxdsp-eco1's change from the change list of ``1f948f6``. rxdsp-eco1's RTL is that RTL
 with ``eco/rtl.patch`` applied, and its testbench is the locked testbench
 with ``eco/tb.patch``. make writes both into ``build/eco1/source``.
 rxdsp-r2's RTL and testbench add ``revision2/rtl.patch`` and
@@ -55,27 +58,25 @@ testbench runs unchanged on rxdsp and rxdsp-100.
 
 rxdsp-100 is judged in func_a100, func_a, func_b and scan_shift,
 rxdsp-eco1 with its frozen check and goals, rxdsp-r2 with both power goals
-(140.21 mW against 140.6, and 51.003 mW in the cells against 51.01), and
-rxdsp-compact with its area goal and both power goals (6,262,006 um2
-against 6,262,100, 139.72 mW, and 50.568 mW in the cells).
+(139.45 mW against 140.6, and 50.243 mW in the cells against 51.01), and
+rxdsp-compact with its area goal and both power goals
+(6,262,006 um2 against 6,262,100, and 140.80 mW and 51.644 mW in the
+cells, two misses).
 
 The layout pictures are in ``doc/figures``: rxdsp's ``rxdsp_routed.png``,
 rxdsp-eco1's ``rxdsp-eco1_routed.png``, rxdsp-r2's ``rxdsp-r2_routed.png``,
 rxdsp-compact's ``rxdsp-compact_routed.png`` and, beside rxdsp's at the
 same scale, ``rxdsp-compact_beside_rxdsp.png``, while ``rxdsp_spares.png``
-marks the spare clusters. rxdsp-compact's come from layout r81, rxdsp-r2's
-from release 1.3's build and the others from release 1.2's. Release 1.4
-rebuilt every one of those layouts byte for byte.
+marks the spare clusters. They were drawn from release 1.6's layouts.
 
 rxdsp-100
 ---------
 
-The figures below come from release 1.3's build of commit ``df15569``:
-sign-off run s39, layout run r58 and the own checks that ``make signoff``
-ran after s39, unless the table names another source. r58's routed DEF is
-release 1.2's r45 byte for byte, and s39's figures are s23's. The grade's
-own targets are those of its specification for func_a100, and func_a,
-func_b and scan_shift keep rxdsp's.
+The figures below come from release 1.6's build of commit ``d0be509``:
+layout run r115, sign-off run s73 and the own checks that ``make
+signoff-design`` ran after s73, unless the table names another source. The
+grade's own targets are those of its specification for func_a100, and
+func_a, func_b and scan_shift keep rxdsp's.
 
 .. list-table::
    :header-rows: 1
@@ -86,63 +87,75 @@ func_b and scan_shift keep rxdsp's.
      - Source
    * - Setup at ss, 5% OCV, 3% uncertainty (0.300 ns at 100 MHz), all four
        modes
-     - func_a100 +0.195 ns, func_a +1.272 ns, func_b +4.416 ns,
-       scan_shift +20.938 ns (met; release 1.1: func_a100 +0.358 ns)
+     - func_a100 +0.609 ns, func_a +1.687 ns, func_b +3.293 ns,
+       scan_shift +20.950 ns (met)
      - sign-off slack
    * - Hold at ss and ff, 50 ps uncertainty
-     - +0.129 ns worst, at ff; +0.205 ns worst at ss (met)
+     - +0.117 ns worst, at ff; +0.279 ns worst at ss (met)
      - sign-off slack
    * - Samples at 40% of 10 ns (4.000 ns, 0.5 ns minimum); host ports 9 ns;
        crossings bounded by 10.000 ns in func_a100
      - constrained so and met
      - sign-off sdc, constrained, slack
    * - clk_core skew at most 0.6 ns, func_a100 and func_b, three corners
-     - 0.295 ns at ss, 0.154 at tt, 0.101 at ff (met)
+     - 0.347 ns at ss in both modes (met); tt and ff not recorded in
+       release 1.6
      - ``make SIGNOFF_NAME=rxdsp-100 clock-skew``
    * - clk_core insertion at most 3.5 ns from either source pin
-     - 3.162 ns from clk_sa, 3.176 ns from clk_sb at ss; 1.74 ns at tt,
-       1.16 ns at ff (met, 0.32 ns of margin at ss)
+     - 3.266 ns from clk_sa, 3.273 ns from clk_sb at ss (met, 0.23 ns of
+       margin); tt and ff not recorded in release 1.6
      - ``make SIGNOFF_NAME=rxdsp-100 clock-skew``
    * - Switchover at 100 MHz, no clk_core pulse narrower than 5.000 ns
-     - 5.000 ns on the RTL; on the routed netlist 4.9935 ns at ss and
-       4.9963 ns at ff, clk_sa's low pulse (**open**, 6.5 and 3.7 ps short,
-       and 1.0 and 0.6 ps worse than release 1.1's 4.9945 and 4.9969 ns)
+     - 5.000 ns on the RTL; on the routed netlist 4.9955 ns at ss and
+       4.9966 ns at ff, clk_sa's low pulse (**open**, 4.5 and 3.4 ps short)
      - ``make SIGNOFF_NAME=rxdsp-100 switchover``
    * - Switchover, new clock within 8 cycles of clk_sb
-     - 5.80 cycles on the RTL, 5.43 at ss and 5.31 at ff (met)
+     - 5.80 cycles on the RTL, 5.44 at ss and 5.31 at ff (met)
      - ``make SIGNOFF_NAME=rxdsp-100 switchover``
    * - Release 1.0's outline as a fixed setting; the locked die area
-     - 2,815.2 um square, 45.1% at the start, 46.8% over the L after
-       placement; die 7,925,351 um2 (met)
-     - outline step, ``check-floorplan``, sign-off goals
+     - 2,815.2 um square, 46.8% over the L after placement; die
+       7,925,351 um2 (met)
+     - ``check-floorplan``, sign-off goals
    * - Static IR drop at most 3% per rail at the 100 MHz workload, 8 mW per
        SRAM
-     - 0.44% on each rail of the 1.80 V supply at tt, at 165.3 mW (met,
-       estimate)
+     - 0.44% on VGND and 0.43% on VPWR of the 1.80 V supply at tt, at
+       165.5 mW (met, estimate)
      - sign-off ir
    * - Point time for eight harmonics at most 4,300 core cycles
      - 4,096 (met)
      - bench run workload at 10 ns
    * - Testbench, gate simulation, coverage, mutants at 10 ns
-     - all 12 runs pass on the RTL and both netlists; 97.07% of lines,
-       97.22% of branches; 28 of 30 and 14 of 20 mutants caught (met)
+     - all 12 runs pass on the RTL and both netlists; 97.13% of lines,
+       97.27% of branches; 28 of 30 and 14 of 20 mutants caught (met)
      - sign-off bench, gatesim, coverage, mutants
    * - DRC, LVS, antennas, routing
      - 0 DRC markers, LVS clean, no antenna or router violation (met)
      - sign-off drc, lvs, antenna, routing
    * - Spare cells for metal-only changes within 250 um of every logic cell
-     - 50 clusters, 648 cells; farthest logic cell 224.7 um from a cluster
-       (met)
+     - 50 clusters, 648 cells; farthest logic cell 223.4 um from a cluster
+       on the placed layout (met); on the routed layout inv0 of cluster c01
+       lies in a soft blockage at (196.4, 2,303.8) um, and the check fails
+       on that one miss (**open**)
      - ``make SIGNOFF_NAME=rxdsp-100 check-spares``
 
 rxdsp-eco1
 ----------
 
-The figures below come from release 1.3's build of commit ``df15569``:
-sign-off run s40 and layout run r59, the metal-only change on r57's routed
-rxdsp, and the own checks that ``make signoff`` ran after s40. r59's routed
-DEF is release 1.2's r46 byte for byte, and s40's figures are s24's.
+rxdsp-eco1's release layout is r125, the metal-only change on r114's
+routed rxdsp from the change list of commit ``1f948f6``, judged in sign-off
+run s80 with the own checks after it. s80 ended SIGNOFF FAIL on its
+electrical check alone (below). The first layout of release 1.6, r116,
+failed s78's electrical
+check (2.294 ns of slew at ``spare_c02_aoi0/A2``, where a weak inverter of
+the base drove 189.3 fF against 115.4 fF), and r125 supersedes it. s74 was
+stopped after its build folder was changed under it and gave no verdict.
 rxdsp-eco1 keeps rxdsp's targets and adds those of the change.
+
+CONFIG's address is decoded from four nets of the base, since no single
+net that can be reached without met4 decodes it, and the inverted address
+bit 1 comes from the host cluster's spare inverter, fed from the address
+register's own output. The wait term comes from point_open, a running pass
+and pass_start.
 
 .. list-table::
    :header-rows: 1
@@ -152,46 +165,53 @@ rxdsp-eco1 keeps rxdsp's targets and adds those of the change.
      - Measured
      - Source
    * - CORE_STATUS[12] stalled and CONFIG[11:8] = 1, in metal only
-     - ten spare cells of clusters c02, c03 and c38 joined by 29 pin
-       changes on 18 nets (``eco/rxdsp-eco1.changes``); the routed netlist
-       proved equal to the patched RTL (met)
+     - 15 spare cells of clusters c05 (sequencer), c03 (core registers)
+       and c02 (host registers), joined to 27 nets by 41 pin lines of
+       ``eco/rxdsp-eco1.changes``; the routed netlist proved equal to
+       the patched RTL (met)
      - sign-off equiv, rtl; ``make equivalence-registers``
    * - Base layers, ports, pins, pin order, outline and clock tree kept;
        met4, via3, met5 and via4 held
-     - 0 changes on each (met)
+     - all 10 items of s80's frozen check (met)
      - sign-off frozen
    * - No cell added or removed; nets routed again within the change list
-     - 0 added, 0 removed, 21 of at most 21 nets routed again (met)
-     - sign-off goals
-   * - Setup at ss and hold at ss and ff, all three modes
-     - func_a +0.945 ns, func_b +4.387 ns, scan_shift +21.412 ns at ss;
-       hold +0.130 ns at ff, +0.273 ns at ss (met)
-     - sign-off slack
+     - eco connect moved 43 pins and routed 30 nets again, against a bound
+       of 30; s80: 0 cells added or removed, 30 nets of at most 30 (met)
+     - the flow's eco connect (r125); sign-off goals
+   * - Setup at ss and hold at ss and ff, all three modes; slew and load
+     - func_a +1.217 ns, func_b +4.424 ns, scan_shift +21.300 ns, hold
+       +0.120 ns at ff (met); **slew and load missed**: the change's wire
+       from ``u_host.addr_q[1]`` to cluster c02 carries 172.8 fF against
+       102.5 fF, and ``spare_c02_inv1/A`` sees 2.516 ns of slew at ss
+       against 0.75 ns (15 pins over at ss, 8 at tt, 3 at ff)
+     - sign-off slack, electrical
    * - Patched bench passes, and fails on every planted fault
-     - 12 of 12 runs pass on the patched RTL and both netlists; each of the
-       four faults of ``eco/faults`` and the released RTL fail (met)
+     - all 12 runs pass on the RTL and both netlists; every
+       planted fault of ``eco/faults`` and the released RTL fail the
+       patched bench (met)
      - sign-off bench, gatesim; ``make SIGNOFF_NAME=rxdsp-eco1 eco-faults``
    * - rxdsp's own targets (skew, insertion, switchover, IR drop, DRC, LVS)
-     - skew 0.342 ns and insertion 3.156 ns from clk_sa, 3.165 ns from
-       clk_sb at ss (met); switchover as rxdsp's, 5.5525 ns at ss and
-       5.5531 ns at ff (**open**); IR drop 0.41% at 156.2 mW (met,
-       estimate); 0 DRC markers, LVS clean (met)
+     - rxdsp's figures of r114: skew 0.281 ns and insertion 3.229 ns from
+       clk_sa at ss (met), pulse 5.5516 and 5.5531 ns (**open**), 0.42% of
+       IR drop (met, estimate), 0 DRC markers, LVS clean (met); 7,754
+       registers paired and proved
      - the own checks, sign-off
    * - Hand-off LEF compared with rxdsp's
-     - class, size, all 214 pins (directions, uses, shapes, antenna
-       figures) and every layer's obstructions the same; only the pins'
-       order in the file differs (met)
+     - PASS against rxdsp's: outline, pins, antenna figures and obstructions
+       the same, the pins in another order (met)
      - ``make SIGNOFF_NAME=rxdsp-eco1 views``
 
 rxdsp-r2
 --------
 
-The figures below come from release 1.3's build of commit ``df15569``:
-sign-off run s41, layout run r60 and the own checks that ``make signoff``
-ran after s41, unless the table names another source. r60's routed DEF is
-r56's, the last attempt of the record "rxdsp-r2 layout for power", byte for
-byte. rxdsp-r2 keeps rxdsp's targets and adds the power goals of its
-configuration, derived from s22 in the implementation plan.
+rxdsp-r2's release layout is r124, laid out from commit ``bd64db0``, whose
+setup repair behind the tree changes the cells of failing paths alone. Its
+figures come from sign-off run s79 and the own checks after it, unless the
+table names another source. r117, with the unconfined repair, drew
+51.391 mW in the cells (s75) and is superseded. rxdsp-r2 keeps rxdsp's
+targets and adds the power goals of its configuration, derived from s22 in
+the implementation plan. s79 ended SIGNOFF FAIL on its electrical check
+alone.
 
 .. image:: figures/rxdsp-r2_routed.png
    :width: 400
@@ -205,80 +225,93 @@ configuration, derived from s22 in the implementation plan.
      - Measured
      - Source
    * - Power in the sustained workload at most 140.6 mW (90% of s22's)
-     - 140.21 mW (met, estimate: the tables' saving rests on the SRAMs'
+     - 139.45 mW (met, estimate: the tables' saving rests on the SRAMs'
        typical-only view)
      - sign-off power, goals
    * - Cells' power (power_mw less macro_power_mw) at most 51.01 mW (95% of
        s22's)
-     - 51.00 mW (met, by 0.007 mW)
+     - 50.243 mW (met, by 0.767 mW)
      - sign-off power, goals
    * - Setup at ss in func_a, func_b and scan_shift; func_a at least +0.20 ns
-     - func_a +0.347 ns, func_b +3.938 ns, scan_shift +20.547 ns (met)
+     - func_a +0.243 ns, func_b +4.408 ns, scan_shift +21.259 ns (met)
      - sign-off slack
    * - Hold at ss and ff, 50 ps uncertainty
-     - +0.128 ns worst, at ff; +0.326 ns worst at ss (met)
+     - +0.100 ns worst, at ff; +0.316 ns worst at ss (met)
      - sign-off slack
+   * - Slew at most 0.75 ns
+     - 6 pins at 0.7632 ns at ss in func_a (``_069310_/CIN``,
+       ``_069008_/A``) (**missed**)
+     - sign-off electrical
    * - clk_core skew at most 0.6 ns, insertion at most 3.5 ns (aim 3.30 ns)
-     - skew 0.303 ns and insertion 3.247 ns from clk_sa, 3.240 ns from clk_sb at ss; 1.79 ns at tt, 1.20 ns at ff (met; 0.253 ns of margin to 3.5 ns, 0.053 ns inside the aim)
+     - skew 0.419 ns and insertion 3.264 ns from clk_sa, 3.277 ns from
+       clk_sb at ss; 1.80 ns at tt, 1.20 ns at ff (met; 0.223 ns of margin
+       to 3.5 ns, 0.023 ns inside the aim)
      - ``make SIGNOFF_NAME=rxdsp-r2 clock-skew``
-   * - Switchover pulse no narrower than rxdsp's 5.5525 ns (ss) and
+   * - Switchover pulse no narrower than rxdsp's 5.5516 ns (ss) and
        5.5531 ns (ff)
-     - 5.5555 ns on the RTL; on the routed netlist 5.5495 ns at ss and 5.5530 ns at ff (**open**, 6.0 and 2.5 ps short of 5.5555 ns, and 3.0 and 0.1 ps narrower than rxdsp's: listed miss); new clock within 5.61 cycles at ss (met)
+     - 5.5555 ns on the RTL; on the routed netlist 5.5506 ns at ss and
+       5.5526 ns at ff (**open**, 4.9 and 2.9 ps short of 5.5555 ns, and
+       1.0 and 0.5 ps narrower than rxdsp's: listed miss); new clock within
+       5.61 cycles at ss (met)
      - ``make SIGNOFF_NAME=rxdsp-r2 switchover``
    * - CONFIG[11:8] = 2; CORE_STATUS[12] as on revision 1, scanned
-     - the patched bench passes all 12 runs on the RTL and both netlists,
-       and fails on each of the three faults of ``revision2/faults`` and on
-       revision 1's RTL; six chains of 7,733 flops, one more than rxdsp's
+     - the patched bench passes all 12 runs on the RTL and both netlists;
+       six chains of 7,745 flops, one more than rxdsp's (met); every
+       planted fault fails the patched bench, and revision 1's RTL fails it
        (met)
      - sign-off bench, gatesim; ``make r2-faults``; ``make scan-shift``
    * - Table clock gates open for exactly the selected cycles
-     - every table port's edges match its selects in the workload, scan
-       and regs runs (met)
+     - every gated clock and every table port clock as the check requires
+       on the workload, regs and scan runs (met)
      - ``make SIGNOFF_NAME=rxdsp-r2 clock-gates``
    * - Routed netlist equal to the revision's patched RTL
-     - proved; 7,748 registers paired one to one with the patched RTL's, next state and pins (met)
+     - proved by sign-off (met); 7,760 registers paired one to one and
+       proved (met)
      - sign-off equiv, rtl; ``make equivalence-registers``
    * - Static IR drop at most 3% per rail, 8 mW per SRAM
-     - 0.40% on VGND and 0.38% on VPWR of the 1.80 V supply at tt, at 140.2 mW (met, estimate)
+     - 0.40% on VGND and 0.39% on VPWR of the 1.80 V supply at tt, at
+       139.4 mW (met, estimate)
      - sign-off ir
    * - DRC, LVS, antennas, routing; spares within 250 um
-     - 0 DRC markers, LVS clean, no antenna or router violation; 51 clusters, 661 cells, farthest logic cell 222.6 um (met)
+     - 0 DRC markers, LVS clean, no antenna or router violation; 51
+       clusters, 661 cells, farthest logic cell 221.8 um (met)
      - sign-off; ``make check-spares``
 
-rxdsp-r2's power beside rxdsp's, by class, from sign-off's per-instance
-table (``make power-breakdown``), in mW. The SRAM rows rest on the macros'
-typical-only view and are estimates: the view charges a stopped clock
-nothing and an idle edge as much as an access, so on silicon the tables'
-saving is smaller.
+Power of the revision 2 and 3 designs beside rxdsp's, in sign-off's
+groups, in mW. rxdsp-grid64's come from ``make SIGNOFF_NAME=rxdsp-grid64
+power-ir`` after s76, since sign-off's power check stops on it (section
+"rxdsp-grid64"). The SRAM row rests on the macros' typical-only view with
+8 mW added for each SRAM and is an estimate. The view charges a stopped
+clock nothing and an idle edge as much as an access, so on silicon the
+tables' saving is smaller than the 13.3 mW between rxdsp and rxdsp-r2. The
+split by cell class (``make power-breakdown``) was not measured in release
+1.6.
 
-===========================  =============  ================
-Class                        rxdsp (s38)    rxdsp-r2 (s41)
-===========================  =============  ================
-clock tree                   14.961         12.948
-clock gates                  0.073          0.088
-clock mux chain              0.048          0.050
-flops and latches            24.239         24.394
-hold buffers                 0.003          0.036
-repair buffers               5.511          4.677
-logic                        8.666          8.602
-spare cells                  0.202          0.206
-cells                        53.703         51.003
-SRAMs, Liberty (estimate)    38.539         25.205
-SRAMs, 8 mW each (estimate)  64.000         64.000
-total (estimate)             156.242        140.207
-===========================  =============  ================
+=================  ===========  ==============  ===================  ==================
+Group              rxdsp (s72)  rxdsp-r2 (s79)  rxdsp-compact (s77)  rxdsp-grid64 (s76)
+=================  ===========  ==============  ===================  ==================
+clock              13.845       13.128          13.865               12.371
+sequential         24.363       24.454          24.510               24.215
+combinational      14.239       12.662          13.269               13.244
+cells              52.448       50.243          51.644               49.829
+SRAMs (estimate)   102.539      89.204          89.158               89.020
+total (estimate)   154.987      139.447         140.802              138.848
+=================  ===========  ==============  ===================  ==================
 
 rxdsp-compact
 -------------
 
-The figures below come from layout run r81 (flow of commit ``cbcc8e8``,
-four threads), its whole sign-off run s57 and the own checks run after s57
-in the same build. Release 1.4's clean build of commit ``8c09cdd`` gave the
-same routed DEF byte for byte (r86), SIGNOFF PASS with the release bars
-and the same figures (s62), and the same own-check results. rxdsp-compact
-keeps rxdsp-r2's targets and power goals and adds the slot's area goal
-(implementation plan, section "rxdsp-compact", and record "rxdsp-compact
-layout").
+The figures below come from layout run r122 (global placement at 0.60 of
+local density, commit ``0d5a19e``, four threads), its sign-off run s77 and
+the own checks run after s77. rxdsp-compact keeps rxdsp-r2's targets and
+power goals and adds the slot's area goal (implementation plan, section
+"rxdsp-compact", and record "rxdsp-compact layout"). s77 ended SIGNOFF FAIL
+on both power goals and on its fault check, whose late_clock_arm fault
+cannot be judged while the clean design already fails the clock check.
+At 0.65 of local density (r118) the layout did not route, with six shorts
+and -3.61 ns of setup slack, and at 0.55 (r120) it routed clean but with
+3.971 ns of clk_core insertion by the flow. r119, at 0.60, gave r122's
+routed DEF.
 
 .. list-table::
    :header-rows: 1
@@ -289,90 +322,73 @@ layout").
      - Source
    * - Die area at most 6,262,100 um2 (the slot, 79.0% of rxdsp's)
      - 6,262,006 um2 (met)
-     - sign-off goals (s57)
+     - sign-off goals (s77)
    * - Power in the sustained workload at most 140.6 mW
-     - 139.72 mW (met, estimate: the SRAMs' typical-only view)
-     - sign-off power, goals (s57)
+     - 140.80 mW (**missed** by 0.20 mW, estimate: the SRAMs' typical-only
+       view)
+     - sign-off power, goals (s77)
    * - Cells' power at most 51.01 mW
-     - 50.568 mW (met, by 0.44 mW)
-     - sign-off power, goals (s57)
+     - 51.644 mW (**missed** by 0.634 mW)
+     - sign-off power, goals (s77)
    * - Setup at ss in func_a, func_b and scan_shift; func_a at least +0.20 ns
-     - func_a +0.424 ns, func_b +2.689 ns, scan_shift +20.885 ns (met)
-     - sign-off slack (s57)
+     - func_a +0.183 ns (**missed** by 0.017 ns), func_b +4.344 ns,
+       scan_shift +21.425 ns
+     - sign-off slack (s77)
    * - Hold at ss and ff, 50 ps uncertainty
-     - +0.121 ns worst, at ff (met)
-     - sign-off slack (s57)
+     - +0.114 ns worst, at ff; +0.365 ns worst at ss (met)
+     - sign-off slack (s77)
    * - Slew at most 0.75 ns, read data load within the SRAM view's
        27.56 fF
-     - worst 0.697 ns at an SRAM address pin, 24.47 fF at the phase table's
-       dout1[8] (met)
-     - sign-off electrical (s57)
+     - worst 0.618 ns at the phase table's addr0[4], 22.75 fF at its
+       dout1[26] (met)
+     - sign-off electrical (s77)
    * - SRAM read paths (design review, C2)
-     - worst 2.866 ns (phase table) to 4.024 ns (capture 3) at ss in
-       func_a (estimate: typical-only view)
-     - ``make SIGNOFF_NAME=rxdsp-compact read-paths`` after s57
+     - not measured in release 1.6
+     - ``make SIGNOFF_NAME=rxdsp-compact read-paths``
    * - clk_core skew at most 0.6 ns, insertion at most 3.5 ns (aim 3.30 ns)
-     - skew 0.316 ns and insertion 3.364 ns from clk_sa, 3.379 ns from
-       clk_sb at ss; 1.88 ns at tt, 1.25 ns at ff (met; 0.121 ns of margin
-       to 3.5 ns, **0.079 ns over the 3.30 ns aim**)
+     - skew 0.461 ns at ss (met); insertion 3.690 ns from clk_sa and
+       3.707 ns from clk_sb at ss, at capture 0's clk1 (**missed** by
+       0.207 ns); 2.06 ns at tt, 1.37 ns at ff
      - ``make SIGNOFF_NAME=rxdsp-compact clock-skew``
-   * - Switchover pulse no narrower than rxdsp's 5.5525 ns (ss) and
+   * - Switchover pulse no narrower than rxdsp's 5.5516 ns (ss) and
        5.5531 ns (ff)
-     - 5.5555 ns on the RTL; on the routed netlist 5.5536 ns at ss and
-       5.5523 ns at ff (**open**, 1.9 and 3.2 ps short of 5.5555 ns; 1.1 ps
-       wider than rxdsp's at ss and **0.8 ps narrower at ff: listed
-       miss**); new clock within 5.72 cycles (met)
+     - 5.5555 ns on the RTL; on the routed netlist 5.5550 ns at ss (a high
+       pulse) and 5.5528 ns at ff (**open**, 0.5 and 2.7 ps short of
+       5.5555 ns; 3.4 ps wider than rxdsp's at ss and **0.3 ps narrower at
+       ff: listed miss**); new clock within 5.72 cycles (met)
      - ``make SIGNOFF_NAME=rxdsp-compact switchover``
    * - Routed netlist equal to revision 2's patched RTL
-     - proved; 7,748 registers paired one to one, next state and pins
+     - proved; 7,760 registers paired one to one, next state and pins
        (met)
-     - sign-off equiv, rtl (s57); ``make equivalence-registers``
+     - sign-off equiv, rtl (s77); ``make equivalence-registers``
    * - Floorplan: utilization over the L, pins, macro orientation, halos;
        SRAM clock pins within 1,777 um, read faces with rows
-     - 58.6% (57.4 to 61.0%), six chains of 1,288 and 1,289 flops, farthest
-       clock pin 1,739 um (met)
-     - ``make check-floorplan``, ``make check-macros``
-   * - Scan shift, reset, clock gates, spares within 250 um, GDS notch
-     - all pass; 51 clusters of 662 cells, farthest logic cell 222.1 um
-     - own checks after s57
+     - 58.6% (57.4 to 61.0%), six chains of 1,291 and 1,290 flops; both
+       checks pass (met)
+     - ``make check-floorplan``, ``make check-macros``, ``make scan-shift``
+   * - Scan shift, reset, clock gates, GDS notch
+     - all pass
+     - own checks after s77
+   * - Spares within 250 um
+     - 49 clusters of 636 cells, farthest logic cell 220.0 um on the
+       placed layout (met); on the routed layout flop0 of cluster c28 lies
+       in a soft blockage at (2,177.2, 751.6) um, and the check fails on
+       that one miss (**open**)
+     - ``make SIGNOFF_NAME=rxdsp-compact check-spares``
    * - Static IR drop at most 3%, DRC, LVS, antennas, routing
      - 0.36% on VGND and 0.35% on VPWR (estimate), 0 DRC markers, LVS
        clean, no antenna or router violation (met)
-     - sign-off (s57)
+     - sign-off (s77)
    * - No global route overflow before detailed routing (plan)
-     - 54 gcell edges over the adjusted capacity, by one track each
-       (**missed**); the detailed router then closed with no violation
-     - the flow's global route (r81)
+     - 80 gcell edges over the adjusted capacity at the end of the first
+       global route (**missed**); the detailed router then closed with no
+       violation
+     - the flow's global route (r122)
 
-Global routing of r81 ended with 54 gcell edges over the adjusted capacity,
-each by one track and each with free tracks. This misses the plan's bar of
-no global route overflow before detailed routing. The floorplan's runs had
-already ended global routing over it, with 26 edges (r61) and 24 (r62),
-and the overflow of r63 to r80 was not written down. The detailed router
-closed r81 with no violation, and s57's routing and drc checks passed, so
-the released layout stays as it is (record "rxdsp-compact layout", section
-"Global route overflow").
-
-rxdsp-compact's power beside rxdsp-r2's, by class, from sign-off's
-per-instance table (``make power-breakdown``), in mW. The SRAM rows rest on
-the macros' typical-only view and are estimates.
-
-===========================  ================  =====================
-Class                        rxdsp-r2 (s41)    rxdsp-compact (s57)
-===========================  ================  =====================
-clock tree                   12.948            13.093
-clock gates                  0.088             0.087
-clock mux chain              0.050             0.048
-flops and latches            24.394            24.399
-hold buffers                 0.036             0.012
-repair buffers               4.677             3.974
-logic                        8.602             8.744
-spare cells                  0.206             0.210
-cells                        51.003            50.568
-SRAMs, Liberty (estimate)    25.205            25.156
-SRAMs, 8 mW each (estimate)  64.000            64.000
-total (estimate)             140.207           139.724
-===========================  ================  =====================
+The clk_core tree reaches capture 0's SRAM clock last, 3.690 ns from
+clk_sa at ss, and the latest register 3.663 ns, so the tree misses the
+3.5 ns limit by 0.16 to 0.21 ns. rxdsp-compact's power and power by group
+are in the table of section "rxdsp-r2".
 
 The routed layout beside rxdsp's, at the same scale (0.142 px a um):
 
@@ -382,18 +398,14 @@ The routed layout beside rxdsp's, at the same scale (0.142 px a um):
 rxdsp-grid64
 ------------
 
-rxdsp-grid64's figures come from layout run r106 (flow of commit
-``262e751``, four threads), its whole sign-off run s65 and the own checks
-run after s65 in the same build, which gave the figures of r99 with s64
-(record "rxdsp-grid64 layout"). Release 1.5's clean build gave them again
-(r113, s71, record "Release 1.5"). s65 ended SIGNOFF OPEN, and s71, with
-the release bars, SIGNOFF FAIL, because the
-sign-off command stops its power and IR drop checks on this derivative (the
-locked limits give the 1 KB SRAM, which it no longer has, 8 mW); those rows
-stand in ``signoff/pending`` with 'tool:' reasons, and the project's own
-``make SIGNOFF_NAME=rxdsp-grid64 power-ir`` gives the figures in their
-place. It keeps rxdsp-r2's targets and power goals (implementation plan,
-section "rxdsp-grid64").
+rxdsp-grid64's figures come from layout run r121, its sign-off run s76 and
+the own checks run after s76. s76 ended SIGNOFF OPEN, because the sign-off
+command stops its power and IR drop checks and the power goals on this
+derivative (the locked limits give the 1 KB SRAM, which it no longer has,
+8 mW). Those rows stand in ``signoff/pending`` with 'tool:' reasons, and the
+project's own ``make SIGNOFF_NAME=rxdsp-grid64 power-ir`` gives the figures
+in their place. It keeps rxdsp-r2's targets and power goals (implementation
+plan, section "rxdsp-grid64").
 
 .. list-table::
    :header-rows: 1
@@ -403,71 +415,59 @@ section "rxdsp-grid64").
      - Measured
      - Source
    * - Power in the sustained workload at most 140.6 mW
-     - 139.27 mW (met, estimate: the SRAMs' typical-only view; the same
-       check reads rxdsp-r2's release layout 0.30 mW under s41's figure)
-     - ``make power-ir`` after s65 (sign-off power stops: 'tool:' row)
+     - 138.85 mW (met, estimate: the SRAMs' typical-only view)
+     - ``make power-ir`` after s76 (sign-off power stops: 'tool:' row)
    * - Cells' power at most 51.01 mW
-     - 50.25 mW (met, by 0.76 mW; rxdsp-r2 reads 50.90 mW by the same
-       check)
-     - ``make power-ir`` after s65
+     - 49.83 mW (met, by 1.18 mW)
+     - ``make power-ir`` after s76
    * - Setup at ss in func_a, func_b and scan_shift; func_a at least +0.20 ns
-     - func_a +0.529 ns, func_b +4.355 ns, scan_shift +21.006 ns (met)
-     - sign-off slack (s65)
+     - func_a +0.472 ns, func_b +4.310 ns, scan_shift +20.626 ns (met)
+     - sign-off slack (s76)
    * - Hold at ss and ff, 50 ps uncertainty
-     - +0.112 ns worst, at ff (met)
-     - sign-off slack (s65)
+     - +0.118 ns worst, at ff; +0.392 ns worst at ss (met)
+     - sign-off slack (s76)
    * - SRAM read paths, the two faces beyond the reach (design review, E3)
-     - phase table +3.874 ns, error table 1 +3.634 ns at ss in func_a
-       (estimates: typical-only view)
-     - ``make SIGNOFF_NAME=rxdsp-grid64 read-paths`` after s65
+     - not measured in release 1.6
+     - ``make SIGNOFF_NAME=rxdsp-grid64 read-paths``
    * - clk_core skew at most 0.6 ns, insertion at most 3.5 ns (aim 3.30 ns)
-     - skew 0.415 ns and insertion 3.080 ns from clk_sa, 3.092 ns from
-       clk_sb at ss; 1.71 ns at tt, 1.14 ns at ff (met; 0.208 ns inside
-       the aim, 0.408 ns inside the limit)
-     - ``make SIGNOFF_NAME=rxdsp-grid64 clock-skew`` after s65
-   * - Switchover pulse no narrower than rxdsp's 5.5525 ns (ss) and
+     - skew 0.413 ns and insertion 3.339 ns from clk_sa, 3.358 ns from
+       clk_sb at ss; 1.85 ns at tt, 1.22 ns at ff (met; 0.142 ns inside
+       the limit, **0.058 ns over the 3.30 ns aim**)
+     - ``make SIGNOFF_NAME=rxdsp-grid64 clock-skew`` after s76
+   * - Switchover pulse no narrower than rxdsp's 5.5516 ns (ss) and
        5.5531 ns (ff)
-     - 5.5555 ns on the RTL; on the routed netlist 5.5552 ns at ss and
-       5.5534 ns at ff (**open**, 0.3 and 2.1 ps short of 5.5555 ns; 2.7 ps
-       wider than rxdsp's at ss and **0.3 ps narrower at ff: listed
+     - 5.5555 ns on the RTL; on the routed netlist 5.5548 ns at ss and
+       5.5527 ns at ff (**open**, 0.7 and 2.8 ps short of 5.5555 ns; 3.2 ps
+       wider than rxdsp's at ss and **0.4 ps narrower at ff: listed
        miss**); new clock within 5.65 cycles (met)
-     - ``make SIGNOFF_NAME=rxdsp-grid64 switchover`` after s65
+     - ``make SIGNOFF_NAME=rxdsp-grid64 switchover`` after s76
    * - Routed netlist equal to revision 3's patched RTL
-     - proved; 7,655 registers paired one to one, next state and pins
+     - proved; 7,667 registers paired one to one, next state and pins
        (met)
-     - sign-off equiv, rtl (s65); ``make equivalence-registers``
+     - sign-off equiv, rtl (s76); ``make equivalence-registers``
    * - Floorplan: utilization over the L, tied clock pins apart, clock pins
        in use within 1,777 um, read faces with rows or bands, 0.90 mm2 of
        rows within 1 mm of the mux
-     - 48.1% (46.9 to 50.5%), three tied clk1 pins listed, farthest clock
-       pin in use 1,664 um, 1.059 mm2 (met)
+     - 48.0% (46.9 to 50.5%); both checks pass (met)
      - ``make check-floorplan``, ``make check-macros``
    * - Scan shift, reset, clock gates with the shift run, spares within
        250 um, GDS notch
-     - all pass; six chains of 1,274 and 1,273 flops; 61 clusters of 791
-       cells, farthest logic cell 214.8 um; every table gate passes
-       256 of 256 clk_scan edges with scan_en high
-     - own checks after s65
+     - all pass; six chains of 1,276 and 1,275 flops; 60 clusters of 778
+       cells, farthest logic cell 219.3 um
+     - own checks after s76
    * - Static IR drop at most 3%
-     - 0.49% on each rail (met, estimate; the same check reads rxdsp-r2
-       about a quarter higher than s41)
-     - ``make power-ir`` after s65 (sign-off ir stops: 'tool:' row)
+     - 0.49% on VGND and 0.50% on VPWR (met, estimate)
+     - ``make power-ir`` after s76 (sign-off ir stops: 'tool:' row)
    * - DRC, LVS, antennas, routing
      - 0 DRC markers, LVS clean, no antenna or router violation (met)
-     - sign-off (s65)
+     - sign-off (s76)
    * - No global route overflow before detailed routing (plan)
-     - none after the stage's incremental routes (met); r99 missed it by
-       one edge, left by the antenna repair, which r106 routes inside an
-       incremental route
-     - the flow's global route (r106, r99)
+     - not recorded for r121
+     - the flow's global route
 
-Sign-off's power check stops after it has written its per-instance table,
-and that table, classed by ``make SIGNOFF_NAME=rxdsp-grid64
-power-breakdown`` beside rxdsp-r2's s69, sums to 139.480 mW with the
-limits' 8 mW per SRAM and 50.310 mW in the cells (s71, estimates, not a
-sign-off figure). Against rxdsp-r2, the tree draws 0.42 mW less, the flops
-0.41 mW less and the repair buffers 0.34 mW less, and the logic 0.48 mW
-more (record "Release 1.5", section "Power by class of rxdsp-grid64").
+rxdsp-grid64's power by group is in the table of section "rxdsp-r2". The
+planted faults of ``grid64/faults`` and rxdsp-r2's RTL each fail its
+patched bench (``make SIGNOFF_NAME=rxdsp-grid64 grid64-faults`` after s76).
 
 Estimates and weaknesses
 ------------------------
@@ -479,9 +479,10 @@ IR drop are estimates, in every design.
 These weaknesses do not break a target:
 
 * rxdsp-grid64's power and IR drop are judged by the project's own check,
-  not by the sign-off command. On rxdsp-r2 that check reads the power within
-  0.3 mW of s41's but the static drop about a quarter higher, and the cause
-  of the difference in the grid's resistance was not found. Its activity
+  not by the sign-off command. Set against sign-off on rxdsp-r2 (s41), that
+  check read the power within 0.3 mW but the static drop about a quarter
+  higher, and the cause of the difference in the grid's resistance was not
+  found. Its activity
   leaves out the switching of the SRAMs' read data nets (about 0.2 mW).
 * The planted fault of rxdsp-grid64 that lets a host access take port 0 in
   a prefetch cycle is caught first by an assertion in the RTL; with
@@ -490,18 +491,15 @@ These weaknesses do not break a target:
   tried. The testbench's check of a table access's wait has no spare
   margin: the longest wait seen equals the bound in every seed.
 * rxdsp-grid64's mutant survivor in the POINT_COUNT decode (address bit 6)
-  would need over 8,000 points to show, so it stays a survivor.
+  would need over 8,000 points to show, so it stays a survivor. Its
+  mutant check catches 27 of 30 and 15 of 20 (s76).
 * rxdsp-grid64's shift run of the clock gate check runs on the RTL; the
   stitched netlist has not been simulated with scan_en high on the table
   gates beyond the scan shift check's chains.
-* rxdsp-100's setup slack in func_a100 at ss fell from +0.358 ns (release
-  1.1) to +0.195 ns with the spare placement, and its worst path moved from
-  a lane's correlator to the error-term stage's multiplier. Its paths were
-  not compared path by path with release 1.1's.
-* The spare plan asked for 35 to 40 clusters; both bases hold 50, because
-  the logic of the channels and bands round the SRAMs needs clusters of its
-  own. The two clusters behind the outer buffer bands (c00, c01) have no
-  flop, since they lie beyond clk_core's reach from the mux, and the
+* The spare plan asked for 35 to 40 clusters. rxdsp holds 47 and
+  rxdsp-100 50 (r114, r115), because the logic of the channels and bands
+  round the SRAMs needs clusters of its own. The two clusters behind the
+  outer buffer bands (c00, c01) have no flop, since they lie beyond clk_core's reach from the mux, and the
   channel strips between the error tables have holes round their clusters
   (record "Spare cells in both bases").
 * rxdsp-eco1's stalled register is in no scan chain, so scan patterns
@@ -516,17 +514,19 @@ These weaknesses do not break a target:
   models.
 * The sign-off's rtl check settles some compare points in the multipliers,
   the lanes' products and the phase rotor by random simulation rather than
-  by proof. ``make equivalence-registers`` proves every register of each
-  routed netlist against its RTL register (7,741 in rxdsp and rxdsp-100,
-  7,742 in rxdsp-eco1), and ``make signoff`` runs it, but the
+  by proof. ``make equivalence-registers`` pairs the registers of each
+  routed netlist with those of its RTL and proves each pair (7,753 in
+  rxdsp and rxdsp-100, 7,760 in rxdsp-compact, 7,667 in rxdsp-grid64,
+  after s72, s73, s77 and s76), and ``make signoff`` runs it, but the
   sign-off cannot take that proof, and CI, which stops after placement,
   does not run it.
 * The mutant check catches 28 of 30 mutants of the "all" group and 14 of
-  20 of the control group, in rxdsp and rxdsp-100 (s22, s23). Two survivors
+  20 of the control group, in rxdsp and rxdsp-100 (s72, s73). Two survivors
   are caught by ``make clock-gates`` instead, and six more are not seen at
   the ports by any test that we found, for the reasons that the record
   "Mutant check of the bench" gives. That reading rests on the RTL, not on
-  a proof. In rxdsp-eco1 (s24) the "all" group catches 27 of 30: besides
+  a proof. In rxdsp-eco1 the "all" group caught 27 of 30 when it was last
+  judged whole (s24; s80 caught 90% of all mutants): besides
   the survivors of the bases, mutant 1 survives, ``u_host.addr_q[6]`` stuck
   at 0 in a compare of POINT_COUNT's address. The synthesized netlist
   decodes that address twice, and the mutated compare selects only bits
@@ -539,32 +539,26 @@ These weaknesses do not break a target:
   which also lists the testbench's remaining weaknesses of process order).
 * No test turns CLK_SEL back within a switch, which the host port prevents
   by holding such a write (review row S5).
-* rxdsp-r2's cell power meets its goal by 0.007 mW (51.003 against
-  51.01 mW), which is less than a different placement moves it, so any
-  change to its flow must be judged again by sign-off's power check. Its
-  block power rests on the SRAMs' typical-only view, and the tables' saving
-  on silicon is smaller than the 13.3 mW that the view gives.
-* rxdsp-compact's clk_core insertion is 3.364 ns from clk_sa and 3.379 ns
-  from clk_sb at ss, within the 3.5 ns target but 0.079 ns over the plan's
-  3.30 ns aim (design review, C1). Its FIFO and host strip lie 1,200 to
-  1,700 um from the mux, and the tree's latest sinks are there and in the
-  channel under the phase table (record "rxdsp-compact layout").
-* rxdsp-compact's global route ended with 54 gcell edges over the
-  adjusted capacity in r81, against the plan's bar of no overflow before
+* rxdsp-r2's cells' power goal was met by r124 and missed by r117, whose
+  repair behind the tree sized far more cells, so any change to its flow
+  must be judged again by sign-off's power check. Its block power rests on the SRAMs' typical-only view, and the tables'
+  saving on silicon is smaller than the 13.3 mW that the view gives.
+* rxdsp-compact's first global route ended with 80 gcell edges over the
+  adjusted capacity in r122, against the plan's bar of no overflow before
   detailed routing (section "rxdsp-compact" above). The detailed router
-  closed with no violation, and s57's routing and drc checks pass.
+  closed with no violation, and s77's routing and drc checks pass.
 * rxdsp-compact's slew on the routed layout is closed by sizing up, after
   detailed routing, the driver of every net that the flow's own timer reads
-  over 0.65 ns with the kit's maximum-RC rules (301 drivers in r81, flops
-  among them). That threshold rests on one comparison of that timer with
+  over 0.65 ns with the kit's maximum-RC rules, flops among them. That
+  threshold rests on one comparison of that timer with
   sign-off's (0.674 to 0.701 ns there against 0.759 ns), so a changed
   layout must be judged again by sign-off's electrical check.
 * ``make read-paths`` reports each SRAM's worst read path and fails where an
   SRAM has no timed read path. ``make read-paths-bad`` sees it fail on a
   copy of func_a's constraints that makes the phase table's read data false
-  (on release 1.4's build of rxdsp-compact); the report gave s57's figures
-  again on s62. It reads the SRAMs' typical-only view, so its slacks are
-  estimates.
+  (on release 1.4's build of rxdsp-compact). It reads the SRAMs'
+  typical-only view, so its slacks are estimates. It was not run on
+  release 1.6's layouts.
 * The revision bench cannot see a table gate that never closes, since
   software cannot; only ``make SIGNOFF_NAME=rxdsp-r2 clock-gates`` catches
   it. Its shift run, added in release 1.5, raises scan_en with test_mode
@@ -580,10 +574,7 @@ These weaknesses do not break a target:
   after 3.4 (rxdsp-grid64's placement), 6.8 (rxdsp's and rxdsp-compact's
   flow), 10.0 (clock gates, rxdsp-eco1's faults, rxdsp-r2's bench) and
   10.6 minutes (the benches of rxdsp, rxdsp-100, rxdsp-eco1 and
-  rxdsp-grid64). At ``27a1ca7`` and ``9627ac0`` the same steps took 731
-  and 767 s, also alone. Before: 23 of 23 in 642 s at ``fc0f420``; 33.4 minutes
-  at ``e78a608`` with the same steps one after the other, alone; 24.6 minutes at ``94eb99f`` and 33.8 at ``f79470f``,
-  both beside builds.
+  rxdsp-grid64).
 * rxdsp-eco1's surviving mutant (POINT_COUNT bits 15:12) stays without a
   test, since a test would reopen rxdsp-eco1's release (review row P4).
 * The DEF keeps the bounding square as its die area with the notch blocked,
@@ -595,7 +586,9 @@ Own checks
 
 The project's own checks cover what the sign-off command does not measure:
 scan shift through every chain and a four-state reset simulation on the
-routed netlist, utilization over the L, clk_core skew and insertion delay,
+routed netlist, each reset raced against the other domain's clock on the
+routed netlist with delays, the register port's and the resets' latencies on
+the RTL, utilization over the L, clk_core skew and insertion delay,
 switchover on the RTL and on the routed netlist with delays at ss and ff,
 the clock gates on the RTL, every register of the routed netlist against the
 RTL, a GDS with nothing in the notch, the spare clusters of each base,
@@ -603,7 +596,8 @@ for rxdsp-eco1 its planted faults and its LEF against rxdsp's, for
 rxdsp-r2 its planted faults and the table clock gates, and for
 rxdsp-compact its floorplan-only check (``make check-macros``). ``make
 signoff`` runs them all after the sign-off run, except the LEF comparison,
-which ``make views`` runs, and each has been seen to fail on a broken input:
+which ``make views`` runs, and the reset race and latency benches, which
+are run on their own. Each has been seen to fail on a broken input:
 the switchover and clock skew checks through the faults of the sign-off
 configuration, the others through their own ``-bad`` targets or
 ``--bad`` options. ``make clock-gates`` runs the bench's workload and scan
@@ -619,6 +613,16 @@ port 1 clocks must show no edge. For rxdsp-grid64 the own checks add
 ``make power-ir`` (workload power and static IR drop, standing in for the
 sign-off checks that stop on it) and its planted faults
 (``make grid64-faults``).
+
+In release 1.6 ``make SIGNOFF_NAME=<design> signoff-design`` ran the own
+checks after each sign-off run. ``make reset-race`` ran on rxdsp alone
+(r114, after s72) and passed all 2,132 trials in 1,888 s (record "Reset
+race on the routed netlist"). It was not run on the other five designs.
+rxdsp-100 and rxdsp-eco1 carry rxdsp's reset
+RTL, and the revisions' patches change neither the reset synchronizers nor
+the clears of the crossings. On the RTL of commit ``d0be509``, ``make
+latency`` passes, and ``make latency-bad`` fails on the one bound that it
+tightens.
 
 Unit benches of the RTL units are in ``tests/unit/``, and the test cases
 that the reference model generates are in ``tests/cases/``.
@@ -654,6 +658,11 @@ Command                         Result
                                 sees it fail)
 ``make read-paths``             each SRAM's worst read path at ss in func_a, on a design's
                                 sign-off run (``read-paths-bad`` sees it fail)
+``make latency``                register port, point and reset latencies of the RTL over 12
+                                clock phases against their bounds (``latency-bad`` sees it fail)
+``make reset-race``             each reset swept over a cycle of the other domain's clock on
+                                the routed netlist with SDF at ss (``reset-race-bad`` sees
+                                it fail on a netlist with the old reset crossings)
 ``make beside-picture``         rxdsp-compact's routed picture beside rxdsp's, same scale
 ==============================  ==========================================================
 
@@ -678,17 +687,17 @@ copies. The integration notes list each file with the run that made it, for
 the six designs, and give the revision field, the stalled register's scan
 on each revision and the spare cell map.
 
-In release 1.4, ``make SIGNOFF_NAME=<design> views`` built the hand-off of
-each of the five designs on the build of ``8c09cdd``, rxdsp-compact's first
-and the four released designs' after the record was first written (record
-"Release 1.4", section "Hand-off views of the four released designs").
-Every check of each folder passed.
-
-In release 1.5 the same target built all six on the release build of
-``01e0fa2`` (r108 to r113, s66 to s71), and every check of each folder
-passed. The five released designs' abstracts and netlists are byte-equal
-to release 1.4's, and their GDS files differ only in the dates of their
-records (``strmcmp`` finds no difference, and fails on two different
-designs). ``views-bad``, ``check-lef-notch-bad`` and
-``check-gds-notch-bad`` refused rxdsp-grid64's broken copies (record
-"Release 1.5", section "Hand-off views").
+In release 1.6, ``make SIGNOFF_NAME=<design> views`` ran after each
+design's sign-off run, with the runs named on make's command line
+(``LAYOUT_RUN``, ``SIGNOFF_RUN``). It built rxdsp's hand-off from r114 and
+s72, rxdsp-100's from r115 and s73, rxdsp-compact's from r122 and s77 and
+rxdsp-grid64's from r121 and s76, and every check of the four folders
+passed, and so did rxdsp-r2's from r124 and s79 and rxdsp-eco1's from r125
+and s80.
+The manifests of rxdsp and rxdsp-100 name commit ``85391d7-dirty``, since
+the working tree held the pictures and ``runs/signoff.csv`` that the build
+was writing, and no source differed from that commit. Those of
+rxdsp-compact and rxdsp-grid64 name ``bd64db0-dirty``, whose one change to
+the flow is a setting of rxdsp-r2's. ``views-bad``,
+``check-lef-notch-bad`` and ``check-gds-notch-bad`` last refused their
+broken copies in release 1.5's build.

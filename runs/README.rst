@@ -335,6 +335,42 @@ route figures were not read, since their DEFs equal release 1.4's. s71
 ended SIGNOFF FAIL on rxdsp-grid64's power and IR drop items, which stand
 in ``signoff/pending`` as 'tool:' rows; the others ended SIGNOFF PASS.
 
+r114 to r125 are release 1.6's layouts of the mended RTL (record "Release
+1.6"). A clean checkout of commit ``d0be509`` built them with ``make
+SIGNOFF_NAME=NAME gds finish NUM_CORES=4``, and ``make
+SIGNOFF_NAME=NAME signoff-design SIGNOFF_ARGS=--record`` judged each
+release layout. r118 to r120 are rxdsp-compact's trials of the global
+placement density, and r123 rxdsp-r2's trial of the confined repair
+behind the tree, on clones. WNS, TNS and hold are sign-off's for the
+judged layouts (ss in the main mode, worst at ff) and the flow's for the
+trials, marked (flow). Overflow is the end of the first global route, in
+gcell edges over the adjusted capacity, by the flow's log. DRC is
+sign-off's marker count, or the detailed router's violations where no
+sign-off ran, and the cell area is sign-off's.
+
+====  =============  ===============================  ========  =====  =============  =====  =============  ========  =========  =========
+Run   Design         Change                           Sign-off  Stage  WNS            TNS    Hold           Overflow  DRC        Cell area
+====  =============  ===============================  ========  =====  =============  =====  =============  ========  =========  =========
+r114  rxdsp          mended resets                    s72       final  +1.217         0.000  +0.120         4         0          573,274
+r115  rxdsp-100      mended resets                    s73       final  +0.609         0.000  +0.117         1         0          566,696
+r116  rxdsp-eco1     change list of r114, 26 nets     s78       final  n/r            n/r    n/r            -         n/r        n/r
+r117  rxdsp-r2       mended resets                    s75       final  +0.382         0.000  +0.104         7         0          562,598
+r118  rxdsp-compact  mended resets, density 0.65      -         route  -3.612 (flow)  n/r    n/r            254       6 (route)  -
+r119  rxdsp-compact  density 0.60                     -         final  +0.268 (flow)  0.000  +0.125 (flow)  80        0 (route)  -
+r120  rxdsp-compact  density 0.55                     -         final  +0.397 (flow)  0.000  +0.126 (flow)  32        0 (route)  -
+r121  rxdsp-grid64   mended resets                    s76       final  +0.472         0.000  +0.118         1         0          554,412
+r122  rxdsp-compact  r119 on the release checkout     s77       final  +0.183         0.000  +0.114         80        0          543,471
+r123  rxdsp-r2       repair behind the tree confined  -         final  +0.115 (flow)  0.000  +0.108 (flow)  13        0 (route)  -
+r124  rxdsp-r2       r123 on the release checkout     s79       final  +0.243         0.000  +0.100         13        0          534,961
+r125  rxdsp-eco1     change list of r114, 27 nets     s80       final  +1.217         0.000  +0.120         -         0          573,274
+====  =============  ===============================  ========  =====  =============  =====  =============  ========  =========  =========
+
+r118 stopped in its report step, since the extraction found twelve faults
+of the layout after the detailed router left six shorts. s74 was stopped
+and s78 stopped after its electrical check failed (record "Release 1.6",
+sections "rxdsp-eco1" and "Runs stopped or refused"), and r116 and r117 are
+superseded by r125 and r124. rxdsp-100's WNS is func_a100's (10 ns).
+
 Runs of rxdsp-100
 -----------------
 
@@ -418,7 +454,10 @@ s20), "rxdsp-eco1" (r41 to r43), "Release 1.2" (r44 to r46, s22 to
 s27), "Power of rxdsp at release 1.2" (s28), "rxdsp-r2 layout for power"
 (r47 to r56, s29 to s37), "Release 1.3" (r57 to r60, s38 to s45),
 "rxdsp-compact floorplan" (r61, r62), "rxdsp-compact layout" (r62 to r81,
-s46 to s57) and "Release 1.4" (r82 to r86, s58 to s62).
+s46 to s57), "Release 1.4" (r82 to r86, s58 to s62), "rxdsp-grid64
+floorplan", "rxdsp-grid64 layout" (to r106, s63 to s65), "Release 1.5"
+(r100 to r113, s66 to s71), "Reset race on the routed netlist" and
+"Release 1.6" (r114 to r125, s72 to s80).
 
 The sign-off's mutant check of the bench ran as m1 to m5, and the record
 "Mutant check of the bench" gives each survivor and the test that covers it.
