@@ -287,12 +287,10 @@ CI
 
 ``bash .ci/run`` ran from a fresh clone of commit ``bd64db0`` with an empty
 HOME, beside the sign-off runs of this build rather than alone: 32 of 32
-steps passed in about 14.5 minutes (20:55 to 21:10). The later commits of
-this release change rxdsp-eco1's change list, its generator and the bound
-of its configuration on nets routed again (``1f948f6``), the
-``readme-picture`` target, the documents and the records. CI runs none of
-the change list's steps, and ``signoff validate`` read the changed
-configuration; CI was not run again on the last commit.
+steps passed in about 14.5 minutes (20:55 to 21:10). It ran again from a
+fresh clone of ``527c14d``, which holds this record's first version, with
+an empty HOME and nothing else running: 32 of 32 steps passed in about 13
+minutes (23:02 to 23:15), within the aim of 20 minutes.
 
 Not checked
 -----------
