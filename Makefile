@@ -36,6 +36,8 @@ CLOCK_SKEW_MODES := func_a100 func_b
 SAMPLE_A_PERIOD := 10.0
 # release 1.0's bounding square in um, kept whatever this netlist's area
 OUTLINE_SIDE := 2815.20
+# spare cells held where the tree stage left them (flow/post_cts.tcl)
+export SPARES_FIRM := 1
 else ifeq ($(SIGNOFF_NAME),rxdsp-eco1)
 BUILD := $(REPO)/build/flow-eco1
 REPORTS := $(REPO)/build/reports-eco1

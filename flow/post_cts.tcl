@@ -24,12 +24,13 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# With SPARES_FIRM=1 (rxdsp-r2) the spare gates and ties stay where the
-# tree stage left them, since later legalization once moved two of them
-# into a soft blockage. The flops stay free.
+# With SPARES_FIRM=1 every spare cell stays where the tree stage left it,
+# since later legalization moved spare gates and flops into soft
+# blockages. The flops are held only from here on, because the tree
+# builder must still be free to reach them.
 if { [info exists ::env(SPARES_FIRM)] && $::env(SPARES_FIRM) eq "1" } {
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential] } {
+    if { [string match spare_* [$inst getName]] } {
       $inst setPlacementStatus FIRM
     }
   }
