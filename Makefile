@@ -96,8 +96,14 @@ CTS_MAX_SLEW := 0.200
 # rxdsp's first stage of the tree, which sets the load of the mux's OR and
 # so the narrowest clk_core pulse (flow/first_stage.tcl)
 export CLOCK_FIRST_STAGE := rxdsp
-# spare gates and ties held where the tree stage left them (flow/post_cts.tcl)
+# spare cells held where the tree stage left them (flow/post_cts.tcl)
 export SPARES_FIRM := 1
+# Repair on the routed layout as on rxdsp-compact (flow/route_repair.tcl),
+# since sign-off's extraction read 0.763 ns of slew at ss on pins that the
+# flow's repair had left at 90% of the 0.75 ns limit.
+export ROUTE_REPAIR_SLEW := 0.65
+export ROUTE_REPAIR_SETUP := 0.3
+export ROUTE_REPAIR_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 else ifeq ($(SIGNOFF_NAME),rxdsp-compact)
 BUILD := $(REPO)/build/flow-compact
 REPORTS := $(REPO)/build/reports-compact
