@@ -599,7 +599,7 @@ CHECK_SPARES = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(SRAM_LEFS)" \
 	openroad -exit -no_init $(REPO)/scripts/check_spares.tcl
 SPARE_CHANGES := $(if $(filter rxdsp-eco1,$(SIGNOFF_NAME)),CHANGE_LIST=$(REPO)/eco/rxdsp-eco1.changes)
 
-check-spares: $(BUILD)/def/6_final.def
+check-spares: $(BUILD)/def/6_final.def $(if $(SPARE_CHANGES),,$(BUILD)/def/3_place.def)
 	$(if $(SPARE_CHANGES),,DEF_FILE=$(BUILD)/def/3_place.def $(CHECK_SPARES) &&) \
 	$(SPARE_CHANGES) DEF_FILE=$(BUILD)/def/6_final.def $(CHECK_SPARES)
 
