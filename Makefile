@@ -214,6 +214,11 @@ export GPL_KEEP_OVERFLOW := 0
 CTS_MAX_SLEW := 0.200
 export CLOCK_FIRST_STAGE := rxdsp
 export SPARES_FIRM := 1
+# the first stage's buf_12 on the body arm's buffer without the
+# tree builder's cells between (flow/or_load.tcl)
+export CLOCK_ROOT_DIRECT := 1
+# the clock mux's own nets on met1 and met2 (flow/global_route.tcl)
+export CLOCK_MUX_LOW_LAYERS := 1
 # Behind the tree, slew and capacitance first, since the spare flops'
 # reset net arrives there unbuffered, and then the flow's timing repair over
 # all cells, since a repair of failing paths' cells alone changed nothing

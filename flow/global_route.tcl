@@ -57,3 +57,29 @@ if { [info exists ::env(POWER_RECOVERY_MARGIN)] && $::env(POWER_RECOVERY_MARGIN)
     report_worst_slack -min
   }
 }
+
+# With CLOCK_MUX_LOW_LAYERS=1 the short nets between the clock mux's held
+# cells route on met1 and met2. As clock nets they would take met3 and met4
+# like the tree, and in rxdsp-grid64 their vias up and down filled the
+# vertical tracks of the gcell at the notch's inner corner, one over its
+# capacity, where the tree's first stage leaves the mux.
+if { [info exists ::env(CLOCK_MUX_LOW_LAYERS)] && $::env(CLOCK_MUX_LOW_LAYERS) eq "1" } {
+  set mux_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if { ![regexp {^u_clock_mux\.(u_test_mux_[ab]\.u_(functional|test|output)|u_gate_[ab]\.u_cell|u_invert_[ab]|u_or)$} $name] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isOutputSignal] && $net ne "NULL" } {
+        set_net_routing -layers met1-met2 [get_nets [$net getName]]
+        lappend mux_nets [$net getName]
+      }
+    }
+  }
+  if { [llength $mux_nets] != 11 } {
+    error "[llength $mux_nets] clock mux nets found, 11 expected"
+  }
+  puts "clock mux nets on met1 and met2: [lsort $mux_nets]"
+}

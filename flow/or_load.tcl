@@ -67,6 +67,81 @@ if { [llength $chain] > 0 } {
   puts "OR load: [llength $chain] buffers moved behind clk_core_north_buffer, [join [lmap inst $chain { $inst getName }] { }]"
 }
 
+# With CLOCK_ROOT_DIRECT=1 the buf_12 drives the body arm's buffer itself.
+# The tree builder treats the buf_12's net as a clock of its own and hangs
+# a small tree of its own cells between it and the arm buffers, which in
+# rxdsp-grid64 delayed the body arm, whose 6,945 sinks set the insertion
+# delay, by 0.16 ns. On the body arm's way those cells are taken out, with
+# their nets, where the inversions on the way cancel. The east arm keeps
+# its way, since without it the east arm's SRAMs came 0.77 ns before the
+# latest register.
+if { [info exists ::env(CLOCK_ROOT_DIRECT)] && $::env(CLOCK_ROOT_DIRECT) eq "1" } {
+  set root_net [[$root findITerm X] getNet]
+  set removed {}
+  foreach arm {body} {
+    set buffer [$block findInst clk_core_${arm}_buffer]
+    set net [[$buffer findITerm A] getNet]
+    set inversions 0
+    set path {}
+    while { $net ne $root_net } {
+      set driver ""
+      foreach pin [$net getITerms] {
+        if { [$pin getIoType] eq "OUTPUT" } {
+          set driver [$pin getInst]
+        }
+      }
+      if { $driver eq "" || [buffer_output $driver] eq "" || [llength $path] > 8 } {
+        error "clk_core_${arm}_buffer is not behind clk_core_root_buffer through tree cells alone"
+      }
+      if { [buffer_output $driver] eq "Y" } {
+        incr inversions
+      }
+      lappend path $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if { $inversions % 2 } {
+      error "clk_core_${arm}_buffer is behind an odd number of inverters"
+    }
+    if { [llength $path] > 0 } {
+      $buffer setDoNotTouch 0
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $root_net
+      $buffer setDoNotTouch 1
+      lappend removed {*}$path
+    }
+  }
+
+  # cells of that tree left without a load, from the leaves up; those on
+  # the east arm's way stay
+  set changed 1
+  while { $changed } {
+    set changed 0
+    foreach inst [lsort -unique $removed] {
+      set output [$inst findITerm [buffer_output $inst]]
+      set net [$output getNet]
+      set loaded 0
+      if { $net ne "NULL" } {
+        foreach pin [$net getITerms] {
+          if { [$pin getIoType] eq "INPUT" } {
+            set loaded 1
+          }
+        }
+      }
+      if { !$loaded } {
+        set name [$inst getName]
+        odb::dbInst_destroy $inst
+        if { $net ne "NULL" } {
+          odb::dbNet_destroy $net
+        }
+        set removed [lsearch -all -inline -not -exact $removed $inst]
+        puts "clock root: $name taken out"
+        set changed 1
+        break
+      }
+    }
+  }
+}
+
 set loads {}
 foreach iterm [$core_net getITerms] {
   if { [$iterm getIoType] eq "INPUT" } {
