@@ -18,8 +18,8 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["met4", "via3", "met5", "via4"]
 reason = "a metal-only change from spare cells: the front-end layers, the upper two metals and their vias are the base's masks"
 
-# The change list connects 27 nets and takes spare inputs off the tie nets of
-# three clusters, so at most 30 nets are routed again.
+# The change list connects 26 nets and takes spare inputs off the tie nets of
+# four clusters, so 30 nets are routed again.
 [[goal]]
 figure = "cells_added"
 max = 0
