@@ -607,9 +607,13 @@ Cells are named ``spare_<cluster>_<kind><index>`` and the tie
 is on the host clock and the host reset, and every other flop on clk_core
 and the core reset, both joined before the tree is built so that the tree
 balances them and an ECO changes no clock or reset net. Gates are
-dont_touch. Flops are left free, since a dont_touch flop stops the tree
-builder, and the spare check counts them in the final layout. Spare flops are
-in no scan chain, so the six chains keep their order and length.
+dont_touch. Flops are not, since a dont_touch flop stops the tree builder,
+and the spare check counts them in the final layout. In rxdsp-100,
+rxdsp-r2, rxdsp-compact and rxdsp-grid64 each spare cell is held FIRM from
+the repair behind the tree on (``SPARES_FIRM``), since the later
+legalizations had moved a gate and a flop into soft blockages. rxdsp's
+layout, and so rxdsp-eco1's base, keeps them free. Spare flops
+are in no scan chain, so the six chains keep their order and length.
 
 Every logic cell must lie within 250 um (Manhattan) of a cluster, and no
 spare may lie in a macro halo, a placement blockage or the notch. The
@@ -776,6 +780,14 @@ repair margins              slew and capacitance repaired to 90% of their limits
                             sign-off reads up to 9% more load than the flow
 power recovery              cells sized down on the global routes wherever every mode
                             keeps 0.40 ns of setup slack
+failing paths alone         setup repair behind the tree and on the global routes changes
+                            the cells of failing paths alone (``REPAIR_FEW_CELLS``)
+spares held                 every spare cell stays where the tree stage left it
+                            (``SPARES_FIRM``), clear of the soft blockages
+slew on the routed layout   the drivers of nets over 0.65 ns by the kit's maximum-RC rules
+                            one size larger, then rounds of repair on the extracted wires
+                            (``ROUTE_REPAIR_*``, as rxdsp-compact), since sign-off read
+                            pins at 0.763 ns that the flow's repair had left at 90%
 ==========================  ==================================================================
 
 Every attempt is judged after the tree by its clk_core insertion, corrected
@@ -992,6 +1004,9 @@ ROUTE_REPAIR_SLEW,       0.65 ns, 0.3 ns and the kit's maximum-RC rules: after d
 ROUTE_REPAIR_SETUP,      routing, the drivers of nets over 0.65 ns with sign-off's
 ROUTE_REPAIR_RULES       slow-corner rules one size larger, then rounds of repair on the
                          extracted wires that keep 0.3 ns of setup slack (r73 to r81)
+GLOBAL_PLACEMENT_ARGS    ``-density 0.60``: at 0.65 the mended netlist's global route ends
+                         over 250 edges over capacity north of the phase table and the
+                         layout does not route (r118, r126)
 =======================  ================================================================
 
 The channel mouths' soft blockages in ``flow/macros_compact.tcl`` are 40 um
@@ -1318,6 +1333,11 @@ ROUTE_RESERVE             0.2 0.1 0 0: no global routing reserve on met3 and met
 ROUTE_REPAIR_SLEW,        0.65 ns, 0.3 ns and the kit's maximum-RC rules, rxdsp-compact's
 ROUTE_REPAIR_SETUP,       repair on the routed layout
 ROUTE_REPAIR_RULES
+CLOCK_ROOT_DIRECT         1: the body arm's buffer on the first stage's buf_12 itself, without
+                          the tree builder's cells between, which delayed the arm that sets
+                          the insertion by 0.16 ns (r121 against r135)
+CLOCK_MUX_LOW_LAYERS      1: the clock mux's short nets on met1 and met2, so that the gcell at
+                          the notch's corner keeps its vertical tracks (r135 against r136)
 ========================  =================================================================
 
 Every shared script reads these with rxdsp's value as its default, so the
