@@ -414,8 +414,9 @@ argument.
      - moderate
      - The pulse is barred at rxdsp's 5.5525 ns (ss) and 5.5531 ns (ff) and
        listed as in rxdsp.
-     - ``make SIGNOFF_NAME=rxdsp-r2 switchover``: missed at ss by 3.0 ps
-       and at ff by 0.1 ps, listed in the pending list
+     - ``make SIGNOFF_NAME=rxdsp-r2 switchover``: on r138 (release 1.7)
+       5.5501 ns at ss and 5.5531 ns at ff, missed at ss by 2.4 ps and met
+       at ff, listed in the pending list
    * - Q5
      - The interface specification had CORE_STATUS[12] on revision 1 only
        and in no scan chain, so a bench written from it would expect 0 on
@@ -440,10 +441,11 @@ argument.
        clock pin 1,739 um) and its bad copy with error table 1 in the
        corner (1,949 um, fails); the clock check on the routed design
        against 3.30 ns: r81's flow read 3.235 ns from clk_sa at ss, and
-       ``make SIGNOFF_NAME=rxdsp-compact clock-skew`` after s57 read
-       3.364 ns from clk_sa and 3.379 ns from clk_sb at ss (within
-       3.5 ns, 0.079 ns over the aim; skew 0.316 ns), the same after
-       release 1.4's s62 on the same layout (r86)
+       ``make SIGNOFF_NAME=rxdsp-compact clock-skew`` on release 1.7's
+       r140 (parasitics of s90) reads 3.638 ns from clk_sa and 3.660 ns
+       from clk_sb at ss, over 3.5 ns (skew 0.425 ns), listed in the
+       pending list with its cause (record "Release 1.7"); release 1.5's
+       layout of the old netlist read 3.364 ns
    * - C2
      - Both faces of every table read. With 30 um halos a 60 um channel has
        no rows, and error table 1's lower face would run 172 to 560 um to
@@ -501,8 +503,10 @@ argument.
        the insertion after the tree (``make SIGNOFF_NAME=rxdsp-grid64
        cts``) against 3.30 ns. Passes: only the tables' clk0 pins are
        measured (the phase table's at 1,664 um), the two far faces feed
-       buffer bands; read paths at ss after s63 +3.874 ns (phase table) and
-       +3.634 ns (error table 1), estimates; insertion 3.088 and 3.110 ns
+       buffer bands; read paths at ss on release 1.7's r139 after s89
+       +3.920 ns (phase table) and +3.643 ns (error table 1), estimates;
+       insertion 3.208 and 3.226 ns on r139 with s88's parasitics; in
+       release 1.5, 3.088 and 3.110 ns
        after the tree (r99, corrected), 3.080 and 3.092 ns on the routed
        layout with s63's parasitics
    * - D3
@@ -553,7 +557,9 @@ argument.
      - the insertion after the tree (``make SIGNOFF_NAME=rxdsp-grid64 cts``)
        and on the routed layout (``make SIGNOFF_NAME=rxdsp-grid64
        clock-skew``) against 3.30 ns; sign-off power by class beside
-       rxdsp-r2's. Insertion 3.088 and 3.110 ns after the tree (r99,
+       rxdsp-r2's. Insertion 3.208 and 3.226 ns on release 1.7's routed
+       layout (r139) with s88's parasitics, inside the aim; in release
+       1.5, 3.088 and 3.110 ns after the tree (r99,
        corrected) and 3.080 and 3.092 ns on the routed layout (r106) with s65's
        parasitics, inside the aim; the cells' power by the project's own
        check 0.65 mW below rxdsp-r2's (D3), the breakdown by class not run
@@ -622,7 +628,9 @@ argument.
        swept in 0.05 ns steps over a cycle of the other clock around five
        events, 2,132 trials. Release 1.5's netlist failed 246 in all five
        cases and the mended one none (record "Reset race on the routed
-       netlist"); ``make reset-race-bad`` fails on the old netlist
+       netlist"), and in release 1.7 every design's release layout passed
+       all trials (record "Release 1.7"); ``make reset-race-bad`` fails on
+       the old netlist
 
 The second reading also asked for the longest wait of a host table access
 at each lane count. From the table port's schedule it is 4 cycles of

@@ -25,19 +25,21 @@ hand-off files, and each has its own hand-off folder and manifest.
 
 rxdsp and rxdsp-100 carry spare cells in their base layers. Release 1.6
 changed the RTL of all six designs (the reset crossings, design review row
-F1), so every layout was made anew, from a clean checkout of commit
-``d0be509`` (``0d5a19e`` for rxdsp-compact, ``bd64db0`` for rxdsp-r2 and
-the change list of ``1f948f6`` for rxdsp-eco1). Each figure below names the run that made it:
+F1). rxdsp's layout is release 1.6's, and release 1.7 laid out the other
+designs anew at commits ``36e0e71`` to ``dfbd270`` (record "Release 1.7").
+Each figure below names the run that made it. Where a design has two
+sign-off runs, the first recorded its figures and the second applied the
+release bars; the hand-off views come from the second:
 
 =============  ==========  ============
 Design         Layout run  Sign-off run
 =============  ==========  ============
-rxdsp          r114        s72
-rxdsp-100      r115        s73
-rxdsp-eco1     r125        s80
-rxdsp-r2       r124        s79
-rxdsp-compact  r122        s77
-rxdsp-grid64   r121        s76
+rxdsp          r114        s72, s83
+rxdsp-100      r137        s84, s85
+rxdsp-eco1     r141        s92, s93
+rxdsp-r2       r138        s86, s87
+rxdsp-compact  r140        s90, s91
+rxdsp-grid64   r139        s88, s89
 =============  ==========  ============
 
 Figures that name r30 or r31 were measured on the layouts of releases
@@ -199,36 +201,35 @@ analysis and time scan_en as an input on clk_scan. Every port then has a
 budget of 10 ns on clk_scan.
 
 For rxdsp-100, setup binds in func_a100 at every corner, and hold binds at
-ff, where the three functional modes share one worst path. Sign-off run s73
-(layout r115) gives, in ns:
+ff, where the three functional modes share one worst path. Sign-off run s85
+(layout r137) gives, in ns:
 
 ==========  ========  ========  ========  ========  ========  ========
 Mode        Setup ss  Setup tt  Setup ff  Hold ss   Hold tt   Hold ff
 ==========  ========  ========  ========  ========  ========  ========
-func_a100   0.609     3.148     3.566     0.382     0.224     0.117
-func_a      1.687     3.671     4.088     0.382     0.224     0.117
-func_b      3.293     4.212     4.563     0.383     0.224     0.117
-scan_shift  20.950    21.910    22.333    0.279     0.246     0.123
+func_a100   1.047     3.139     3.567     0.428     0.233     0.122
+func_a      2.125     3.661     4.089     0.428     0.233     0.122
+func_b      3.294     4.212     4.562     0.429     0.233     0.122
+scan_shift  20.933    21.898    22.332    0.327     0.241     0.124
 ==========  ========  ========  ========  ========  ========  ========
 
-The worst setup path at ss runs in port 0's multiplier of the error-term
-stage (``u_error.g_port[0].u_multiplier.operand_coefficient_i[3]`` to
-``u_error.g_port[0].u_multiplier.shared_low[32]``); func_a has the same
-worst path with 1.078 ns more. For rxdsp, sign-off run s72 (layout r114)
-gives setup slacks at ss of 1.217 ns in func_a, 4.424 ns in func_b and
-21.300 ns in scan_shift, and hold slacks of 0.120 ns at ff and 0.304 ns at
-ss. rxdsp-eco1's slacks on r125 (s80) are rxdsp's to the digit, and its
-electrical check fails on the change's own wire (Results document, section
+The worst setup path at ss runs in lane 1's multiplier
+(``u_lane[1].u_unit.i_lo_c[8]`` to ``u_lane[1].u_unit.i_prod_d[28]``).
+For rxdsp, sign-off runs s72 and s83 (layout r114) give setup slacks at ss
+of 1.217 ns in func_a, 4.424 ns in func_b and 21.300 ns in scan_shift, and
+hold slacks of 0.120 ns at ff and 0.304 ns at ss. rxdsp-eco1's slacks on
+r141 (s93) are rxdsp's to the digit, and every changed net stays at 0.68
+of its slew and capacitance limits or less (Results document, section
 "rxdsp-eco1").
 
 The timing models carry the block's clock insertion as the clock tree path
 of each clock pin, from the pin to the registers. The top's clock trees
 should allow for it, and the top must time the block with propagated
 clocks, since with ideal clocks OpenSTA takes this insertion back off every
-arc of the model. The shortest and longest clock tree paths of release
-1.6's models were not read out. As a guide, the own clock check puts
+arc of the model. The shortest and longest clock tree paths of the
+models were not read out. As a guide, the own clock check puts
 clk_core's latest sink at 3.229 ns from clk_sa at ss and 1.212 ns at ff in
-rxdsp (r114), and 3.266 ns from clk_sa at ss in rxdsp-100 (r115).
+rxdsp (r114), and 3.279 ns from clk_sa at ss in rxdsp-100 (r137).
 
 Switching the sample clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,20 +258,20 @@ CORE_STATUS      3     running side as the core sees it, 0 for A, 1 for B
 
 A switch completes within 8 cycles of the slower clock. clk_core's pulses
 follow each source's own to within a few picoseconds. clk_core's narrowest
-pulse, clk_sa's low pulse except in rxdsp-compact at ss, is narrower than
+pulse, clk_sa's low pulse except in rxdsp-grid64 at ss, is narrower than
 at the pin, with or without a switch. This target stays open in all six
-designs (own check after each sign-off run):
+designs (own check on the parasitics of each layout's sign-off):
 
-=============  =========  ======================  ======================  ==========
-Design         Runs       ss_100C_1v60 (ns)       ff_n40C_1v95 (ns)       Target
-=============  =========  ======================  ======================  ==========
-rxdsp          r114, s72  5.5516                  5.5531                  5.5555
-rxdsp-100      r115, s73  4.9955                  4.9966                  5.000
-rxdsp-eco1     r125, s80  5.5516                  5.5531                  5.5555
-rxdsp-r2       r124, s79  5.5506                  5.5526                  5.5555
-rxdsp-compact  r122, s77  5.5550 (high pulse)     5.5528                  5.5555
-rxdsp-grid64   r121, s76  5.5548                  5.5527                  5.5555
-=============  =========  ======================  ======================  ==========
+=============  ==========  ======================  ======================  ==========
+Design         Runs        ss_100C_1v60 (ns)       ff_n40C_1v95 (ns)       Target
+=============  ==========  ======================  ======================  ==========
+rxdsp          r114, s72   5.5516                  5.5531                  5.5555
+rxdsp-100      r137, s84   4.9944                  4.9973                  5.000
+rxdsp-eco1     r141, s92   5.5516                  5.5531                  5.5555
+rxdsp-r2       r138, s86   5.5501                  5.5531                  5.5555
+rxdsp-compact  r140, s90   5.5549                  5.5520                  5.5555
+rxdsp-grid64   r139, s88   5.5533 (high pulse)     5.5536                  5.5555
+=============  ==========  ======================  ======================  ==========
 
 The slowest switch takes 6.06 cycles of clk_sb on the RTL and 5.70 on the
 routed netlist in rxdsp, and 5.80 and 5.44 in rxdsp-100.
@@ -335,11 +336,11 @@ and the block's arrival at that output, in ns:
 Design         Runs       func_a and func_b (func_a100 too)       scan_shift
 =============  =========  ======================================  ======================================
 rxdsp          r114, s72  0.079, result_data[35], 1.588 / 1.509   0.134, scan_out[3], 2.662 / 2.528
-rxdsp-100      r115, s73  0.072, reg_rdata[17], 1.437 / 1.365     0.119, scan_out[3], 2.355 / 2.236
-rxdsp-eco1     r125, s80  0.079, result_data[35], 1.588 / 1.509   0.134, scan_out[3], 2.662 / 2.528
-rxdsp-r2       r124, s79  0.082, result_data[11], 1.663 / 1.581   0.126, scan_out[5], 2.535 / 2.409
-rxdsp-compact  r122, s77  0.056, result_valid, 1.125 / 1.069      0.150, scan_out[4], 2.989 / 2.839
-rxdsp-grid64   r121, s76  0.060, reg_ack, 1.213 / 1.153           0.130, scan_out[5], 2.555 / 2.425
+rxdsp-100      r137, s85  0.073, result_data[26], 1.451 / 1.378   0.122, scan_out[3], 2.408 / 2.287
+rxdsp-eco1     r141, s93  0.079, result_data[35], 1.588 / 1.509   0.134, scan_out[3], 2.662 / 2.528
+rxdsp-r2       r138, s87  0.082, result_data[8], 1.671 / 1.589    0.130, scan_out[5], 2.611 / 2.481
+rxdsp-compact  r140, s91  0.056, result_valid, 1.126 / 1.070      0.153, scan_out[4], 3.054 / 2.901
+rxdsp-grid64   r139, s89  0.058, result_valid, 1.149 / 1.091      0.126, scan_out[5], 2.482 / 2.356
 =============  =========  ======================================  ======================================
 
 For any design the top must therefore keep a hold margin of 0.09 ns on
@@ -396,7 +397,7 @@ pins with their directions, uses, shapes and antenna figures, and the
 obstructions of every layer the same, and only the order of the pins
 different: the supply pins VGND and VPWR stand first in rxdsp-eco1's
 abstract and last in rxdsp's, which LEF leaves free. The comparison of
-r125 with r114 after s80 found the same: PASS, the pins in another order.
+r141 with r114 after s93 found the same: PASS.
 
 On rxdsp-r2 CORE_STATUS[12] is the RTL's ``u_core_regs.stalled_q``, an
 ordinary scan flop in one of the six chains, so a scan pattern set must be
@@ -412,14 +413,14 @@ Spare cells
 
 rxdsp holds 47 clusters of spare cells, 609 cells, and rxdsp-100 50
 clusters, 648 cells, for later metal-only changes (``make check-spares``
-after s72 and s73). Each cluster has two inverters, two NAND2, two NOR2, an a21oi, an
+after s72 and on r137). Each cluster has two inverters, two NAND2, two NOR2, an a21oi, an
 o21ai, a mux2, an xor2 and a buf_4, all of drive 2 or more, a conb_1 whose
 low output ties every spare input, and, except for the two clusters c00 and
 c01 behind the outer buffer bands, one sdfrtp_1 flop on its domain's
 ungated clock and synchronized reset (clk_host for c02, clk_core for the
 others). Every logic cell lies within 250 um of a cluster. Spare flops are
-in no scan chain. rxdsp-eco1 uses 15 cells of c05, c03 and c02, which the
-spare map below, being rxdsp's, shows unconnected.
+in no scan chain. rxdsp-eco1 uses 14 cells of c05, c03, c41 and c02, which
+the spare map below, being rxdsp's, shows unconnected.
 
 The spare map (document "Spare cell map") lists every cluster of rxdsp's
 routed layout with its position, the unit beside it and its clock, and
@@ -429,10 +430,8 @@ in its header, so a later ECO writes it again from the layout that it
 changes and compares the checksum first. rxdsp-100 has 50 clusters of the
 same contents in places of its own; the same script writes its map from
 ``build/flow-100/def/6_final.def`` (environment ``DEF_FILE`` and
-``MAP_FILE``), which the repository does not hold. In r115 inverter inv0
-of c01 lies in a soft blockage at (196.4, 2,303.8) um, and
-``make SIGNOFF_NAME=rxdsp-100 check-spares`` fails on that one miss, an
-open item.
+``MAP_FILE``), which the repository does not hold. In r137 every spare
+cell lies clear of the soft blockages.
 
 Hand-off files
 --------------
@@ -458,40 +457,38 @@ abstract with rxdsp's, and rxdsp-100's holds a model and a constraints file
 of func_a100 besides those of the other three modes. Release 1.6 built
 each folder with ``make SIGNOFF_NAME=<design> views``, naming the layout
 and sign-off runs (``LAYOUT_RUN`` and ``SIGNOFF_RUN``), after that design's
-sign-off run. The table names the runs. The manifests of rxdsp and
-rxdsp-100 name commit ``85391d7-dirty``, since the working tree held the
-pictures and ``runs/signoff.csv`` that the build was writing, and no source
-differed from that commit. Those of rxdsp-compact and rxdsp-grid64 name
-``bd64db0-dirty``, whose one change to the flow is a setting of rxdsp-r2's.
+sign-off run. The table names the runs. Release 1.7 built every folder
+after each design's release run, rxdsp's from r114 and s83. The manifests
+name commits ``2ea05f2-dirty`` to ``2d26d09-dirty``, since the working tree
+held the pictures, the documents and ``runs/signoff.csv`` that the build
+was writing; no source of the views differs between those commits.
 
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
 File                                Contents                                        rxdsp       rxdsp-100   rxdsp-eco1    rxdsp-r2    rxdsp-compact  rxdsp-grid64
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
-rxdsp.gds                           layout, standard cells and SRAMs merged         r114        r115        r125          r124        r122           r121
-rxdsp.lef                           abstract: L outline, pins, obstructions         r114        r115        r125          r124        r122           r121
-rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r114, s72   r115, s73   r125, s80     r124, s79   r122, s77      r121, s76
+rxdsp.gds                           layout, standard cells and SRAMs merged         r114        r137        r141          r138        r140           r139
+rxdsp.lef                           abstract: L outline, pins, obstructions         r114        r137        r141          r138        r140           r139
+rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r114, s72   r137, s85   r141, s93     r138, s87   r140, s91      r139, s89
                                     func_a and func_b at ss, ff and tt, and of
                                     scan_shift at ss and ff
-rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r114, s72   r115, s73   r125, s80     r124, s79   r122, s77      r121, s76
-rxdsp.v                             netlist without supply pins or physical cells   r114        r115        r125          r124        r122           r121
-rxdsp_pg.v                          netlist with supply pins and every cell         r114        r115        r125          r124        r122           r121
-rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s72         s73         s80           s79         s77            s76
-rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s72         s73         s80           s79         s77            s76
-rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s72         s73         s80           s79         s77            s76
+rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r114, s72   r137, s85   r141, s93     r138, s87   r140, s91      r139, s89
+rxdsp.v                             netlist without supply pins or physical cells   r114        r137        r141          r138        r140           r139
+rxdsp_pg.v                          netlist with supply pins and every cell         r114        r137        r141          r138        r140           r139
+rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s72         s85         s93           s87         s91            s89
+rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s72         s85         s93           s87         s91            s89
+rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s72         s85         s93           s87         s91            s89
 switchover_rtl.rpt                  clock switchover on the RTL                     RTL         RTL         patched RTL   RTL         RTL            patched RTL
-switchover_ss.rpt                   clock switchover on the routed netlist at ss    r114, s72   r115, s73   r125, s80     r124, s79   r122, s77      r121, s76
-switchover_ff.rpt                   clock switchover on the routed netlist at ff    r114, s72   r115, s73   r125, s80     r124, s79   r122, s77      r121, s76
-check.txt                           verdicts of the views' own checks               r114, s72   r115, s73   r125, s80     r124, s79   r122, s77      r121, s76
-lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r125, r114    -           -              -
+switchover_ss.rpt                   clock switchover on the routed netlist at ss    r114, s72   r137, s85   r141, s93     r138, s87   r140, s91      r139, s89
+switchover_ff.rpt                   clock switchover on the routed netlist at ff    r114, s72   r137, s85   r141, s93     r138, s87   r140, s91      r139, s89
+check.txt                           verdicts of the views' own checks               r114, s72   r137, s85   r141, s93     r138, s87   r140, s91      r139, s89
+lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r141, r114    -           -              -
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
 
-Every check of the folders of rxdsp, rxdsp-100, rxdsp-compact and
-rxdsp-grid64 passed (``check.txt``, no failure): the LEF's size, 214 pins
-and supplies, every model against the block's 214 pins, each constraints
-file on the routed netlist, and the hold comparison above. The L checks
-found the 73 notch-edge pins reachable in each LEF and no GDS shape in the
-notch. The folders of rxdsp-eco1 (r125, s80) and rxdsp-r2 (r124, s79)
-passed every check as well.
+Every check of the six folders passed (``check.txt``, no failure): the
+LEF's size, 214 pins and supplies, every model against the block's 214
+pins, each constraints file on the routed netlist, and the hold comparison
+above. The L checks found the 73 notch-edge pins reachable in each LEF and
+no GDS shape in the notch.
 ``make views-bad``, ``make check-lef-notch-bad``, ``make
 check-gds-notch-bad`` and, for rxdsp-eco1, ``make compare-lef-bad`` last
 saw each check refuse its broken copy in release 1.5's build.
@@ -507,9 +504,10 @@ rxdsp-compact (release 1.4)
 
 ``rxdsp-compact`` is revision 2 (rxdsp-r2's function, registers and scan)
 on a smaller L for the cost-down receiver ASIC. Its figures come from
-layout run r122 (global placement at 0.60 of local density, commit
-``0d5a19e``) and sign-off run s77, which ended SIGNOFF FAIL on its two
-power goals and its fault check (document "Results", section "rxdsp-compact").
+layout run r140 (global placement at 0.60 of local density, commit
+``ee3e0c2``) and sign-off runs s90 and s91, the second of which ended
+SIGNOFF FAIL on its two power goals, one pin over the slew limit and its
+fault check (document "Results", section "rxdsp-compact").
 
 Slot and notch: the bounding square is 2,502.4 um on a side (40 x
 62.56 um), 6,262,006 um2, 79.0% of rxdsp's, with the origin at the
@@ -517,10 +515,10 @@ southwest corner. The notch for the ADC interface is the northeast square
 from (1,251.2, 1,251.2) to (2,502.4, 2,502.4), so the corners of the L are
 (0, 0), (2,502.4, 0), (2,502.4, 1,251.2), (1,251.2, 1,251.2),
 (1,251.2, 2,502.4) and (0, 2,502.4). The GDS has no shape in the notch
-(``make SIGNOFF_NAME=rxdsp-compact check-gds-notch`` after s77).
+(``make SIGNOFF_NAME=rxdsp-compact check-gds-notch`` on r140).
 
 Pins, with rxdsp's names, order and 4 um pitch, from r81's routed DEF
-(centres, in um, not read again from r122's):
+(centres, in um, not read again from r140's):
 
 =============  ====  ==============================================================
 Edge           Pins  Positions
@@ -540,16 +538,16 @@ every 27.2 um along the west edge and the east arm's east end, and every
 271.4 um along the south edge and the north arm's north end; none on the
 notch edges. The sign-off configuration ``signoff/rxdsp-compact.toml``
 lists every point, as ``flow/power_sources.py`` prints them from the
-floorplan. s77 read 0.36% of static drop on VGND and 0.35% on VPWR at
+floorplan. s91 read 0.36% of static drop on VGND and 0.35% on VPWR at
 140.8 mW (an estimate, on the SRAMs' typical-only view).
 
 Hand-off folder: ``make SIGNOFF_NAME=rxdsp-compact views`` builds it in
 ``build/flow-compact/views_out``, with the file names and checks of the
-other designs (table above), from layout run r122 and sign-off run s77. Its
+other designs (table above), from layout run r140 and sign-off run s91. Its
 abstract states the smaller L: ``SIZE 2502.4 BY 2502.4`` and an
 ``OVERLAP`` polygon on the six corners above; the obstructions cover the L
-only. Every view check of r122's folder passed, with the models' hold
-arrivals within 0.056 ns in func_a and func_b and 0.150 ns in scan_shift
+only. Every view check of r140's folder passed, with the models' hold
+arrivals within 0.056 ns in func_a and func_b and 0.153 ns in scan_shift
 of the block's own. rxdsp-compact's abstract is not compared with
 rxdsp's, since its outline differs.
 
@@ -561,9 +559,10 @@ harmonic phase reference over 64 grid settings. It has rxdsp-r2's function,
 with the phase table doubled to 512 words in the same 2 KB SRAM as the other
 seven, on rxdsp's outline with rxdsp's pins and supply points, so the
 tables of the sections above on outline, pins, supplies, clocks and resets
-hold for it unchanged. Its figures come from layout run r121 and sign-off
-run s76, which ended SIGNOFF OPEN, with power and IR drop judged by the
-project's own check (document "Results", section "rxdsp-grid64").
+hold for it unchanged. Its figures come from layout run r139 and sign-off
+runs s88 and s89, the second of which ended SIGNOFF FAIL with the release
+bars on its power and IR drop checks and power goals alone, which the
+project's own check judges (document "Results", section "rxdsp-grid64").
 
 Registers and revisions: CONFIG[11:8] reads 3 and CONFIG[12] reads 1, which
 tells software that the phase table holds 64 grid settings. The grid
@@ -582,8 +581,8 @@ the prefetch with five lanes, so a table access on the register port takes
 at most about four clk_host cycles longer than on an idle table. Each
 table's port 0 clock passes one clock gate, held open by scan_en.
 
-Macros, in die coordinates (um), from its floorplan, which release 1.6
-left unchanged (r88 to r121):
+Macros, in die coordinates (um), from its floorplan, which releases 1.6
+and 1.7 left unchanged (r88 to r139):
 
 ==================================  ======  ============================  ========================
 Instance                            Orient  Box                           Content
@@ -612,9 +611,9 @@ top sees only the block's abstract.
 
 Hand-off folder: ``make SIGNOFF_NAME=rxdsp-grid64 views`` builds it in
 ``build/flow-grid64/views_out`` with the file names of the other designs
-(table in section "Hand-off files"), from layout run r121 and sign-off run
-s76. Every views check passed, with the models' hold arrivals within
-0.060 ns in func_a and func_b and 0.130 ns in scan_shift of the block's
-own. s76 ended SIGNOFF OPEN on its power and IR drop checks
-and power goals alone, which the sign-off command cannot judge on this
-derivative, so this hand-off is not signed off.
+(table in section "Hand-off files"), from layout run r139 and sign-off run
+s89. Every views check passed, with the models' hold arrivals within
+0.058 ns in func_a and func_b and 0.126 ns in scan_shift of the block's
+own. s89 ended SIGNOFF FAIL on its power and IR drop checks and power
+goals alone, which the sign-off command cannot judge on this derivative,
+so this hand-off is not signed off.

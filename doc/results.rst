@@ -46,35 +46,43 @@ Sources and pictures
 The RTL of rxdsp and rxdsp-100 is that of commit ``ca98a79``, in which
 the host domain's resets and the host reset of the core's side of the
 crossings assert on edges of the clock of the domain that they clear
-(design review row F1). Release 1.6 built the designs from a clean
-checkout of commit ``d0be509``, rxdsp-compact from ``0d5a19e``, which
-changes only its global placement density, rxdsp-r2 from ``bd64db0`` and
-rxdsp-eco1's change from the change list of ``1f948f6``. rxdsp-eco1's RTL is that RTL
-with ``eco/rtl.patch`` applied, and its testbench is the locked testbench
-with ``eco/tb.patch``. make writes both into ``build/eco1/source``.
-rxdsp-r2's RTL and testbench add ``revision2/rtl.patch`` and
-``revision2/tb.patch`` on top, in ``build/r2/source``. The locked
-testbench runs unchanged on rxdsp and rxdsp-100.
+(design review row F1). rxdsp's layout is release 1.6's r114, which the
+flow of this release builds again byte for byte. Release 1.7 laid out
+rxdsp-100, rxdsp-r2, rxdsp-grid64 and rxdsp-compact anew and generated
+rxdsp-eco1's change anew on r114 (record "Release 1.7"). rxdsp-eco1's RTL
+is that RTL with ``eco/rtl.patch`` applied, and its testbench is the locked
+testbench with ``eco/tb.patch``. make writes both into
+``build/eco1/source``. rxdsp-r2's RTL and testbench add
+``revision2/rtl.patch`` and ``revision2/tb.patch`` on top, in
+``build/r2/source``. The locked testbench runs unchanged on rxdsp and
+rxdsp-100.
+
+Each design was judged by a recording run (``--record`` with the checks
+that give the record's figures) and then by a release run (``--release``),
+which applies the release bars and compares the figures with that record.
+rxdsp's release run compared with release 1.6's record of the same layout.
 
 rxdsp-100 is judged in func_a100, func_a, func_b and scan_shift,
 rxdsp-eco1 with its frozen check and goals, rxdsp-r2 with both power goals
-(139.45 mW against 140.6, and 50.243 mW in the cells against 51.01), and
+(139.45 mW against 140.6, and 50.245 mW in the cells against 51.01), and
 rxdsp-compact with its area goal and both power goals
-(6,262,006 um2 against 6,262,100, and 140.80 mW and 51.644 mW in the
+(6,262,006 um2 against 6,262,100, and 140.82 mW and 51.662 mW in the
 cells, two misses).
 
 The layout pictures are in ``doc/figures``: rxdsp's ``rxdsp_routed.png``,
 rxdsp-eco1's ``rxdsp-eco1_routed.png``, rxdsp-r2's ``rxdsp-r2_routed.png``,
 rxdsp-compact's ``rxdsp-compact_routed.png`` and, beside rxdsp's at the
 same scale, ``rxdsp-compact_beside_rxdsp.png``, while ``rxdsp_spares.png``
-marks the spare clusters. They were drawn from release 1.6's layouts.
+marks the spare clusters. rxdsp's were drawn from r114, and the others
+from release 1.7's layouts r137 to r141.
 
 rxdsp-100
 ---------
 
-The figures below come from release 1.6's build of commit ``d0be509``:
-layout run r115, sign-off run s73 and the own checks that ``make
-signoff-design`` ran after s73, unless the table names another source. The
+The figures below come from release 1.7's layout r137 (commit ``36e0e71``,
+which holds every spare cell where the tree stage left it), its release
+run s85 and the own checks run on the parasitics of its recording run s84,
+unless the table names another source. The
 grade's own targets are those of its specification for func_a100, and
 func_a, func_b and scan_shift keep rxdsp's.
 
@@ -87,27 +95,27 @@ func_a, func_b and scan_shift keep rxdsp's.
      - Source
    * - Setup at ss, 5% OCV, 3% uncertainty (0.300 ns at 100 MHz), all four
        modes
-     - func_a100 +0.609 ns, func_a +1.687 ns, func_b +3.293 ns,
-       scan_shift +20.950 ns (met)
+     - func_a100 +1.047 ns, func_a +2.125 ns, func_b +3.294 ns,
+       scan_shift +20.933 ns (met)
      - sign-off slack
    * - Hold at ss and ff, 50 ps uncertainty
-     - +0.117 ns worst, at ff; +0.279 ns worst at ss (met)
+     - +0.122 ns worst, at ff; +0.327 ns worst at ss (met)
      - sign-off slack
    * - Samples at 40% of 10 ns (4.000 ns, 0.5 ns minimum); host ports 9 ns;
        crossings bounded by 10.000 ns in func_a100
      - constrained so and met
      - sign-off sdc, constrained, slack
    * - clk_core skew at most 0.6 ns, func_a100 and func_b, three corners
-     - 0.347 ns at ss in both modes (met); tt and ff not recorded in
-       release 1.6
+     - 0.345 ns at ss, 0.184 at tt, 0.113 at ff, in both modes (met)
      - ``make SIGNOFF_NAME=rxdsp-100 clock-skew``
    * - clk_core insertion at most 3.5 ns from either source pin
-     - 3.266 ns from clk_sa, 3.273 ns from clk_sb at ss (met, 0.23 ns of
-       margin); tt and ff not recorded in release 1.6
+     - 3.279 ns from clk_sa, 3.281 ns from clk_sb at ss (met, 0.22 ns of
+       margin); 1.80 ns at tt, 1.19 ns at ff
      - ``make SIGNOFF_NAME=rxdsp-100 clock-skew``
    * - Switchover at 100 MHz, no clk_core pulse narrower than 5.000 ns
-     - 5.000 ns on the RTL; on the routed netlist 4.9955 ns at ss and
-       4.9966 ns at ff, clk_sa's low pulse (**open**, 4.5 and 3.4 ps short)
+     - 5.000 ns on the RTL; on the routed netlist 4.9944 ns at ss and
+       4.9973 ns at ff, clk_sa's low pulse (**open**, 5.6 and 2.7 ps short;
+       release 1.5: 4.9935 and 4.9963 ns)
      - ``make SIGNOFF_NAME=rxdsp-100 switchover``
    * - Switchover, new clock within 8 cycles of clk_sb
      - 5.80 cycles on the RTL, 5.44 at ss and 5.31 at ff (met)
@@ -118,8 +126,8 @@ func_a, func_b and scan_shift keep rxdsp's.
      - ``check-floorplan``, sign-off goals
    * - Static IR drop at most 3% per rail at the 100 MHz workload, 8 mW per
        SRAM
-     - 0.44% on VGND and 0.43% on VPWR of the 1.80 V supply at tt, at
-       165.5 mW (met, estimate)
+     - 0.45% on VGND and 0.44% on VPWR of the 1.80 V supply at tt, at
+       166.4 mW (met, estimate)
      - sign-off ir
    * - Point time for eight harmonics at most 4,300 core cycles
      - 4,096 (met)
@@ -133,29 +141,26 @@ func_a, func_b and scan_shift keep rxdsp's.
      - sign-off drc, lvs, antenna, routing
    * - Spare cells for metal-only changes within 250 um of every logic cell
      - 50 clusters, 648 cells; farthest logic cell 223.4 um from a cluster
-       on the placed layout (met); on the routed layout inv0 of cluster c01
-       lies in a soft blockage at (196.4, 2,303.8) um, and the check fails
-       on that one miss (**open**)
+       on the placed layout and 227.1 um on the routed one, every spare
+       cell clear of the soft blockages (met)
      - ``make SIGNOFF_NAME=rxdsp-100 check-spares``
 
 rxdsp-eco1
 ----------
 
-rxdsp-eco1's release layout is r125, the metal-only change on r114's
-routed rxdsp from the change list of commit ``1f948f6``, judged in sign-off
-run s80 with the own checks after it. s80 ended SIGNOFF FAIL on its
-electrical check alone (below). The first layout of release 1.6, r116,
-failed s78's electrical
-check (2.294 ns of slew at ``spare_c02_aoi0/A2``, where a weak inverter of
-the base drove 189.3 fF against 115.4 fF), and r125 supersedes it. s74 was
-stopped after its build folder was changed under it and gave no verdict.
-rxdsp-eco1 keeps rxdsp's targets and adds those of the change.
+rxdsp-eco1's release layout is r141, the metal-only change on r114's
+routed rxdsp from the change list that commit ``dfbd270`` generates, judged
+by its recording run s92 and its release run s93, with the own checks on
+s92's parasitics. rxdsp-eco1 keeps rxdsp's targets and adds those of the
+change.
 
-CONFIG's address is decoded from four nets of the base, since no single
-net that can be reached without met4 decodes it, and the inverted address
-bit 1 comes from the host cluster's spare inverter, fed from the address
-register's own output. The wait term comes from point_open, a running pass
-and pass_start.
+The generator takes a net of the base only where its driver keeps the
+spare pin and the new wire within 70% of its capacitance and slew limits
+at ss by its own estimate (85% where no net of the base fits), from the
+net's routed length, the wire to the cluster and the slow Liberty tables.
+CONFIG's address is decoded in cluster c41 from four address-field nets of
+the base, the running pass is built in the sequencer's cluster from its
+read registers, and CORE_STATUS[12] takes one mux.
 
 .. list-table::
    :header-rows: 1
@@ -165,25 +170,25 @@ and pass_start.
      - Measured
      - Source
    * - CORE_STATUS[12] stalled and CONFIG[11:8] = 1, in metal only
-     - 15 spare cells of clusters c05 (sequencer), c03 (core registers)
-       and c02 (host registers), joined to 27 nets by 41 pin lines of
+     - 14 spare cells of clusters c05 (sequencer), c03 (core registers),
+       c41 and c02 (host registers), joined to 26 nets by 40 pin lines of
        ``eco/rxdsp-eco1.changes``; the routed netlist proved equal to
        the patched RTL (met)
      - sign-off equiv, rtl; ``make equivalence-registers``
    * - Base layers, ports, pins, pin order, outline and clock tree kept;
        met4, via3, met5 and via4 held
-     - all 10 items of s80's frozen check (met)
+     - all 10 items of s93's frozen check (met)
      - sign-off frozen
    * - No cell added or removed; nets routed again within the change list
-     - eco connect moved 43 pins and routed 30 nets again, against a bound
-       of 30; s80: 0 cells added or removed, 30 nets of at most 30 (met)
-     - the flow's eco connect (r125); sign-off goals
+     - eco connect moved 40 pins and routed 30 nets again (26 and four tie
+       nets), against a bound of 30; s93: 0 cells added or removed, 30 nets
+       of at most 30 (met)
+     - the flow's eco connect (r141); sign-off goals
    * - Setup at ss and hold at ss and ff, all three modes; slew and load
      - func_a +1.217 ns, func_b +4.424 ns, scan_shift +21.300 ns, hold
-       +0.120 ns at ff (met); **slew and load missed**: the change's wire
-       from ``u_host.addr_q[1]`` to cluster c02 carries 172.8 fF against
-       102.5 fF, and ``spare_c02_inv1/A`` sees 2.516 ns of slew at ss
-       against 0.75 ns (15 pins over at ss, 8 at tt, 3 at ff)
+       +0.120 ns at ff (met); no pin over its slew, capacitance or
+       fanout limit in any mode or corner, the worst changed net
+       ``_001209_`` at 0.514 ns and 31.3 fF, 0.68 of its limits (met)
      - sign-off slack, electrical
    * - Patched bench passes, and fails on every planted fault
      - all 12 runs pass on the RTL and both netlists; every
@@ -191,10 +196,11 @@ and pass_start.
        patched bench (met)
      - sign-off bench, gatesim; ``make SIGNOFF_NAME=rxdsp-eco1 eco-faults``
    * - rxdsp's own targets (skew, insertion, switchover, IR drop, DRC, LVS)
-     - rxdsp's figures of r114: skew 0.281 ns and insertion 3.229 ns from
-       clk_sa at ss (met), pulse 5.5516 and 5.5531 ns (**open**), 0.42% of
-       IR drop (met, estimate), 0 DRC markers, LVS clean (met); 7,754
-       registers paired and proved
+     - on r141 with s92's parasitics: skew 0.281 ns and insertion 3.229 ns
+       from clk_sa at ss (met), pulse 5.5516 and 5.5531 ns (**open**, as
+       rxdsp's), scan shift, reset and spares pass (47 clusters, 222.6 um);
+       7,754 registers paired and proved; IR drop 0.42% (met, estimate),
+       0 DRC markers, LVS clean (met)
      - the own checks, sign-off
    * - Hand-off LEF compared with rxdsp's
      - PASS against rxdsp's: outline, pins, antenna figures and obstructions
@@ -204,14 +210,14 @@ and pass_start.
 rxdsp-r2
 --------
 
-rxdsp-r2's release layout is r124, laid out from commit ``bd64db0``, whose
-setup repair behind the tree changes the cells of failing paths alone. Its
-figures come from sign-off run s79 and the own checks after it, unless the
-table names another source. r117, with the unconfined repair, drew
-51.391 mW in the cells (s75) and is superseded. rxdsp-r2 keeps rxdsp's
-targets and adds the power goals of its configuration, derived from s22 in
-the implementation plan. s79 ended SIGNOFF FAIL on its electrical check
-alone.
+rxdsp-r2's release layout is r138, laid out from commit ``f4c653e``. Its
+setup repair behind the tree changes the cells of failing paths alone, and
+the routed layout's slew is repaired with the kit's maximum-RC rules, as
+on rxdsp-compact. Its figures come from the release run s87 and the own
+checks run on the parasitics of its recording run s86, unless the table
+names another source. rxdsp-r2 keeps rxdsp's targets and adds the power
+goals of its configuration, derived from s22 in the implementation plan.
+s87 ended SIGNOFF PASS with the release bars.
 
 .. image:: figures/rxdsp-r2_routed.png
    :width: 400
@@ -230,29 +236,29 @@ alone.
      - sign-off power, goals
    * - Cells' power (power_mw less macro_power_mw) at most 51.01 mW (95% of
        s22's)
-     - 50.243 mW (met, by 0.767 mW)
+     - 50.245 mW (met, by 0.765 mW)
      - sign-off power, goals
    * - Setup at ss in func_a, func_b and scan_shift; func_a at least +0.20 ns
-     - func_a +0.243 ns, func_b +4.408 ns, scan_shift +21.259 ns (met)
+     - func_a +0.452 ns, func_b +4.410 ns, scan_shift +21.286 ns (met)
      - sign-off slack
    * - Hold at ss and ff, 50 ps uncertainty
-     - +0.100 ns worst, at ff; +0.316 ns worst at ss (met)
+     - +0.104 ns worst, at ff; +0.296 ns worst at ss (met)
      - sign-off slack
-   * - Slew at most 0.75 ns
-     - 6 pins at 0.7632 ns at ss in func_a (``_069310_/CIN``,
-       ``_069008_/A``) (**missed**)
+   * - Slew at most 0.75 ns, capacitance and fanout within the limits
+     - no pin over, every mode and corner (met)
      - sign-off electrical
    * - clk_core skew at most 0.6 ns, insertion at most 3.5 ns (aim 3.30 ns)
-     - skew 0.419 ns and insertion 3.264 ns from clk_sa, 3.277 ns from
-       clk_sb at ss; 1.80 ns at tt, 1.20 ns at ff (met; 0.223 ns of margin
-       to 3.5 ns, 0.023 ns inside the aim)
+     - skew 0.419 ns and insertion 3.265 ns from clk_sa, 3.270 ns from
+       clk_sb at ss; 1.79 ns at tt, 1.20 ns at ff (met; 0.23 ns of margin
+       to 3.5 ns, 0.035 ns inside the aim)
      - ``make SIGNOFF_NAME=rxdsp-r2 clock-skew``
-   * - Switchover pulse no narrower than rxdsp's 5.5516 ns (ss) and
-       5.5531 ns (ff)
-     - 5.5555 ns on the RTL; on the routed netlist 5.5506 ns at ss and
-       5.5526 ns at ff (**open**, 4.9 and 2.9 ps short of 5.5555 ns, and
-       1.0 and 0.5 ps narrower than rxdsp's: listed miss); new clock within
-       5.61 cycles at ss (met)
+   * - Switchover pulse no narrower than rxdsp's 5.5525 ns (ss) and
+       5.5531 ns (ff) of release 1.5
+     - 5.5555 ns on the RTL; on the routed netlist 5.5501 ns at ss and
+       5.5531 ns at ff (**open**, 5.4 and 2.4 ps short of 5.5555 ns; 2.4 ps
+       narrower than the plan's bar at ss and equal at ff, and wider than
+       release 1.5's 5.5495 and 5.5530 ns); new clock within 5.61 cycles at
+       ss (met)
      - ``make SIGNOFF_NAME=rxdsp-r2 switchover``
    * - CONFIG[11:8] = 2; CORE_STATUS[12] as on revision 1, scanned
      - the patched bench passes all 12 runs on the RTL and both netlists;
@@ -279,39 +285,37 @@ alone.
 
 Power of the revision 2 and 3 designs beside rxdsp's, in sign-off's
 groups, in mW. rxdsp-grid64's come from ``make SIGNOFF_NAME=rxdsp-grid64
-power-ir`` after s76, since sign-off's power check stops on it (section
-"rxdsp-grid64"). The SRAM row rests on the macros' typical-only view with
-8 mW added for each SRAM and is an estimate. The view charges a stopped
-clock nothing and an idle edge as much as an access, so on silicon the
-tables' saving is smaller than the 13.3 mW between rxdsp and rxdsp-r2. The
-split by cell class (``make power-breakdown``) was not measured in release
-1.6.
+power-ir`` on s88's parasitics, since sign-off's power check stops on it
+(section "rxdsp-grid64"). The SRAM row rests on the macros' typical-only
+view with 8 mW added for each SRAM and is an estimate. The view charges a
+stopped clock nothing and an idle edge as much as an access, so on silicon
+the tables' saving is smaller than the 13.3 mW between rxdsp and rxdsp-r2.
+The split by cell class (``make power-breakdown``) was not measured in
+release 1.7.
 
 =================  ===========  ==============  ===================  ==================
-Group              rxdsp (s72)  rxdsp-r2 (s79)  rxdsp-compact (s77)  rxdsp-grid64 (s76)
+Group              rxdsp (s83)  rxdsp-r2 (s87)  rxdsp-compact (s91)  rxdsp-grid64 (own)
 =================  ===========  ==============  ===================  ==================
-clock              13.845       13.128          13.865               12.371
-sequential         24.363       24.454          24.510               24.215
-combinational      14.239       12.662          13.269               13.244
-cells              52.448       50.243          51.644               49.829
+clock              13.845       13.128          13.847               12.363
+sequential         24.363       24.479          24.509               24.230
+combinational      14.239       12.638          13.305               13.298
+cells              52.448       50.245          51.662               49.891
 SRAMs (estimate)   102.539      89.204          89.158               89.020
-total (estimate)   154.987      139.447         140.802              138.848
+total (estimate)   154.987      139.449         140.820              138.910
 =================  ===========  ==============  ===================  ==================
 
 rxdsp-compact
 -------------
 
-The figures below come from layout run r122 (global placement at 0.60 of
-local density, commit ``0d5a19e``, four threads), its sign-off run s77 and
-the own checks run after s77. rxdsp-compact keeps rxdsp-r2's targets and
-power goals and adds the slot's area goal (implementation plan, section
-"rxdsp-compact", and record "rxdsp-compact layout"). s77 ended SIGNOFF FAIL
-on both power goals and on its fault check, whose late_clock_arm fault
-cannot be judged while the clean design already fails the clock check.
-At 0.65 of local density (r118) the layout did not route, with six shorts
-and -3.61 ns of setup slack, and at 0.55 (r120) it routed clean but with
-3.971 ns of clk_core insertion by the flow. r119, at 0.60, gave r122's
-routed DEF.
+The figures below come from layout run r140 (global placement at 0.60 of
+local density, every spare cell held, commit ``ee3e0c2``), its release run
+s91 and the own checks run on the parasitics of its recording run s90.
+rxdsp-compact keeps rxdsp-r2's targets and power goals and adds the slot's
+area goal (implementation plan, section "rxdsp-compact", and record
+"rxdsp-compact layout"). s91 ended SIGNOFF FAIL on both power goals, on one
+pin over the slew limit, and on its fault check, whose late_clock_arm fault
+cannot be judged while the clean design already fails the clock check. At
+0.65 of local density (r118, r126) the mended netlist does not route.
 
 .. list-table::
    :header-rows: 1
@@ -322,45 +326,46 @@ routed DEF.
      - Source
    * - Die area at most 6,262,100 um2 (the slot, 79.0% of rxdsp's)
      - 6,262,006 um2 (met)
-     - sign-off goals (s77)
+     - sign-off goals (s91)
    * - Power in the sustained workload at most 140.6 mW
-     - 140.80 mW (**missed** by 0.20 mW, estimate: the SRAMs' typical-only
+     - 140.82 mW (**missed** by 0.22 mW, estimate: the SRAMs' typical-only
        view)
-     - sign-off power, goals (s77)
+     - sign-off power, goals (s91)
    * - Cells' power at most 51.01 mW
-     - 51.644 mW (**missed** by 0.634 mW)
-     - sign-off power, goals (s77)
+     - 51.662 mW (**missed** by 0.652 mW)
+     - sign-off power, goals (s91)
    * - Setup at ss in func_a, func_b and scan_shift; func_a at least +0.20 ns
-     - func_a +0.183 ns (**missed** by 0.017 ns), func_b +4.344 ns,
-       scan_shift +21.425 ns
-     - sign-off slack (s77)
+     - func_a +0.388 ns, func_b +3.749 ns, scan_shift +21.426 ns (met)
+     - sign-off slack (s91)
    * - Hold at ss and ff, 50 ps uncertainty
-     - +0.114 ns worst, at ff; +0.365 ns worst at ss (met)
-     - sign-off slack (s77)
+     - +0.113 ns worst, at ff; +0.378 ns worst at ss (met)
+     - sign-off slack (s91)
    * - Slew at most 0.75 ns, read data load within the SRAM view's
        27.56 fF
-     - worst 0.618 ns at the phase table's addr0[4], 22.75 fF at its
-       dout1[26] (met)
-     - sign-off electrical (s77)
+     - one pin over, ``load_slew58036/A`` at 0.7587 ns at ss in every mode,
+       on a net of a clkbuf_16 (**missed**, listed)
+     - sign-off electrical (s91)
    * - SRAM read paths (design review, C2)
-     - not measured in release 1.6
-     - ``make SIGNOFF_NAME=rxdsp-compact read-paths``
+     - +3.242 ns worst, error table 0; +3.293 ns the phase table (met,
+       estimates)
+     - ``make SIGNOFF_NAME=rxdsp-compact read-paths`` after s91
    * - clk_core skew at most 0.6 ns, insertion at most 3.5 ns (aim 3.30 ns)
-     - skew 0.461 ns at ss (met); insertion 3.690 ns from clk_sa and
-       3.707 ns from clk_sb at ss, at capture 0's clk1 (**missed** by
-       0.207 ns); 2.06 ns at tt, 1.37 ns at ff
+     - skew 0.425 ns at ss (met); insertion 3.638 ns from clk_sa and
+       3.660 ns from clk_sb at ss, at capture 0's clk1 (**missed** by
+       0.160 ns, listed); 2.02 ns at tt, 1.34 ns at ff
      - ``make SIGNOFF_NAME=rxdsp-compact clock-skew``
-   * - Switchover pulse no narrower than rxdsp's 5.5516 ns (ss) and
-       5.5531 ns (ff)
-     - 5.5555 ns on the RTL; on the routed netlist 5.5550 ns at ss (a high
-       pulse) and 5.5528 ns at ff (**open**, 0.5 and 2.7 ps short of
-       5.5555 ns; 3.4 ps wider than rxdsp's at ss and **0.3 ps narrower at
-       ff: listed miss**); new clock within 5.72 cycles (met)
+   * - Switchover pulse no narrower than rxdsp's 5.5525 ns (ss) and
+       5.5531 ns (ff) of release 1.5
+     - 5.5555 ns on the RTL; on the routed netlist 5.5549 ns at ss and
+       5.5520 ns at ff (**open**, 0.6 and 3.5 ps short of 5.5555 ns; wider
+       than the bar at ss and **1.1 ps narrower at ff, 0.3 ps narrower than
+       release 1.5's own 5.5523 ns: listed miss**); new clock within 5.72
+       cycles (met)
      - ``make SIGNOFF_NAME=rxdsp-compact switchover``
    * - Routed netlist equal to revision 2's patched RTL
      - proved; 7,760 registers paired one to one, next state and pins
        (met)
-     - sign-off equiv, rtl (s77); ``make equivalence-registers``
+     - sign-off equiv, rtl (s91); ``make equivalence-registers``
    * - Floorplan: utilization over the L, pins, macro orientation, halos;
        SRAM clock pins within 1,777 um, read faces with rows
      - 58.6% (57.4 to 61.0%), six chains of 1,291 and 1,290 flops; both
@@ -368,26 +373,26 @@ routed DEF.
      - ``make check-floorplan``, ``make check-macros``, ``make scan-shift``
    * - Scan shift, reset, clock gates, GDS notch
      - all pass
-     - own checks after s77
+     - own checks on s90's parasitics
    * - Spares within 250 um
      - 49 clusters of 636 cells, farthest logic cell 220.0 um on the
-       placed layout (met); on the routed layout flop0 of cluster c28 lies
-       in a soft blockage at (2,177.2, 751.6) um, and the check fails on
-       that one miss (**open**)
+       placed and the routed layout, every spare cell clear of the soft
+       blockages (met)
      - ``make SIGNOFF_NAME=rxdsp-compact check-spares``
    * - Static IR drop at most 3%, DRC, LVS, antennas, routing
      - 0.36% on VGND and 0.35% on VPWR (estimate), 0 DRC markers, LVS
        clean, no antenna or router violation (met)
-     - sign-off (s77)
+     - sign-off (s91)
    * - No global route overflow before detailed routing (plan)
-     - 80 gcell edges over the adjusted capacity at the end of the first
+     - 73 gcell edges over the adjusted capacity at the end of the first
        global route (**missed**); the detailed router then closed with no
        violation
-     - the flow's global route (r122)
+     - the flow's global route (r140)
 
-The clk_core tree reaches capture 0's SRAM clock last, 3.690 ns from
-clk_sa at ss, and the latest register 3.663 ns, so the tree misses the
-3.5 ns limit by 0.16 to 0.21 ns. rxdsp-compact's power and power by group
+The clk_core tree reaches capture 0's SRAM clock last, 3.638 ns from
+clk_sa at ss, and the latest register 3.605 ns, so the tree misses the
+3.5 ns limit by 0.11 to 0.16 ns. The record "Release 1.7" gives the cause
+(section "rxdsp-compact's clock insertion") and the attempts. rxdsp-compact's power and power by group
 are in the table of section "rxdsp-r2".
 
 The routed layout beside rxdsp's, at the same scale (0.142 px a um):
@@ -398,14 +403,15 @@ The routed layout beside rxdsp's, at the same scale (0.142 px a um):
 rxdsp-grid64
 ------------
 
-rxdsp-grid64's figures come from layout run r121, its sign-off run s76 and
-the own checks run after s76. s76 ended SIGNOFF OPEN, because the sign-off
-command stops its power and IR drop checks and the power goals on this
+rxdsp-grid64's figures come from layout run r139 (commit ``7e58f40``), its
+release run s89 and the own checks run on the parasitics of its recording
+run s88. s89 ended SIGNOFF FAIL on its power and IR drop checks and the
+power goals alone, because the sign-off command stops those checks on this
 derivative (the locked limits give the 1 KB SRAM, which it no longer has,
-8 mW). Those rows stand in ``signoff/pending`` with 'tool:' reasons, and the
-project's own ``make SIGNOFF_NAME=rxdsp-grid64 power-ir`` gives the figures
-in their place. It keeps rxdsp-r2's targets and power goals (implementation
-plan, section "rxdsp-grid64").
+8 mW). Those rows stand in ``signoff/pending`` with 'tool:' reasons, and
+the project's own ``make SIGNOFF_NAME=rxdsp-grid64 power-ir`` gives the
+figures in their place. It keeps rxdsp-r2's targets and power goals
+(implementation plan, section "rxdsp-grid64").
 
 .. list-table::
    :header-rows: 1
@@ -415,36 +421,39 @@ plan, section "rxdsp-grid64").
      - Measured
      - Source
    * - Power in the sustained workload at most 140.6 mW
-     - 138.85 mW (met, estimate: the SRAMs' typical-only view)
-     - ``make power-ir`` after s76 (sign-off power stops: 'tool:' row)
+     - 138.91 mW (met, estimate: the SRAMs' typical-only view)
+     - ``make power-ir`` on s88's parasitics (sign-off power stops:
+       'tool:' row)
    * - Cells' power at most 51.01 mW
-     - 49.83 mW (met, by 1.18 mW)
-     - ``make power-ir`` after s76
+     - 49.891 mW (met, by 1.119 mW)
+     - ``make power-ir`` on s88's parasitics
    * - Setup at ss in func_a, func_b and scan_shift; func_a at least +0.20 ns
-     - func_a +0.472 ns, func_b +4.310 ns, scan_shift +20.626 ns (met)
-     - sign-off slack (s76)
+     - func_a +0.543 ns, func_b +4.278 ns, scan_shift +20.427 ns (met)
+     - sign-off slack (s89)
    * - Hold at ss and ff, 50 ps uncertainty
-     - +0.118 ns worst, at ff; +0.392 ns worst at ss (met)
-     - sign-off slack (s76)
+     - +0.121 ns worst, at ff; +0.287 ns worst at ss (met)
+     - sign-off slack (s89)
    * - SRAM read paths, the two faces beyond the reach (design review, E3)
-     - not measured in release 1.6
-     - ``make SIGNOFF_NAME=rxdsp-grid64 read-paths``
+     - +3.643 ns worst, error table 1; +3.920 ns the phase table (met,
+       estimates)
+     - ``make SIGNOFF_NAME=rxdsp-grid64 read-paths`` after s89
    * - clk_core skew at most 0.6 ns, insertion at most 3.5 ns (aim 3.30 ns)
-     - skew 0.413 ns and insertion 3.339 ns from clk_sa, 3.358 ns from
-       clk_sb at ss; 1.85 ns at tt, 1.22 ns at ff (met; 0.142 ns inside
-       the limit, **0.058 ns over the 3.30 ns aim**)
-     - ``make SIGNOFF_NAME=rxdsp-grid64 clock-skew`` after s76
-   * - Switchover pulse no narrower than rxdsp's 5.5516 ns (ss) and
-       5.5531 ns (ff)
-     - 5.5555 ns on the RTL; on the routed netlist 5.5548 ns at ss and
-       5.5527 ns at ff (**open**, 0.7 and 2.8 ps short of 5.5555 ns; 3.2 ps
-       wider than rxdsp's at ss and **0.4 ps narrower at ff: listed
-       miss**); new clock within 5.65 cycles (met)
-     - ``make SIGNOFF_NAME=rxdsp-grid64 switchover`` after s76
+     - skew 0.297 ns and insertion 3.208 ns from clk_sa, 3.226 ns from
+       clk_sb at ss; 1.76 ns at tt, 1.18 ns at ff (met; 0.074 ns inside
+       the 3.30 ns aim)
+     - ``make SIGNOFF_NAME=rxdsp-grid64 clock-skew`` on s88's parasitics
+   * - Switchover pulse no narrower than rxdsp's 5.5525 ns (ss) and
+       5.5531 ns (ff) of release 1.5
+     - 5.5555 ns on the RTL; on the routed netlist 5.5533 ns at ss (its
+       high pulse) and 5.5536 ns at ff (**open**, 2.2 and 1.9 ps short of
+       5.5555 ns; within the plan's bar, but **1.9 ps narrower at ss than
+       its own release 1.5 figure of 5.5552 ns: listed miss**); new clock
+       within 5.65 cycles (met)
+     - ``make SIGNOFF_NAME=rxdsp-grid64 switchover`` on s88's parasitics
    * - Routed netlist equal to revision 3's patched RTL
      - proved; 7,667 registers paired one to one, next state and pins
        (met)
-     - sign-off equiv, rtl (s76); ``make equivalence-registers``
+     - sign-off equiv, rtl (s89); ``make equivalence-registers``
    * - Floorplan: utilization over the L, tied clock pins apart, clock pins
        in use within 1,777 um, read faces with rows or bands, 0.90 mm2 of
        rows within 1 mm of the mux
@@ -454,20 +463,23 @@ plan, section "rxdsp-grid64").
        250 um, GDS notch
      - all pass; six chains of 1,276 and 1,275 flops; 60 clusters of 778
        cells, farthest logic cell 219.3 um
-     - own checks after s76
+     - own checks on s88's parasitics
    * - Static IR drop at most 3%
      - 0.49% on VGND and 0.50% on VPWR (met, estimate)
-     - ``make power-ir`` after s76 (sign-off ir stops: 'tool:' row)
+     - ``make power-ir`` on s88's parasitics (sign-off ir stops: 'tool:'
+       row)
    * - DRC, LVS, antennas, routing
      - 0 DRC markers, LVS clean, no antenna or router violation (met)
-     - sign-off (s76)
+     - sign-off (s89)
    * - No global route overflow before detailed routing (plan)
-     - not recorded for r121
-     - the flow's global route
+     - no gcell edge over the adjusted capacity at the end of the first
+       global route (met)
+     - the flow's global route (r139)
 
 rxdsp-grid64's power by group is in the table of section "rxdsp-r2". The
 planted faults of ``grid64/faults`` and rxdsp-r2's RTL each fail its
-patched bench (``make SIGNOFF_NAME=rxdsp-grid64 grid64-faults`` after s76).
+patched bench (``make SIGNOFF_NAME=rxdsp-grid64 grid64-faults``, run again
+in release 1.7).
 
 Estimates and weaknesses
 ------------------------
@@ -492,12 +504,12 @@ These weaknesses do not break a target:
   margin: the longest wait seen equals the bound in every seed.
 * rxdsp-grid64's mutant survivor in the POINT_COUNT decode (address bit 6)
   would need over 8,000 points to show, so it stays a survivor. Its
-  mutant check catches 27 of 30 and 15 of 20 (s76).
+  mutant check catches 27 of 30 and 15 of 20 (s89).
 * rxdsp-grid64's shift run of the clock gate check runs on the RTL; the
   stitched netlist has not been simulated with scan_en high on the table
   gates beyond the scan shift check's chains.
 * The spare plan asked for 35 to 40 clusters. rxdsp holds 47 and
-  rxdsp-100 50 (r114, r115), because the logic of the channels and bands
+  rxdsp-100 50 (r114, r137), because the logic of the channels and bands
   round the SRAMs needs clusters of its own. The two clusters behind the
   outer buffer bands (c00, c01) have no flop, since they lie beyond clk_core's reach from the mux, and the
   channel strips between the error tables have holes round their clusters
@@ -516,17 +528,18 @@ These weaknesses do not break a target:
   the lanes' products and the phase rotor by random simulation rather than
   by proof. ``make equivalence-registers`` pairs the registers of each
   routed netlist with those of its RTL and proves each pair (7,753 in
-  rxdsp and rxdsp-100, 7,760 in rxdsp-compact, 7,667 in rxdsp-grid64,
-  after s72, s73, s77 and s76), and ``make signoff`` runs it, but the
+  rxdsp and rxdsp-100, 7,760 in rxdsp-r2 and rxdsp-compact, 7,667 in
+  rxdsp-grid64, on r114 and release 1.7's layouts), and ``make signoff``
+  runs it, but the
   sign-off cannot take that proof, and CI, which stops after placement,
   does not run it.
 * The mutant check catches 28 of 30 mutants of the "all" group and 14 of
-  20 of the control group, in rxdsp and rxdsp-100 (s72, s73). Two survivors
+  20 of the control group, in rxdsp and rxdsp-100 (s83, s85). Two survivors
   are caught by ``make clock-gates`` instead, and six more are not seen at
   the ports by any test that we found, for the reasons that the record
   "Mutant check of the bench" gives. That reading rests on the RTL, not on
   a proof. In rxdsp-eco1 the "all" group caught 27 of 30 when it was last
-  judged whole (s24; s80 caught 90% of all mutants): besides
+  judged whole (s24; s80 and s93 caught 90% of all mutants): besides
   the survivors of the bases, mutant 1 survives, ``u_host.addr_q[6]`` stuck
   at 0 in a compare of POINT_COUNT's address. The synthesized netlist
   decodes that address twice, and the mutated compare selects only bits
@@ -539,26 +552,28 @@ These weaknesses do not break a target:
   which also lists the testbench's remaining weaknesses of process order).
 * No test turns CLK_SEL back within a switch, which the host port prevents
   by holding such a write (review row S5).
-* rxdsp-r2's cells' power goal was met by r124 and missed by r117, whose
-  repair behind the tree sized far more cells, so any change to its flow
-  must be judged again by sign-off's power check. Its block power rests on the SRAMs' typical-only view, and the tables'
+* rxdsp-r2's cells' power goal was met by r124 and r138 and missed by
+  r117, whose repair behind the tree sized far more cells, so any change to
+  its flow must be judged again by sign-off's power check. Its block power rests on the SRAMs' typical-only view, and the tables'
   saving on silicon is smaller than the 13.3 mW that the view gives.
-* rxdsp-compact's first global route ended with 80 gcell edges over the
-  adjusted capacity in r122, against the plan's bar of no overflow before
+* rxdsp-compact's first global route ended with 73 gcell edges over the
+  adjusted capacity in r140, against the plan's bar of no overflow before
   detailed routing (section "rxdsp-compact" above). The detailed router
-  closed with no violation, and s77's routing and drc checks pass.
-* rxdsp-compact's slew on the routed layout is closed by sizing up, after
-  detailed routing, the driver of every net that the flow's own timer reads
-  over 0.65 ns with the kit's maximum-RC rules, flops among them. That
-  threshold rests on one comparison of that timer with
-  sign-off's (0.674 to 0.701 ns there against 0.759 ns), so a changed
-  layout must be judged again by sign-off's electrical check.
+  closed with no violation, and s91's routing and drc checks pass.
+* The slew of rxdsp-compact and rxdsp-r2 on the routed layout is repaired
+  by sizing up, after detailed routing, the driver of every net that the
+  flow's own timer reads over 0.65 ns with the kit's maximum-RC rules, and
+  then in rounds on a quick extraction. The flow's extraction gives the
+  cut layers no resistance, and its timer reads less than sign-off's: on
+  r140 a net read at 0.689 ns by the flow came to 0.759 ns at sign-off, a
+  listed miss. A changed layout must be judged again by sign-off's
+  electrical check.
 * ``make read-paths`` reports each SRAM's worst read path and fails where an
   SRAM has no timed read path. ``make read-paths-bad`` sees it fail on a
   copy of func_a's constraints that makes the phase table's read data false
   (on release 1.4's build of rxdsp-compact). It reads the SRAMs'
-  typical-only view, so its slacks are estimates. It was not run on
-  release 1.6's layouts.
+  typical-only view, so its slacks are estimates. In release 1.7 it ran on
+  rxdsp-compact (r140, after s91) and rxdsp-grid64 (r139, after s89).
 * The revision bench cannot see a table gate that never closes, since
   software cannot; only ``make SIGNOFF_NAME=rxdsp-r2 clock-gates`` catches
   it. Its shift run, added in release 1.5, raises scan_en with test_mode
@@ -614,15 +629,14 @@ port 1 clocks must show no edge. For rxdsp-grid64 the own checks add
 sign-off checks that stop on it) and its planted faults
 (``make grid64-faults``).
 
-In release 1.6 ``make SIGNOFF_NAME=<design> signoff-design`` ran the own
-checks after each sign-off run. ``make reset-race`` ran on rxdsp alone
-(r114, after s72) and passed all 2,132 trials in 1,888 s (record "Reset
-race on the routed netlist"). It was not run on the other five designs.
-rxdsp-100 and rxdsp-eco1 carry rxdsp's reset
-RTL, and the revisions' patches change neither the reset synchronizers nor
-the clears of the crossings. On the RTL of commit ``d0be509``, ``make
-latency`` passes, and ``make latency-bad`` fails on the one bound that it
-tightens.
+In release 1.7 the own checks of ``make SIGNOFF_NAME=<design>
+signoff-design`` ran on each new layout with the parasitics of its
+recording run, and ``make reset-race`` ran on each new layout. rxdsp's ran
+in release 1.6 on r114, which is unchanged (record "Reset race on the
+routed netlist"). Each new layout passed all 2,132 trials (record "Release
+1.7", section "Reset race"). On the RTL of commit ``d0be509``, which this
+release keeps, ``make latency`` passes, and ``make latency-bad`` fails on
+the one bound that it tightens.
 
 Unit benches of the RTL units are in ``tests/unit/``, and the test cases
 that the reference model generates are in ``tests/cases/``.
@@ -687,17 +701,15 @@ copies. The integration notes list each file with the run that made it, for
 the six designs, and give the revision field, the stalled register's scan
 on each revision and the spare cell map.
 
-In release 1.6, ``make SIGNOFF_NAME=<design> views`` ran after each
-design's sign-off run, with the runs named on make's command line
-(``LAYOUT_RUN``, ``SIGNOFF_RUN``). It built rxdsp's hand-off from r114 and
-s72, rxdsp-100's from r115 and s73, rxdsp-compact's from r122 and s77 and
-rxdsp-grid64's from r121 and s76, and every check of the four folders
-passed, and so did rxdsp-r2's from r124 and s79 and rxdsp-eco1's from r125
-and s80.
-The manifests of rxdsp and rxdsp-100 name commit ``85391d7-dirty``, since
-the working tree held the pictures and ``runs/signoff.csv`` that the build
-was writing, and no source differed from that commit. Those of
-rxdsp-compact and rxdsp-grid64 name ``bd64db0-dirty``, whose one change to
-the flow is a setting of rxdsp-r2's. ``views-bad``,
+In release 1.7, ``make SIGNOFF_NAME=<design> views`` ran after each new
+layout's release run, with the runs named on make's command line
+(``LAYOUT_RUN``, ``SIGNOFF_RUN``): rxdsp-100's from r137 and s85,
+rxdsp-r2's from r138 and s87, rxdsp-grid64's from r139 and s89,
+rxdsp-compact's from r140 and s91, rxdsp's from r114 and s83, and
+rxdsp-eco1's from r141 and s93, whose abstract compared PASS with rxdsp's.
+Every check of the six folders passed. The manifests name commits
+``2ea05f2-dirty`` to ``2d26d09-dirty``, since the working tree held the
+pictures, the documents and ``runs/signoff.csv`` that the build was
+writing; no source of the views differs between those commits. ``views-bad``,
 ``check-lef-notch-bad`` and ``check-gds-notch-bad`` last refused their
 broken copies in release 1.5's build.
