@@ -371,6 +371,44 @@ and s78 stopped after its electrical check failed (record "Release 1.6",
 sections "rxdsp-eco1" and "Runs stopped or refused"), and r116 and r117 are
 superseded by r125 and r124. rxdsp-100's WNS is func_a100's (10 ns).
 
+r126 to r141 are release 1.7's layouts (record "Release 1.7"). r126 to
+r136 are trials on clones, each with one change over the flow of its
+design, and r137 to r141 the release layouts, built at the commits that
+the record names with ``make SIGNOFF_NAME=NAME gds finish NUM_CORES=4``.
+r131 to r133 tried rxdsp's switchover pulse and were not kept, so rxdsp's
+release layout stays r114, whose routed DEF the release flow builds again.
+r134 to r136 are rxdsp-grid64's, and r136's flow is the release's (r139
+has its routed DEF). The columns are those of release 1.6's table, with
+the flow's figures marked (flow). Each release layout had a recording run
+and then a release run.
+
+====  =============  ==================================  ==========  =====  =============  =====  =============  ========  =========  =========
+Run   Design         Change                              Sign-off    Stage  WNS            TNS    Hold           Overflow  DRC        Cell area
+====  =============  ==================================  ==========  =====  =============  =====  =============  ========  =========  =========
+r126  rxdsp-compact  density 0.65, as release 1.5        -           grt    -3.61 (flow)   n/r    n/r            259       -          -
+r127  rxdsp-compact  tree buffers at most 150 um apart   -           grt    -0.17 (flow)   n/r    n/r            63        -          -
+r128  rxdsp-compact  tree estimates from the RC rules    -           grt    -0.09 (flow)   n/r    n/r            52        -          -
+r129  rxdsp-compact  skew bound 0.45 ns                  -           tree   n/r            n/r    n/r            -         -          -
+r130  rxdsp-compact  non-default rule on every level     -           final  +0.403 (flow)  0.000  +0.123 (flow)  37        n/r        -
+r131  rxdsp          release 1.5's first stage           -           final  +0.795 (flow)  0.000  n/r            n/r       n/r        -
+r132  rxdsp          and the mux's nets routed first     -           final  n/r            n/r    n/r            n/r       n/r        -
+r133  rxdsp          and the mux's nets on met1-met2     -           final  +0.775 (flow)  0.000  +0.133 (flow)  2         n/r        -
+r134  rxdsp-grid64   both arms on the buf_12             -           final  +0.446 (flow)  0.000  n/r            0         n/r        -
+r135  rxdsp-grid64   the body arm alone                  -           final  +0.455 (flow)  0.000  n/r            1         n/r        -
+r136  rxdsp-grid64   and the mux's nets on met1-met2     -           final  +0.445 (flow)  0.000  +0.128 (flow)  0         n/r        -
+r137  rxdsp-100      every spare cell held               s84, s85    final  +1.047         0.000  +0.122         0         0          588,098
+r138  rxdsp-r2       slew repaired on the routed layout  s86, s87    final  +0.452         0.000  +0.104         13        0          535,143
+r139  rxdsp-grid64   r136 at commit 7e58f40              s88, s89    final  +0.543         0.000  +0.121         0         0          555,863
+r140  rxdsp-compact  every spare cell held               s90, s91    final  +0.388         0.000  +0.113         73        0          545,272
+r141  rxdsp-eco1     new change list on r114, 26 nets    s92, s93    final  +1.217         0.000  +0.120         -         0          573,274
+====  =============  ==================================  ==========  =====  =============  =====  =============  ========  =========  =========
+
+rxdsp-100's WNS is func_a100's (10 ns). r126 repeats r118's setting on
+this release's flow, r129 was stopped after its tree stage and r126 to
+r128 after the global route. r132's routes of the mux's nets equal r131's,
+so only its pulse was read (record "Release 1.7", section "Switchover
+pulse"). rxdsp-eco1's cell area is its base's, since it adds no cell.
+
 Runs of rxdsp-100
 -----------------
 
@@ -457,7 +495,8 @@ s27), "Power of rxdsp at release 1.2" (s28), "rxdsp-r2 layout for power"
 s46 to s57), "Release 1.4" (r82 to r86, s58 to s62), "rxdsp-grid64
 floorplan", "rxdsp-grid64 layout" (to r106, s63 to s65), "Release 1.5"
 (r100 to r113, s66 to s71), "Reset race on the routed netlist" and
-"Release 1.6" (r114 to r125, s72 to s80).
+"Release 1.6" (r114 to r125, s72 to s80) and "Release 1.7" (r126 to r141,
+s81 to s93).
 
 The sign-off's mutant check of the bench ran as m1 to m5, and the record
 "Mutant check of the bench" gives each survivor and the test that covers it.

@@ -1,0 +1,434 @@
+Release 1.7 (layout runs r126 to r141, sign-off runs s81 to s93)
+================================================================
+
+Release 1.7 finishes the layouts of release 1.6's mended RTL. Four of
+release 1.6's layouts failed a check: rxdsp-r2 and rxdsp-eco1 sign-off's
+electrical check at ss, rxdsp-compact its power goals and the clock
+insertion, and the spare check refused one cell each of rxdsp-100 and
+rxdsp-compact. rxdsp-grid64's insertion and first global route missed the
+plan's aim and bar. The RTL and the constraints stay as they are. Five
+commits change the flow and the change list:
+
+============  =================================================================
+Commit        Change
+============  =================================================================
+``36e0e71``   every spare cell, flops included, FIRM from the tree stage's
+              repair on (``SPARES_FIRM``), and rxdsp-100 sets it
+``f4c653e``   rxdsp-r2 repairs slew on the routed layout with the kit's
+              maximum-RC rules (``ROUTE_REPAIR_*``, as rxdsp-compact)
+``ee3e0c2``   ``make check-spares`` builds the placed DEF that it reads
+``7e58f40``   rxdsp-grid64's body arm on the first stage's buf_12 directly
+              (``CLOCK_ROOT_DIRECT``), the clock mux's nets on met1 and met2
+              (``CLOCK_MUX_LOW_LAYERS``)
+``dfbd270``   rxdsp-eco1's change list generated within the load limits at ss
+============  =================================================================
+
+rxdsp's settings did not change, and its layout built again at these
+commits has r114's routed DEF byte for byte. rxdsp-eco1's new change list
+applies to that same base.
+
+rxdsp-r2
+--------
+
+s79 failed six pins at 0.7632 ns of slew at ss against 0.75 ns, which the
+flow's own extraction had read within 90% of the limit. rxdsp-r2 now runs
+the repair of the routed layout that rxdsp-compact runs
+(``flow/route_repair.tcl``). The layout is extracted with the maximum-RC
+rules, and the drivers of nets over 0.65 ns are sized up. On r138 it sized
+239 drivers and routed 762 nets again. An electrical-only run (s81) passed
+every item, and a power-only run (s82) read 139.45 mW.
+
+=============  =========  =========  ============  =============
+Layout         Setup ss   Slew ss    Power (mW)    Cells (mW)
+=============  =========  =========  ============  =============
+r124 (s79)     +0.243     6 over     139.45        50.243
+r138 (s87)     +0.452     0 over     139.45        50.245
+=============  =========  =========  ============  =============
+
+rxdsp-eco1
+----------
+
+Release 1.6's change list joined address bit 1's register to the host
+cluster's spare inverter about 800 um away, and s80 read 172.8 fF on the
+register against 102.5 fF. The generator (``flow/eco_change_list.py``) now
+estimates each candidate net's load at ss from its routed length in the
+base, the spare pin and the new wire, and the driver's transition from the
+slow Liberty tables. It takes a net only within 70% of its capacitance and
+slew limits, or 85% where no net of the base fits, and checks the whole list
+again at the end. We calibrated the estimate against sign-off's extraction
+of r125. For the changed nets that used over half their limits it read
+between 7% under and 40% over, so 85% stays under about 91%. CONFIG's
+address is now decoded in cluster c41 from address-field nets of the base,
+the running pass is built in the sequencer's cluster from its read
+registers, and CORE_STATUS[12] takes one mux.
+
+The new list uses 14 spare cells of clusters c05, c03, c41 and c02 on 26
+nets, so with four tie nets 30 nets are routed again, the goal's bound
+(r141). A run of sign-off's electrical, frozen, goals, bench, placement and
+equivalence checks on a clone passed every item, and the release run s93
+gave SIGNOFF PASS. The worst changed net is ``_001209_`` at 0.514 ns and
+31.3 fF, 0.68 of its limits.
+
+Spare cells
+-----------
+
+``SPARES_FIRM`` held the spare gates and ties where the tree stage left
+them, but left the flops free, and rxdsp-100 did not set it. A later
+legalization moved inv0 of cluster c01 of rxdsp-100 (r115) and the flop of
+c28 of rxdsp-compact (r122) into soft blockages. Every spare cell is now
+FIRM from the repair behind the tree on, where the tree builder no longer
+needs the flops free, and rxdsp-100 sets the option. ``make check-spares``
+passes on r137 (50 clusters, worst reach 227.1 um after routing) and on
+r140 (section "Own checks").
+
+rxdsp-grid64
+------------
+
+r121 read 3.339 ns of insertion at ss against the plan's aim of 3.30 ns,
+with the body arm's result FIFO flops latest. The tree builder treats the
+net of the first stage's buf_12 as a clock of its own and hangs a small tree
+of its own cells between the buf_12 and the east and body arms' buffers.
+On the body arm that was an inverter pair, 0.16 ns in front of the arm
+whose 6,945 sinks set the insertion. With ``CLOCK_ROOT_DIRECT=1``
+``flow/or_load.tcl`` hangs the body arm's buffer on the buf_12 itself and
+takes the builder's cells on that way out. Taking out the east arm's way
+as well (r134) brought the east arm's SRAM clocks 0.77 ns before the latest
+register, so the east arm keeps its way (r135).
+
+r135's first global route ended one gcell edge over capacity, as r121's
+did, here at the notch's inner corner (1,400.7 to 1,407.6 um in both axes),
+vertical, among the clock mux's nets and the first stage. The mux's short
+nets are clock nets, so the router takes them up to met3 and met4 like the
+tree. With ``CLOCK_MUX_LOW_LAYERS=1`` they route on met1 and met2, and the
+first global route ended with no edge over capacity (r136, built again as
+r139 with the same routed DEF).
+
+====  ================================  =========  =========  ========  ========
+Run   Change                            Insertion  Skew (ns)  Overflow  WNS
+                                        ss (ns)               (edges)   (flow)
+====  ================================  =========  =========  ========  ========
+r121  release 1.6                       3.339      0.413      1         +0.378
+r134  both arms on the buf_12           3.129 *    0.772 *    0         +0.446
+r135  the body arm alone                3.207      0.298      1         +0.455
+r136  and the mux's nets on met1-met2   3.204      0.297      0         +0.445
+====  ================================  =========  =========  ========  ========
+
+Insertion and skew are ``scripts/clock_skew.sh`` in func_a at ss with its
+own extraction by the kit's maximum-RC rules, except those marked \*,
+which are the flow's figures. On r139 with s88's parasitics the same check
+read 3.208 ns and 0.297 ns. Overflow is the end of the
+first global route.
+
+rxdsp-compact's clock insertion
+-------------------------------
+
+r122 read 3.690 ns of insertion at ss by the clock check, where the flow's
+tree stage had estimated 3.19 to 3.25 ns. We split the tree by arm and read
+each arm's arrivals on the tree stage's database with placement parasitics,
+on the global route's with global-route parasitics, and on the routed
+layout with sign-off's SPEF:
+
+=================  ==============  ==============  ==============
+Latest sink (ns)   Tree stage      Global route    Sign-off SPEF
+=================  ==============  ==============  ==============
+r122 north arm     3.354           3.809           3.690
+r122 body arm      3.337           3.747           3.547
+r122 east arm      3.294           3.370           3.388
+r114 (rxdsp), all  3.120           3.278           3.229
+r124 (r2), all     3.175           3.291           3.264
+=================  ==============  ==============  ==============
+
+rxdsp and rxdsp-r2 gain 0.09 to 0.16 ns from the tree stage to sign-off,
+rxdsp-compact 0.34 ns on its north arm. The cause is the shape of the
+north arm's tree. Its 1,936 sinks lie west and north of the notch, and the
+builder balances the arm by running the trunk west and back. In r122 the
+path to a1's clk1, 760 um from the mux, passes buffers at x = 1,205, 804, 299, 503,
+990, 1,151 and 1,169 um, over nets of 460 to 780 um with no buffer between
+(global routes 1.05 to 1.25 times their spans). The tree stage's estimate
+understates the delay of such long unbuffered nets, which grows with the
+square of their length, so the arms that the builder balanced come apart
+once the wires are routed. The chain of three small buffers that the
+builder put on the OR's net for the north arm, which ``flow/or_load.tcl``
+moves behind the arm's buffer to keep the OR's load, then drives the arm's
+root inverter and took 0.69 ns in r122. The body arm's latest sink is error
+table 1's clk1, behind its clock gate next to the mux and a 700 um wire.
+
+The trunk's shape follows the placement density. At 0.65 (release 1.5's
+setting) the mended netlist's tree stage estimated 2.92 to 3.01 ns (r126),
+but the global route then ended 259 edges over capacity, as r118 did, and
+the design does not route. At 0.60 it routes, with 73 edges over at the end
+of the first global route (r140), and the tree is the longer one above.
+The overflow lies in the passage between the phase table and a1 (x 540 to
+750 um, y 1,457 to 1,537 um), at the east mouth of the channel under the
+phase table and in the 30 um strip between a1 and the notch, where the
+nets between the elbow and the west strip of register port logic cross.
+
+Four changes to the tree were tried on r140's placement, each judged after
+the tree and on the global route or the routed layout:
+
+====  ===========================================  ==============  =========  ========
+Run   Change                                       Tree stage      Insertion  Overflow
+                                                   estimate (ns)   ss (ns)    (edges)
+====  ===========================================  ==============  =========  ========
+r127  buffers at most 150 um apart                 4.80 to 4.91    n/r        63
+r128  estimates from the extraction rules          3.42 to 3.51    3.788 **   52
+r129  skew bound 0.45 ns in place of 0.3 ns        3.19 to 3.25    n/r        n/r
+r130  non-default rule on every level of the tree  3.19 to 3.25    3.467 *    37
+r140  release layout                               3.19 to 3.25    3.638      73
+====  ===========================================  ==============  =========  ========
+
+\* the flow's figure on the routed layout (r140's flow read 3.513 ns);
+\*\* the global route's estimate with the extraction rules, against 3.521 ns
+for r122 by the same estimate. Insertion for r140 is the clock check's, from
+its own extraction. n/r: stopped after the tree stage or the global route.
+
+A bound on the buffer distance put 1.6 ns on the tree. The extraction rules
+made the builder see the long nets, but it built a tree that read later
+still. The skew bound changed nothing, since the builder balanced the arms
+to 62 ps. The non-default rule took 0.05 ns off the flow's figure, not
+enough for the limit. The mend lies in the floorplan: the passages into
+the west strip and the strip beside a1 need room, so that the design
+routes at the density where the tree stays short. That change of the
+macro placement was not made in this release. rxdsp-compact's insertion
+stays over 3.5 ns, and with it the late_clock_arm fault's clean run, its
+power goals and the global route bar stay open (``signoff/pending``).
+
+rxdsp-compact's slew
+--------------------
+
+s91 failed one pin over the slew limit, which r122 (s77) had passed::
+
+  fail slew/func_a/ss_100C_1v60: 1 pins over; worst load_slew58036/A 0.7587 ns (at most 0.75)
+
+Its net runs from a clkbuf_16, the largest size, through the passage north
+of the phase table. The repair of the routed layout read it at 0.689 ns
+with its own extraction and left it, and its rounds, which time the layout
+from a quick extraction, read no pin over the limit at the end. Holding the
+spare cells in place moved the routes around it. Two changes to the repair
+were tried on a clone of r140 (r140 itself is the release layout):
+
+* A last step that extracts the layout in full and puts a buffer halfway
+  along each net whose loads are still over 0.72 ns. It found two nets,
+  but the detailed router stopped on one of the new buffers, which had no
+  access to its pins (DRT-0073).
+* Sign-off's resistances of the cut layers in the repair's extraction
+  (the technology LEF gives none). The repair then read that net at
+  0.700 ns, and an electrical-only run on the new layout failed five
+  other pins at 0.770 ns.
+
+Neither was kept, and the pin stands in ``signoff/pending``.
+
+Switchover pulse
+----------------
+
+Release 1.6's rxdsp read a narrowest pulse of 5.5516 ns at ss against
+release 1.5's 5.5525 ns. The pulse follows the rise and fall delays of the
+mux's cells, and so the load on the short nets between them. rxdsp's OR
+drives the builder's choice of first stage, which differs from one layout
+to the next (10.66 fF on the OR's net in r114, 4.98 fF in release 1.5's
+layout). A static reading of the pulse at the OR's output, from the rise and
+fall arrivals with the SPEF of each corner, gave the gate simulation's
+figures within 0.2 ps on r114 and release 1.5's layout. With it we timed
+2 fF added on each net of the chain. Every such load moved the pulse at ss
+and at ff in opposite directions, by 3 to 5 times as much at ss, so no
+single load widens the narrowest pulse at both corners.
+
+Two changes were tried on rxdsp:
+
+====  ==============================================  ==========  ==========
+Run   Change                                          ss (ns)     ff (ns)
+====  ==============================================  ==========  ==========
+r114  release 1.6                                     5.5515      5.5529
+r131  release 1.5's first stage on the OR              5.5516 hi   5.5543
+r132  and the mux's nets routed first                 5.5516 hi   5.5543
+r133  and the mux's nets on met1 and met2             5.5534      5.5520
+====  ==============================================  ==========  ==========
+
+The figures are the static reading, on an extraction by the kit's rules
+with sign-off's via resistances that we ran by hand for these trials; "hi"
+marks clk_sa's high pulse. r131 set ``CLOCK_FIRST_STAGE`` for rxdsp, which
+gives the OR release 1.5's two loads as on rxdsp-r2. In r131 the gate's 2 um output net took a 14 um
+way over met3, as a clock net, with 3.38 fF against 1.44 fF in release
+1.5's layout. r133 mends that and widens the pulse at ss past release 1.5's, but
+narrows it at ff. Neither is kept, and rxdsp stays on r114, whose pulse is
+0.9 ps narrower at ss than release 1.5's, and so is rxdsp-eco1's on the
+same base. Of the other designs' pulses (section "Own checks"), rxdsp-100's
+and rxdsp-r2's are at least as wide as release 1.5's at both corners,
+rxdsp-compact's is 0.3 ps narrower at ff, and rxdsp-grid64's high pulse is
+1.9 ps narrower at ss, since the change that mended its insertion delay also
+moved the loads of the chain's nets.
+
+Sign-off runs
+-------------
+
+Each new layout was judged by a recording run (``--record`` with the
+checks that give the record's figures: bench, size, placement, routing,
+parasitics, slack, power, exceptions, constrained and sdc, each with its own
+``--out``), which wrote its figures into ``runs/signoff.csv``, and then by
+a release run (``--release``), one whole run at a time. rxdsp's release run
+compared with release 1.6's record of the same layout. s81 and s82 were
+partial runs on r138 while its flow was judged.
+
+====  ==============  ======  ======================================================
+Run   Design          Layout  Verdict
+====  ==============  ======  ======================================================
+s81   rxdsp-r2        r138    electrical alone: every item passed, and the check
+                              failed on the pending row that now covered nothing,
+                              which was then removed
+s82   rxdsp-r2        r138    power alone: 139.45 mW
+s83   rxdsp           r114    SIGNOFF PASS, release bars (31 passed)
+s84   rxdsp-100       r137    recording run
+s85   rxdsp-100       r137    SIGNOFF PASS, release bars (31 passed)
+s86   rxdsp-r2        r138    recording run
+s87   rxdsp-r2        r138    SIGNOFF PASS, release bars (31 passed)
+s88   rxdsp-grid64    r139    recording run (power open on its 'tool:' row)
+s89   rxdsp-grid64    r139    SIGNOFF FAIL, release bars: power, ir and goals on
+                              the 'tool:' rows alone (28 passed)
+s90   rxdsp-compact   r140    recording run
+s91   rxdsp-compact   r140    SIGNOFF FAIL, release bars: both power goals, one
+                              pin over the slew limit and the late_clock_arm
+                              fault (28 passed)
+s92   rxdsp-eco1      r141    recording run, its size check in a second part
+s93   rxdsp-eco1      r141    SIGNOFF PASS, release bars (32 passed)
+====  ==============  ======  ======================================================
+
+Figures of the release runs (setup at ss in the main mode, hold the worst
+at ff, power and cell power estimates on the SRAMs' typical-only view):
+
+====  ==============  ========  ========  ==========  ========  ============  ==========  =========  =======
+Run   Design          Setup     func_b    scan_shift  Hold      Power (mW)    Cells (mW)  Cell area  IR drop
+====  ==============  ========  ========  ==========  ========  ============  ==========  =========  =======
+s83   rxdsp           +1.217    +4.424    +21.300     +0.120    154.99        52.448      573,274    0.42%
+s85   rxdsp-100       +1.047    +3.294    +20.933     +0.122    166.40        59.601      588,098    0.45%
+s87   rxdsp-r2        +0.452    +4.410    +21.286     +0.104    139.45        50.245      535,143    0.40%
+s89   rxdsp-grid64    +0.543    +4.278    +20.427     +0.121    n/m           n/m         555,863    n/m
+s91   rxdsp-compact   +0.388    +3.749    +21.426     +0.113    140.82        51.662      545,272    0.36%
+s93   rxdsp-eco1      +1.217    +4.424    +21.300     +0.120    154.99        52.450      573,274    0.42%
+====  ==============  ========  ========  ==========  ========  ============  ==========  =========  =======
+
+rxdsp-100's setup is func_a100's. n/m: not measured, since the power check
+stops on rxdsp-grid64; ``make SIGNOFF_NAME=rxdsp-grid64 power-ir`` read
+138.91 mW (49.891 mW in the cells) and 0.50% of drop instead. Every
+release run passed its bench (18 of 18 runs), gate simulation, coverage
+(97.13% to 97.16% of lines, 97.27% to 97.29% of branches), mutants (93.3%
+caught and 70% of the control mutants; 90% and 70% on rxdsp-eco1, 90% and
+75% on rxdsp-grid64), equivalence, DRC (0 markers), LVS, antennas and
+routing.
+
+Own checks
+----------
+
+The own checks of ``make signoff-design`` ran on each new layout with the
+parasitics of its recording run, beside the next runs, one target after
+the other. rxdsp's own checks were not run again, since its layout is r114.
+
+=============  ===========  ====================  ===============  =====================  =============  =====
+Design         Utilization  Spares (reach, um)    Pulse ss / ff    Insertion ss, a / b    Skew ss (ns)   Scan
+=============  ===========  ====================  ===============  =====================  =============  =====
+rxdsp-100      46.8%        50, 227.1             4.9944/4.9973    3.279 / 3.281          0.345          pass
+rxdsp-r2       46.3%        51, 221.8             5.5501/5.5531    3.265 / 3.270          0.419          pass
+rxdsp-grid64   48.0%        60, 219.3             5.5533/5.5536    3.208 / 3.226          0.297          pass
+rxdsp-compact  58.6%        49, 220.0             5.5549/5.5520    **3.638 / 3.660**      0.425          pass
+rxdsp-eco1     46.8%        47, 222.6             5.5516/5.5531    3.229 / 3.237          0.281          pass
+=============  ===========  ====================  ===============  =====================  =============  =====
+
+The pulse is the narrowest clk_core pulse in the gate simulation of the
+routed netlist with the recording run's parasitics, in 100 switches each
+way, against 5.5555 ns (5.000 ns for rxdsp-100); rxdsp-grid64's at ss is
+its high pulse. The new clock came within 5.14 to 5.72 cycles, against 8.
+rxdsp-100's insertion is func_a100's. Every other own check passed on each
+design: the four-state reset check, the clock gates, every register of the
+routed netlist against the RTL (7,753 pairs on rxdsp-100, 7,754 on
+rxdsp-eco1, 7,760 on rxdsp-r2 and rxdsp-compact, 7,667 on rxdsp-grid64), no shape in the notch, and
+``check-macros`` on rxdsp-compact and rxdsp-grid64. rxdsp-eco1's floorplan
+check did not run (make found no placed DEF of its base, which this build
+had not exported); its base r114 passed it in release 1.6. rxdsp-eco1's
+planted faults (``make eco-faults``) were each caught. rxdsp-r2's planted
+faults (``make r2-faults``) and rxdsp-grid64's (``make grid64-faults``)
+were each caught. ``make SIGNOFF_NAME=rxdsp-grid64 read-paths`` after s89
+read +3.643 ns on error table 1's read path and +3.920 ns on the phase
+table's, the worst of the eight SRAMs (estimates).
+
+Reset race
+----------
+
+``make reset-race`` ran on each new layout with the slow corner's SDF from
+its recording run's parasitics, 2,132 trials each. rxdsp's ran in release
+1.6 on r114, which is unchanged.
+
+=============  ======  ======  ===========  ===============
+Design         Layout  Trials  Failed       Simulation (s)
+=============  ======  ======  ===========  ===============
+rxdsp-100      r137    2,132   0            2,592
+rxdsp-r2       r138    2,132   0            1,985
+rxdsp-grid64   r139    2,132   0            2,346
+rxdsp-compact  r140    2,132   0            2,472
+rxdsp-eco1     r141    2,132   0            2,488
+=============  ======  ======  ===========  ===============
+
+Hand-off views
+--------------
+
+``make SIGNOFF_NAME=<design> views`` built each design's hand-off folder
+after its release run, rxdsp's from r114 and s83 for the comparison of
+rxdsp-eco1's abstract with it, and every check in each folder passed
+(``check.txt``); rxdsp-eco1's abstract compared PASS with rxdsp's. The fast models' worst margin over the block's early
+output arrival:
+
+=============  ======  ======  ================  ================
+Design         Layout  Run     Functional modes  scan_shift
+=============  ======  ======  ================  ================
+rxdsp-100      r137    s85     0.073 ns          0.122 ns
+rxdsp-r2       r138    s87     0.082 ns          0.130 ns
+rxdsp-grid64   r139    s89     0.058 ns          0.126 ns
+rxdsp-compact  r140    s91     0.056 ns          0.153 ns
+rxdsp-eco1     r141    s93     0.079 ns          0.134 ns
+rxdsp          r114    s83     0.079 ns          0.134 ns
+=============  ======  ======  ================  ================
+
+CI
+--
+
+``bash .ci/run`` ran from a fresh clone of commit ``5453b14`` with an empty
+HOME, beside the reset races and hand-off builds of this release, with the
+machine's load near 30: 31 of 32 steps passed in 31 minutes, and the
+equivalence of rxdsp's placed netlist ended INCONCLUSIVE, since eqcheck
+reached its 600 s budget with three compare points open ("budget-exhausted",
+no difference found). A check that does not decide fails, so that run
+failed. A second run from a fresh clone of ``fd1d4be``, which adds the
+record, the pending list and the plan's text to ``5453b14``, with an empty
+HOME and beside rxdsp-eco1's reset race (load about 17 to 22), passed 32 of
+32 steps in 22 minutes, the equivalence step in 247 s. CI was not timed alone in this release.
+
+Runs stopped or refused
+-----------------------
+
+- rxdsp-eco1's recording run first failed its size check, since the build
+  had not made the patched RTL's synthesized netlist, which ``make
+  signoff-run`` makes and a bare ``signoff run`` does not. ``make
+  SIGNOFF_NAME=rxdsp-eco1 synth`` and a size-only recording run followed;
+  both parts make up s92.
+- The disk filled while rxdsp-eco1's first release run, rxdsp-grid64's
+  reset race and the trial of rxdsp-compact's repair ran. The release run's
+  power check stopped on a bus error, and a restart of the shell that had
+  started them ended the other runs. Old build folders were removed, and the release run (s93)
+  and the reset races ran again from the start.
+- rxdsp-compact's first reset race stopped before its simulations, since a
+  picture target rebuilt the same flow folder at the same time; its routed
+  DEF came out equal to r140's, and the race ran again.
+- The trial of a buffer on late nets in rxdsp-compact's repair stopped in
+  the detailed router (section "rxdsp-compact's slew").
+
+Not checked
+-----------
+
+rxdsp's own checks were not run again, since its layout is r114 (release
+1.6's record gives them), except its switchover check, which gave the same
+pulses with s83's parasitics (5.5516 and 5.5531 ns). The switchover check
+reads the pulse in a gate simulation with sign-off's parasitics, not in a
+circuit simulation of the chain, and the static reading used for the trials
+is the same timing without the simulation. rxdsp-grid64's power and IR drop
+rest on the own check, not on a sign-off verdict. ``views-bad``,
+``check-lef-notch-bad`` and ``check-gds-notch-bad`` were not run again;
+their checks are unchanged since release 1.5. The power of rxdsp-compact by
+cell class was not broken down. CI is in section "CI".
