@@ -142,9 +142,9 @@ rxdsp and rxdsp-r2 gain 0.09 to 0.16 ns from the tree stage to sign-off,
 rxdsp-compact 0.34 ns on its north arm. The cause is the shape of the
 north arm's tree. Its 1,936 sinks lie west and north of the notch, and the
 builder balances the arm by running the trunk west and back. In r122 the
-path to a1's clk1, 760 um from the mux, passes buffers at x = 1,205, 804, 299, 503,
-990, 1,151 and 1,169 um, over nets of 460 to 780 um with no buffer between
-(global routes 1.05 to 1.25 times their spans). The tree stage's estimate
+path to a1's clk1, about 780 um from the mux, passes buffers at x = 1,205,
+804, 299, 503, 990, 1,151 and 1,169 um, over nets of 460 to 780 um with no
+buffer between (global routes 1.05 to 1.25 times their spans). The tree stage's estimate
 understates the delay of such long unbuffered nets, which grows with the
 square of their length, so the arms that the builder balanced come apart
 once the wires are routed. The chain of three small buffers that the
@@ -398,7 +398,9 @@ no difference found). A check that does not decide fails, so that run
 failed. A second run from a fresh clone of ``fd1d4be``, which adds the
 record, the pending list and the plan's text to ``5453b14``, with an empty
 HOME and beside rxdsp-eco1's reset race (load about 17 to 22), passed 32 of
-32 steps in 22 minutes, the equivalence step in 247 s. CI was not timed alone in this release.
+32 steps in 22 minutes, the equivalence step in 247 s. A third run, from
+a fresh clone of ``04d3edb`` with an empty HOME and nothing else running,
+passed 32 of 32 steps in 17 minutes, within the aim of 20.
 
 Runs stopped or refused
 -----------------------
