@@ -156,10 +156,18 @@ export GPL_KEEP_OVERFLOW := 0
 CTS_MAX_SLEW := 0.200
 export CLOCK_FIRST_STAGE := rxdsp
 export SPARES_FIRM := 1
-# The global placer aims at 0.60 of local density here, not 0.65: at 0.65 the
-# phase multiplier and its repair buffers crowd north of the phase table,
-# where more nets cross than its tracks carry (record "Release 1.6").
-export GLOBAL_PLACEMENT_ARGS := -density 0.60
+# The global placer aims at 0.64 of local density, where the north arm's
+# tree stays short (record "Release 1.7").
+export GLOBAL_PLACEMENT_ARGS := -density 0.64
+# The tree builder's delay on the north arm is taken out, and the arm gets
+# its delay on the global routes (flow/north_balance.tcl).
+export CLOCK_NORTH_BALANCE := 1
+# the clock mux's own nets on met1 and met2 (flow/global_route.tcl)
+export CLOCK_MUX_LOW_LAYERS := 1
+# No global routing reserve on met3 and met4, and half the default on met2.
+# The result FIFO by the west pins overflowed single tracks there, as in
+# rxdsp-grid64, under the power grid's met4 straps (flow/global_route.tcl).
+export ROUTE_RESERVE := 0.2 0.05 0 0
 else ifeq ($(SIGNOFF_NAME),rxdsp-grid64)
 BUILD := $(REPO)/build/flow-grid64
 REPORTS := $(REPO)/build/reports-grid64
@@ -360,7 +368,7 @@ PLACE_SCRIPTS := $(addprefix $(FLOW_DIR)/,first_placement.tcl read_registers.tcl
 	macro_inputs.tcl scan_stitch.tcl clock_trees.tcl padding.tcl spares.tcl)
 CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,cts.mk clock_arms.tcl padding.tcl post_cts.tcl clock_trees.tcl \
 	table_gate_levels.tcl first_stage.tcl or_load.tcl) $(REPO)/tools/few_cells.tcl
-GRT_SCRIPTS := $(addprefix $(FLOW_DIR)/,route.mk global_route.tcl antennas.tcl clock_trees.tcl) \
+GRT_SCRIPTS := $(addprefix $(FLOW_DIR)/,route.mk global_route.tcl antennas.tcl north_balance.tcl clock_trees.tcl) \
 	$(REPO)/tools/few_cells.tcl
 ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,route.mk route_repair.tcl)
 FINISH_SCRIPTS := $(FLOW_DIR)/finish.mk

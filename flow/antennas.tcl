@@ -1,5 +1,9 @@
 # Antenna repair on the global routes
 
+if { [info exists ::env(CLOCK_NORTH_BALANCE)] && $::env(CLOCK_NORTH_BALANCE) eq "1" } {
+  source $::env(FLOW_DIR)/north_balance.tcl
+}
+
 # ANTENNA_REROUTE=1 (rxdsp-grid64) routes the nets that the repair changed
 # again inside an incremental global route, so that its repeaters' wires
 # share the edges with the rest instead of going one track over (r99).

@@ -12,14 +12,10 @@ lassign [notch_box] notch_x notch_y
 set halo [macro_halo]
 
 # Rows kept in front of each face, beyond the two halos of a channel. The
-# table channels take the 64 read registers of two read faces, the phase
-# table's upper channel its 32 read-back registers beside a1's write port,
-# and the channel between a1 and b1 whatever the column's height leaves,
-# about 40 um, for the two capture read ports.
+# table channels take the 64 read registers of two read faces, and the
+# capture channels the 56 of two capture read ports.
 set table_rows [dbu 21.76]
-set phase_rows [dbu 16.32]
 set capture_rows [dbu 27.2]
-set least_capture_rows [dbu 27.2]
 
 # Error table 1 stands far enough from the west edge that its clk1 pin, at
 # the macro's top left in MY, stays within 1,777 um of the clock mux.
@@ -49,26 +45,35 @@ set phase [find_macro $sram_256 {u_phase_table.u_macro$}]
 
 # West column, bottom up: the three tables in MY, with their prefetch
 # controls and clk0 towards the elbow and their read-back controls towards
-# the host port by the west pins; the phase table flush with the error
-# tables' west edge, so that the channel under it opens into the rows east
-# of it. Every table face reads, so each channel has rows.
+# the host port by the west pins. Every table face reads, so each channel
+# has rows.
+#
+# The phase table stands 220.8 um west of the error tables, eight tap
+# steps, so that the taps by the mux keep their places. Flush with them,
+# it left an 80 um passage under a1 for every net between the elbow and the
+# north arm's west strip, and the global route overflowed there at any
+# placement density that kept the north arm's tree short (record "Release
+# 1.7"). Moved west, its upper face looks into the west strip and the rows
+# east of it join the elbow.
 set table_x [expr { $core_x1 + $table_west }]
+set phase_shift [dbu 220.8]
 set error1_box [put_macro $error1 MY $table_x \
   [expr { $core_y1 + $table_band + $halo + [height_of $error1] }] 0 0]
 set error0_box [put_macro $error0 MY $table_x \
   [expr { [lindex $error1_box 3] + 2 * $halo + $table_rows + [height_of $error0] }] 0 0]
-set phase_box [put_macro $phase MY $table_x \
+set phase_box [put_macro $phase MY [expr { $table_x - $phase_shift }] \
   [expr { [lindex $error0_box 3] + 2 * $halo + $table_rows + [height_of $phase] }] 0 0]
 
 # North arm, against the notch's west edge: b1 at the far end in R180, with
 # clk1 at its bottom left and its read data facing down, and a1 below in R0,
-# its read data facing up into the same channel.
+# its read data facing up into the same channel, which keeps the least rows
+# so that a1 stands as far as it can above the phase table.
 set column_x [expr { $notch_x - $halo - [width_of $a1] }]
 set b1_box [put_macro $b1 R180 $column_x [expr { $core_y2 - $halo }] 1 1]
 set a1_box [put_macro $a1 R0 $column_x \
-  [expr { [lindex $phase_box 3] + 2 * $halo + $phase_rows + [height_of $a1] }] 1 0]
+  [expr { [lindex $b1_box 1] - 2 * $halo - $capture_rows }] 1 1]
 set capture_gap [expr { [lindex $b1_box 1] - [lindex $a1_box 3] - 2 * $halo }]
-if { $capture_gap < $least_capture_rows } {
+if { $capture_gap < $capture_rows } {
   error "the channel between a1 and b1 keeps [um $capture_gap] um of rows"
 }
 

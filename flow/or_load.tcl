@@ -41,7 +41,25 @@ foreach iterm [$core_net getITerms] {
   }
 }
 
-if { [llength $chain] > 0 } {
+if { [llength $chain] > 0 && [info exists ::env(CLOCK_NORTH_BALANCE)] && $::env(CLOCK_NORTH_BALANCE) eq "1" } {
+  # OR -> north buffer -> the arm's tree, the chain taken out, since the
+  # arm's delay is set on the global routes (flow/north_balance.tcl)
+  set last_net [[[lindex $chain end] findITerm X] getNet]
+  $north setDoNotTouch 0
+  [$north findITerm A] disconnect
+  [$north findITerm A] connect $core_net
+  $north setDoNotTouch 1
+  foreach inst $chain {
+    set net [[$inst findITerm X] getNet]
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    if { $net ne "NULL" && $net ne $last_net } {
+      odb::dbNet_destroy $net
+    }
+    puts "clock root: $name taken out"
+  }
+  odb::dbNet_destroy $last_net
+} elseif { [llength $chain] > 0 } {
   set first [lindex $chain 0]
   set last [lindex $chain end]
   set last_net [[$last findITerm X] getNet]
