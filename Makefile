@@ -417,6 +417,10 @@ $(ECO1_BASE)/def/6_final.def $(ECO1_BASE_RESULTS)/6_final.v $(ECO1_BASE_RESULTS)
 	$(ECO1_BASE_RESULTS)/5_route.sdc &:
 	$(MAKE) --no-print-directory SIGNOFF_NAME=rxdsp finish gds
 
+# the base's placed DEF, which the floorplan check reads
+$(ECO1_BASE)/def/3_place.def:
+	$(MAKE) --no-print-directory SIGNOFF_NAME=rxdsp $@
+
 $(BUILD)/outline.mk: $(ECO1_BASE)/def/6_final.def
 	mkdir -p $(@D)
 	cp $(ECO1_BASE)/outline.mk $@
