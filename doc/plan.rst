@@ -844,10 +844,17 @@ follows the data flow:
   samples enter. b1 is at the far end in R180 and a1 below it in R0, so both
   read faces look into one channel, and b1's clk1 comes to its lower left.
 - The three tables are stacked up the west side in MY, error table 1 at the
-  bottom, error table 0 above it and the phase table flush with their west
-  edge, so that the channel under it opens into the rows east of it. MY puts the prefetch port's controls and clk0 on the east face,
-  towards the error-term and phase stages, and the read-back port's controls
-  on the west face, towards the host port by the west pins.
+  bottom and error table 0 above it. MY puts the prefetch port's controls
+  and clk0 on the east face, towards the error-term and phase stages, and the
+  read-back port's controls on the west face, towards the host port by the
+  west pins.
+- The phase table tops the stack 220.8 um further west, eight tap steps, so
+  that the taps beside the mux stay where the first stage's cells stand. Its
+  upper face reads into the north arm's west strip, and the rows east of it
+  join the elbow. Flush with the error tables it left an 80 um passage under
+  a1 for every net between the elbow and the west strip, and the global
+  route overflowed there at every placement density that kept the north
+  arm's tree short (record "Release 1.7").
 - a2 and b2 stand in a column at the east arm's far end, a2 in MX under the
   notch and b2 in R0 below it, so both read faces look into one channel that
   opens west to the lanes. The column keeps 258 um off the south-east
@@ -861,14 +868,14 @@ follows the data flow:
 .. image:: figures/rxdsp-compact_floorplan.png
    :width: 500
 
-The floorplan check (``make check-macros``, run r62) places them at:
+The floorplan check (``make check-macros``, run r157) places them at:
 
 =================================  ======  ====================================
 Instance                           Orient  Box (um)
 =================================  ======  ====================================
 u_capture[1].u_buffer (b1)         R180    537.74 2,047.56 to 1,220.84 2,464.10
 u_capture[0].u_buffer (a1)         R0      537.74 1,536.96 to 1,220.84 1,953.50
-u_phase_table                      MY      265.88 1,059.20 to 745.66 1,456.70
+u_phase_table                      MY      45.08 1,059.20 to 524.86 1,456.70
 u_error_table[0].u_buffer          MY      265.88 557.16 to 948.98 973.70
 u_error_table[1].u_buffer          MY      265.88 53.46 to 948.98 470.00
 u_capture[4].u_buffer (comb)       R0      1,009.24 39.66 to 1,692.34 456.20
@@ -887,16 +894,19 @@ rxdsp's 60 um halos and 180 um channels were sized for a larger L.
 
 A channel between two read faces is two halos and rows for the read
 registers, which the flow fixes in front of their pins since read data
-comes after the falling edge. The west column's 2,491.5 um of core height
-holds 2,063.7 um of macros, 60 um of halos at the two core edges and 240 um
-at the four channels, and leaves 128 um of rows, less what the macros' top
-edges lose on the router's 6.9 um grid. It is shared as follows:
+comes after the falling edge. The west side's 2,491.5 um of core height
+holds five macros one above another, 2,063.7 um, with 60 um of halos at the
+two core edges and 240 um at the four gaps between them, and leaves 128 um
+of rows, less what the macros' top edges lose on the router's 6.9 um grid.
+Since the phase table stands west of a1's column, the 80 um between them is
+no channel: the phase table's upper face and a1's lower face both look into
+open rows. The rows are shared as follows:
 
 ======================================  ========  =======  =================================================
 Channel                                 Width     Rows     Holds
 ======================================  ========  =======  =================================================
 b1 over a1                              94.1 um   34.1 um  56 capture read registers and a spare cluster
-a1 over the phase table                 80.3 um   20.3 um  32 read-back registers; a1's write face opposite
+above the phase table                   open      open     its 32 read-back registers, in the west strip
 phase table over error table 0          85.5 um   25.5 um  64 read registers of two table faces
 error table 0 over error table 1        87.2 um   27.2 um  64 read registers of two table faces
 under error table 1                     53.5 um   23.5 um  a buffer band for its prefetch read data
@@ -953,16 +963,17 @@ every released insertion figure already includes the mux chain and 200 um
 more would use up the 3.30 ns aim (design review, C1). Beyond that line
 only buffer bands and their spare slots have rows. Every SRAM clock pin
 lies within 1,777 um of the mux: the farthest are b2's clk1 at 1,739 um and
-error table 1's clk1 at 1,717 um (r62).
+error table 1's clk1 at 1,717 um (r157).
 
 =============  ==========  =========================================================
 Region         Rows        Holds
 =============  ==========  =========================================================
-north arm      0.462 mm2   the b1 and a1 channel, and the strip west of them with the
-                           host port, the FIFO's read side and the crossings by the
-                           west pins
-body           0.838 mm2   the elbow (mux, sequencer, lanes, error-term and phase
-                           stages), the table channels and the strip west of the tables
+north arm      0.460 mm2   the b1 and a1 channel, and the strip west of them with the
+                           host port, the FIFO's read side, the crossings by the
+                           west pins and the phase table's read-back registers
+body           0.836 mm2   the elbow (mux, sequencer, lanes, error-term and phase
+                           stages), the rows east of the phase table, the table
+                           channels and the strip west of the error tables
 east arm       0.046 mm2   the a2 and b2 channel and the pocket under b2
 buffer band    870 um2     error table 1's prefetch read buffers, and the slot behind it
 =============  ==========  =========================================================
@@ -1004,9 +1015,18 @@ ROUTE_REPAIR_SLEW,       0.65 ns, 0.3 ns and the kit's maximum-RC rules: after d
 ROUTE_REPAIR_SETUP,      routing, the drivers of nets over 0.65 ns with sign-off's
 ROUTE_REPAIR_RULES       slow-corner rules one size larger, then rounds of repair on the
                          extracted wires that keep 0.3 ns of setup slack (r73 to r81)
-GLOBAL_PLACEMENT_ARGS    ``-density 0.60``: at 0.65 the mended netlist's global route ends
-                         over 250 edges over capacity north of the phase table and the
-                         layout does not route (r118, r126)
+GLOBAL_PLACEMENT_ARGS    ``-density 0.64``: the north arm's trunk stays short, and the first
+                         global route ends with no edge over capacity (r157)
+CLOCK_NORTH_BALANCE      1: the tree builder's delay chain on the north arm is taken out
+                         behind the tree, and after the first global route the arm gets
+                         the clock buffer behind its arm buffer that leaves the least
+                         spread over all sinks on the global routes
+                         (``flow/north_balance.tcl``; clkbuf_8 in r157)
+CLOCK_MUX_LOW_LAYERS     1: the clock mux's own nets on met1 and met2, as rxdsp-grid64
+ROUTE_RESERVE            0.2, 0.05, 0 and 0 on met1 to met4: single tracks over the result
+                         FIFO by the west pins overflowed under the power grid's met4
+                         straps with the default shares and with rxdsp-grid64's
+                         (r152, r153)
 =======================  ================================================================
 
 The channel mouths' soft blockages in ``flow/macros_compact.tcl`` are 40 um
