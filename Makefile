@@ -168,6 +168,9 @@ export CLOCK_MUX_LOW_LAYERS := 1
 # The result FIFO by the west pins overflowed single tracks there, as in
 # rxdsp-grid64, under the power grid's met4 straps (flow/global_route.tcl).
 export ROUTE_RESERVE := 0.2 0.05 0 0
+# tie cells that the repair of the routed layout adds keep a free site on
+# each side (flow/route_repair.tcl)
+export ROUTE_REPAIR_TIE_ROOM := 1
 else ifeq ($(SIGNOFF_NAME),rxdsp-grid64)
 BUILD := $(REPO)/build/flow-grid64
 REPORTS := $(REPO)/build/reports-grid64

@@ -21,6 +21,14 @@ if { ![info exists ::env(ROUTE_REPAIR_SLEW)] || $::env(ROUTE_REPAIR_SLEW) eq "" 
   return
 }
 
+# The repair adds tie cells and legalizes the cells that it changes. With
+# ROUTE_REPAIR_TIE_ROOM=1 they keep the free site beside each tie cell that
+# placement keeps (flow/padding.tcl): in rxdsp-compact's r157 a new conb_1
+# came to abut an o21ai_0 and broke npc.2.
+if { [info exists ::env(ROUTE_REPAIR_TIE_ROOM)] && $::env(ROUTE_REPAIR_TIE_ROOM) eq "1" } {
+  source $::env(FLOW_DIR)/padding.tcl
+}
+
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 if { [info exists ::env(ROUTE_REPAIR_RULES)] && $::env(ROUTE_REPAIR_RULES) ne "" } {
   set rules $::env(ROUTE_REPAIR_RULES)
