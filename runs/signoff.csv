@@ -28,20 +28,20 @@ rxdsp-100,synth_cells,47101
 rxdsp-100,timed_endpoints,73832
 rxdsp-100,wire_length_um,2.60582e+06
 rxdsp-compact,bench_point_cycles,4096
-rxdsp-compact,cell_area_um2,545272
-rxdsp-compact,cell_power_mw,51.644
+rxdsp-compact,cell_area_um2,536826
+rxdsp-compact,cell_power_mw,50.4417
 rxdsp-compact,core_area_um2,5.57028e+06
 rxdsp-compact,die_area_um2,6.26201e+06
 rxdsp-compact,excepted_endpoints,642
 rxdsp-compact,exceptions,34
-rxdsp-compact,hold_slack_ns,0.112939
+rxdsp-compact,hold_slack_ns,0.102203
 rxdsp-compact,max_delays_ns,11.111
 rxdsp-compact,period_ns,11.111
-rxdsp-compact,power_mw,140.82
-rxdsp-compact,setup_slack_ns,0.388427
+rxdsp-compact,power_mw,139.599
+rxdsp-compact,setup_slack_ns,0.490175
 rxdsp-compact,synth_cells,45882
-rxdsp-compact,timed_endpoints,57172
-rxdsp-compact,wire_length_um,2.83404e+06
+rxdsp-compact,timed_endpoints,57170
+rxdsp-compact,wire_length_um,2.69049e+06
 rxdsp-eco1,bench_point_cycles,4096
 rxdsp-eco1,cell_area_um2,573274
 rxdsp-eco1,core_area_um2,6.54424e+06
