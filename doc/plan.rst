@@ -868,7 +868,7 @@ follows the data flow:
 .. image:: figures/rxdsp-compact_floorplan.png
    :width: 500
 
-The floorplan check (``make check-macros``, run r157) places them at:
+The floorplan check (``make check-macros``, run r160) places them at:
 
 =================================  ======  ====================================
 Instance                           Orient  Box (um)
@@ -963,7 +963,7 @@ every released insertion figure already includes the mux chain and 200 um
 more would use up the 3.30 ns aim (design review, C1). Beyond that line
 only buffer bands and their spare slots have rows. Every SRAM clock pin
 lies within 1,777 um of the mux: the farthest are b2's clk1 at 1,739 um and
-error table 1's clk1 at 1,717 um (r157).
+error table 1's clk1 at 1,717 um (r160).
 
 =============  ==========  =========================================================
 Region         Rows        Holds
@@ -1016,17 +1016,20 @@ ROUTE_REPAIR_SETUP,      routing, the drivers of nets over 0.65 ns with sign-off
 ROUTE_REPAIR_RULES       slow-corner rules one size larger, then rounds of repair on the
                          extracted wires that keep 0.3 ns of setup slack (r73 to r81)
 GLOBAL_PLACEMENT_ARGS    ``-density 0.64``: the north arm's trunk stays short, and the first
-                         global route ends with no edge over capacity (r157)
+                         global route ends with no edge over capacity (r160)
 CLOCK_NORTH_BALANCE      1: the tree builder's delay chain on the north arm is taken out
                          behind the tree, and after the first global route the arm gets
                          the clock buffer behind its arm buffer that leaves the least
                          spread over all sinks on the global routes
-                         (``flow/north_balance.tcl``; clkbuf_8 in r157)
+                         (``flow/north_balance.tcl``; clkbuf_8 in r160)
 CLOCK_MUX_LOW_LAYERS     1: the clock mux's own nets on met1 and met2, as rxdsp-grid64
 ROUTE_RESERVE            0.2, 0.05, 0 and 0 on met1 to met4: single tracks over the result
                          FIFO by the west pins overflowed under the power grid's met4
                          straps with the default shares and with rxdsp-grid64's
                          (r152, r153)
+ROUTE_REPAIR_TIE_ROOM    1: tie cells that the repair of the routed layout adds keep the
+                         free site on each side that placement keeps, since a new conb_1
+                         against an o21ai_0 broke npc.2 (r157, s97)
 =======================  ================================================================
 
 The channel mouths' soft blockages in ``flow/macros_compact.tcl`` are 40 um
