@@ -437,15 +437,13 @@ argument.
      - The reach stays rxdsp's: rows end 1.75 mm from the mux, every SRAM
        clock pin within 1,777 um, error table 1 260 um from the west core
        edge.
-     - ``make SIGNOFF_NAME=rxdsp-compact check-macros`` (r62: farthest
+     - ``make SIGNOFF_NAME=rxdsp-compact check-macros`` (r160: farthest
        clock pin 1,739 um) and its bad copy with error table 1 in the
-       corner (1,949 um, fails); the clock check on the routed design
-       against 3.30 ns: r81's flow read 3.235 ns from clk_sa at ss, and
-       ``make SIGNOFF_NAME=rxdsp-compact clock-skew`` on release 1.7's
-       r140 (parasitics of s90) reads 3.638 ns from clk_sa and 3.660 ns
-       from clk_sb at ss, over 3.5 ns (skew 0.425 ns), listed in the
-       pending list with its cause (record "Release 1.7"); release 1.5's
-       layout of the old netlist read 3.364 ns
+       corner (1,947 um, fails); ``make SIGNOFF_NAME=rxdsp-compact
+       clock-skew`` on the routed design against 3.30 ns: release 1.7's
+       r160 (parasitics of s98) reads 3.218 ns from clk_sa and 3.240 ns
+       from clk_sb at ss, skew 0.314 ns (record "Release 1.7", section
+       "rxdsp-compact's floorplan and north arm")
    * - C2
      - Both faces of every table read. With 30 um halos a 60 um channel has
        no rows, and error table 1's lower face would run 172 to 560 um to
@@ -454,15 +452,13 @@ argument.
      - Every used read face has a row within 100 um beyond its halo, or a
        buffer band beyond the reach; channels are two halos plus 20 to
        34 um of rows, sized in the plan.
-     - ``make SIGNOFF_NAME=rxdsp-compact check-macros`` (r62: every face
+     - ``make SIGNOFF_NAME=rxdsp-compact check-macros`` (r160: every face
        within 5 um) and its bad copy without rows under error table 0
-       (fails); sign-off's capacitance and slew on the read data (s57:
-       electrical passes, worst read data load 24.47 fF at the phase
-       table's dout1[8] against 27.56 fF); the read paths' slack at ss in
-       func_a, ``make read-paths`` after s57 and again after s62:
-       2.866 ns (phase table) to 4.024 ns (capture 3), an estimate on the
-       typical-only view; ``make read-paths-bad`` with the phase table's
-       read data false (fails)
+       (fails); sign-off's capacitance and slew on the read data (s99:
+       electrical passes); the read paths' slack at ss in func_a, ``make
+       read-paths`` after s99: 3.357 ns (b1) to 4.036 ns (b2), an estimate
+       on the typical-only view; ``make read-paths-bad`` with the phase
+       table's read data false (fails)
    * - C3
      - The specification's 45% is rxdsp's; the slot starts at 57.4% and
        grows about 1.8 points in placement, 0.7 points under the check's
@@ -471,8 +467,9 @@ argument.
      - The plan states 57.4% as the derivative's own starting figure, and
        the check holds it to 57.4 to 61.0%.
      - ``make SIGNOFF_NAME=rxdsp-compact check-floorplan`` in CI (r61:
-       58.6%) and its bad copy; r81 placed at 58.6% (passes), and r86 in
-       release 1.4's ``make signoff`` (passes)
+       58.6%) and its bad copy; r81 placed at 58.6% (passes), r86 in
+       release 1.4's ``make signoff`` (passes), and release 1.7's r160 at
+       58.6% (passes)
    * - D1
      - Ten macros on rxdsp's L need two columns of three, which do not fit.
        The east column has 1,402.2 um under the notch, and three 2 KB macros

@@ -38,7 +38,7 @@ rxdsp          r114        s72, s83
 rxdsp-100      r137        s84, s85
 rxdsp-eco1     r141        s92, s93
 rxdsp-r2       r138        s86, s87
-rxdsp-compact  r140        s90, s91
+rxdsp-compact  r160        s98, s99
 rxdsp-grid64   r139        s88, s89
 =============  ==========  ============
 
@@ -269,7 +269,7 @@ rxdsp          r114, s72   5.5516                  5.5531                  5.555
 rxdsp-100      r137, s84   4.9944                  4.9973                  5.000
 rxdsp-eco1     r141, s92   5.5516                  5.5531                  5.5555
 rxdsp-r2       r138, s86   5.5501                  5.5531                  5.5555
-rxdsp-compact  r140, s90   5.5549                  5.5520                  5.5555
+rxdsp-compact  r160, s98   5.5541 (high pulse)     5.5535                  5.5555
 rxdsp-grid64   r139, s88   5.5533 (high pulse)     5.5536                  5.5555
 =============  ==========  ======================  ======================  ==========
 
@@ -339,7 +339,7 @@ rxdsp          r114, s72  0.079, result_data[35], 1.588 / 1.509   0.134, scan_ou
 rxdsp-100      r137, s85  0.073, result_data[26], 1.451 / 1.378   0.122, scan_out[3], 2.408 / 2.287
 rxdsp-eco1     r141, s93  0.079, result_data[35], 1.588 / 1.509   0.134, scan_out[3], 2.662 / 2.528
 rxdsp-r2       r138, s87  0.082, result_data[8], 1.671 / 1.589    0.130, scan_out[5], 2.611 / 2.481
-rxdsp-compact  r140, s91  0.056, result_valid, 1.126 / 1.070      0.153, scan_out[4], 3.054 / 2.901
+rxdsp-compact  r160, s99  0.072, reg_rdata[16], 1.442 / 1.369    0.126, scan_out[4], 2.515 / 2.389
 rxdsp-grid64   r139, s89  0.058, result_valid, 1.149 / 1.091      0.126, scan_out[5], 2.482 / 2.356
 =============  =========  ======================================  ======================================
 
@@ -466,21 +466,21 @@ was writing; no source of the views differs between those commits.
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
 File                                Contents                                        rxdsp       rxdsp-100   rxdsp-eco1    rxdsp-r2    rxdsp-compact  rxdsp-grid64
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
-rxdsp.gds                           layout, standard cells and SRAMs merged         r114        r137        r141          r138        r140           r139
-rxdsp.lef                           abstract: L outline, pins, obstructions         r114        r137        r141          r138        r140           r139
-rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r114, s72   r137, s85   r141, s93     r138, s87   r140, s91      r139, s89
+rxdsp.gds                           layout, standard cells and SRAMs merged         r114        r137        r141          r138        r160           r139
+rxdsp.lef                           abstract: L outline, pins, obstructions         r114        r137        r141          r138        r160           r139
+rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r139, s89
                                     func_a and func_b at ss, ff and tt, and of
                                     scan_shift at ss and ff
-rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r114, s72   r137, s85   r141, s93     r138, s87   r140, s91      r139, s89
-rxdsp.v                             netlist without supply pins or physical cells   r114        r137        r141          r138        r140           r139
-rxdsp_pg.v                          netlist with supply pins and every cell         r114        r137        r141          r138        r140           r139
-rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s72         s85         s93           s87         s91            s89
-rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s72         s85         s93           s87         s91            s89
-rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s72         s85         s93           s87         s91            s89
+rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r139, s89
+rxdsp.v                             netlist without supply pins or physical cells   r114        r137        r141          r138        r160           r139
+rxdsp_pg.v                          netlist with supply pins and every cell         r114        r137        r141          r138        r160           r139
+rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s72         s85         s93           s87         s99            s89
+rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s72         s85         s93           s87         s99            s89
+rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s72         s85         s93           s87         s99            s89
 switchover_rtl.rpt                  clock switchover on the RTL                     RTL         RTL         patched RTL   RTL         RTL            patched RTL
-switchover_ss.rpt                   clock switchover on the routed netlist at ss    r114, s72   r137, s85   r141, s93     r138, s87   r140, s91      r139, s89
-switchover_ff.rpt                   clock switchover on the routed netlist at ff    r114, s72   r137, s85   r141, s93     r138, s87   r140, s91      r139, s89
-check.txt                           verdicts of the views' own checks               r114, s72   r137, s85   r141, s93     r138, s87   r140, s91      r139, s89
+switchover_ss.rpt                   clock switchover on the routed netlist at ss    r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r139, s89
+switchover_ff.rpt                   clock switchover on the routed netlist at ff    r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r139, s89
+check.txt                           verdicts of the views' own checks               r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r139, s89
 lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r141, r114    -           -              -
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
 
@@ -504,10 +504,10 @@ rxdsp-compact (release 1.4)
 
 ``rxdsp-compact`` is revision 2 (rxdsp-r2's function, registers and scan)
 on a smaller L for the cost-down receiver ASIC. Its figures come from
-layout run r140 (global placement at 0.60 of local density, commit
-``ee3e0c2``) and sign-off runs s90 and s91, the second of which ended
-SIGNOFF FAIL on its two power goals, one pin over the slew limit and its
-fault check (document "Results", section "rxdsp-compact").
+layout run r160 (the phase table west of the error tables, global placement
+at 0.64 of local density, commit ``160f705``) and sign-off runs s98 and
+s99, the second of which gave s99 gave SIGNOFF PASS with the release bars, 31 checks passed. (document "Results", section
+"rxdsp-compact").
 
 Slot and notch: the bounding square is 2,502.4 um on a side (40 x
 62.56 um), 6,262,006 um2, 79.0% of rxdsp's, with the origin at the
@@ -515,10 +515,10 @@ southwest corner. The notch for the ADC interface is the northeast square
 from (1,251.2, 1,251.2) to (2,502.4, 2,502.4), so the corners of the L are
 (0, 0), (2,502.4, 0), (2,502.4, 1,251.2), (1,251.2, 1,251.2),
 (1,251.2, 2,502.4) and (0, 2,502.4). The GDS has no shape in the notch
-(``make SIGNOFF_NAME=rxdsp-compact check-gds-notch`` on r140).
+(``make SIGNOFF_NAME=rxdsp-compact check-gds-notch`` on r160).
 
-Pins, with rxdsp's names, order and 4 um pitch, from r81's routed DEF
-(centres, in um, not read again from r140's):
+Pins, with rxdsp's names, order and 4 um pitch, as in r81's and r160's
+routed DEFs (centres, in um):
 
 =============  ====  ==============================================================
 Edge           Pins  Positions
@@ -538,16 +538,16 @@ every 27.2 um along the west edge and the east arm's east end, and every
 271.4 um along the south edge and the north arm's north end; none on the
 notch edges. The sign-off configuration ``signoff/rxdsp-compact.toml``
 lists every point, as ``flow/power_sources.py`` prints them from the
-floorplan. s91 read 0.36% of static drop on VGND and 0.35% on VPWR at
-140.8 mW (an estimate, on the SRAMs' typical-only view).
+floorplan. s99 read 0.37% on VGND and 0.37% on VPWR at 139.6 mW (an estimate, on the SRAMs'
+typical-only view).
 
 Hand-off folder: ``make SIGNOFF_NAME=rxdsp-compact views`` builds it in
 ``build/flow-compact/views_out``, with the file names and checks of the
-other designs (table above), from layout run r140 and sign-off run s91. Its
+other designs (table above), from layout run r160 and sign-off run s99. Its
 abstract states the smaller L: ``SIZE 2502.4 BY 2502.4`` and an
 ``OVERLAP`` polygon on the six corners above; the obstructions cover the L
-only. Every view check of r140's folder passed, with the models' hold
-arrivals within 0.056 ns in func_a and func_b and 0.153 ns in scan_shift
+only. Every view check of r160's folder passed, with the models' hold
+arrivals within 0.072 ns in func_a and func_b and 0.126 ns in scan_shift
 of the block's own. rxdsp-compact's abstract is not compared with
 rxdsp's, since its outline differs.
 

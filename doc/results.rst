@@ -48,8 +48,9 @@ the host domain's resets and the host reset of the core's side of the
 crossings assert on edges of the clock of the domain that they clear
 (design review row F1). rxdsp's layout is release 1.6's r114, which the
 flow of this release builds again byte for byte. Release 1.7 laid out
-rxdsp-100, rxdsp-r2, rxdsp-grid64 and rxdsp-compact anew and generated
-rxdsp-eco1's change anew on r114 (record "Release 1.7"). rxdsp-eco1's RTL
+rxdsp-100, rxdsp-r2, rxdsp-grid64 and rxdsp-compact anew, rxdsp-compact
+on a floorplan of its own with the phase table west of the error tables,
+and generated rxdsp-eco1's change anew on r114 (record "Release 1.7"). rxdsp-eco1's RTL
 is that RTL with ``eco/rtl.patch`` applied, and its testbench is the locked
 testbench with ``eco/tb.patch``. make writes both into
 ``build/eco1/source``. rxdsp-r2's RTL and testbench add
@@ -66,15 +67,16 @@ rxdsp-100 is judged in func_a100, func_a, func_b and scan_shift,
 rxdsp-eco1 with its frozen check and goals, rxdsp-r2 with both power goals
 (139.45 mW against 140.6, and 50.245 mW in the cells against 51.01), and
 rxdsp-compact with its area goal and both power goals
-(6,262,006 um2 against 6,262,100, and 140.82 mW and 51.662 mW in the
-cells, two misses).
+(6,262,006 um2 against 6,262,100, and 139.60 mW and 50.442 mW in the
+cells).
 
 The layout pictures are in ``doc/figures``: rxdsp's ``rxdsp_routed.png``,
 rxdsp-eco1's ``rxdsp-eco1_routed.png``, rxdsp-r2's ``rxdsp-r2_routed.png``,
 rxdsp-compact's ``rxdsp-compact_routed.png`` and, beside rxdsp's at the
 same scale, ``rxdsp-compact_beside_rxdsp.png``, while ``rxdsp_spares.png``
-marks the spare clusters. rxdsp's were drawn from r114, and the others
-from release 1.7's layouts r137 to r141.
+marks the spare clusters. rxdsp's were drawn from r114, rxdsp-compact's
+from r160, and the others from release 1.7's layouts r137 to r139 and
+r141.
 
 rxdsp-100
 ---------
@@ -294,28 +296,26 @@ The split by cell class (``make power-breakdown``) was not measured in
 release 1.7.
 
 =================  ===========  ==============  ===================  ==================
-Group              rxdsp (s83)  rxdsp-r2 (s87)  rxdsp-compact (s91)  rxdsp-grid64 (own)
+Group              rxdsp (s83)  rxdsp-r2 (s87)  rxdsp-compact (s99)  rxdsp-grid64 (own)
 =================  ===========  ==============  ===================  ==================
-clock              13.845       13.128          13.847               12.363
-sequential         24.363       24.479          24.509               24.230
-combinational      14.239       12.638          13.305               13.298
-cells              52.448       50.245          51.662               49.891
-SRAMs (estimate)   102.539      89.204          89.158               89.020
-total (estimate)   154.987      139.449         140.820              138.910
+clock              13.845       13.128          13.013               12.363
+sequential         24.363       24.479          24.483               24.230
+combinational      14.239       12.638          12.946               13.298
+cells              52.448       50.245          50.442               49.891
+SRAMs (estimate)   102.539      89.204          89.157               89.020
+total (estimate)   154.987      139.449         139.599              138.910
 =================  ===========  ==============  ===================  ==================
 
 rxdsp-compact
 -------------
 
-The figures below come from layout run r140 (global placement at 0.60 of
-local density, every spare cell held, commit ``ee3e0c2``), its release run
-s91 and the own checks run on the parasitics of its recording run s90.
+The figures below come from layout run r160 (the phase table west of the
+error tables, global placement at 0.64 of local density, the north arm's
+delay set on the global routes, commit ``160f705``), its release run s99
+and the own checks run on the parasitics of its recording run s98.
 rxdsp-compact keeps rxdsp-r2's targets and power goals and adds the slot's
 area goal (implementation plan, section "rxdsp-compact", and record
-"rxdsp-compact layout"). s91 ended SIGNOFF FAIL on both power goals, on one
-pin over the slew limit, and on its fault check, whose late_clock_arm fault
-cannot be judged while the clean design already fails the clock check. At
-0.65 of local density (r118, r126) the mended netlist does not route.
+"Release 1.7", section "rxdsp-compact's floorplan and north arm"). s99 gave SIGNOFF PASS with the release bars, 31 checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -326,46 +326,42 @@ cannot be judged while the clean design already fails the clock check. At
      - Source
    * - Die area at most 6,262,100 um2 (the slot, 79.0% of rxdsp's)
      - 6,262,006 um2 (met)
-     - sign-off goals (s91)
+     - sign-off goals (s99)
    * - Power in the sustained workload at most 140.6 mW
-     - 140.82 mW (**missed** by 0.22 mW, estimate: the SRAMs' typical-only
-       view)
-     - sign-off power, goals (s91)
+     - 139.60 mW (met, estimate: the SRAMs' typical-only view)
+     - sign-off power, goals (s99)
    * - Cells' power at most 51.01 mW
-     - 51.662 mW (**missed** by 0.652 mW)
-     - sign-off power, goals (s91)
+     - 50.442 mW (met)
+     - sign-off power, goals (s99)
    * - Setup at ss in func_a, func_b and scan_shift; func_a at least +0.20 ns
-     - func_a +0.388 ns, func_b +3.749 ns, scan_shift +21.426 ns (met)
-     - sign-off slack (s91)
+     - func_a +0.490 ns, func_b +4.144 ns, scan_shift +21.386 ns (met)
+     - sign-off slack (s99)
    * - Hold at ss and ff, 50 ps uncertainty
-     - +0.113 ns worst, at ff; +0.378 ns worst at ss (met)
-     - sign-off slack (s91)
+     - +0.102 ns worst, at ff (met)
+     - sign-off slack (s99)
    * - Slew at most 0.75 ns, read data load within the SRAM view's
        27.56 fF
-     - one pin over, ``load_slew58036/A`` at 0.7587 ns at ss in every mode,
-       on a net of a clkbuf_16 (**missed**, listed)
-     - sign-off electrical (s91)
+     - every pin within (met)
+     - sign-off electrical (s99)
    * - SRAM read paths (design review, C2)
-     - +3.242 ns worst, error table 0; +3.293 ns the phase table (met,
-       estimates)
-     - ``make SIGNOFF_NAME=rxdsp-compact read-paths`` after s91
+     - +3.357 ns worst, b1; +3.385 ns the phase table, +3.493 ns error
+       table 0 (met, estimates)
+     - ``make SIGNOFF_NAME=rxdsp-compact read-paths`` after s99
    * - clk_core skew at most 0.6 ns, insertion at most 3.5 ns (aim 3.30 ns)
-     - skew 0.425 ns at ss (met); insertion 3.638 ns from clk_sa and
-       3.660 ns from clk_sb at ss, at capture 0's clk1 (**missed** by
-       0.160 ns, listed); 2.02 ns at tt, 1.34 ns at ff
+     - skew 0.314 ns at ss; insertion 3.218 ns from clk_sa and 3.240 ns
+       from clk_sb at ss, under the aim (met); 1.75 ns at tt, 1.15 ns at ff
      - ``make SIGNOFF_NAME=rxdsp-compact clock-skew``
    * - Switchover pulse no narrower than rxdsp's 5.5525 ns (ss) and
-       5.5531 ns (ff) of release 1.5
-     - 5.5555 ns on the RTL; on the routed netlist 5.5549 ns at ss and
-       5.5520 ns at ff (**open**, 0.6 and 3.5 ps short of 5.5555 ns; wider
-       than the bar at ss and **1.1 ps narrower at ff, 0.3 ps narrower than
-       release 1.5's own 5.5523 ns: listed miss**); new clock within 5.72
+       5.5531 ns (ff) of release 1.5, and than its own 5.5536 and 5.5523 ns
+     - 5.5555 ns on the RTL; on the routed netlist 5.5541 ns at ss (high
+       pulse) and 5.5535 ns at ff (**open** against 5.5555 ns, 1.4 and
+       2.0 ps short; at least as wide as both bars); new clock within 5.62
        cycles (met)
      - ``make SIGNOFF_NAME=rxdsp-compact switchover``
    * - Routed netlist equal to revision 2's patched RTL
      - proved; 7,760 registers paired one to one, next state and pins
        (met)
-     - sign-off equiv, rtl (s91); ``make equivalence-registers``
+     - sign-off equiv, rtl (s99); ``make equivalence-registers``
    * - Floorplan: utilization over the L, pins, macro orientation, halos;
        SRAM clock pins within 1,777 um, read faces with rows
      - 58.6% (57.4 to 61.0%), six chains of 1,291 and 1,290 flops; both
@@ -373,27 +369,28 @@ cannot be judged while the clean design already fails the clock check. At
      - ``make check-floorplan``, ``make check-macros``, ``make scan-shift``
    * - Scan shift, reset, clock gates, GDS notch
      - all pass
-     - own checks on s90's parasitics
+     - own checks on s98's parasitics
    * - Spares within 250 um
-     - 49 clusters of 636 cells, farthest logic cell 220.0 um on the
+     - 48 clusters of 623 cells, farthest logic cell 222.5 um on the
        placed and the routed layout, every spare cell clear of the soft
        blockages (met)
      - ``make SIGNOFF_NAME=rxdsp-compact check-spares``
    * - Static IR drop at most 3%, DRC, LVS, antennas, routing
-     - 0.36% on VGND and 0.35% on VPWR (estimate), 0 DRC markers, LVS
-       clean, no antenna or router violation (met)
-     - sign-off (s91)
+     - 0.37% on VGND and 0.37% on VPWR (estimate), 0 DRC markers, LVS clean, no antenna or router
+       violation (met)
+     - sign-off (s99)
    * - No global route overflow before detailed routing (plan)
-     - 73 gcell edges over the adjusted capacity at the end of the first
-       global route (**missed**); the detailed router then closed with no
-       violation
-     - the flow's global route (r140)
+     - no gcell edge over the adjusted capacity at the end of the first
+       global route (met)
+     - the flow's global route (r160)
 
-The clk_core tree reaches capture 0's SRAM clock last, 3.638 ns from
-clk_sa at ss, and the latest register 3.605 ns, so the tree misses the
-3.5 ns limit by 0.11 to 0.16 ns. The record "Release 1.7" gives the cause
-(section "rxdsp-compact's clock insertion") and the attempts. rxdsp-compact's power and power by group
-are in the table of section "rxdsp-r2".
+The phase table stands west of the error tables, so that the nets between
+the elbow and the north arm's west strip no longer pass an 80 um gap under
+a1, and the design routes at 0.64 of local density. The north arm's delay
+behind its arm buffer is a clkbuf_8, chosen on the first global route
+(``flow/north_balance.tcl``), in place of the tree builder's chain of small
+buffers. rxdsp-compact's power and power by group are in the table of
+section "rxdsp-r2".
 
 The routed layout beside rxdsp's, at the same scale (0.142 px a um):
 
@@ -556,24 +553,26 @@ These weaknesses do not break a target:
   r117, whose repair behind the tree sized far more cells, so any change to
   its flow must be judged again by sign-off's power check. Its block power rests on the SRAMs' typical-only view, and the tables'
   saving on silicon is smaller than the 13.3 mW that the view gives.
-* rxdsp-compact's first global route ended with 73 gcell edges over the
-  adjusted capacity in r140, against the plan's bar of no overflow before
-  detailed routing (section "rxdsp-compact" above). The detailed router
-  closed with no violation, and s91's routing and drc checks pass.
+* rxdsp-compact's north arm gets its delay from the arms' timing on the
+  first global route (``flow/north_balance.tcl``), which read the
+  insertion within 0.02 ns of the clock check on r160 and within 0.06 ns
+  on a trial; a placement where the global routes read far from the
+  routed layout would balance the arm wrongly, and only the clock check on
+  the routed layout shows it.
 * The slew of rxdsp-compact and rxdsp-r2 on the routed layout is repaired
   by sizing up, after detailed routing, the driver of every net that the
   flow's own timer reads over 0.65 ns with the kit's maximum-RC rules, and
   then in rounds on a quick extraction. The flow's extraction gives the
   cut layers no resistance, and its timer reads less than sign-off's: on
-  r140 a net read at 0.689 ns by the flow came to 0.759 ns at sign-off, a
-  listed miss. A changed layout must be judged again by sign-off's
-  electrical check.
+  rxdsp-compact's r140 a net read at 0.689 ns by the flow came to 0.759 ns
+  at sign-off (r160 passes). A changed layout must be judged again by
+  sign-off's electrical check.
 * ``make read-paths`` reports each SRAM's worst read path and fails where an
   SRAM has no timed read path. ``make read-paths-bad`` sees it fail on a
   copy of func_a's constraints that makes the phase table's read data false
   (on release 1.4's build of rxdsp-compact). It reads the SRAMs'
   typical-only view, so its slacks are estimates. In release 1.7 it ran on
-  rxdsp-compact (r140, after s91) and rxdsp-grid64 (r139, after s89).
+  rxdsp-compact (r160, after s99) and rxdsp-grid64 (r139, after s89).
 * The revision bench cannot see a table gate that never closes, since
   software cannot; only ``make SIGNOFF_NAME=rxdsp-r2 clock-gates`` catches
   it. Its shift run, added in release 1.5, raises scan_en with test_mode
@@ -705,7 +704,7 @@ In release 1.7, ``make SIGNOFF_NAME=<design> views`` ran after each new
 layout's release run, with the runs named on make's command line
 (``LAYOUT_RUN``, ``SIGNOFF_RUN``): rxdsp-100's from r137 and s85,
 rxdsp-r2's from r138 and s87, rxdsp-grid64's from r139 and s89,
-rxdsp-compact's from r140 and s91, rxdsp's from r114 and s83, and
+rxdsp-compact's from r160 and s99, rxdsp's from r114 and s83, and
 rxdsp-eco1's from r141 and s93, whose abstract compared PASS with rxdsp's.
 Every check of the six folders passed. The manifests name commits
 ``2ea05f2-dirty`` to ``2d26d09-dirty``, since the working tree held the
