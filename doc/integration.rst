@@ -339,7 +339,7 @@ rxdsp          r114, s72  0.079, result_data[35], 1.588 / 1.509   0.134, scan_ou
 rxdsp-100      r137, s85  0.073, result_data[26], 1.451 / 1.378   0.122, scan_out[3], 2.408 / 2.287
 rxdsp-eco1     r141, s93  0.079, result_data[35], 1.588 / 1.509   0.134, scan_out[3], 2.662 / 2.528
 rxdsp-r2       r138, s87  0.082, result_data[8], 1.671 / 1.589    0.130, scan_out[5], 2.611 / 2.481
-rxdsp-compact  r160, s99  0.072, reg_rdata[16], 1.442 / 1.369    0.126, scan_out[4], 2.515 / 2.389
+rxdsp-compact  r160, s99  0.072, reg_rdata[16], 1.442 / 1.369     0.126, scan_out[4], 2.515 / 2.389
 rxdsp-grid64   r139, s89  0.058, result_valid, 1.149 / 1.091      0.126, scan_out[5], 2.482 / 2.356
 =============  =========  ======================================  ======================================
 
