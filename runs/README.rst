@@ -401,7 +401,36 @@ r138  rxdsp-r2       slew repaired on the routed layout  s86, s87    final  +0.4
 r139  rxdsp-grid64   r136 at commit 7e58f40              s88, s89    final  +0.543         0.000  +0.121         0         0          555,863
 r140  rxdsp-compact  every spare cell held               s90, s91    final  +0.388         0.000  +0.113         73        0          545,272
 r141  rxdsp-eco1     new change list on r114, 26 nets    s92, s93    final  +1.217         0.000  +0.120         -         0          573,274
+r142  rxdsp-compact  soft blockage under a1, 0.65        -           grt    -8.845 (flow)  n/r    n/r            71        -          -
+r143  rxdsp-compact  phase table 220.8 um west, 0.65     -           grt    +0.086 (flow)  0.000  n/r            4         -          -
+r144  rxdsp-compact  r143, north arm's chain taken out   -           grt    +0.098 (flow)  0.000  n/r            2         -          -
+r145  rxdsp-compact  r144, mux's nets on met1-met2       -           grt    +0.134 (flow)  0.000  n/r            2         -          -
+r146  rxdsp-compact  r145 at 0.63                        -           grt    +0.131 (flow)  0.000  n/r            5         -          -
+r147  rxdsp-compact  r145, clock cells of size 4 to 16   -           grt    +0.117 (flow)  0.000  n/r            2         -          -
+r148  rxdsp-compact  r145 at 0.64                        -           final  +0.409 (flow)  0.000  n/r            1         n/r        -
+r149  rxdsp-compact  r145 at 0.62                        -           final  +0.426 (flow)  0.000  n/r            5         n/r        -
+r150  rxdsp-compact  r148, builder's chain kept          -           final  -1.840 (flow)  n/r    n/r            4         n/r        -
+r151  rxdsp-compact  r150, tree buffers 350 um apart     -           final  n/r            n/r    n/r            4         n/r        -
+r152  rxdsp-compact  r148, north arm balanced            -           final  +0.402 (flow)  0.000  n/r            1         n/r        -
+r153  rxdsp-compact  r152, reserve 0.2 0.1 0 0           -           final  +0.418 (flow)  0.000  n/r            1         n/r        -
+r154  rxdsp-compact  r153 at 0.635                       -           grt    n/r            n/r    n/r            0         -          -
+r155  rxdsp-compact  r153 at 0.645                       -           final  +0.419 (flow)  0.000  n/r            0         n/r        -
+r156  rxdsp-compact  r152, reserve 0.2 0.05 0 0          -           final  +0.408 (flow)  0.000  n/r            0         n/r        -
+r157  rxdsp-compact  r156 at commit 80d45e4              s94 to s97  final  +0.488         0.000  +0.102         0         0 *        536,842
+r158  rxdsp          mux's nets on met1-met2             -           final  n/r            n/r    n/r            n/r       n/r        -
+r159  rxdsp-grid64   mux's nets on any layer             -           final  n/r            n/r    n/r            n/r       n/r        -
+r160  rxdsp-compact  tie cells keep a free site          s98, s99    final  +0.490         0.000  +0.102         0         0          536,826
 ====  =============  ==================================  ==========  =====  =============  =====  =============  ========  =========  =========
+
+r142 to r160 continue release 1.7 after its first layouts (record "Release
+1.7", sections "rxdsp-compact's floorplan and north arm", "Switchover
+pulse" and "Sign-off runs"). r142 to r156 are trials on clones at four
+threads. r157 was built at ``80d45e4`` with ``make SIGNOFF_NAME=rxdsp-compact
+gds finish NUM_CORES=4`` (its routed DEF equals r156's), and its release run
+found one npc.2 marker (\* in the DRC column, which is the router's count).
+r160, built the same way at ``160f705``, is rxdsp-compact's release layout.
+r158 and r159 are pulse trials that were not kept. Overflow here is the end
+of the first global route, in gcell edges.
 
 rxdsp-100's WNS is func_a100's (10 ns). r126 repeats r118's setting on
 this release's flow, r129 was stopped after its tree stage and r126 to
@@ -495,8 +524,8 @@ s27), "Power of rxdsp at release 1.2" (s28), "rxdsp-r2 layout for power"
 s46 to s57), "Release 1.4" (r82 to r86, s58 to s62), "rxdsp-grid64
 floorplan", "rxdsp-grid64 layout" (to r106, s63 to s65), "Release 1.5"
 (r100 to r113, s66 to s71), "Reset race on the routed netlist" and
-"Release 1.6" (r114 to r125, s72 to s80) and "Release 1.7" (r126 to r141,
-s81 to s93).
+"Release 1.6" (r114 to r125, s72 to s80) and "Release 1.7" (r126 to r159,
+s81 to s97).
 
 The sign-off's mutant check of the bench ran as m1 to m5, and the record
 "Mutant check of the bench" gives each survivor and the test that covers it.

@@ -1,4 +1,4 @@
-Release 1.7 (layout runs r126 to r141, sign-off runs s81 to s93)
+Release 1.7 (layout runs r126 to r160, sign-off runs s81 to s99)
 ================================================================
 
 Release 1.7 finishes the layouts of release 1.6's mended RTL. Four of
@@ -6,8 +6,9 @@ release 1.6's layouts failed a check: rxdsp-r2 and rxdsp-eco1 sign-off's
 electrical check at ss, rxdsp-compact its power goals and the clock
 insertion, and the spare check refused one cell each of rxdsp-100 and
 rxdsp-compact. rxdsp-grid64's insertion and first global route missed the
-plan's aim and bar. The RTL and the constraints stay as they are. Five
-commits change the flow and the change list:
+plan's aim and bar. The RTL and the constraints stay as they are. Eight
+commits change the flow and the change list, the last three after
+rxdsp-compact's first layout of this release (r140) had failed again:
 
 ============  =================================================================
 Commit        Change
@@ -21,6 +22,13 @@ Commit        Change
               (``CLOCK_ROOT_DIRECT``), the clock mux's nets on met1 and met2
               (``CLOCK_MUX_LOW_LAYERS``)
 ``dfbd270``   rxdsp-eco1's change list generated within the load limits at ss
+``80d45e4``   rxdsp-compact's phase table 220.8 um west of the error tables,
+              the north arm's delay set on the first global route
+              (``CLOCK_NORTH_BALANCE``), placement at 0.64, the mux's nets on
+              met1 and met2, less global routing reserve
+``550523c``   rxdsp-eco1's floorplan check builds its base's placed DEF
+``160f705``   rxdsp-compact's repair of the routed layout keeps a free site
+              beside its new tie cells (``ROUTE_REPAIR_TIE_ROOM``)
 ============  =================================================================
 
 rxdsp's settings did not change, and its layout built again at these
@@ -186,12 +194,109 @@ A bound on the buffer distance put 1.6 ns on the tree. The extraction rules
 made the builder see the long nets, but it built a tree that read later
 still. The skew bound changed nothing, since the builder balanced the arms
 to 62 ps. The non-default rule took 0.05 ns off the flow's figure, not
-enough for the limit. The mend lies in the floorplan: the passages into
-the west strip and the strip beside a1 need room, so that the design
-routes at the density where the tree stays short. That change of the
-macro placement was not made in this release. rxdsp-compact's insertion
-stays over 3.5 ns, and with it the late_clock_arm fault's clean run, its
-power goals and the global route bar stay open (``signoff/pending``).
+enough for the limit. The first layout of this release (r140) stopped
+here, with rxdsp-compact's insertion, the late_clock_arm fault's clean run,
+its power goals and the global route bar open. The section below gives the
+mend.
+
+rxdsp-compact's floorplan and north arm
+---------------------------------------
+
+The congestion report of the first global route at 0.60 (r140) put 49 of
+its 66 edges in the passage between the phase table's upper face and a1,
+11 in the strip beside the notch and 6 at the east mouth of the channel
+under the phase table. The nets over those edges run between the rows east
+of the phase table and the north arm's west strip, where the host port, the
+result FIFO and the crossings sit by the west pins. The phase table and a1
+overlapped by 208 um in x, so every such net had to pass an 80 um gap
+under a1 with the table's 32 read-back registers in it.
+
+A soft blockage over the rows of that gap cut the overflow at 0.65 to 71
+edges but left the phase multiplier's paths 8.8 ns short (r142). Moving the
+phase table 220.8 um west, eight tap steps so that the taps at the mux and
+the first stage's cells keep their places, takes it out of a1's way: its
+upper face then reads into the west strip and the rows east of it join the
+elbow. At 0.65 the first global route ended 4 edges over (r143).
+
+The tree then still read 3.55 ns on the global routes, and its spread was
+0.64 ns. The latest sinks were no longer in one arm, so we timed each arm's
+sinks separately. The tree builder balances the three arms by its own
+estimates and delays the north arm by a chain of small buffers on the OR's
+net, which ``flow/or_load.tcl`` moves behind the north arm's buffer. That
+chain came out as one, two or three buffers from one placement to the next
+and set the north arm 0.2 to 0.9 ns late on the routed layout (r140, r150).
+Without it the same arm came 0.55 ns early (r148). The builder's estimate
+of the arm is too short, by an amount that changes with the placement, so
+no setting of the builder mends it (r147 restricted the tree's cells, r151
+bounded the buffer distance).
+
+``CLOCK_NORTH_BALANCE=1`` takes the chain out and sets the arm's delay on
+the first global route instead (``flow/north_balance.tcl``). Each arm's
+sinks are timed on the global routes, and each clock buffer from clkbuf_2 to
+clkbuf_16 is tried behind the north arm's buffer. The one that leaves the
+least spread over all sinks without making the latest sink later is kept,
+placed beside the arm buffer, and its nets are routed in an incremental
+global route. On r152 it chose clkbuf_8::
+
+  north balance: arm north  2120 sinks, 3.592 to 3.725 ns
+  north balance: arm east    470 sinks, 4.164 to 4.315 ns
+  north balance: arm body   4975 sinks, 4.023 to 4.362 ns
+  north balance: none                         latest 4.362 ns, spread 0.770 ns
+  north balance: sky130_fd_sc_hd__clkbuf_8    latest 4.362 ns, spread 0.339 ns
+
+(the step's own figures, with the flow's wire estimates, not comparable with
+the clock check's). The global routes read the insertion within 0.06 ns of
+the clock check on sign-off's extraction (r148, r157). One gcell edge over
+the result FIFO by the west pins stayed one track over at the end of the
+first global route (r152, r153), which the global routing reserve on met2
+to met4 closed (r156).
+
+====  ==========================================  =======  ========  ==========  ========  ===============
+Run   Change                                      Density  Overflow  Insertion   Skew      Pulse ss / ff
+                                                           (edges)   ss (ns)     ss (ns)   (ns)
+====  ==========================================  =======  ========  ==========  ========  ===============
+r140  release 1.7's first layout                  0.60     73        3.638       0.425     5.5549/5.5520
+r142  soft blockage over the gap under a1         0.65     71        n/r         n/r       n/r
+r143  phase table 220.8 um west                   0.65     4         3.546 grt   0.639     n/r
+r144  r143, north arm's chain taken out           0.65     2         3.529 grt   0.689     n/r
+r145  r144, mux's nets on met1 and met2           0.65     2         3.521 grt   0.692     n/r
+r146  r145                                        0.63     5         3.329 grt   0.498     n/r
+r147  r145, tree of clkbuf_4-16, clkinv_4-16      0.65     2         3.575 grt   0.947     n/r
+r148  r145, routed                                0.64     1         3.184       0.744     5.5541/5.5535
+r149  r145, routed                                0.62     5         3.225       0.617     5.5525/5.5536
+r150  r148 with the builder's chain (2 buffers)   0.64     4         4.012 flow  1.236     n/r
+r151  r150, tree buffers at most 350 um apart     0.64     4         3.585 flow  0.521     n/r
+r152  r148 with the north balance (clkbuf_8)      0.64     1         3.185       0.294     5.5539/5.5534
+r153  r152, reserve 0.2, 0.1, 0, 0                0.64     1         3.192       0.300     5.5542/5.5535
+r154  r153 (clkbuf_2), global route only          0.635    0         3.276 grt   0.355     n/r
+r155  r153                                        0.645    0         3.189       0.321     5.5535/5.5533
+r156  r152, reserve 0.2, 0.05, 0, 0               0.64     0         3.218       0.314     5.5541/5.5535
+r157  r156 in the project's build, ``80d45e4``    0.64     0         3.218       0.314     5.5541/5.5535
+r160  r157, tie cells' room, ``160f705``          0.64     0         3.218       0.314     5.5541/5.5535
+====  ==========================================  =======  ========  ==========  ========  ===============
+
+Insertion and skew are the clock check's in func_a at ss, from clk_sa, with
+sign-off's extraction (run by hand with sign-off's rules and via resistances
+on the trials, from the recording runs s94 on r157 and s98 on r160), except
+"grt", the flow's
+global-route figure, and "flow", the flow's figure on the routed layout.
+Overflow is the end of the first global route. The pulse is the
+switchover check's narrowest clk_sa pulse at the mux's output, read on the
+trials from an SDF of the same extraction (equal to the gate simulation's
+on r114). r142 stopped at the global route with setup at -8.85 ns (flow),
+and r146 and r154 at the global route. r157's routed DEF equals r156's
+byte for byte (SHA-256 ``93b42c88``). The trials ran on clones at four
+threads. r157's release run s97 found one DRC marker (section "Sign-off
+runs"), and r160, with the repair of the routed layout keeping a free site
+beside its new tie cells, is the release layout (SHA-256 ``33e5842a``); it
+differs from r157 only where that repair placed cells.
+
+r160's tree reads 3.218 ns from clk_sa and 3.240 ns from clk_sb at ss, under
+the plan's 3.30 ns aim, with 0.314 ns of skew. Its narrowest pulse is at
+least as wide as release 1.5's (5.5536 and 5.5523 ns) and as rxdsp's bar
+(5.5525 and 5.5531 ns) at both corners, where r155, one density step up,
+read 0.1 ps under release 1.5's at ss: the pulse still follows the routes of
+the mux's short nets.
 
 rxdsp-compact's slew
 --------------------
@@ -216,7 +321,8 @@ were tried on a clone of r140 (r140 itself is the release layout):
   0.700 ns, and an electrical-only run on the new layout failed five
   other pins at 0.770 ns.
 
-Neither was kept, and the pin stands in ``signoff/pending``.
+Neither was kept. On the new floorplan no pin is over the limit, in r157
+(s96) or r160 (s99), and the pending row is removed.
 
 Switchover pulse
 ----------------
@@ -252,11 +358,35 @@ way over met3, as a clock net, with 3.38 fF against 1.44 fF in release
 1.5's layout. r133 mends that and widens the pulse at ss past release 1.5's, but
 narrows it at ff. Neither is kept, and rxdsp stays on r114, whose pulse is
 0.9 ps narrower at ss than release 1.5's, and so is rxdsp-eco1's on the
-same base. Of the other designs' pulses (section "Own checks"), rxdsp-100's
-and rxdsp-r2's are at least as wide as release 1.5's at both corners,
-rxdsp-compact's is 0.3 ps narrower at ff, and rxdsp-grid64's high pulse is
-1.9 ps narrower at ss, since the change that mended its insertion delay also
-moved the loads of the chain's nets.
+same base. Of the other designs' pulses (section "Own checks"), rxdsp-100's,
+rxdsp-r2's and rxdsp-compact's (r160) are at least as wide as release 1.5's
+at both corners, and rxdsp-grid64's high pulse is 1.9 ps narrower at ss,
+since the change that mended its insertion delay also moved the loads of
+the chain's nets.
+
+We read the static pulse from each stage's rise and fall delays in the SDF,
+which gives the gate simulation's figures to the digit on r114. In every
+design the stages' own distortions add up from terms of 5 to 28 ps that
+nearly cancel: at ss the input wire +8.7 ps, the test mux +6.6, the gate
++15 to +19, the inverter -26 to -28 and the OR -6 to -8 ps. The loads that
+move them are the wires of the mux's short nets. ``flow/clock_cells.tcl``
+places the cells from the notch's corner but steps past cells already
+there, so the gate and the inverter stand 7.4 um further east in
+rxdsp-grid64 than in rxdsp, and the router lays those nets differently in
+every layout. Two more trials did not reach release 1.5's figures and were
+not kept:
+
+====  ==============================================  ==========  ==========
+Run   Change                                          ss (ns)     ff (ns)
+====  ==============================================  ==========  ==========
+r158  rxdsp, the mux's nets on met1 and met2          5.5492      5.5543
+r159  rxdsp-grid64, the mux's nets on any layer       5.5535 hi   5.5534
+====  ==============================================  ==========  ==========
+
+r159 also brings back the gcell edge over capacity at the corner that
+``CLOCK_MUX_LOW_LAYERS`` closed in r136. Widening rxdsp's and
+rxdsp-grid64's pulses at both corners needs the chain's nets laid the same
+way in every layout, which this release does not do.
 
 Sign-off runs
 -------------
@@ -290,7 +420,35 @@ s91   rxdsp-compact   r140    SIGNOFF FAIL, release bars: both power goals, one
                               fault (28 passed)
 s92   rxdsp-eco1      r141    recording run, its size check in a second part
 s93   rxdsp-eco1      r141    SIGNOFF PASS, release bars (32 passed)
+s94   rxdsp-compact   r157    recording run
+s95   rxdsp-compact   r157    release run, stopped by hand before its end, to take
+                              the rows that r157 no longer needed out of the
+                              pending list first
+s96   rxdsp-compact   r157    electrical and faults alone: every item passed, and
+                              both checks failed on the pending rows that now
+                              covered nothing (slew, late_clock_arm), which were
+                              then removed with the power goals' and the clock
+                              check's
+s97   rxdsp-compact   r157    SIGNOFF FAIL, release bars: one npc.2 marker, and the
+                              record's cell power (29 passed)
+s98   rxdsp-compact   r160    recording run, with the goals
+s99   rxdsp-compact   r160    SIGNOFF PASS, release bars (31 passed)
 ====  ==============  ======  ======================================================
+
+s97 failed on two items::
+
+  fail rule/npc.2: 1 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at (439.43, 1018.12) in rxdsp
+  fail cell_power_mw: 50.442, recorded as 51.644 (within 1.03)
+
+The repair of the routed layout had tied a pin of the phase table with a
+new conb_1 and legalized it against an o21ai_0, which placement keeps a
+site apart (``flow/padding.tcl``), since the repair's session did not read
+that padding. With ``ROUTE_REPAIR_TIE_ROOM=1`` it does (``160f705``), and
+r160 has no tie cell against an o21ai_0 or an and3_1. The same padding in
+rxdsp-r2's and rxdsp-grid64's repair changed their routed DEFs, so the
+setting is rxdsp-compact's alone. The recording runs write no cell power
+unless the goals run with them, and the record still held release 1.6's
+51.644 mW, so s98 ran the goals too.
 
 Figures of the release runs (setup at ss in the main mode, hold the worst
 at ff, power and cell power estimates on the SRAMs' typical-only view):
@@ -303,6 +461,7 @@ s85   rxdsp-100       +1.047    +3.294    +20.933     +0.122    166.40        59
 s87   rxdsp-r2        +0.452    +4.410    +21.286     +0.104    139.45        50.245      535,143    0.40%
 s89   rxdsp-grid64    +0.543    +4.278    +20.427     +0.121    n/m           n/m         555,863    n/m
 s91   rxdsp-compact   +0.388    +3.749    +21.426     +0.113    140.82        51.662      545,272    0.36%
+s99   rxdsp-compact   +0.490    +4.144    +21.386     +0.102    139.60        50.442      536,826    0.37%
 s93   rxdsp-eco1      +1.217    +4.424    +21.300     +0.120    154.99        52.450      573,274    0.42%
 ====  ==============  ========  ========  ==========  ========  ============  ==========  =========  =======
 
@@ -328,7 +487,7 @@ Design         Utilization  Spares (reach, um)    Pulse ss / ff    Insertion ss,
 rxdsp-100      46.8%        50, 227.1             4.9944/4.9973    3.279 / 3.281          0.345          pass
 rxdsp-r2       46.3%        51, 221.8             5.5501/5.5531    3.265 / 3.270          0.419          pass
 rxdsp-grid64   48.0%        60, 219.3             5.5533/5.5536    3.208 / 3.226          0.297          pass
-rxdsp-compact  58.6%        49, 220.0             5.5549/5.5520    **3.638 / 3.660**      0.425          pass
+rxdsp-compact  58.6%        48, 222.5             5.5541/5.5535    3.218 / 3.240          0.314          pass
 rxdsp-eco1     46.8%        47, 222.6             5.5516/5.5531    3.229 / 3.237          0.281          pass
 =============  ===========  ====================  ===============  =====================  =============  =====
 
@@ -341,8 +500,10 @@ design: the four-state reset check, the clock gates, every register of the
 routed netlist against the RTL (7,753 pairs on rxdsp-100, 7,754 on
 rxdsp-eco1, 7,760 on rxdsp-r2 and rxdsp-compact, 7,667 on rxdsp-grid64), no shape in the notch, and
 ``check-macros`` on rxdsp-compact and rxdsp-grid64. rxdsp-eco1's floorplan
-check did not run (make found no placed DEF of its base, which this build
-had not exported); its base r114 passed it in release 1.6. rxdsp-eco1's
+check first did not run, since make found no rule for its base's placed
+DEF; with the rule of ``550523c`` it passed on r114 (46.8% over the L) and
+its bad copy failed. rxdsp-compact's row is r160's, on s98's parasitics (r157's on s94's read the same).
+rxdsp-eco1's
 planted faults (``make eco-faults``) were each caught. rxdsp-r2's planted
 faults (``make r2-faults``) and rxdsp-grid64's (``make grid64-faults``)
 were each caught. ``make SIGNOFF_NAME=rxdsp-grid64 read-paths`` after s89
@@ -363,6 +524,7 @@ rxdsp-100      r137    2,132   0            2,592
 rxdsp-r2       r138    2,132   0            1,985
 rxdsp-grid64   r139    2,132   0            2,346
 rxdsp-compact  r140    2,132   0            2,472
+rxdsp-compact  r160    2,132   0            1,598
 rxdsp-eco1     r141    2,132   0            2,488
 =============  ======  ======  ===========  ===============
 
@@ -382,6 +544,7 @@ rxdsp-100      r137    s85     0.073 ns          0.122 ns
 rxdsp-r2       r138    s87     0.082 ns          0.130 ns
 rxdsp-grid64   r139    s89     0.058 ns          0.126 ns
 rxdsp-compact  r140    s91     0.056 ns          0.153 ns
+rxdsp-compact  r160    s99     0.072 ns          0.126 ns
 rxdsp-eco1     r141    s93     0.079 ns          0.134 ns
 rxdsp          r114    s83     0.079 ns          0.134 ns
 =============  ======  ======  ================  ================
@@ -420,6 +583,15 @@ Runs stopped or refused
   DEF came out equal to r140's, and the race ran again.
 - The trial of a buffer on late nets in rxdsp-compact's repair stopped in
   the detailed router (section "rxdsp-compact's slew").
+- A comment edited in ``flow/north_balance.tcl`` while r157's own checks
+  ran made their first target build r157's global route, detailed route
+  and final stage again; the routed DEF came out equal to r157's, and the
+  checks went on.
+- s95, r157's first release run, was stopped by hand, and r157's reset
+  race was stopped when the DRC marker of s97 made r160 necessary.
+- The first trial of the phase table at the west core edge stopped in the
+  tree stage, since the taps by the mux moved under the first stage's
+  cells; the phase table now moves by whole tap steps.
 
 Not checked
 -----------
