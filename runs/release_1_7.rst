@@ -448,7 +448,14 @@ r160 has no tie cell against an o21ai_0 or an and3_1. The same padding in
 rxdsp-r2's and rxdsp-grid64's repair changed their routed DEFs, so the
 setting is rxdsp-compact's alone. The recording runs write no cell power
 unless the goals run with them, and the record still held release 1.6's
-51.644 mW, so s98 ran the goals too.
+51.644 mW, so s98 ran the goals too. s99 ended::
+
+  PASS  electrical   28 of 28 items passed, 350 s
+  PASS  drc          3 of 3 items passed, 937 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 104 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS rxdsp-compact: 31 passed; not applicable: frozen, rebuilt, levels
 
 Figures of the release runs (setup at ss in the main mode, hold the worst
 at ff, power and cell power estimates on the SRAMs' typical-only view):
@@ -564,6 +571,11 @@ HOME and beside rxdsp-eco1's reset race (load about 17 to 22), passed 32 of
 32 steps in 22 minutes, the equivalence step in 247 s. A third run, from
 a fresh clone of ``04d3edb`` with an empty HOME and nothing else running,
 passed 32 of 32 steps in 17 minutes, within the aim of 20.
+
+After rxdsp-compact's new floorplan, a run from a fresh clone of
+``1a2ac02`` with an empty HOME and nothing else running passed 32 of 32
+steps in 11.5 minutes, rxdsp-compact's placement, floorplan checks, placed
+netlist equivalence and early check among them.
 
 Runs stopped or refused
 -----------------------
