@@ -420,17 +420,21 @@ r157  rxdsp-compact  r156 at commit 80d45e4              s94 to s97  final  +0.4
 r158  rxdsp          mux's nets on met1-met2             -           final  n/r            n/r    n/r            n/r       n/r        -
 r159  rxdsp-grid64   mux's nets on any layer             -           final  n/r            n/r    n/r            n/r       n/r        -
 r160  rxdsp-compact  tie cells keep a free site          s98, s99    final  +0.490         0.000  +0.102         0         0          536,826
+r161  rxdsp-grid64   side A buffer clkbuf_2              -           final  n/r            n/r    n/r            n/r       n/r        -
+r162  rxdsp-grid64   side A buffer buf_4                 -           final  n/r            n/r    n/r            n/r       n/r        -
+r163  rxdsp-grid64   side A buffer clkbuf_8              -           final  n/r            n/r    n/r            n/r       n/r        -
+r164  rxdsp-grid64   side A buffer buf_6                 -           final  n/r            n/r    n/r            n/r       n/r        -
 ====  =============  ==================================  ==========  =====  =============  =====  =============  ========  =========  =========
 
-r142 to r160 continue release 1.7 after its first layouts (record "Release
+r142 to r164 continue release 1.7 after its first layouts (record "Release
 1.7", sections "rxdsp-compact's floorplan and north arm", "Switchover
 pulse" and "Sign-off runs"). r142 to r156 are trials on clones at four
 threads. r157 was built at ``80d45e4`` with ``make SIGNOFF_NAME=rxdsp-compact
 gds finish NUM_CORES=4`` (its routed DEF equals r156's), and its release run
 found one npc.2 marker (\* in the DRC column, which is the router's count).
 r160, built the same way at ``160f705``, is rxdsp-compact's release layout.
-r158 and r159 are pulse trials that were not kept. Overflow here is the end
-of the first global route, in gcell edges.
+r158, r159 and r161 to r164 are pulse trials that were not kept. Overflow
+here is the end of the first global route, in gcell edges.
 
 rxdsp-100's WNS is func_a100's (10 ns). r126 repeats r118's setting on
 this release's flow, r129 was stopped after its tree stage and r126 to
@@ -524,8 +528,8 @@ s27), "Power of rxdsp at release 1.2" (s28), "rxdsp-r2 layout for power"
 s46 to s57), "Release 1.4" (r82 to r86, s58 to s62), "rxdsp-grid64
 floorplan", "rxdsp-grid64 layout" (to r106, s63 to s65), "Release 1.5"
 (r100 to r113, s66 to s71), "Reset race on the routed netlist" and
-"Release 1.6" (r114 to r125, s72 to s80) and "Release 1.7" (r126 to r159,
-s81 to s97).
+"Release 1.6" (r114 to r125, s72 to s80) and "Release 1.7" (r126 to r164,
+s81 to s99).
 
 The sign-off's mutant check of the bench ran as m1 to m5, and the record
 "Mutant check of the bench" gives each survivor and the test that covers it.

@@ -1,4 +1,4 @@
-Release 1.7 (layout runs r126 to r160, sign-off runs s81 to s99)
+Release 1.7 (layout runs r126 to r164, sign-off runs s81 to s99)
 ================================================================
 
 Release 1.7 finishes the layouts of release 1.6's mended RTL. Four of
@@ -381,10 +381,19 @@ Run   Change                                          ss (ns)     ff (ns)
 ====  ==============================================  ==========  ==========
 r158  rxdsp, the mux's nets on met1 and met2          5.5492      5.5543
 r159  rxdsp-grid64, the mux's nets on any layer       5.5535 hi   5.5534
+r161  rxdsp-grid64, side A's first buffer clkbuf_2    5.5541 hi   5.5541
+r162  rxdsp-grid64, side A's first buffer buf_4       5.5547 hi   5.5546
+r163  rxdsp-grid64, side A's first buffer clkbuf_8    5.5549 hi   5.5546 hi
+r164  rxdsp-grid64, side A's first buffer buf_6       5.5545 hi   5.5539 hi
 ====  ==============================================  ==========  ==========
 
 r159 also brings back the gcell edge over capacity at the corner that
-``CLOCK_MUX_LOW_LAYERS`` closed in r136. Widening rxdsp's and
+``CLOCK_MUX_LOW_LAYERS`` closed in r136. r161 to r164 change the buffer
+that ``flow/or_load.tcl`` puts on side A's test mux output (a bufbuf_8 of
+1.70 fF input, in r139) for cells of 2.18 to 4.63 fF, which loads the net
+between the test mux and the gate and so narrows the high pulse's
+distortion at ss. It came to 0.3 ps of release 1.5's 5.5552 ns at best
+(r163) and then turned back, so none was kept. Widening rxdsp's and
 rxdsp-grid64's pulses at both corners needs the chain's nets laid the same
 way in every layout, which this release does not do.
 
