@@ -230,6 +230,11 @@ export SPARES_FIRM := 1
 export CLOCK_ROOT_DIRECT := 1
 # the clock mux's own nets on met1 and met2 (flow/global_route.tcl)
 export CLOCK_MUX_LOW_LAYERS := 1
+# A clkbuf_8 21.16 um west of the notch's corner as side A's first tree
+# buffer on its test mux's output (flow/or_load.tcl): its load brings
+# clk_sa's narrowest pulse back to release 1.5's width at ss (record
+# "Release 1.7", section "Switchover pulse").
+export CLOCK_SIDE_A_BUFFER := sky130_fd_sc_hd__clkbuf_8 -21.16 -2.72
 # Behind the tree, slew and capacitance first, since the spare flops'
 # reset net arrives there unbuffered, and then the flow's timing repair over
 # all cells, since a repair of failing paths' cells alone changed nothing

@@ -174,10 +174,16 @@ if { [lsort $loads] ne [list clk_core_north_buffer clk_core_root_buffer] } {
 # Each test mux's output also drives the first buffer of its own source's
 # short tree (the mux's synchronizers), whose size and place set the side's
 # pulse ahead of the OR. They take rxdsp's cells and places (offsets in um
-# from the notch's inner corner).
+# from the notch's inner corner). CLOCK_SIDE_A_BUFFER gives side A's as a
+# master and an offset instead: its load on the net between the test mux
+# and the gate moves clk_sa's pulse at the OR.
 source $::env(FLOW_DIR)/geometry.tcl
 lassign [notch_box] notch_x notch_y
-foreach {side master_name dx dy orient} {a sky130_fd_sc_hd__bufbuf_8 -18.40 -2.72 MX b sky130_fd_sc_hd__clkbuf_4 12.88 -10.88 R0} {
+set side_a {sky130_fd_sc_hd__bufbuf_8 -18.40 -2.72}
+if { [info exists ::env(CLOCK_SIDE_A_BUFFER)] && $::env(CLOCK_SIDE_A_BUFFER) ne "" } {
+  set side_a $::env(CLOCK_SIDE_A_BUFFER)
+}
+foreach {side master_name dx dy orient} [list a {*}$side_a MX b sky130_fd_sc_hd__clkbuf_4 12.88 -10.88 R0] {
   set mux_net [[[$block findInst u_clock_mux.u_test_mux_$side.u_output] findITerm Y] getNet]
   set buffers {}
   foreach iterm [$mux_net getITerms] {
