@@ -57,18 +57,18 @@ rxdsp-eco1,synth_cells,45431
 rxdsp-eco1,timed_endpoints,57136
 rxdsp-eco1,wire_length_um,2.70398e+06
 rxdsp-grid64,bench_point_cycles,4096
-rxdsp-grid64,cell_area_um2,555863
+rxdsp-grid64,cell_area_um2,553710
 rxdsp-grid64,core_area_um2,6.71204e+06
 rxdsp-grid64,die_area_um2,7.92535e+06
-rxdsp-grid64,excepted_endpoints,642
+rxdsp-grid64,excepted_endpoints,646
 rxdsp-grid64,exceptions,34
-rxdsp-grid64,hold_slack_ns,0.120973
+rxdsp-grid64,hold_slack_ns,0.113926
 rxdsp-grid64,max_delays_ns,11.111
 rxdsp-grid64,period_ns,11.111
-rxdsp-grid64,setup_slack_ns,0.542558
+rxdsp-grid64,setup_slack_ns,0.436077
 rxdsp-grid64,synth_cells,45201
-rxdsp-grid64,timed_endpoints,56466
-rxdsp-grid64,wire_length_um,2.43501e+06
+rxdsp-grid64,timed_endpoints,56468
+rxdsp-grid64,wire_length_um,2.43581e+06
 rxdsp-r2,bench_point_cycles,4096
 rxdsp-r2,cell_area_um2,535143
 rxdsp-r2,cell_power_mw,50.2434
