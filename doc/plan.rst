@@ -1361,6 +1361,10 @@ CLOCK_ROOT_DIRECT         1: the body arm's buffer on the first stage's buf_12 i
                           the insertion by 0.16 ns (r121 against r135)
 CLOCK_MUX_LOW_LAYERS      1: the clock mux's short nets on met1 and met2, so that the gcell at
                           the notch's corner keeps its vertical tracks (r135 against r136)
+CLOCK_SIDE_A_BUFFER       a clkbuf_8 21.16 um west and 2.72 um south of the notch's corner as
+                          side A's first tree buffer on its test mux's output, whose load
+                          keeps clk_sa's narrowest pulse at least as wide as release 1.5's
+                          at both corners (r166, r169)
 ========================  =================================================================
 
 Every shared script reads these with rxdsp's value as its default, so the
