@@ -500,9 +500,9 @@ argument.
        the insertion after the tree (``make SIGNOFF_NAME=rxdsp-grid64
        cts``) against 3.30 ns. Passes: only the tables' clk0 pins are
        measured (the phase table's at 1,664 um), the two far faces feed
-       buffer bands; read paths at ss on release 1.7's r139 after s89
-       +3.920 ns (phase table) and +3.643 ns (error table 1), estimates;
-       insertion 3.208 and 3.226 ns on r139 with s88's parasitics; in
+       buffer bands; read paths at ss on release 1.7's r169 after s101
+       +3.950 ns (phase table) and +3.618 ns (error table 1), estimates;
+       insertion 3.223 and 3.221 ns on r169 with s100's parasitics; in
        release 1.5, 3.088 and 3.110 ns
        after the tree (r99, corrected), 3.080 and 3.092 ns on the routed
        layout with s63's parasitics
@@ -554,8 +554,8 @@ argument.
      - the insertion after the tree (``make SIGNOFF_NAME=rxdsp-grid64 cts``)
        and on the routed layout (``make SIGNOFF_NAME=rxdsp-grid64
        clock-skew``) against 3.30 ns; sign-off power by class beside
-       rxdsp-r2's. Insertion 3.208 and 3.226 ns on release 1.7's routed
-       layout (r139) with s88's parasitics, inside the aim; in release
+       rxdsp-r2's. Insertion 3.223 and 3.221 ns on release 1.7's routed
+       layout (r169) with s100's parasitics, inside the aim; in release
        1.5, 3.088 and 3.110 ns after the tree (r99,
        corrected) and 3.080 and 3.092 ns on the routed layout (r106) with s65's
        parasitics, inside the aim; the cells' power by the project's own

@@ -39,7 +39,7 @@ rxdsp-100      r137        s84, s85
 rxdsp-eco1     r141        s92, s93
 rxdsp-r2       r138        s86, s87
 rxdsp-compact  r160        s98, s99
-rxdsp-grid64   r139        s88, s89
+rxdsp-grid64   r169        s100, s101
 =============  ==========  ============
 
 Figures that name r30 or r31 were measured on the layouts of releases
@@ -270,7 +270,7 @@ rxdsp-100      r137, s84   4.9944                  4.9973                  5.000
 rxdsp-eco1     r141, s92   5.5516                  5.5531                  5.5555
 rxdsp-r2       r138, s86   5.5501                  5.5531                  5.5555
 rxdsp-compact  r160, s98   5.5541 (high pulse)     5.5535                  5.5555
-rxdsp-grid64   r139, s88   5.5533 (high pulse)     5.5536                  5.5555
+rxdsp-grid64   r169, s100  5.5553 (high pulse)     5.5547 (high pulse)     5.5555
 =============  ==========  ======================  ======================  ==========
 
 The slowest switch takes 6.06 cycles of clk_sb on the RTL and 5.70 on the
@@ -332,16 +332,16 @@ own early-derated arrival. The check of the views compares the two at every
 output at the fast corner. The largest gap of each folder, with the model's
 and the block's arrival at that output, in ns:
 
-=============  =========  ======================================  ======================================
-Design         Runs       func_a and func_b (func_a100 too)       scan_shift
-=============  =========  ======================================  ======================================
-rxdsp          r114, s72  0.079, result_data[35], 1.588 / 1.509   0.134, scan_out[3], 2.662 / 2.528
-rxdsp-100      r137, s85  0.073, result_data[26], 1.451 / 1.378   0.122, scan_out[3], 2.408 / 2.287
-rxdsp-eco1     r141, s93  0.079, result_data[35], 1.588 / 1.509   0.134, scan_out[3], 2.662 / 2.528
-rxdsp-r2       r138, s87  0.082, result_data[8], 1.671 / 1.589    0.130, scan_out[5], 2.611 / 2.481
-rxdsp-compact  r160, s99  0.072, reg_rdata[16], 1.442 / 1.369     0.126, scan_out[4], 2.515 / 2.389
-rxdsp-grid64   r139, s89  0.058, result_valid, 1.149 / 1.091      0.126, scan_out[5], 2.482 / 2.356
-=============  =========  ======================================  ======================================
+=============  ==========  ======================================  ======================================
+Design         Runs        func_a and func_b (func_a100 too)       scan_shift
+=============  ==========  ======================================  ======================================
+rxdsp          r114, s72   0.079, result_data[35], 1.588 / 1.509   0.134, scan_out[3], 2.662 / 2.528
+rxdsp-100      r137, s85   0.073, result_data[26], 1.451 / 1.378   0.122, scan_out[3], 2.408 / 2.287
+rxdsp-eco1     r141, s93   0.079, result_data[35], 1.588 / 1.509   0.134, scan_out[3], 2.662 / 2.528
+rxdsp-r2       r138, s87   0.082, result_data[8], 1.671 / 1.589    0.130, scan_out[5], 2.611 / 2.481
+rxdsp-compact  r160, s99   0.072, reg_rdata[16], 1.442 / 1.369     0.126, scan_out[4], 2.515 / 2.389
+rxdsp-grid64   r169, s101  0.057, result_valid, 1.145 / 1.087      0.121, scan_out[3], 2.433 / 2.312
+=============  ==========  ======================================  ======================================
 
 For any design the top must therefore keep a hold margin of 0.09 ns on
 every path that starts at a functional output of the block, and 0.16 ns
@@ -466,21 +466,21 @@ was writing; no source of the views differs between those commits.
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
 File                                Contents                                        rxdsp       rxdsp-100   rxdsp-eco1    rxdsp-r2    rxdsp-compact  rxdsp-grid64
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
-rxdsp.gds                           layout, standard cells and SRAMs merged         r114        r137        r141          r138        r160           r139
-rxdsp.lef                           abstract: L outline, pins, obstructions         r114        r137        r141          r138        r160           r139
-rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r139, s89
+rxdsp.gds                           layout, standard cells and SRAMs merged         r114        r137        r141          r138        r160           r169
+rxdsp.lef                           abstract: L outline, pins, obstructions         r114        r137        r141          r138        r160           r169
+rxdsp_MODE_CORNER.lib               timing model of func_a100 (rxdsp-100 only),     r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r169, s101
                                     func_a and func_b at ss, ff and tt, and of
                                     scan_shift at ss and ff
-rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r139, s89
-rxdsp.v                             netlist without supply pins or physical cells   r114        r137        r141          r138        r160           r139
-rxdsp_pg.v                          netlist with supply pins and every cell         r114        r137        r141          r138        r160           r139
-rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s72         s85         s93           s87         s99            s89
-rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s72         s85         s93           s87         s99            s89
-rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s72         s85         s93           s87         s99            s89
+rxdsp_MODE.sdc                      constraints of each mode, stand-alone           r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r169, s101
+rxdsp.v                             netlist without supply pins or physical cells   r114        r137        r141          r138        r160           r169
+rxdsp_pg.v                          netlist with supply pins and every cell         r114        r137        r141          r138        r160           r169
+rxdsp_ss_100C_1v60.spef             parasitics at ss, maximum RC                    s72         s85         s93           s87         s99            s101
+rxdsp_ff_n40C_1v95.spef             parasitics at ff, minimum RC                    s72         s85         s93           s87         s99            s101
+rxdsp_tt_025C_1v80.spef             parasitics at tt, nominal RC                    s72         s85         s93           s87         s99            s101
 switchover_rtl.rpt                  clock switchover on the RTL                     RTL         RTL         patched RTL   RTL         RTL            patched RTL
-switchover_ss.rpt                   clock switchover on the routed netlist at ss    r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r139, s89
-switchover_ff.rpt                   clock switchover on the routed netlist at ff    r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r139, s89
-check.txt                           verdicts of the views' own checks               r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r139, s89
+switchover_ss.rpt                   clock switchover on the routed netlist at ss    r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r169, s101
+switchover_ff.rpt                   clock switchover on the routed netlist at ff    r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r169, s101
+check.txt                           verdicts of the views' own checks               r114, s72   r137, s85   r141, s93     r138, s87   r160, s99      r169, s101
 lef_compare.txt                     rxdsp-eco1's abstract against rxdsp's           -           -           r141, r114    -           -              -
 ==================================  ==============================================  ==========  ==========  ============  ==========  =============  ============
 
@@ -559,8 +559,8 @@ harmonic phase reference over 64 grid settings. It has rxdsp-r2's function,
 with the phase table doubled to 512 words in the same 2 KB SRAM as the other
 seven, on rxdsp's outline with rxdsp's pins and supply points, so the
 tables of the sections above on outline, pins, supplies, clocks and resets
-hold for it unchanged. Its figures come from layout run r139 and sign-off
-runs s88 and s89, the second of which ended SIGNOFF FAIL with the release
+hold for it unchanged. Its figures come from layout run r169 and sign-off
+runs s100 and s101, the second of which ended ended SIGNOFF FAIL with the release
 bars on its power and IR drop checks and power goals alone, which the
 project's own check judges (document "Results", section "rxdsp-grid64").
 
@@ -582,7 +582,7 @@ at most about four clk_host cycles longer than on an idle table. Each
 table's port 0 clock passes one clock gate, held open by scan_en.
 
 Macros, in die coordinates (um), from its floorplan, which releases 1.6
-and 1.7 left unchanged (r88 to r139):
+and 1.7 left unchanged (r88 to r169):
 
 ==================================  ======  ============================  ========================
 Instance                            Orient  Box                           Content
@@ -611,9 +611,9 @@ top sees only the block's abstract.
 
 Hand-off folder: ``make SIGNOFF_NAME=rxdsp-grid64 views`` builds it in
 ``build/flow-grid64/views_out`` with the file names of the other designs
-(table in section "Hand-off files"), from layout run r139 and sign-off run
-s89. Every views check passed, with the models' hold arrivals within
-0.058 ns in func_a and func_b and 0.126 ns in scan_shift of the block's
-own. s89 ended SIGNOFF FAIL on its power and IR drop checks and power
+(table in section "Hand-off files"), from layout run r169 and sign-off run
+s101. Every views check passed, with the models' hold arrivals within
+0.057 ns in func_a and func_b and 0.121 ns in scan_shift of the block's
+own. s101 ended SIGNOFF FAIL on its power and IR drop checks and power
 goals alone, which the sign-off command cannot judge on this derivative,
 so this hand-off is not signed off.

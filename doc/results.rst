@@ -75,8 +75,8 @@ rxdsp-eco1's ``rxdsp-eco1_routed.png``, rxdsp-r2's ``rxdsp-r2_routed.png``,
 rxdsp-compact's ``rxdsp-compact_routed.png`` and, beside rxdsp's at the
 same scale, ``rxdsp-compact_beside_rxdsp.png``, while ``rxdsp_spares.png``
 marks the spare clusters. rxdsp's were drawn from r114, rxdsp-compact's
-from r160, and the others from release 1.7's layouts r137 to r139 and
-r141.
+from r160, rxdsp-grid64's from r169, and the others from release 1.7's
+layouts r137, r138 and r141.
 
 rxdsp-100
 ---------
@@ -287,7 +287,7 @@ s87 ended SIGNOFF PASS with the release bars.
 
 Power of the revision 2 and 3 designs beside rxdsp's, in sign-off's
 groups, in mW. rxdsp-grid64's come from ``make SIGNOFF_NAME=rxdsp-grid64
-power-ir`` on s88's parasitics, since sign-off's power check stops on it
+power-ir`` on s100's parasitics, since sign-off's power check stops on it
 (section "rxdsp-grid64"). The SRAM row rests on the macros' typical-only
 view with 8 mW added for each SRAM and is an estimate. The view charges a
 stopped clock nothing and an idle edge as much as an access, so on silicon
@@ -298,12 +298,12 @@ release 1.7.
 =================  ===========  ==============  ===================  ==================
 Group              rxdsp (s83)  rxdsp-r2 (s87)  rxdsp-compact (s99)  rxdsp-grid64 (own)
 =================  ===========  ==============  ===================  ==================
-clock              13.845       13.128          13.013               12.363
-sequential         24.363       24.479          24.483               24.230
-combinational      14.239       12.638          12.946               13.298
-cells              52.448       50.245          50.442               49.891
+clock              13.845       13.128          13.013               12.353
+sequential         24.363       24.479          24.483               24.400
+combinational      14.239       12.638          12.946               13.157
+cells              52.448       50.245          50.442               49.909
 SRAMs (estimate)   102.539      89.204          89.157               89.020
-total (estimate)   154.987      139.449         139.599              138.910
+total (estimate)   154.987      139.449         139.599              138.929
 =================  ===========  ==============  ===================  ==================
 
 rxdsp-compact
@@ -400,9 +400,9 @@ The routed layout beside rxdsp's, at the same scale (0.142 px a um):
 rxdsp-grid64
 ------------
 
-rxdsp-grid64's figures come from layout run r139 (commit ``7e58f40``), its
-release run s89 and the own checks run on the parasitics of its recording
-run s88. s89 ended SIGNOFF FAIL on its power and IR drop checks and the
+rxdsp-grid64's figures come from layout run r169 (commit ``91b2c20``), its
+release run s101 and the own checks run on the parasitics of its recording
+run s100. s101 ended SIGNOFF FAIL on its power and IR drop checks and the
 power goals alone, because the sign-off command stops those checks on this
 derivative (the locked limits give the 1 KB SRAM, which it no longer has,
 8 mW). Those rows stand in ``signoff/pending`` with 'tool:' reasons, and
@@ -418,39 +418,37 @@ figures in their place. It keeps rxdsp-r2's targets and power goals
      - Measured
      - Source
    * - Power in the sustained workload at most 140.6 mW
-     - 138.91 mW (met, estimate: the SRAMs' typical-only view)
-     - ``make power-ir`` on s88's parasitics (sign-off power stops:
+     - 138.93 mW (met, estimate: the SRAMs' typical-only view)
+     - ``make power-ir`` on s100's parasitics (sign-off power stops:
        'tool:' row)
    * - Cells' power at most 51.01 mW
-     - 49.891 mW (met, by 1.119 mW)
-     - ``make power-ir`` on s88's parasitics
+     - 49.909 mW (met)
+     - ``make power-ir`` on s100's parasitics
    * - Setup at ss in func_a, func_b and scan_shift; func_a at least +0.20 ns
-     - func_a +0.543 ns, func_b +4.278 ns, scan_shift +20.427 ns (met)
-     - sign-off slack (s89)
+     - func_a +0.436 ns, func_b +4.291 ns, scan_shift +21.007 ns (met)
+     - sign-off slack (s101)
    * - Hold at ss and ff, 50 ps uncertainty
-     - +0.121 ns worst, at ff; +0.287 ns worst at ss (met)
-     - sign-off slack (s89)
+     - +0.114 ns worst, at ff (met)
+     - sign-off slack (s101)
    * - SRAM read paths, the two faces beyond the reach (design review, E3)
-     - +3.643 ns worst, error table 1; +3.920 ns the phase table (met,
-       estimates)
-     - ``make SIGNOFF_NAME=rxdsp-grid64 read-paths`` after s89
+     - +3.618 ns worst, error table 1; +3.950 ns the phase table (met, estimates)
+     - ``make SIGNOFF_NAME=rxdsp-grid64 read-paths`` after s101
    * - clk_core skew at most 0.6 ns, insertion at most 3.5 ns (aim 3.30 ns)
-     - skew 0.297 ns and insertion 3.208 ns from clk_sa, 3.226 ns from
-       clk_sb at ss; 1.76 ns at tt, 1.18 ns at ff (met; 0.074 ns inside
+     - skew 0.302 ns and insertion 3.223 ns from clk_sa, 3.221 ns from
+       clk_sb at ss; 1.77 ns at tt, 1.19 ns at ff (met; 0.077 ns inside
        the 3.30 ns aim)
-     - ``make SIGNOFF_NAME=rxdsp-grid64 clock-skew`` on s88's parasitics
+     - ``make SIGNOFF_NAME=rxdsp-grid64 clock-skew`` on s100's parasitics
    * - Switchover pulse no narrower than rxdsp's 5.5525 ns (ss) and
-       5.5531 ns (ff) of release 1.5
-     - 5.5555 ns on the RTL; on the routed netlist 5.5533 ns at ss (its
-       high pulse) and 5.5536 ns at ff (**open**, 2.2 and 1.9 ps short of
-       5.5555 ns; within the plan's bar, but **1.9 ps narrower at ss than
-       its own release 1.5 figure of 5.5552 ns: listed miss**); new clock
-       within 5.65 cycles (met)
-     - ``make SIGNOFF_NAME=rxdsp-grid64 switchover`` on s88's parasitics
+       5.5531 ns (ff) of release 1.5, and than its own 5.5552 and 5.5534 ns
+     - 5.5555 ns on the RTL; on the routed netlist 5.5553 ns at ss and
+       5.5547 ns at ff, its high pulse at both (**open** against
+       5.5555 ns, 0.2 and 0.8 ps short; at least as wide as both bars); new
+       clock within 5.66 cycles (met)
+     - ``make SIGNOFF_NAME=rxdsp-grid64 switchover`` on s100's parasitics
    * - Routed netlist equal to revision 3's patched RTL
      - proved; 7,667 registers paired one to one, next state and pins
        (met)
-     - sign-off equiv, rtl (s89); ``make equivalence-registers``
+     - sign-off equiv, rtl (s101); ``make equivalence-registers``
    * - Floorplan: utilization over the L, tied clock pins apart, clock pins
        in use within 1,777 um, read faces with rows or bands, 0.90 mm2 of
        rows within 1 mm of the mux
@@ -459,19 +457,19 @@ figures in their place. It keeps rxdsp-r2's targets and power goals
    * - Scan shift, reset, clock gates with the shift run, spares within
        250 um, GDS notch
      - all pass; six chains of 1,276 and 1,275 flops; 60 clusters of 778
-       cells, farthest logic cell 219.3 um
-     - own checks on s88's parasitics
+       cells, farthest logic cell 219.3 um placed and 220.1 um routed
+     - own checks on s100's parasitics
    * - Static IR drop at most 3%
      - 0.49% on VGND and 0.50% on VPWR (met, estimate)
-     - ``make power-ir`` on s88's parasitics (sign-off ir stops: 'tool:'
+     - ``make power-ir`` on s100's parasitics (sign-off ir stops: 'tool:'
        row)
    * - DRC, LVS, antennas, routing
      - 0 DRC markers, LVS clean, no antenna or router violation (met)
-     - sign-off (s89)
+     - sign-off (s101)
    * - No global route overflow before detailed routing (plan)
      - no gcell edge over the adjusted capacity at the end of the first
        global route (met)
-     - the flow's global route (r139)
+     - the flow's global route (r169)
 
 rxdsp-grid64's power by group is in the table of section "rxdsp-r2". The
 planted faults of ``grid64/faults`` and rxdsp-r2's RTL each fail its
@@ -501,7 +499,7 @@ These weaknesses do not break a target:
   margin: the longest wait seen equals the bound in every seed.
 * rxdsp-grid64's mutant survivor in the POINT_COUNT decode (address bit 6)
   would need over 8,000 points to show, so it stays a survivor. Its
-  mutant check catches 27 of 30 and 15 of 20 (s89).
+  mutant check catches 27 of 30 and 15 of 20 (s89; s101: 90% and 75%).
 * rxdsp-grid64's shift run of the clock gate check runs on the RTL; the
   stitched netlist has not been simulated with scan_en high on the table
   gates beyond the scan shift check's chains.
@@ -572,7 +570,7 @@ These weaknesses do not break a target:
   copy of func_a's constraints that makes the phase table's read data false
   (on release 1.4's build of rxdsp-compact). It reads the SRAMs'
   typical-only view, so its slacks are estimates. In release 1.7 it ran on
-  rxdsp-compact (r160, after s99) and rxdsp-grid64 (r139, after s89).
+  rxdsp-compact (r160, after s99) and rxdsp-grid64 (r169, after s101).
 * The revision bench cannot see a table gate that never closes, since
   software cannot; only ``make SIGNOFF_NAME=rxdsp-r2 clock-gates`` catches
   it. Its shift run, added in release 1.5, raises scan_en with test_mode
@@ -703,7 +701,7 @@ on each revision and the spare cell map.
 In release 1.7, ``make SIGNOFF_NAME=<design> views`` ran after each new
 layout's release run, with the runs named on make's command line
 (``LAYOUT_RUN``, ``SIGNOFF_RUN``): rxdsp-100's from r137 and s85,
-rxdsp-r2's from r138 and s87, rxdsp-grid64's from r139 and s89,
+rxdsp-r2's from r138 and s87, rxdsp-grid64's from r169 and s101,
 rxdsp-compact's from r160 and s99, rxdsp's from r114 and s83, and
 rxdsp-eco1's from r141 and s93, whose abstract compared PASS with rxdsp's.
 Every check of the six folders passed. The manifests name commits
