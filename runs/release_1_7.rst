@@ -1,14 +1,16 @@
-Release 1.7 (layout runs r126 to r164, sign-off runs s81 to s99)
-================================================================
+Release 1.7 (layout runs r126 to r169, sign-off runs s81 to s101)
+=================================================================
 
 Release 1.7 finishes the layouts of release 1.6's mended RTL. Four of
 release 1.6's layouts failed a check: rxdsp-r2 and rxdsp-eco1 sign-off's
 electrical check at ss, rxdsp-compact its power goals and the clock
 insertion, and the spare check refused one cell each of rxdsp-100 and
 rxdsp-compact. rxdsp-grid64's insertion and first global route missed the
-plan's aim and bar. The RTL and the constraints stay as they are. Eight
-commits change the flow and the change list, the last three after
-rxdsp-compact's first layout of this release (r140) had failed again:
+plan's aim and bar. The RTL and the constraints stay as they are. Nine
+commits change the flow and the change list, the last four after
+rxdsp-compact's first layout of this release (r140) had failed again and
+the pulse of rxdsp-grid64's (r139) had come out narrower than release
+1.5's:
 
 ============  =================================================================
 Commit        Change
@@ -29,6 +31,8 @@ Commit        Change
 ``550523c``   rxdsp-eco1's floorplan check builds its base's placed DEF
 ``160f705``   rxdsp-compact's repair of the routed layout keeps a free site
               beside its new tie cells (``ROUTE_REPAIR_TIE_ROOM``)
+``91b2c20``   rxdsp-grid64's side A first tree buffer a clkbuf_8 21.16 um
+              west of the notch's corner (``CLOCK_SIDE_A_BUFFER``)
 ============  =================================================================
 
 rxdsp's settings did not change, and its layout built again at these
@@ -119,12 +123,14 @@ r121  release 1.6                       3.339      0.413      1         +0.378
 r134  both arms on the buf_12           3.129 *    0.772 *    0         +0.446
 r135  the body arm alone                3.207      0.298      1         +0.455
 r136  and the mux's nets on met1-met2   3.204      0.297      0         +0.445
+r169  and side A's clkbuf_8             3.223      0.302      0         +0.372
 ====  ================================  =========  =========  ========  ========
 
 Insertion and skew are ``scripts/clock_skew.sh`` in func_a at ss with its
 own extraction by the kit's maximum-RC rules, except those marked \*,
 which are the flow's figures. On r139 with s88's parasitics the same check
-read 3.208 ns and 0.297 ns. Overflow is the end of the
+read 3.208 ns and 0.297 ns, and r169's row is on s100's parasitics (r169 is
+the release layout, section "Switchover pulse"). Overflow is the end of the
 first global route.
 
 rxdsp-compact's clock insertion
@@ -360,9 +366,9 @@ narrows it at ff. Neither is kept, and rxdsp stays on r114, whose pulse is
 0.9 ps narrower at ss than release 1.5's, and so is rxdsp-eco1's on the
 same base. Of the other designs' pulses (section "Own checks"), rxdsp-100's,
 rxdsp-r2's and rxdsp-compact's (r160) are at least as wide as release 1.5's
-at both corners, and rxdsp-grid64's high pulse is 1.9 ps narrower at ss,
-since the change that mended its insertion delay also moved the loads of
-the chain's nets.
+at both corners. rxdsp-grid64's high pulse in r139 was 1.9 ps narrower at
+ss, since the change that mended its insertion delay also moved the loads
+of the chain's nets; r169 mends it (below).
 
 We read the static pulse from each stage's rise and fall delays in the SDF,
 which gives the gate simulation's figures to the digit on r114. In every
@@ -373,8 +379,7 @@ move them are the wires of the mux's short nets. ``flow/clock_cells.tcl``
 places the cells from the notch's corner but steps past cells already
 there, so the gate and the inverter stand 7.4 um further east in
 rxdsp-grid64 than in rxdsp, and the router lays those nets differently in
-every layout. Two more trials did not reach release 1.5's figures and were
-not kept:
+every layout. Later trials:
 
 ====  ==============================================  ==========  ==========
 Run   Change                                          ss (ns)     ff (ns)
@@ -385,17 +390,34 @@ r161  rxdsp-grid64, side A's first buffer clkbuf_2    5.5541 hi   5.5541
 r162  rxdsp-grid64, side A's first buffer buf_4       5.5547 hi   5.5546
 r163  rxdsp-grid64, side A's first buffer clkbuf_8    5.5549 hi   5.5546 hi
 r164  rxdsp-grid64, side A's first buffer buf_6       5.5545 hi   5.5539 hi
+r165  rxdsp-grid64, clkbuf_4                          5.5529 hi   5.5540
+r166  rxdsp-grid64, clkbuf_8 2.76 um further west     5.5553 hi   5.5547 hi
+r167  rxdsp-grid64, clkbuf_8 2.76 um further east     5.5535 hi   5.5549 hi
+r168  rxdsp-grid64, clkbuf_16                         5.5555      5.5507 hi
+r169  r166 at commit ``91b2c20`` (release layout)     5.5553 hi   5.5547 hi
 ====  ==============================================  ==========  ==========
 
 r159 also brings back the gcell edge over capacity at the corner that
-``CLOCK_MUX_LOW_LAYERS`` closed in r136. r161 to r164 change the buffer
+``CLOCK_MUX_LOW_LAYERS`` closed in r136. r161 to r168 change the buffer
 that ``flow/or_load.tcl`` puts on side A's test mux output (a bufbuf_8 of
-1.70 fF input, in r139) for cells of 2.18 to 4.63 fF, which loads the net
-between the test mux and the gate and so narrows the high pulse's
-distortion at ss. It came to 0.3 ps of release 1.5's 5.5552 ns at best
-(r163) and then turned back, so none was kept. Widening rxdsp's and
-rxdsp-grid64's pulses at both corners needs the chain's nets laid the same
-way in every layout, which this release does not do.
+1.70 fF input, 18.40 um west of the notch's corner, in r139) for cells of
+2.12 to 7.45 fF, which load the net between the test mux and the gate and
+so narrow the high pulse's distortion at ss, and for other places, which
+change that net's wire. The pulse at ss does not follow the pin's load
+alone: a clkbuf_8 read 5.5535 to 5.5553 ns at three places 2.76 um apart.
+r166's clkbuf_8, 21.16 um west of the corner, is the one at least as wide
+as release 1.5's figures at both corners, with 0.1 ps to spare at ss, and
+rxdsp-grid64 takes it (``CLOCK_SIDE_A_BUFFER``, ``91b2c20``). r169 is that
+layout built at the commit, judged by s100 and s101. The trials' figures
+are the static reading with sign-off's extraction run by hand, r169's the
+gate simulation with s100's parasitics.
+
+rxdsp's low pulse is the narrower one at both corners, and by the stage
+timing and rxdsp-grid64's trials more load on that net narrows it at ss
+and less narrows it at ff, so this knob was not tried on rxdsp. Widening
+rxdsp's pulse at both corners needs the chain's other nets, between the
+gate, the inverter and the OR, laid otherwise, which means a new layout of
+rxdsp and a new change list for rxdsp-eco1; this release does not do it.
 
 Sign-off runs
 -------------
@@ -442,6 +464,10 @@ s97   rxdsp-compact   r157    SIGNOFF FAIL, release bars: one npc.2 marker, and 
                               record's cell power (29 passed)
 s98   rxdsp-compact   r160    recording run, with the goals
 s99   rxdsp-compact   r160    SIGNOFF PASS, release bars (31 passed)
+s100  rxdsp-grid64    r169    recording run, with the goals (power and goals open
+                              on the 'tool:' rows)
+s101  rxdsp-grid64    r169    SIGNOFF FAIL, release bars: power, ir and goals on
+                              the 'tool:' rows alone (28 passed)
 ====  ==============  ======  ======================================================
 
 s97 failed on two items::
@@ -478,12 +504,14 @@ s87   rxdsp-r2        +0.452    +4.410    +21.286     +0.104    139.45        50
 s89   rxdsp-grid64    +0.543    +4.278    +20.427     +0.121    n/m           n/m         555,863    n/m
 s91   rxdsp-compact   +0.388    +3.749    +21.426     +0.113    140.82        51.662      545,272    0.36%
 s99   rxdsp-compact   +0.490    +4.144    +21.386     +0.102    139.60        50.442      536,826    0.37%
+s101  rxdsp-grid64    +0.436    +4.291    +21.007     +0.114    n/m           n/m         553,710    n/m
 s93   rxdsp-eco1      +1.217    +4.424    +21.300     +0.120    154.99        52.450      573,274    0.42%
 ====  ==============  ========  ========  ==========  ========  ============  ==========  =========  =======
 
 rxdsp-100's setup is func_a100's. n/m: not measured, since the power check
 stops on rxdsp-grid64; ``make SIGNOFF_NAME=rxdsp-grid64 power-ir`` read
-138.91 mW (49.891 mW in the cells) and 0.50% of drop instead. Every
+138.91 mW (49.891 mW in the cells) and 0.50% of drop on r139 instead, and
+138.93 mW (49.909 mW) and 0.50% on r169 with s100's parasitics. Every
 release run passed its bench (18 of 18 runs), gate simulation, coverage
 (97.13% to 97.16% of lines, 97.27% to 97.29% of branches), mutants (93.3%
 caught and 70% of the control mutants; 90% and 70% on rxdsp-eco1, 90% and
@@ -502,7 +530,7 @@ Design         Utilization  Spares (reach, um)    Pulse ss / ff    Insertion ss,
 =============  ===========  ====================  ===============  =====================  =============  =====
 rxdsp-100      46.8%        50, 227.1             4.9944/4.9973    3.279 / 3.281          0.345          pass
 rxdsp-r2       46.3%        51, 221.8             5.5501/5.5531    3.265 / 3.270          0.419          pass
-rxdsp-grid64   48.0%        60, 219.3             5.5533/5.5536    3.208 / 3.226          0.297          pass
+rxdsp-grid64   48.0%        60, 220.1             5.5553/5.5547    3.223 / 3.221          0.302          pass
 rxdsp-compact  58.6%        48, 222.5             5.5541/5.5535    3.218 / 3.240          0.314          pass
 rxdsp-eco1     46.8%        47, 222.6             5.5516/5.5531    3.229 / 3.237          0.281          pass
 =============  ===========  ====================  ===============  =====================  =============  =====
@@ -518,13 +546,16 @@ rxdsp-eco1, 7,760 on rxdsp-r2 and rxdsp-compact, 7,667 on rxdsp-grid64), no shap
 ``check-macros`` on rxdsp-compact and rxdsp-grid64. rxdsp-eco1's floorplan
 check first did not run, since make found no rule for its base's placed
 DEF; with the rule of ``550523c`` it passed on r114 (46.8% over the L) and
-its bad copy failed. rxdsp-compact's row is r160's, on s98's parasitics (r157's on s94's read the same).
+its bad copy failed. rxdsp-compact's row is r160's, on s98's parasitics
+(r157's on s94's read the same), and rxdsp-grid64's r169's, on s100's
+(r139's read 5.5533/5.5536 ns, 3.208/3.226 ns and 0.297 ns).
 rxdsp-eco1's
 planted faults (``make eco-faults``) were each caught. rxdsp-r2's planted
 faults (``make r2-faults``) and rxdsp-grid64's (``make grid64-faults``)
 were each caught. ``make SIGNOFF_NAME=rxdsp-grid64 read-paths`` after s89
 read +3.643 ns on error table 1's read path and +3.920 ns on the phase
-table's, the worst of the eight SRAMs (estimates).
+table's, the worst of the eight SRAMs (estimates), and after s101 read +3.618 ns on error table 1 and +3.950 ns on the phase table.
+After s99, rxdsp-compact's worst read path was b1's at +3.357 ns.
 
 Reset race
 ----------
@@ -539,6 +570,7 @@ Design         Layout  Trials  Failed       Simulation (s)
 rxdsp-100      r137    2,132   0            2,592
 rxdsp-r2       r138    2,132   0            1,985
 rxdsp-grid64   r139    2,132   0            2,346
+rxdsp-grid64   r169    2,132   0            1,580
 rxdsp-compact  r140    2,132   0            2,472
 rxdsp-compact  r160    2,132   0            1,598
 rxdsp-eco1     r141    2,132   0            2,488
@@ -559,6 +591,7 @@ Design         Layout  Run     Functional modes  scan_shift
 rxdsp-100      r137    s85     0.073 ns          0.122 ns
 rxdsp-r2       r138    s87     0.082 ns          0.130 ns
 rxdsp-grid64   r139    s89     0.058 ns          0.126 ns
+rxdsp-grid64   r169    s101    0.057 ns             0.121 ns
 rxdsp-compact  r140    s91     0.056 ns          0.153 ns
 rxdsp-compact  r160    s99     0.072 ns          0.126 ns
 rxdsp-eco1     r141    s93     0.079 ns          0.134 ns
