@@ -617,7 +617,12 @@ passed 32 of 32 steps in 17 minutes, within the aim of 20.
 After rxdsp-compact's new floorplan, a run from a fresh clone of
 ``1a2ac02`` with an empty HOME and nothing else running passed 32 of 32
 steps in 11.5 minutes, rxdsp-compact's placement, floorplan checks, placed
-netlist equivalence and early check among them.
+netlist equivalence and early check among them. After rxdsp-grid64's new
+side A buffer, a run from a fresh clone of ``94c98d1``, the same way,
+passed 32 of 32 steps in 12.4 minutes. From fresh clones of ``94c98d1``,
+``make finish`` at four threads built rxdsp-r2's routed DEF equal to
+r138's (``79180370``) and rxdsp-compact's equal to r160's (``33e5842a``),
+so the flow changes after them leave those layouts as released.
 
 Runs stopped or refused
 -----------------------
